@@ -4,7 +4,8 @@ Units and their ports
 The core (``duckweed_core``) is one module per unit, connected as below. All
 units except the SPI shift logic, the ADC capture side and the output registers
 run on the core clock. Parameters come from ``duckweed_pkg``:
-``N_LANES = 1``, ``BANK_LATENCY = 5``, ``NUM_REQ = 2 + N_LANES``.
+``N_LANES = 1``, ``BANK_LATENCY = 5``, ``NUM_REQ = 2 + N_LANES``,
+``NUM_WRITERS = 2`` and ``FIRST_READER = 1``.
 
 Unless stated otherwise, every port is active high, every pulse lasts one
 core cycle, ``clk`` is the unit's (possibly gated) core clock and ``rst_n`` its
@@ -14,7 +15,10 @@ Bank requester port
 -------------------
 
 Each requester (W = 0, S = 1, L0 = 2, L1 = 3, ...) drives these signals
-straight from its R0 flip-flops, and receives the return data:
+straight from its R0 flip-flops, and receives the return data. Only the
+writers (W and S, indices below ``NUM_WRITERS``) have ``req_write``,
+``req_wdata`` and ``req_wmask``, and only the readers (S and the lanes, indices
+from ``FIRST_READER``) have ``rdata`` and ``rdata_valid``:
 
 ==================  ===  =====  ==============================================
 signal              dir  width  meaning
@@ -38,18 +42,21 @@ into R0 at the end of cycle ``t - 1`` must check the access rule with
 bank_array
 ----------
 
-Ports: ``clk``, ``rst_n``, ``slot_cycle`` (out), and for each requester
-``r < NUM_REQ`` the requester port above as packed arrays
-(``req_valid[NUM_REQ-1:0]``, ``req_bank[NUM_REQ-1:0][2:0]``, ...,
-``rdata[NUM_REQ-1:0][63:0]``, ``rdata_valid[NUM_REQ-1:0]``).
+Ports: ``clk``, ``rst_n``, ``slot_cycle`` (out), and the requester port above
+as packed arrays over the requesters that have each signal:
+``req_valid[NUM_REQ-1:0]``, ``req_bank[NUM_REQ-1:0][2:0]``,
+``req_addr[NUM_REQ-1:0][8:0]``, ``req_write[NUM_WRITERS-1:0]``,
+``req_wdata[NUM_WRITERS-1:0][63:0]``, ``req_wmask[NUM_WRITERS-1:0][1:0]``,
+``rdata[NUM_REQ-1:FIRST_READER][63:0]`` and
+``rdata_valid[NUM_REQ-1:FIRST_READER]``.
 
 Inside: the spine register S1 (one copy for each bank column, holding every
-requester's request that targets that column), per-bank request select into
-B2 in the bank wrapper (``bank_wrapper``: B2, macro, D4, ties), and per
-requester an 8:1 return select from the eight D4 registers, steered by the
-bank of the read issued four cycles earlier. Assertions: at most one request
-per bank per cycle; every read returns exactly ``BANK_LATENCY`` cycles after
-R0.
+requester's request that targets that column, with write data for the writers
+only), per-bank request select into B2 in the bank wrapper (``bank_wrapper``:
+B2, macro, D4, ties), and per reader an 8:1 return select from the eight D4
+registers, steered by the bank of the read issued four cycles earlier.
+Assertions: at most one request per bank per cycle; W requests only writes;
+every read returns exactly ``BANK_LATENCY`` cycles after R0.
 
 dechirp
 -------

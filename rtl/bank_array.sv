@@ -1,23 +1,25 @@
-// Eight SRAM banks behind a 64-bit crossbar that every requester reaches with
-// the same read latency. A request in a requester's R0 register is copied into
-// the spine register S1 of its bank column, selected into the bank's B2
-// register and returned from the bank's D4 register through an 8:1 select,
-// steered by a delayed copy of the read's bank. The access rule gives each
-// cycle of each bank to one requester, so the selects need no arbitration.
+// Eight SRAM banks behind a 64-bit crossbar that every reading requester
+// reaches with the same read latency. A request in a requester's R0 register is
+// copied into the spine register S1 of its bank column, selected into the
+// bank's B2 register and returned from the bank's D4 register through an 8:1
+// select, steered by a delayed copy of the read's bank. Only W and S write, so
+// only they have write registers in S1, and only S and the lanes read, so only
+// they have a return select. The access rule gives each cycle of each bank to
+// one requester, so the selects need no arbitration.
 module bank_array
   import duckweed_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  output logic [2:0]                slot_cycle,
-  input  logic [NUM_REQ-1:0]        req_valid,
-  input  logic [NUM_REQ-1:0]        req_write,
-  input  logic [NUM_REQ-1:0][2:0]   req_bank,
-  input  logic [NUM_REQ-1:0][8:0]   req_addr,
-  input  logic [NUM_REQ-1:0][63:0]  req_wdata,
-  input  logic [NUM_REQ-1:0][1:0]   req_wmask,
-  output logic [NUM_REQ-1:0][63:0]  rdata,
-  output logic [NUM_REQ-1:0]        rdata_valid
+  input  logic                                clk,
+  input  logic                                rst_n,
+  output logic [2:0]                          slot_cycle,
+  input  logic [NUM_REQ-1:0]                  req_valid,
+  input  logic [NUM_WRITERS-1:0]              req_write,
+  input  logic [NUM_REQ-1:0][2:0]             req_bank,
+  input  logic [NUM_REQ-1:0][8:0]             req_addr,
+  input  logic [NUM_WRITERS-1:0][63:0]        req_wdata,
+  input  logic [NUM_WRITERS-1:0][1:0]         req_wmask,
+  output logic [NUM_REQ-1:FIRST_READER][63:0] rdata,
+  output logic [NUM_REQ-1:FIRST_READER]       rdata_valid
 );
 
   // Column 0 (west) holds banks 0, 2, 4, 6 and column 1 (east) banks 1, 3, 5, 7.
@@ -25,11 +27,12 @@ module bank_array
   localparam int NUM_ROWS = NUM_BANKS / NUM_COLUMNS;
 
   logic [NUM_COLUMNS-1:0][NUM_REQ-1:0][NUM_ROWS-1:0] s1_row_select;
-  logic [NUM_COLUMNS-1:0][NUM_REQ-1:0]               s1_write;
   logic [NUM_COLUMNS-1:0][NUM_REQ-1:0][8:0]          s1_addr;
-  logic [NUM_COLUMNS-1:0][NUM_REQ-1:0][63:0]         s1_wdata;
-  logic [NUM_COLUMNS-1:0][NUM_REQ-1:0][1:0]          s1_wmask;
+  logic [NUM_COLUMNS-1:0][NUM_WRITERS-1:0]           s1_write;
+  logic [NUM_COLUMNS-1:0][NUM_WRITERS-1:0][63:0]     s1_wdata;
+  logic [NUM_COLUMNS-1:0][NUM_WRITERS-1:0][1:0]      s1_wmask;
   logic [NUM_BANKS-1:0][63:0]                        d4_data;
+  logic [NUM_REQ-1:FIRST_READER]                     read_r0;
 
   // access-rule counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,21 +63,29 @@ module bank_array
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          s1_write[column][requester] <= 1'b0;
           s1_addr[column][requester] <= '0;
         end else if (targets_column) begin
-          s1_write[column][requester] <= req_write[requester];
           s1_addr[column][requester] <= req_addr[requester];
         end
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          s1_wdata[column][requester] <= '0;
-          s1_wmask[column][requester] <= '0;
-        end else if (targets_column && req_write[requester]) begin
-          s1_wdata[column][requester] <= req_wdata[requester];
-          s1_wmask[column][requester] <= req_wmask[requester];
+      if (requester < NUM_WRITERS) begin : g_write
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            s1_write[column][requester] <= 1'b0;
+          end else if (targets_column) begin
+            s1_write[column][requester] <= req_write[requester];
+          end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            s1_wdata[column][requester] <= '0;
+            s1_wmask[column][requester] <= '0;
+          end else if (targets_column && req_write[requester]) begin
+            s1_wdata[column][requester] <= req_wdata[requester];
+            s1_wmask[column][requester] <= req_wmask[requester];
+          end
         end
       end
     end
@@ -96,17 +107,22 @@ module bank_array
       assign hit[requester] = s1_row_select[COLUMN][requester][ROW];
     end
 
-    // one-hot AND-OR select; the access rule leaves at most one hit
+    // one-hot AND-OR selects; the access rule leaves at most one hit
+    always_comb begin
+      request_addr = '0;
+      for (int requester = 0; requester < NUM_REQ; requester++) begin
+        request_addr = request_addr | ({9{hit[requester]}} & s1_addr[COLUMN][requester]);
+      end
+    end
+
     always_comb begin
       request_write = 1'b0;
-      request_addr = '0;
       request_wdata = '0;
       request_wmask = '0;
-      for (int requester = 0; requester < NUM_REQ; requester++) begin
-        request_write = request_write | (hit[requester] & s1_write[COLUMN][requester]);
-        request_addr = request_addr | ({9{hit[requester]}} & s1_addr[COLUMN][requester]);
-        request_wdata = request_wdata | ({64{hit[requester]}} & s1_wdata[COLUMN][requester]);
-        request_wmask = request_wmask | ({2{hit[requester]}} & s1_wmask[COLUMN][requester]);
+      for (int writer = 0; writer < NUM_WRITERS; writer++) begin
+        request_write = request_write | (hit[writer] & s1_write[COLUMN][writer]);
+        request_wdata = request_wdata | ({64{hit[writer]}} & s1_wdata[COLUMN][writer]);
+        request_wmask = request_wmask | ({2{hit[writer]}} & s1_wmask[COLUMN][writer]);
       end
     end
 
@@ -124,8 +140,17 @@ module bank_array
     );
   end
 
-  // per-requester return select
-  for (genvar requester = 0; requester < NUM_REQ; requester++) begin : g_return
+  // reads at R0
+  for (genvar requester = FIRST_READER; requester < NUM_REQ; requester++) begin : g_read
+    if (requester < NUM_WRITERS) begin : g_read_write
+      assign read_r0[requester] = req_valid[requester] & ~req_write[requester];
+    end else begin : g_read_only
+      assign read_r0[requester] = req_valid[requester];
+    end
+  end
+
+  // per-reader return select
+  for (genvar requester = FIRST_READER; requester < NUM_REQ; requester++) begin : g_return
     logic                 read_s1;
     logic                 read_b2;
     logic                 read_macro;
@@ -146,7 +171,7 @@ module bank_array
         bank_macro <= '0;
         select_d4 <= '0;
       end else begin
-        read_s1 <= req_valid[requester] & ~req_write[requester];
+        read_s1 <= read_r0[requester];
         read_b2 <= read_s1;
         read_macro <= read_b2;
         bank_s1 <= req_bank[requester];
@@ -198,8 +223,13 @@ module bank_array
         !req_valid[requester] || (((int'(rule_phase) - 1) % N_LANES) == (requester - REQ_L0)));
     end
 
-    read_latency: assert property (@(posedge clk) disable iff (!rst_n)
-      rdata_valid[requester] == $past(req_valid[requester] && !req_write[requester], BANK_LATENCY - 1));
+    if (requester < FIRST_READER) begin : g_write_only
+      write_only: assert property (@(posedge clk) disable iff (!rst_n)
+        !req_valid[requester] || req_write[requester]);
+    end else begin : g_reader
+      read_latency: assert property (@(posedge clk) disable iff (!rst_n)
+        rdata_valid[requester] == $past(read_r0[requester], BANK_LATENCY - 1));
+    end
   end
 
 endmodule

@@ -27,10 +27,7 @@ module dechirp
   output logic [2:0]  req_bank,
   output logic [8:0]  req_addr,
   output logic [63:0] req_wdata,
-  output logic [1:0]  req_wmask,
-  // W writes only; its return port is left open
-  input  logic [63:0] rdata,
-  input  logic        rdata_valid
+  output logic [1:0]  req_wmask
 );
 
   localparam int NUM_CHANNELS = NUM_BANKS;

@@ -114,15 +114,15 @@ module duckweed_core
   );
 
   // bank requester ports
-  logic [NUM_REQ-1:0]       req_valid;
-  logic [NUM_REQ-1:0]       req_write;
-  logic [NUM_REQ-1:0][2:0]  req_bank;
-  logic [NUM_REQ-1:0][8:0]  req_addr;
-  logic [NUM_REQ-1:0][63:0] req_wdata;
-  logic [NUM_REQ-1:0][1:0]  req_wmask;
-  logic [NUM_REQ-1:0][63:0] rdata;
-  logic [NUM_REQ-1:0]       rdata_valid;
-  logic [2:0]               slot_cycle;
+  logic [NUM_REQ-1:0]                  req_valid;
+  logic [NUM_WRITERS-1:0]              req_write;
+  logic [NUM_REQ-1:0][2:0]             req_bank;
+  logic [NUM_REQ-1:0][8:0]             req_addr;
+  logic [NUM_WRITERS-1:0][63:0]        req_wdata;
+  logic [NUM_WRITERS-1:0][1:0]         req_wmask;
+  logic [NUM_REQ-1:FIRST_READER][63:0] rdata;
+  logic [NUM_REQ-1:FIRST_READER]       rdata_valid;
+  logic [2:0]                          slot_cycle;
 
   bank_array u_bank_array (
     .clk         (clk),
@@ -247,9 +247,7 @@ module duckweed_core
     .req_bank       (req_bank[REQ_W]),
     .req_addr       (req_addr[REQ_W]),
     .req_wdata      (req_wdata[REQ_W]),
-    .req_wmask      (req_wmask[REQ_W]),
-    .rdata          (rdata[REQ_W]),
-    .rdata_valid    (rdata_valid[REQ_W])
+    .req_wmask      (req_wmask[REQ_W])
   );
 
   // search
@@ -325,11 +323,8 @@ module duckweed_core
       .y_q         (lane_y_q[lane]),
       .slot_cycle  (slot_cycle),
       .req_valid   (req_valid[REQ_L0 + lane]),
-      .req_write   (req_write[REQ_L0 + lane]),
       .req_bank    (req_bank[REQ_L0 + lane]),
       .req_addr    (req_addr[REQ_L0 + lane]),
-      .req_wdata   (req_wdata[REQ_L0 + lane]),
-      .req_wmask   (req_wmask[REQ_L0 + lane]),
       .rdata       (rdata[REQ_L0 + lane]),
       .rdata_valid (rdata_valid[REQ_L0 + lane])
     );

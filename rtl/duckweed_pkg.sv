@@ -13,6 +13,10 @@ package duckweed_pkg;
   localparam int REQ_S = 1;
   localparam int REQ_L0 = 2;
 
+  // requesters 0 to NUM_WRITERS - 1 write, FIRST_READER to NUM_REQ - 1 read
+  localparam int NUM_WRITERS = REQ_S + 1;
+  localparam int FIRST_READER = REQ_S;
+
   localparam int NUM_BANKS = 8;
   localparam int BANK_WORDS = 512;
   localparam int SLOT_WORDS = 128;

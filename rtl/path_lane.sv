@@ -25,11 +25,8 @@ module path_lane
   output logic signed [15:0] y_q,
 
   output logic               req_valid,
-  output logic               req_write,
   output logic [2:0]         req_bank,
   output logic [8:0]         req_addr,
-  output logic [63:0]        req_wdata,
-  output logic [1:0]         req_wmask,
   input  logic [63:0]        rdata,
   input  logic               rdata_valid,
   input  logic [2:0]         slot_cycle
@@ -160,10 +157,6 @@ module path_lane
       end
     end
   end
-
-  assign req_write = 1'b0;
-  assign req_wdata = 64'd0;
-  assign req_wmask = 2'b00;
 
   // return side
   logic        return_active;

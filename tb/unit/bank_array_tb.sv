@@ -25,15 +25,15 @@ module bank_array_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b1;
 
-  logic [2:0]               slot_cycle;
-  logic [NUM_REQ-1:0]       req_valid;
-  logic [NUM_REQ-1:0]       req_write;
-  logic [NUM_REQ-1:0][2:0]  req_bank;
-  logic [NUM_REQ-1:0][8:0]  req_addr;
-  logic [NUM_REQ-1:0][63:0] req_wdata;
-  logic [NUM_REQ-1:0][1:0]  req_wmask;
-  logic [NUM_REQ-1:0][63:0] rdata;
-  logic [NUM_REQ-1:0]       rdata_valid;
+  logic [2:0]                          slot_cycle;
+  logic [NUM_REQ-1:0]                  req_valid;
+  logic [NUM_WRITERS-1:0]              req_write;
+  logic [NUM_REQ-1:0][2:0]             req_bank;
+  logic [NUM_REQ-1:0][8:0]             req_addr;
+  logic [NUM_WRITERS-1:0][63:0]        req_wdata;
+  logic [NUM_WRITERS-1:0][1:0]         req_wmask;
+  logic [NUM_REQ-1:FIRST_READER][63:0] rdata;
+  logic [NUM_REQ-1:FIRST_READER]       rdata_valid;
 
   bank_array dut (
     .clk         (clk),
@@ -210,14 +210,13 @@ module bank_array_tb;
         plan(REQ_L0 + (lane_phase - 1) % N_LANES, 1'b0, lane_bank, $urandom_range(0, BANK_WORDS - 1), '0, 2'b00);
       end
 
+      // W only writes; it leaves half of its cycles idle
       if ($urandom_range(0, 1) == 0) begin
         plan(REQ_W, 1'b1, writer_bank, $urandom_range(0, BANK_WORDS - 1), random_word(), 2'b11);
         if (writer_bank == owner_bank) begin
           writer_wrote_owner_bank = 1'b1;
           writer_addr = next_addr[REQ_W];
         end
-      end else begin
-        plan(REQ_W, 1'b0, writer_bank, $urandom_range(0, BANK_WORDS - 1), '0, 2'b00);
       end
 
       // deliberate violations, for the runs that must fail
@@ -230,6 +229,10 @@ module bank_array_tb;
         end else if (break_mode == 2 && lane_phase != 0 && (owner_bank + next_slot) % 8 != 0) begin
           plan(REQ_S, 1'b0, lane_bank, 0, '0, 2'b00);
           $display("break: S and a lane request bank %0d in one cycle", lane_bank);
+          break_done = 1'b1;
+        end else if (break_mode == 3) begin
+          plan(REQ_W, 1'b0, writer_bank, 0, '0, 2'b00);
+          $display("break: W reads bank %0d", writer_bank);
           break_done = 1'b1;
         end
       end
@@ -248,11 +251,11 @@ module bank_array_tb;
       issue(cycle + 1);
     end
     req_valid <= next_valid;
-    req_write <= next_write;
+    req_write <= next_write[NUM_WRITERS-1:0];
     req_bank <= next_bank;
     req_addr <= next_addr;
-    req_wdata <= next_wdata;
-    req_wmask <= next_wmask;
+    req_wdata <= next_wdata[NUM_WRITERS-1:0];
+    req_wmask <= next_wmask[NUM_WRITERS-1:0];
   end
 
   // X5 registers: check data and latency
@@ -260,7 +263,7 @@ module bank_array_tb;
     read_entry_t entry;
     int latency;
     if (rst_n) begin
-      for (int requester = 0; requester < NUM_REQ; requester++) begin
+      for (int requester = FIRST_READER; requester < NUM_REQ; requester++) begin
         if (rdata_valid[requester]) begin
           if (pending_count[requester] == 0) begin
             $display("ERROR cycle %0d: requester %s got data without a read", cycle, requester_name(requester));
@@ -388,8 +391,8 @@ module bank_array_tb;
       end
     end
 
-    // latency of every requester to every bank
-    for (int requester = 0; requester < NUM_REQ; requester++) begin
+    // latency of every reader to every bank
+    for (int requester = FIRST_READER; requester < NUM_REQ; requester++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         if (latency_count[requester][bank] == 0) begin
           $display("ERROR requester %s never read bank %0d", requester_name(requester), bank);
@@ -408,7 +411,7 @@ module bank_array_tb;
     row = "requester";
     for (int bank = 0; bank < NUM_BANKS; bank++) row = {row, $sformatf("  bank%0d", bank)};
     $display("%s", row);
-    for (int requester = 0; requester < NUM_REQ; requester++) begin
+    for (int requester = FIRST_READER; requester < NUM_REQ; requester++) begin
       row = $sformatf("%-9s", requester_name(requester));
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         row = {row, $sformatf("  %1d (%2d)", latency_max[requester][bank], latency_count[requester][bank])};
@@ -417,7 +420,7 @@ module bank_array_tb;
     end
     $display("");
 
-    for (int requester = 0; requester < NUM_REQ; requester++) begin
+    for (int requester = FIRST_READER; requester < NUM_REQ; requester++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         $display("FIGURE latency_%s_%0d %0d", requester_name(requester), bank, latency_max[requester][bank]);
       end
@@ -429,7 +432,7 @@ module bank_array_tb;
       errors++;
     end
     if (break_mode != 0) begin
-      $display("ERROR break=%0d: the access-rule assertion did not fire", break_mode);
+      $display("ERROR break=%0d: the crossbar assertion did not fire", break_mode);
       errors++;
     end
 

@@ -70,9 +70,7 @@ module dechirp_tb;
     .req_bank       (req_bank),
     .req_addr       (req_addr),
     .req_wdata      (req_wdata),
-    .req_wmask      (req_wmask),
-    .rdata          (64'd0),
-    .rdata_valid    (1'b0)
+    .req_wmask      (req_wmask)
   );
 
   always #(PERIOD_NS / 2.0) clk = ~clk;

@@ -28,11 +28,8 @@ module path_lane_tb;
   logic signed [15:0] y_q [N_LANES];
 
   logic        req_valid [N_LANES];
-  logic        req_write [N_LANES];
   logic [2:0]  req_bank [N_LANES];
   logic [8:0]  req_addr [N_LANES];
-  logic [63:0] req_wdata [N_LANES];
-  logic [1:0]  req_wmask [N_LANES];
   logic [63:0] rdata [N_LANES];
   logic        rdata_valid [N_LANES];
   logic [2:0]  slot_cycle;
@@ -54,11 +51,8 @@ module path_lane_tb;
       .y_i         (y_i[l]),
       .y_q         (y_q[l]),
       .req_valid   (req_valid[l]),
-      .req_write   (req_write[l]),
       .req_bank    (req_bank[l]),
       .req_addr    (req_addr[l]),
-      .req_wdata   (req_wdata[l]),
-      .req_wmask   (req_wmask[l]),
       .rdata       (rdata[l]),
       .rdata_valid (rdata_valid[l]),
       .slot_cycle  (slot_cycle)
@@ -100,7 +94,7 @@ module path_lane_tb;
           $display("lane %0d: request in cycle %0d breaks the access rule (bank %0d, t %0d)", l, cycle, req_bank[l], slot_cycle);
           errors++;
         end
-        if (req_write[l] || req_bank[l] != channel || req_addr[l] >= 9'(WORK_BASE)) begin
+        if (req_bank[l] != channel || req_addr[l] >= 9'(WORK_BASE)) begin
           $display("lane %0d: bad request bank %0d address %0d", l, req_bank[l], req_addr[l]);
           errors++;
         end
