@@ -586,3 +586,52 @@ floorplan database, whose tie cells still sit at the core's corner before
 placement, fails utilization and keep-out; a copy of a placed database with a
 bank turned, two pads swapped, a cell moved into the keep-out and one scan link
 cut fails banks, pad sides, band pads, keep-out and scan chains.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes from the final
+database into ``build/chip/handoff/`` (``HANDOFF_DIR``), and each view has a
+target of its own (``handoff-gds``, ``handoff-lef``, ``handoff-liberty``,
+``handoff-netlist``, ``handoff-spef`` and ``handoff-sdc``). The views are
+rebuilt after every run of the ``final`` stage. With ``HANDOFF_NO_DEPS=1``
+they are built from the ``6_final.odb`` and ``6_final.gds`` in place, without
+the stage. Every OpenROAD view is written by ``flow/handoff_view.tcl`` in a
+session of its own. The platform's OpenRCX rules hold one RC corner, so the
+three SPEF files carry the same parasitics. Each timing model is built by
+``write_timing_model`` in a session that loads only its corner's standard-cell,
+I/O and SRAM Liberty, reads the functional constraints with the clock tree
+built and the clocks propagated, and reads that corner's SPEF. The board driver
+(``set_driving_cell``) is left out of that session, because the timer would add
+its delay to every input arc and the model's user applies a driver of their
+own. Note that the model builder makes clocked arcs only for clocks that are
+defined on ports. The output bus (``out_data``, ``out_valid`` and ``out_sop``)
+is launched by ``out_clk_int``, which is generated inside the chip, so these
+outputs have no arcs in the Liberty, and ``out_clk`` has arcs against its own
+clock only. Their timing is given by the SDC, against ``out_clk``.
+
+===============================  ===============================================
+file                             content
+===============================  ===============================================
+``duckweed_chip.gds``            final layout with the kit's seal ring and
+                                 metal fill (a copy of ``6_final.gds``)
+``duckweed_chip.lef``            abstract: die outline, signal and supply pins
+                                 on the TopMetal2 bond pads, and every layer
+                                 obstructed over the occupied area
+                                 (``-bloat_occupied_layers``)
+``duckweed_chip_slow.lib``,      timing model in functional mode at 1.08 V and
+``duckweed_chip_typ.lib``,       125 C, 1.20 V and 25 C, and 1.32 V and -40 C
+``duckweed_chip_fast.lib``       (the SRAM's fast view is at -55 C)
+``duckweed_chip.v``              flat netlist without supply pins; fillers, I/O
+                                 fillers, corners and bond pads are left out,
+                                 antenna diodes are kept, since the SPEF names
+                                 their pins
+``duckweed_chip_pwr.v``          the same netlist with supply ports and pins
+                                 (``-include_pwr_gnd``)
+``duckweed_chip_slow.spef``,     parasitics extracted from the routed layout
+``duckweed_chip_typ.spef``,      with the platform's rules, one file for each
+``duckweed_chip_fast.spef``      timing corner
+``duckweed_chip_func.sdc``,      each mode's constraints as the timer reads them
+``duckweed_chip_shift.sdc``      on the final database, with propagated clocks
+``logs/``                        one log for each OpenROAD session
+===============================  ===============================================

@@ -1,11 +1,23 @@
-# After the clock tree: bank clock pins, constraints again, timing repair
+# After the clock tree: bank clock buffers, fanout split, constraints again, timing repair
 
-# Bank clock pins on the register tree
-# Each bank's A_CLK joins the leaf net that clocks most of its D4 registers
-# (the flops on A_DOUT nets), so the bank and D4 share a tree level. A leaf of
-# eight sinks is already at the kit's fanout limit, so a fuller leaf hands the
-# pin to the net above its buffer.
 set block [ord::get_db_block]
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Bank clock buffers
+# Each bank's A_CLK gets a buffer of its own beside the pin, fed from the net
+# above the leaf buffer that clocks most of its D4 registers (the flops on
+# A_DOUT nets). The bank and D4 then sit one buffer below the same branch.
+# Sharing the leaf would break the fanout limit of 8, and hanging the pin on
+# the branch net itself gave it a long, slow wire.
+set bank_index 0
 foreach entry $::bank_clock_pins {
   lassign $entry name root_name
   set bank [$block findInst $name]
@@ -25,18 +37,97 @@ foreach entry $::bank_clock_pins {
     utl::error FLW 41 "post_cts: no D4 register found for $name"
   }
   set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get leaves]] 0]
-  set net [$block findNet $leaf]
-  set fanout [expr {[llength [$net getITerms]] - 1}]
-  if {$fanout >= 8} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [[[$iterm getInst] findITerm A] getNet]
-      }
+  set leaf_buffer [driver_inst [$block findNet $leaf]]
+  if {$leaf_buffer eq "NULL"} {
+    utl::error FLW 42 "post_cts: D4 leaf $leaf of $name has no driver"
+  }
+  set branch [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "bank_clock_buffer_$bank_index"]
+  set clock_net [odb::dbNet_create $block "bank_clock_$bank_index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $clock_net
+  [$bank findITerm A_CLK] connect $clock_net
+
+  # In the corridor in front of the pin; legalized below
+  set pin [[$bank findITerm A_CLK] getBBox]
+  set bank_box [$bank getBBox]
+  set master [$buffer getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  if {[$pin yMin] - [$bank_box yMin] < [$bank_box yMax] - [$pin yMax]} {
+    set y [expr {[$bank_box yMin] - 2 * [$master getHeight]}]
+  } else {
+    set y [expr {[$bank_box yMax] + [$master getHeight]}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  set branch_fanout [expr {[llength [$branch getITerms]] - 1}]
+  puts "post_cts: $name clocked by [$buffer getName] from [$branch getName] (D4 leaf $leaf, branch fanout $branch_fanout)"
+  if {$branch_fanout > 8} {
+    utl::warn FLW 43 "post_cts: [$branch getName] drives $branch_fanout pins"
+  }
+  incr bank_index
+}
+
+# Clock fanout
+# The tree builder keeps leaves to the cluster size, but a small tree (the SPI
+# clock, 73 sinks) came out with a root buffer driving 16 pins. Such a buffer
+# is cloned, each copy fed from the same net, and its sinks shared out by x so
+# that no copy drives more than the kit's limit of 8.
+set max_fanout 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_inst $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list [lindex [$iterm getAvgXY] 1] $iterm]
     }
   }
-  [$bank findITerm A_CLK] connect $net
-  puts "post_cts: $name clocked by [$net getName] (D4 leaf $leaf, $fanout sinks)"
+  set count [llength $sinks]
+  if {$count <= $max_fanout} {
+    continue
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set copies [expr {($count + $max_fanout - 1) / $max_fanout}]
+  set share [expr {($count + $copies - 1) / $copies}]
+  set input [[$driver findITerm A] getNet]
+  for {set copy 1} {$copy < $copies} {incr copy} {
+    set clone [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split_$copy"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_split_$copy"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm X] connect $clone_net
+    set part [lrange $sinks [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+    set x_sum 0
+    set y_sum 0
+    foreach entry $part {
+      set iterm [lindex $entry 1]
+      lassign [$iterm getAvgXY] ok x y
+      incr x_sum $x
+      incr y_sum $y
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$x_sum / [llength $part]}] [expr {$y_sum / [llength $part]}]
+    $clone setPlacementStatus PLACED
+  }
+  puts "post_cts: [$driver getName] drove $count pins, now [expr {$copies}] buffers of at most $share"
+  incr split
 }
+puts "post_cts: $split clock buffers split for fanout"
+
+# Legal places and supplies of the new buffers
+detailed_placement
+global_connect
 
 # Constraints with the tree built
 # ORFS clears SDC_FILE before this step, so the path comes under our own name.
@@ -47,7 +138,10 @@ estimate_parasitics -placement
 puts [format "post_cts: before repair, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Setup and hold repair at both corners
+# Slew, capacitance and fanout, then setup and hold at both corners
+# Routed nets beside the banks came out up to three times the capacitance that
+# placement estimates gave, so the limits are held with a fifth in reserve.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
 repair_timing_helper
 
 # Hold repair again, without the divided clock's paths

@@ -14,7 +14,12 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(EXTRACT_RULES)]} {
+  # The timer takes extracted parasitics only from a SPEF; without this round
+  # trip it kept placement estimates, which read route-1 2.8 ns too well.
   extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+  set spef [file rootname $::env(STAGE_DB)]_$::env(CORNER_NAME).spef
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } else {
   estimate_parasitics -placement

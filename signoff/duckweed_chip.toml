@@ -71,9 +71,11 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
-from = ["u_core/u_adc_if/u_fifo/wr_gray", "u_core/u_adc_if/u_fifo/rd_gray", "u_core/u_adc_if/overflow_toggle",
-        "u_core/u_spi_target/request_toggle", "u_core/u_spi_target/ack_toggle", "spi_cs_n"]
-reason = "Gray pointers of the ADC FIFO, the overflow toggle, the SPI request and acknowledge toggles and chip select"
+from = ["u_core/u_adc_if/u_fifo/wr_gray", "u_core/u_adc_if/u_fifo/wr_bin[4]", "u_core/u_adc_if/u_fifo/rd_gray",
+        "u_core/u_adc_if/overflow_toggle", "u_core/u_spi_target/request_toggle", "u_core/u_spi_target/ack_toggle",
+        "spi_cs_n"]
+reason = """Gray pointers of the ADC FIFO, the overflow toggle, the SPI request and acknowledge toggles and chip
+select; the Gray pointer's top bit equals the binary count's, and synthesis keeps one register for both"""
 
 [[crossing]]
 scheme = "qualified"
@@ -81,8 +83,19 @@ modes = ["func"]
 from = ["u_core/u_adc_if/u_fifo/memory", "u_core/u_spi_target/held_*", "u_core/u_spi_target/read_hold"]
 reason = "FIFO words read after their pointer crossed; SPI fields held until the next request or acknowledge"
 
+# The SPI target's registers are cleared by rst_n directly. spi_sclk does not
+# run while rst_n rises: the interface requires 60 ns from the release to the
+# first SCLK edge, so no synchroniser is needed.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core/u_spi_target/*"]
+reason = "asynchronous clear of the SPI target; SCLK is stopped at release (SPI reset recovery of 60 ns)"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n"]
-reason = "chip reset, asserted asynchronously and released through a synchroniser in each domain"
+from = ["rst_n", "u_core/u_regfile/adc_soft_reset_req"]
+reason = """chip reset and the ADC soft reset (CONTROL register), asserted asynchronously and released through a
+synchroniser in each domain"""

@@ -1,0 +1,33 @@
+# Hold repair in scan shift mode, after the tree and the functional repair
+# In shift mode test_mode gives every domain clk_core, so paths that cross
+# between asynchronous domains in function (the ADC FIFO pointers, the SPI
+# toggles, chains passing from one tree to another) are timed on one clock and
+# need hold of their own. The flow's other steps time the functional mode
+# alone, so this step reads the shift constraints in a session of its own and
+# repairs hold at both corners. Setup in shift mode has 40 ns.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+puts [format "shift_hold: before repair, setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# The margin of 0.1 ns allows for routed wires, which placement estimates miss
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts [format "shift_hold: after repair, setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
