@@ -25,8 +25,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py \
   $(addprefix flow/,protect_cells.tcl pad_ring.tcl tracks.tcl fastroute.tcl floorplan.tcl \
   scan_replace.tcl macro_place.tcl pdn.tcl)
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/cts.tcl flow/post_cts.tcl
-GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl
+CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
+GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 ROUTE_INPUTS = flow/route.mk
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
@@ -42,7 +42,7 @@ GLOBAL_ROUTE_HASH = $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_INPUTS))
 ROUTE_HASH = $(call content_hash,$(GLOBAL_ROUTE_HASH),$(ROUTE_INPUTS))
 FINAL_HASH = $(call content_hash,$(ROUTE_HASH),)
 
-.PHONY: synth floorplan global_place place cts global_route route final flow-ci flow-check flow-report flow-image flow-timing
+.PHONY: synth floorplan global_place place cts global_route route final flow-ci flow-check flow-report flow-image flow-timing flow-clocks
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -91,12 +91,15 @@ $(STAMPS)/place-%: | $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 	cp $(ORFS_RESULTS)/3_place.sdc $(CHIP_DIR)/placed.sdc
 	$(call restamp,place $(LATE_STAGES))
 
-# Clock tree, then setup and hold repair at both corners (flow/post_cts.tcl)
+# Clock tree, then setup and hold repair at both corners (flow/post_cts.tcl),
+# then hold in shift mode (flow/shift_hold.tcl)
 $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-4_1_cts do-4_cts
+	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $(ORFS_RESULTS)/4_cts.odb $(CHIP_DIR)/cts.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(CHIP_DIR)/cts.sdc
 	cp $(ORFS_LOGS)/4_1_cts.log $(CHIP_DIR)/cts.log
+	cp $(ORFS_LOGS)/4_2_shift_hold.log $(CHIP_DIR)/shift_hold.log
 	$(call restamp,cts global_route route final)
 
 # Global route; the congestion report lists each overflowed edge
@@ -172,3 +175,15 @@ flow-timing:
 	  SDC=$(abspath flow/sdc/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_splash -exit -threads 2 flow/report_corner.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^\[WARNING STA' | tee $(CHIP_DIR)/timing_$(STAGE)_$(CORNER).txt
+
+
+# Clock latency and skew of a stage's database, one corner: make flow-clocks STAGE=cts CORNER=slow [SPEF=...]
+flow-clocks:
+	CORNER_NAME=$(CORNER) CORNER_LIBS="$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(SLOW_LIBS))" \
+	  STAGE_DB=$(CHIP_DIR)/$(STAGE).odb SDC=$(abspath flow/sdc/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(SPEF),SPEF=$(abspath $(SPEF))) \
+	  $(OPENROAD) -no_splash -exit -threads 2 flow/report_clocks.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING STA' | tee $(CHIP_DIR)/clocks_$(STAGE)_$(CORNER).txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+include flow/handoff.mk

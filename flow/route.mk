@@ -9,17 +9,21 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/flow/sdc/func.sdc
 
+# Shift-mode hold repair, in a session of its own after the tree (flow/shift_hold.tcl)
+export SHIFT_SDC = $(PROJECT_DIR)/flow/sdc/shift.sdc
+
 # Timing repair runs in POST_CTS_TCL, after the constraints are read again with
 # the tree built, so that port delays follow the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
-# Timing is repaired once, after the tree. Global-route parasitics read setup
-# about 0.6 ns worse than the extracted layout does, so a second repair here
-# would add cells for misses that are not there.
+# The stock repair after global route is replaced by our own hook, which
+# repairs the functional mode's hold without the divided clock's false misses.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 
 # A few overflows left after 30 rounds go to the detailed router, which
 # resolves them locally, instead of stopping the flow; the log gives the count.

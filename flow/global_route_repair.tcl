@@ -1,0 +1,47 @@
+# After global route: repair with the global router's wires, then route the changes
+# Placement estimates take a net's Steiner tree, but nets beside the banks are
+# routed around them at up to three times that length. Route-1 showed slews of
+# up to 8.6 ns and 1,197 slew misses at sign-off that no earlier repair had
+# seen, so slew, capacitance, fanout, setup and hold are repaired here once more
+# against the global routes.
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts [format "global_route_repair: before repair, setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Slew, capacitance and fanout
+# The limits keep a fifth in reserve for the difference between the global
+# routes' estimate and extraction.
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Setup, with margin for the extraction
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose
+
+# Hold at both corners, without the divided clock's paths (see flow/post_cts.tcl)
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_connect
+
+# Antennas, after the repair so that the new nets are covered too. Run inside
+# the stock step, ahead of this hook, the repair left the resizer with
+# inconsistent parasitics (EST-0104).
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+puts [format "global_route_repair: after repair, setup %.3f ns, hold %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_check_types -max_slew -max_capacitance -max_fanout
+report_tns -digits 3
