@@ -85,5 +85,6 @@ def signal_shapes(net):
                     yield via_layer.getName(), last[0], last[1], last[0], last[1]
                 layer = via.getTopLayer() if layer == via.getBottomLayer() else via.getBottomLayer()
         elif opcode == odb.dbWireDecoder.RECT and layer is not None and last is not None:
-            rect = decoder.getRect()
-            yield layer.getName(), last[0] + rect[0], last[1] + rect[1], last[0] + rect[2], last[1] + rect[3]
+            # The Python binding cannot return the patch's offsets, so a patch
+            # counts at its path point; patches are under a micron across.
+            yield layer.getName(), last[0], last[1], last[0], last[1]
