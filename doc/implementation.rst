@@ -427,12 +427,18 @@ and buffers every 100 um on long branches (``CTS_BUF_DISTANCE``).
 
 The tree builder would give the eight banks a tree of their own, balanced apart
 from the registers. ``flow/cts.tcl`` therefore disconnects each bank's A_CLK
-before the tree is built, and ``flow/post_cts.tcl`` joins it afterwards to the
-leaf net that clocks most of the bank's D4 registers. A leaf that already has 8
-sinks hands the pin to the net above its buffer, which clocks the bank one
-buffer (about 0.1 ns) ahead of D4. The read gains that time, and the short
-paths from the B2 registers into the macro lose it. In run ``cts-3335862d`` seven banks went
-to the net above their D4 leaf and bank 5 to its leaf (6 sinks).
+before the tree is built. ``flow/post_cts.tcl`` then finds the leaf buffer that
+clocks most of the bank's D4 registers and adds a buffer of the same size
+beside the bank's A_CLK pin, fed from the net above that leaf buffer. The bank
+and its D4 registers then sit one buffer below the same branch. Route-1 had
+instead joined a bank to its D4 leaf, or to the branch net above it when the
+leaf already had 8 sinks; banks 1 and 3 then shared one branch net, whose long
+wire gave bank 1 a clock slew of 290 ps at sign-off (limit 150 ps).
+
+The tree builder keeps its leaves to 8 sinks, but a small tree can come out
+with a fuller root: the SPI clock's (73 sinks) drove 16 pins. ``post_cts.tcl``
+clones any clock buffer that drives more than 8 pins, feeds every copy from the
+same net and shares the sinks out by position.
 
 Timing is not repaired in the tree step itself (``SKIP_CTS_REPAIR_TIMING``).
 ``flow/post_cts.tcl`` sets ``clock_tree_built``, reads the functional
@@ -445,7 +451,16 @@ the slow corner at the fast one as well, which shows hold misses of up to
 until it stops on them; a session with the fast corner alone finds those paths
 met by +0.31 ns. A second hold pass therefore runs with those paths held out,
 for the rest (the first scan cells behind the scan_in pads), and the
-constraints are then restored.
+constraints are then restored. ``repair_design`` runs ahead of the timing
+repair, with a fifth of the slew and capacitance limits in reserve.
+
+Scan shift mode gives every domain clk_core, so paths that cross between the
+asynchronous domains in function (the FIFO pointers and toggles into their
+synchronisers, and chains that pass from one tree to another) are timed on one
+clock there, and need hold of their own. ``flow/shift_hold.tcl`` runs after
+the tree step in an OpenROAD session of its own (ORFS's ``run`` target), reads
+the shift constraints, repairs hold at both corners with a margin of 0.1 ns
+and writes the database back for the global route.
 
 Run ``cts-3335862d``, judged one corner at a time (``make flow-timing``,
 placement parasitics):
@@ -506,14 +521,22 @@ global_route-e34448c5, tree built         30      0.65, 0.25,     0         5.51
 
 With the tree built, 54 overflows were again at the spine ends of corridor C2
 (39 in the corridor, 13 over the bank edges beside it); with Metal3 at 0.25
-none remain (global route 3 min 50 s on 6 threads). The stage's antenna repair
-then found 190 violations and cleared them with 190 jumpers and 69 diodes in
-five rounds. A few overflows that remain after 30 rounds in a later run are
-left to the detailed router rather than stopping the flow
-(``-allow_congestion``); the stage's log gives the count. Timing is not
-repaired again at this step (``SKIP_INCREMENTAL_REPAIR``), since setup was met
-with +0.49 ns after the tree and extraction after routing gave +1.09 ns; hold,
-however, needs it (see below).
+none remain (global route 3 min 50 s on 6 threads).
+
+Placement estimates take each net's Steiner tree, but beside the banks the
+router takes nets round the macros: on route-1 the nets longer than 200 um
+were routed at 1.39 times their half-perimeter, and a D4 register's output
+that placement put at 0.19 pF was 2.85 mm and 0.58 pF long after routing. At
+sign-off route-1 then had 1,197 slew misses, and setup read -2.76 ns where the
+estimates had promised margin. ``flow/global_route_repair.tcl`` therefore
+repairs once more after global route, against the global routes themselves
+(``estimate_parasitics -global_routing``): slew, capacitance and fanout with
+a fifth of each limit in reserve, setup with 0.3 ns of margin, and hold at both
+corners without the divided clock's false misses, each followed by an
+incremental route of the changed nets. Antenna repair follows, in the same
+hook: run in the stock step ahead of it, it left the resizer with
+inconsistent parasitics (EST-0104), so the stock step's own repair is off
+(``SKIP_ANTENNA_REPAIR``).
 
 Detailed route and finishing
 ----------------------------

@@ -434,3 +434,11 @@ The pad ring has 19 pads a side: ADC on the west, output bus and SPI on the
 east, clock, reset, test and scan outputs on the north, scan inputs and three
 front-end placeholders on the south. Sizes and margins are derived in the
 floorplan section of the implementation notes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f736f7b``, the change that gave the crossbar's
+write paths to the writers alone and its return paths to the readers alone.
+Every later change under ``rtl/`` names, in its commit message, the report,
+the review finding or the failing test that calls for it.

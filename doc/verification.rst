@@ -9,7 +9,7 @@ compares every output packet with the reference model's cases in
 specification, not from the RTL. It runs in Verilator (``--binary --timing``),
 one run per ``+test=NAME``, and its last line is ``BENCH PASS`` or
 ``BENCH FAIL``. Unit benches in ``tb/unit/`` cover what the ports cannot
-reach, such as the bank latency of every requester.
+reach, such as the bank latency of every requester that reads (the search and the lanes; the input writer only writes).
 
 How the bench drives the chip
 -----------------------------
