@@ -12,7 +12,7 @@ ORFS_WORK = $(CHIP_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/duckweed_chip/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/duckweed_chip/base
 ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/duckweed_chip/base
-LATE_STAGES = cts global_route route final
+LATE_STAGES = cts global_route route eco final
 STAMPS = $(CHIP_DIR)/stamps
 
 # ORFS sees none of this make's variables but the ones named here
@@ -28,6 +28,7 @@ PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/de
 CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 ROUTE_INPUTS = flow/route.mk
+ECO_INPUTS = flow/eco.tcl flow/sdc/func.sdc
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
 FLOORPLAN_ARGS = $$(cat $(CHIP_DIR)/floorplan.env)
@@ -40,9 +41,10 @@ PLACE_HASH = $(call content_hash,$(GLOBAL_PLACE_HASH),)
 CTS_HASH = $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 GLOBAL_ROUTE_HASH = $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_INPUTS))
 ROUTE_HASH = $(call content_hash,$(GLOBAL_ROUTE_HASH),$(ROUTE_INPUTS))
-FINAL_HASH = $(call content_hash,$(ROUTE_HASH),)
+ECO_HASH = $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+FINAL_HASH = $(call content_hash,$(ECO_HASH),)
 
-.PHONY: synth floorplan global_place place cts global_route route final flow-ci flow-check flow-report flow-image flow-timing flow-clocks
+.PHONY: synth floorplan global_place place cts global_route route eco final flow-ci flow-check flow-report flow-image flow-timing flow-clocks
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -51,6 +53,7 @@ place: $(STAMPS)/place-$(PLACE_HASH)
 cts: $(STAMPS)/cts-$(CTS_HASH)
 global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
+eco: $(STAMPS)/eco-$(ECO_HASH)
 final: $(STAMPS)/final-$(FINAL_HASH)
 
 # A stage drops its own older stamps and those of later stages, so going back
@@ -100,7 +103,7 @@ $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	cp $(ORFS_RESULTS)/4_cts.sdc $(CHIP_DIR)/cts.sdc
 	cp $(ORFS_LOGS)/4_1_cts.log $(CHIP_DIR)/cts.log
 	cp $(ORFS_LOGS)/4_2_shift_hold.log $(CHIP_DIR)/shift_hold.log
-	$(call restamp,cts global_route route final)
+	$(call restamp,cts global_route route eco final)
 
 # Global route; the congestion report lists each overflowed edge
 $(STAMPS)/global_route-%: | $(STAMPS)/cts-$(CTS_HASH)
@@ -109,14 +112,31 @@ $(STAMPS)/global_route-%: | $(STAMPS)/cts-$(CTS_HASH)
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(CHIP_DIR)/global_route.sdc
 	cp $(ORFS_LOGS)/5_1_grt.log $(CHIP_DIR)/global_route.log
 	-cp $(ORFS_REPORTS)/congestion.rpt $(CHIP_DIR)/congestion.rpt
-	$(call restamp,global_route route final)
+	$(call restamp,global_route route eco final)
 
 # Detailed route with antenna repair, then filler cells
 $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/routed.odb
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
-	$(call restamp,route final)
+	$(call restamp,route eco final)
+
+# ECO on the routed database (flow/eco.tcl): extraction in a session of its
+# own, then repair at three corners and routing of the changed nets. It reads
+# the route stage's copy, so a rerun starts again from the routed database.
+TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+ECO_ENV = TYP_LIB_FILES=\"$(TYP_LIB_FILES)\" ECO_SOURCE_DB=$(CHIP_DIR)/routed.odb ECO_SPEF=$(CHIP_DIR)/eco_start.spef \
+  ECO_CLOCK_PINS=$(CHIP_DIR)/eco_clock_pins.txt
+$(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
+	eval $(ECO_ENV) ECO_STEP=extract $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco_extract
+	eval $(ECO_ENV) ECO_STEP=repair $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
+	cp $(ORFS_LOGS)/5_4_eco.log $(CHIP_DIR)/eco.log
+	$(call restamp,eco final)
 
 # Final report and GDS, then the kit's seal ring and metal fill, for sign-off
 # filler.py fills only inside a seal ring, so the ring goes in first. Its
@@ -124,7 +144,7 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 # hour on a die of this size.
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
-$(STAMPS)/final-%: | $(STAMPS)/route-$(ROUTE_HASH)
+$(STAMPS)/final-%: | $(STAMPS)/eco-$(ECO_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(CHIP_DIR)/
 	. $(CHIP_DIR)/floorplan.env && set -- $$DIE_AREA && \
@@ -157,11 +177,14 @@ flow-report: place
 	  $(OPENROAD) -no_splash -exit -threads 2 flow/report_placement.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^\[WARNING STA' | tee $(CHIP_DIR)/placement_timing.txt
 
-flow-image: place
-	echo 'read_db $(CHIP_DIR)/placed.odb; write_def $(CHIP_DIR)/placed.def' > $(CHIP_DIR)/write_def.tcl
+# Picture of a stage's database: make flow-image [IMAGE_DB=6_final] [IMAGE_SIZE=640]
+IMAGE_DB ?= placed
+IMAGE_SIZE ?= 2000
+flow-image: $(if $(filter placed,$(IMAGE_DB)),place,final)
+	echo 'read_db $(CHIP_DIR)/$(IMAGE_DB).odb; write_def $(CHIP_DIR)/$(IMAGE_DB).def' > $(CHIP_DIR)/write_def.tcl
 	$(OPENROAD) -no_splash -exit $(CHIP_DIR)/write_def.tcl > /dev/null
-	klayout -b -r flow/layout_image.py -rd def_file=$(CHIP_DIR)/placed.def -rd lefs="$(LAYOUT_LEFS)" \
-	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(CHIP_DIR)/placed.png
+	klayout -b -r flow/layout_image.py -rd def_file=$(CHIP_DIR)/$(IMAGE_DB).def -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$(CHIP_DIR)/$(IMAGE_DB).png -rd size=$(IMAGE_SIZE)
 
 # One corner's timing of a stage's database after the tree: make flow-timing STAGE=cts CORNER=fast
 STAGE ?= cts

@@ -81,7 +81,8 @@ clock tree the clocks are ideal. Overflow is the global router's total.
    * - route-1
      - 67b2b27
      - detailed route, GDS with seal ring and metal fill
-     - +1.090 (extracted)
+     - +1.090 as reported, which was placement estimates; -1.778 extracted
+       (report corrected at commit 7e6f5aa)
      - 0.000
      - -0.424 slow, -0.193 fast (241 and 236 endpoints)
      - 0

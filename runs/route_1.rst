@@ -29,7 +29,13 @@ Timing
 ------
 
 ``make flow-timing STAGE=routed``, extracted with the platform's rules, one
-corner a session::
+corner a session. Correction, found while reading signoff-1: the report called
+``extract_parasitics`` but never loaded the result into the timer (that takes
+``write_spef`` and ``read_spef``), so the figures below are placement
+estimates. Read again with the extraction loaded (slow corner, commit
+``7e6f5aa``), the same database gives setup -1.778 ns, total -13.065 ns, and
+1,180 slew misses; the worst D4 output net is 2.85 mm long and carries
+0.58 pF, against 0.19 pF estimated. The figures as first reported::
 
    corner slow, extracted parasitics, routed.odb
    setup: worst 1.090 ns at u_core/u_bank_array/g_bank[1].u_bank/read_data[60]$_DFF_PN0_/D,
@@ -45,7 +51,7 @@ corner a session::
 figure                     after the tree   routed
                            (placement)      (extracted)
 =========================  ===============  ===============
-setup, slow                +0.492           +1.090
+setup, slow                +0.492           +1.090 (estimate)
 hold, slow                 +0.035           -0.424
 hold, fast                 +0.029           -0.193
 =========================  ===============  ===============

@@ -47,7 +47,7 @@ Failures, with the tool's worst item and our reading of the cause:
      - the same nets as the electrical misses: placement buffers
        (``sg13g2_buf_1``) left driving 200 to 470 fF over the bank array, so
        slews reach 2 to 3 ns. The flow's own routed timing (+1.090 ns) did not
-       show them; repair_design after the tree and after global route, with
+       show them, as it had not loaded its extraction (see route-1); repair_design after the tree and after global route, with
        the slew and capacitance limits, is the next step
    * - slack, recovery
      - -0.221 ns, core reset synchroniser to bank 6 B2 registers; 8 endpoints

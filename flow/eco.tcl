@@ -1,0 +1,177 @@
+# ECO on the routed database: the last slew, capacitance, setup and hold misses
+# The flow repairs against placement estimates and then against the global
+# routes; the detailed routes and their antenna diodes still move a few nets.
+# This stage extracts the routed chip, repairs it at all three corners against
+# the extraction, and reroutes only the nets that changed.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# Extraction, in a session of its own that writes no database, since
+# extract_parasitics drops the router's patches from the database it reads.
+# The typical corner alone is loaded, at which the clock-pin slew limit of
+# 150 ps holds: register clock pins above 120 ps are listed for a buffer.
+if {$::env(ECO_STEP) eq "extract"} {
+  foreach lib $::env(TYP_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(ECO_SOURCE_DB)
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
+  set slow_pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > 0.120} {
+      lappend slow_pins [get_full_name $pin]
+    }
+  }
+  set file [open $::env(ECO_CLOCK_PINS) w]
+  puts $file [join $slow_pins \n]
+  close $file
+  puts "eco: [llength $slow_pins] register clock pins above 120 ps at the typical corner"
+  exit
+}
+
+# Corners: the flow's slow and fast, and the typical one, whose pad limits
+# (the input pads' p2c transition) differ
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_SOURCE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Connections and places of every net, to find the nets that the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+  }
+  return [lsort $pins]
+}
+array set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set before([$net getName]) [net_signature $net]
+}
+
+# The global router follows every change from here on
+global_route -start_incremental
+
+# Clock pins with a slow edge
+# A few registers hang on a branch of the tree far from its buffer (rd_bin[1]
+# of the ADC FIFO 700 um away, 354 ps at the typical corner). Each gets a
+# buffer of its own beside it, fed from the same net.
+set clock_pins [split [string trim [read [open $::env(ECO_CLOCK_PINS)]]] \n]
+set index 0
+foreach name $clock_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "eco_clock_buffer_$index"]
+  set clock_net [odb::dbNet_create $block "eco_clock_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $clock_net
+  $iterm disconnect
+  $iterm connect $clock_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$buffer getName] drives $name from [$net getName]"
+  incr index
+}
+
+# Fillers out, for the new cells and the legalizer
+remove_fillers
+
+# The edits above come first: after estimate_parasitics, an edit made through
+# the database left the resizer with inconsistent parasitics (EST-0104).
+# Extracted parasitics for every net as routed. Nets that the repair changes
+# fall back to placement estimates, which the margins below allow for; the
+# sign-off extraction also reads 12 % more capacitance at the slow corner.
+estimate_parasitics -placement
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc report_state {label} {
+  puts [format "eco: %s, setup %.3f ns, hold %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  report_check_types -max_slew -max_capacitance -max_fanout
+}
+report_state "before repair"
+
+
+# With all three corners loaded, out_clk_int's latency up to its divider takes
+# the slow corner's value at the others, which shows false setup and hold
+# misses from clk_core into out_clk_int (see flow/post_cts.tcl); the sign-off,
+# one corner a session, finds those paths met. They are held out of the repair.
+set_false_path -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin 0.15 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# Nets to route again: every net whose pins or their places changed, and every
+# net on a bank pin. The banks' pins lie off the routing grid, and the router
+# stopped on the old short jogs into them when only some of those nets were
+# rerouted (DRT-1010 in an earlier ECO).
+set sram [[ord::get_db] findMaster $::env(SRAM_MASTER)]
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists before($name)] || $before($name) ne [net_signature $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $sram} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {$changed} {
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Timing of the result, on global-route and placement estimates for the
+# changed nets; the final report and sign-off extract it afresh
+report_state "after repair and routing"
