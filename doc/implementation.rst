@@ -556,41 +556,55 @@ covered.
 =====================================  ===========================================
 figure (run)                           value
 =====================================  ===========================================
-detailed route (route-6f246bb1)        0 violations after 19,910, 5,498 and more
-                                       in 25 min on 6 threads
-antenna repair after it                47 violations, 71 diodes; 4, 13 diodes;
-                                       then none
-route stage                            46 min, peak 5.2 GB
-signal wire                            4.21 m (Metal2 0.95, Metal3 1.57, Metal4
-                                       0.95, Metal5 0.72, TopMetal1 0.02)
-vias                                   468,341
-filler cells                           405,816
-final report, GDS, seal ring, fill     8 min (final-46eba3a3)
+detailed route (route-2)               0 violations, antenna clean after five
+                                       rounds of repair, 56 min on 6 threads
+signal wire (route-2)                  3.74 m (Metal2 0.91, Metal3 1.40, Metal4
+                                       0.86, Metal5 0.54, TopMetal1 0.03)
+vias (route-2)                         454,016
+final report, GDS, seal ring, fill     about 8 min
 =====================================  ===========================================
 
-Timing of ``routed.odb`` (``make flow-timing STAGE=routed``), extracted with
-the platform's rules, one corner a session:
+Timing of ``6_final.odb`` of route-2 (``make flow-timing STAGE=6_final``),
+extracted with the platform's rules, one corner a session. The report loads
+the extraction through a SPEF; route-1's report had not, and its +1.090 ns was
+a placement estimate.
 
 ==================  ==========  ==================================================
-check               worst (ns)  endpoints below zero, total, where
+check               worst (ns)  endpoints below zero, where
 ==================  ==========  ==================================================
-setup, slow         +1.090      none (worst: a D4 register of bank 1)
-setup, fast         +3.487      none
-hold, slow          -0.424      241, -26.0 ns; bank inputs A_DIN first
-hold, fast          -0.193      236, -8.9 ns; bank-register scan inputs and A_DIN
+setup, slow         +0.277      none (a crossbar write-data register)
+setup, fast         +3.237      none
+hold, slow          -0.055      3, a bank's A_DIN
+hold, fast          -0.000      1, a bank's A_DIN
 ==================  ==========  ==================================================
 
-Hold is repaired once, after the tree, on placement parasitics, where these
-paths had +0.03 ns. The bank's hold time on A_DIN is 1.03 ns at the slow corner,
-against a path of 0.63 ns from B2, so the check turns on the clock skew between
-B2 and A_CLK: after routing, bank 3's A_CLK arrives 0.13 ns after its B2
-register's clock (1.835 against 1.703 ns), and the slack falls to -0.424 ns.
-Hold therefore needs a repair on routed parasitics (the global-route stage's
-own repair, or a repair on the routed database), and A_CLK is better joined
-ahead of both B2 and D4 than to D4's leaf alone. A repair on the routed
-database closed hold in its own session (272 endpoints to +0.03 ns), but the
-detailed router then stopped on the short diagonal wires that join the banks'
-off-track pins (DRT-1010); those nets' wires have to be removed as well.
+ECO on the routed database
+--------------------------
+
+``make eco`` (``flow/eco.tcl``) runs between the detailed route and the final
+report, on a copy of the routed database, so that a rerun starts from the
+route again. A first OpenROAD session loads the typical corner alone, extracts
+the chip and writes the SPEF, and lists every register clock pin whose slew
+exceeds 120 ps. That session writes no database, because extraction drops the
+router's patches from the database it reads. The second session gives each
+listed clock pin a buffer of its own beside its register, fed from the same
+net, then reads the SPEF at all three corners and repairs slew, capacitance
+and fanout (a fifth of each limit in reserve), setup (0.15 ns of margin) and
+hold (0.05 ns). The typical corner is loaded here since its pad limits differ
+(the input pads' ``p2c`` transition). The divided clock's false misses are held
+out as in the tree step. The nets whose pins or cell places changed are
+rerouted, together with every net on a bank pin, since the router had stopped
+on the old short jogs into the banks' off-grid pins when only some of them
+were rerouted. Antenna repair and detailed route then repeat until clean, and
+the fillers go back in.
+
+On route-2 (ECO of commit ``594a186``) the first session listed 7 clock pins,
+the worst 354 ps (``rd_bin[1]`` of the ADC FIFO, hung on a tree branch 700 um
+from its buffer). The repair found 74 slew, 58 capacitance and 9 fanout misses
+(44 buffers, 24 cells resized) and 20 hold endpoints (18 delay cells), and no
+setup miss at 0.15 ns of margin. 3,273 nets were rerouted: 5,643 router
+violations at the first pass, none after eight, then 21 antenna violations
+(35 diodes) and a clean route. The stage took about 16 minutes.
 
 Checks
 ------
@@ -608,7 +622,21 @@ utilization alone. Each check was seen to fail on a bad database: the
 floorplan database, whose tie cells still sit at the core's corner before
 placement, fails utilization and keep-out; a copy of a placed database with a
 bank turned, two pads swapped, a cell moved into the keep-out and one scan link
-cut fails banks, pad sides, band pads, keep-out and scan chains.
+cut fails banks, pad sides, band pads, keep-out and scan chains. On a routed
+database it also reads every signal wire: route-1's ``6_final.odb`` passes, and
+a copy with one signal wire added on TopMetal2 fails "routing layers" (1
+signal net above TopMetal1). This is the check that stands in for sign-off's
+routing top layer, which counts the bond pads' own TopMetal2 pins as nets
+above TopMetal1 (see the pending list).
+
+``flow/report_clocks.tcl`` (``make flow-clocks STAGE=... CORNER=...``, one
+corner a session, with an optional SPEF) reports every clock's insertion delay
+and skew over its registers' clock pins, and each bank's A_CLK against the
+mean arrival at its D4 registers. It fails when a bank clock pin, a D4
+register or a clock arrival is missing: run on ``cts.odb`` with constraints
+that define no clock, it stops with "no clock arrival" at the first D4
+register. The skew of the registers on port paths is measured by sign-off's
+clocks check, so the project has no script of its own for it.
 
 Hand-off views
 --------------

@@ -31,6 +31,20 @@ if {$::env(ECO_STEP) eq "extract"} {
   puts $file [join $slow_pins \n]
   close $file
   puts "eco: [llength $slow_pins] register clock pins above 120 ps at the typical corner"
+
+  # Input pads whose core-side output is near its limit of 1.2 ns. The
+  # placement estimate gives these nets no wire at all, so no earlier repair
+  # saw test_mode's 4 mm net (1.32 ns after route-2).
+  set slow_pads {}
+  foreach pin [get_pins -hierarchical u_pad_*/p2c] {
+    if {[get_property $pin slew_max] > 1.0} {
+      lappend slow_pads [get_full_name $pin]
+    }
+  }
+  set file [open $::env(ECO_PAD_PINS) w]
+  puts $file [join $slow_pads \n]
+  close $file
+  puts "eco: [llength $slow_pads] pad outputs above 1.0 ns at the typical corner"
   exit
 }
 
@@ -46,6 +60,7 @@ read_db $::env(ECO_SOURCE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set round $::env(ECO_ROUND)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -80,8 +95,8 @@ foreach name $clock_pins {
   set iterm [sta::sta_to_db_pin [get_pins $name]]
   set net [$iterm getNet]
   set inst [$iterm getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "eco_clock_buffer_$index"]
-  set clock_net [odb::dbNet_create $block "eco_clock_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "eco${round}_clock_buffer_$index"]
+  set clock_net [odb::dbNet_create $block "eco${round}_clock_$index"]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $clock_net
@@ -91,6 +106,32 @@ foreach name $clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "eco: [$buffer getName] drives $name from [$net getName]"
+  incr index
+}
+
+# Pad outputs with a slow edge
+# A buffer in the core row nearest the pad takes over all of the pad's loads.
+set core [$block getCoreArea]
+set pad_pins [split [string trim [read [open $::env(ECO_PAD_PINS)]]] \n]
+foreach name $pad_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "eco${round}_pad_buffer_$index"]
+  set buffered_net [odb::dbNet_create $block "eco${round}_pad_net_$index"]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $buffered_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$buffer getName] takes the loads of $name"
   incr index
 }
 
@@ -161,7 +202,7 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
@@ -170,7 +211,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(ECO_OUTPUT_DB)
 
 # Timing of the result, on global-route and placement estimates for the
 # changed nets; the final report and sign-off extract it afresh

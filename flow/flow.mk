@@ -29,6 +29,7 @@ CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flo
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl flow/sdc/func.sdc
+FINAL_INPUTS = flow/bond_nets.tcl
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
 FLOORPLAN_ARGS = $$(cat $(CHIP_DIR)/floorplan.env)
@@ -42,7 +43,7 @@ CTS_HASH = $(call content_hash,$(PLACE_HASH),$(CTS_INPUTS))
 GLOBAL_ROUTE_HASH = $(call content_hash,$(CTS_HASH),$(GLOBAL_ROUTE_INPUTS))
 ROUTE_HASH = $(call content_hash,$(GLOBAL_ROUTE_HASH),$(ROUTE_INPUTS))
 ECO_HASH = $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
-FINAL_HASH = $(call content_hash,$(ECO_HASH),)
+FINAL_HASH = $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
 .PHONY: synth floorplan global_place place cts global_route route eco final flow-ci flow-check flow-report flow-image flow-timing flow-clocks
 
@@ -121,21 +122,31 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
 	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl): extraction in a session of its
-# own, then repair at three corners and routing of the changed nets. It reads
-# the route stage's copy, so a rerun starts again from the routed database.
+# ECO on the routed database (flow/eco.tcl), in two rounds: each extracts the
+# chip in a session of its own, then repairs it at three corners and routes
+# the changed nets. The second round sees the first one's new routes
+# extracted. The stage reads the route stage's copy, so a rerun starts again
+# from the routed database.
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
-ECO_ENV = TYP_LIB_FILES=\"$(TYP_LIB_FILES)\" ECO_SOURCE_DB=$(CHIP_DIR)/routed.odb ECO_SPEF=$(CHIP_DIR)/eco_start.spef \
-  ECO_CLOCK_PINS=$(CHIP_DIR)/eco_clock_pins.txt
+# eco_round,ROUND,SOURCE,OUTPUT
+define eco_round
+	eval TYP_LIB_FILES=\"$(TYP_LIB_FILES)\" ECO_ROUND=$(1) ECO_SOURCE_DB=$(2) ECO_OUTPUT_DB=$(3) \
+	  ECO_SPEF=$(CHIP_DIR)/eco$(1).spef ECO_CLOCK_PINS=$(CHIP_DIR)/eco$(1)_clock_pins.txt \
+	  ECO_PAD_PINS=$(CHIP_DIR)/eco$(1)_pad_pins.txt ECO_STEP=extract \
+	  $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)_extract
+	eval TYP_LIB_FILES=\"$(TYP_LIB_FILES)\" ECO_ROUND=$(1) ECO_SOURCE_DB=$(2) ECO_OUTPUT_DB=$(3) \
+	  ECO_SPEF=$(CHIP_DIR)/eco$(1).spef ECO_CLOCK_PINS=$(CHIP_DIR)/eco$(1)_clock_pins.txt \
+	  ECO_PAD_PINS=$(CHIP_DIR)/eco$(1)_pad_pins.txt ECO_STEP=repair \
+	  $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)
+	cp $(ORFS_LOGS)/5_4_eco$(1).log $(CHIP_DIR)/eco$(1).log
+endef
+
 $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
-	eval $(ECO_ENV) ECO_STEP=extract $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco_extract
-	eval $(ECO_ENV) ECO_STEP=repair $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	  RUN_LOG_NAME_STEM=5_4_eco
+	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco1.odb)
+	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(ORFS_RESULTS)/5_route.odb)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
-	cp $(ORFS_LOGS)/5_4_eco.log $(CHIP_DIR)/eco.log
 	$(call restamp,eco final)
 
 # Final report and GDS, then the kit's seal ring and metal fill, for sign-off
@@ -145,6 +156,7 @@ $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 $(STAMPS)/final-%: | $(STAMPS)/eco-$(ECO_HASH)
+	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/bond_nets.tcl) RUN_LOG_NAME_STEM=5_5_bond_nets
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(CHIP_DIR)/
 	. $(CHIP_DIR)/floorplan.env && set -- $$DIE_AREA && \
