@@ -1,14 +1,21 @@
-# Timing of a placed database at the slow corner, with placement parasitics
-# Besides the worst slack, each bank's read path is given in its two halves
-# (macro clock to D4, D4 to the requesters' X5), and the board ports.
+# Timing of a database at the slow corner: placement parasitics, or a SPEF
+# after routing. Besides the worst slack, each bank's read path is given in its
+# two halves (macro clock to D4, D4 to the requesters' X5), and the board ports.
 
 foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(PLACED_DB)
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 proc worst {args} {
   set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1 -sort_by_slack]
