@@ -99,3 +99,43 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - DRC not reported
      - -
      - signoff-1
+   * - route-2
+     - f736f7b (RTL), 2905989 to 5fa6ae6 (flow)
+     - GDS with seal ring and metal fill, after a two-round ECO
+     - +0.768 (flow's extraction, slow)
+     - 0.000
+     - +0.136 slow (flow's extraction)
+     - 0
+     - 0 router violations, 0 antenna
+     - 1,033,978 um2 cells, utilization 52.9 %, 3.74 m of wire before the ECO
+     - route-2
+   * - signoff-2
+     - 2905989
+     - whole sign-off run before the ECO, stopped in DRC
+     - -0.327 (sign-off, slow, 1 endpoint)
+     - -0.327
+     - -0.006 fast, -0.036 slow
+     - -
+     - density: Activ 28.4 %, GatPoly 9.8 %, metal windows
+     - -
+     - signoff-2
+   * - signoff-3
+     - 594a186
+     - whole sign-off run after ECO round 1
+     - met (sign-off)
+     - 0.000
+     - met
+     - -
+     - see signoff-3
+     - -
+     - signoff-3
+   * - signoff-4
+     - 5fa6ae6
+     - whole sign-off run after the two-round ECO, recorded
+     - met (sign-off)
+     - 0.000
+     - met
+     - -
+     - see signoff-4
+     - -
+     - signoff-4
