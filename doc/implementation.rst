@@ -549,9 +549,16 @@ without the kit's decap cells. The bank LEF gives antenna values on its pins,
 so the router's antenna check sees them. ``make final`` writes the final
 report, ``6_final.odb`` and the GDS, then adds the kit's seal ring
 (``sealring.py``, at the die's outline) and its metal fill (``filler.py``) on
-Metal1 to TopMetal2. The fill's Activ and poly step is left out, as it runs for
-more than half an hour on a die of this size, so Activ density is not yet
-covered.
+Metal1 to TopMetal2. The fill's Activ and poly step is left out: on this die
+it ran for 23 minutes and was then stopped by the machine's memory limit at
+27 GB. The kit's density deck (signoff-2) therefore finds Activ at 28.4 %
+(minimum 35 %) and GatPoly at 9.8 % (minimum 15 %) over the die, seven
+800 um windows with Activ below 25 %, and windows of Metal1 to Metal5 below
+25 % over the routed logic south of the banks, where the metal fill finds
+little room. Before the final report, ``flow/bond_nets.tcl`` gives each of the
+three front-end placeholder pads a net to its bond pad: the pad ring's
+bond-pad step finds no net on a pad without a port, while the layout joins the
+two cells, which LVS read as shorts (signoff-3).
 
 =====================================  ===========================================
 figure (run)                           value
