@@ -636,6 +636,56 @@ signal net above TopMetal1). This is the check that stands in for sign-off's
 routing top layer, which counts the bond pads' own TopMetal2 pins as nets
 above TopMetal1 (see the pending list).
 
+``scripts/scan_flush.sh DATABASE FLOORPLAN_ENV`` (``make scan-flush`` on
+``global_place.odb``; work folder ``SCAN_FLUSH_DIR``, by default
+``build/scan``) checks that every chain shifts as traced. It takes each chain's
+length from the chain trace of ``scripts/check_floorplan.py``, which passes
+through every cell with one input A and one output X or Y (buffers of any size,
+the hold repair's ``sg13g2_dlygate4sd3_1``, and inverters, counting the links
+they invert), passes over other loads such as antenna diodes, and reports a net
+that reaches two scan inputs or none. It then shifts a single one and a random
+pattern through all eight chains at once in Icarus Verilog 13 with the kit's
+cell models, in test mode with a 40 ns clock; the bench reads scan_out and
+changes scan_in 30 ns after each rising edge, so that a chain that begins with
+falling-edge cells shifts as many cycles as it has cells. The script fails when
+the trace fails, a shift delay differs from the traced length, or a bit comes
+out wrong or unknown. A database before routing has no clock tree and is
+simulated with zero delays. A routed one is simulated with delays, since in
+zero delay the tree's buffers pass the clock edge in delta cycles and a cell
+deep in the tree samples a neighbour that has already shifted. OpenSTA writes
+an SDF at the typical corner from the platform's extraction, and the script
+annotates the cells that carry the shift clock or a scan bit (the fan-in of the
+clock nets, of the scan inputs and lockup latches, and of scan_out) with their
+input wires of 5 ps and more. While scan_en selects SCD no other delay changes
+what a scan cell samples, and Icarus searches the flat netlist for every SDF
+entry: annotating all cells took 22 minutes on route-2 before its second ECO
+round. Icarus runs the models' specify blocks but no timing checks (the delayed
+signals of ``$setuphold`` become copies of the pins), so each scan cell samples
+at its clock edge and a hold miss shows as a lost bit. Its SDF reader ends the
+annotation at a COND with ``&``, cannot annotate one bit of a vector port and
+splits a path at every dot, escaped or not. The script therefore leaves out the
+COND entries (the timer also writes each arc without its condition), the
+TIMINGCHECK entries and the banks' bus pins, and writes the instance names of
+generate blocks with underscores for their dots.
+
+On ``6_final.odb`` of route-2 after its two-round ECO (commit ``5fa6ae6``) the trace finds 8
+chains of 831 cells (6,648 scan cells, 3 lockup latches, and 511 hold delay
+cells and 63 buffers on the links). All eight shift in 831 cycles with the
+delays of 8,918 cells and 6,239 wires, and the script passes in 9 minutes: 45 s
+for the netlist and the SDF, 35 s for the trace, 20 s for the delay file and
+the compilation, 7 minutes 20 s for the annotation and the simulation. The
+worst shift-mode hold slack on a scan input at the typical corner is +0.151 ns
+(OpenSTA, same extraction, 50 ps of uncertainty and 5 % derates). When it still
+found buffers by a name pattern, the trace stopped at the first hold delay cell
+of every chain (chain 0 after 263 cells, chain 1 after 156, the others at their
+scan_in pad), since its pattern ``sg13g2_(buf|dlygate|inv)_`` needed an
+underscore right after ``dlygate``; and the netlist of the same database,
+simulated in zero delay, shifts chains 1 to 5 in 810 to 822 cycles. A copy of
+that database with chain 3 cut at the scan input of its 400th cell fails: the
+trace stops after 399 cells, scan_out[3] is unknown from the first shift, and
+the script ends with "SCAN FLUSH FAIL: the chain trace does not pass". On
+``global_place.odb`` of route-2 it passes in zero delay in 56 s.
+
 ``flow/report_clocks.tcl`` (``make flow-clocks STAGE=... CORNER=...``, one
 corner a session, with an optional SPEF) reports every clock's insertion delay
 and skew over its registers' clock pins, and each bank's A_CLK against the

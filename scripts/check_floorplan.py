@@ -217,29 +217,51 @@ def check_layers(block, findings):
                    f"{len(above)} signal nets above it")
 
 
-def scan_successors(block, net, chain, depth=0):
-    """Scan pins that a net reaches, through buffers and inverters: (kind, instance)."""
+def repeater_output(master):
+    """Output pin of a buffer, delay or inverter cell (one input A, one output X or Y), else None.
+
+    The masters are found by their pins, since timing repair and hold fixing
+    use every size and delay cell of the kit (sg13g2_dlygate4sd3_1 among them).
+    """
+    pins = {term.getName(): term.getIoType() for term in master.getMTerms()
+            if term.getSigType() not in ("POWER", "GROUND")}
+    if len(pins) != 2 or pins.get("A") != "INPUT":
+        return None
+    for output in ("X", "Y"):
+        if pins.get(output) == "OUTPUT":
+            return output
+    return None
+
+
+def scan_successors(block, net, chain, inverted=False, depth=0):
+    """Scan pins that a net reaches through buffers, delay cells and inverters:
+    (kind, instance, inverted). Other loads, antenna diodes among them, are not
+    scan inputs and are passed over."""
     found = []
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        master = inst.getMaster().getName()
+        master = inst.getMaster()
+        name = master.getName()
         pin = iterm.getMTerm().getName()
-        if master.startswith("sg13g2_IOPadOut") and pad_of_port(block, f"scan_out[{chain}]") == inst:
-            found.append(("end", inst))
-        elif master.startswith("sg13g2_sdf") and pin == "SCD":
-            found.append(("cell", inst))
-        elif master.startswith("sg13g2_dllrq") and pin == "D":
-            found.append(("latch", inst))
-        elif re.match(r"sg13g2_(buf|dlygate|inv)_", master) and pin == "A" and depth < 16:
-            output = inst.findITerm("Y" if "_inv_" in master else "X").getNet()
-            if output is not None:
-                found += scan_successors(block, output, chain, depth + 1)
+        if name.startswith("sg13g2_IOPadOut") and pad_of_port(block, f"scan_out[{chain}]") == inst:
+            found.append(("end", inst, inverted))
+        elif name.startswith("sg13g2_sdf") and pin == "SCD":
+            found.append(("cell", inst, inverted))
+        elif name.startswith("sg13g2_dllrq") and pin == "D":
+            found.append(("latch", inst, inverted))
+        elif pin == "A" and depth < 16:
+            output = repeater_output(master)
+            net_out = inst.findITerm(output).getNet() if output else None
+            if net_out is not None:
+                found += scan_successors(block, net_out, chain, inverted != (output == "Y"), depth + 1)
     return found
 
 
 def trace_chains(block, count):
-    """Scan cells of each chain, from scan_in to scan_out through lockup latches and buffers."""
+    """Scan cells of each chain, from scan_in to scan_out through lockup latches and buffers,
+    and the links that an odd number of inverters turns over."""
     lengths = []
+    inverting = []
     seen = set()
     problems = []
     for chain in range(count):
@@ -247,12 +269,15 @@ def trace_chains(block, count):
         net = pad.findITerm("p2c").getNet() if pad else None
         cells = 0
         ended = False
+        reported = len(problems)
         while net is not None:
             successors = scan_successors(block, net, chain)
             if len(successors) != 1:
                 problems.append(f"chain {chain} branches or stops after {cells} cells at {net.getName()}")
                 break
-            kind, inst = successors[0]
+            kind, inst, inverted = successors[0]
+            if inverted:
+                inverting.append(f"chain {chain} after {cells} cells")
             if kind == "end":
                 ended = True
                 break
@@ -263,20 +288,21 @@ def trace_chains(block, count):
                     break
                 seen.add(inst.getName())
             net = inst.findITerm("Q").getNet()
-        if not ended:
+        if not ended and len(problems) == reported:
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
         lengths.append(cells)
     total = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf"))
-    return lengths, total, problems
+    return lengths, total, problems, inverting
 
 
 def check_chains(block, count, findings):
-    lengths, total, problems = trace_chains(block, count)
+    lengths, total, problems, inverting = trace_chains(block, count)
     balanced = lengths and max(lengths) - min(lengths) <= max(1, 0.01 * max(lengths))
     complete = sum(lengths) == total
     findings.check("scan chains", balanced and complete and not problems,
-                   f"{count} chains of {lengths} cells, {sum(lengths)} of {total} scan cells"
-                   + (f"; {'; '.join(problems[:4])}" if problems else ""))
+                   f"{count} chains of {lengths} cells, {sum(lengths)} of {total} scan cells, "
+                   f"{len(inverting)} inverting links" + (f" ({'; '.join(inverting[:4])})" if inverting else "")
+                   + (f"; {'; '.join(problems[:8])}" if problems else ""))
 
 
 def main():

@@ -1,4 +1,7 @@
-// Scan flush of every chain of the placed netlist
+// Scan flush of every chain of a netlist written from the chip database
+// With +sdf=FILE the cell and wire delays of that file are annotated, so that
+// a netlist with its clock tree shifts as timed; without it the shift runs
+// with zero delays, which suits a netlist without a clock tree.
 `timescale 1ns / 1ps
 module scan_flush_tb;
 
@@ -50,19 +53,28 @@ module scan_flush_tb;
   initial clk_core = 1'b0;
   always #(SHIFT_PERIOD / 2) clk_core = ~clk_core;
 
-  // one shift: data in before the rising edge, scan_out read after it
+  // One shift: scan_out is read and scan_in changes 30 ns after the rising
+  // edge, 10 ns after the falling one. A chain that begins with falling-edge
+  // cells then takes each bit at the next falling edge, and one that begins
+  // with rising-edge cells at the next rising edge, so that the shift delay is
+  // the number of cells either way. Changed at the falling edge itself, the
+  // bit raced the first cell of such a chain.
+  localparam real STROBE = 30.0;
   task automatic shift(input logic [7:0] data, output logic [7:0] observed);
-    @(negedge clk_core);
-    scan_in = data;
+    @(posedge clk_core);
+    #(STROBE);
     observed = scan_out;
+    scan_in = data;
   endtask
 
   initial begin
     logic [7:0] observed;
     int cycle;
     string plusarg;
+    string sdf_file;
     int value;
     errors = 0;
+    if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
     for (int chain = 0; chain < CHAINS; chain++) begin
       plusarg = $sformatf("length%0d=%%d", chain);
       value = -1;
@@ -89,7 +101,8 @@ module scan_flush_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (observed[chain] === 1'b1 && measured_length[chain] < 0) measured_length[chain] = cycle;
         if (observed[chain] !== 1'b0 && observed[chain] !== 1'b1) begin
-          $display("ERROR chain %0d: scan_out unknown after %0d shifts", chain, cycle);
+          // reported once a chain
+          if (measured_length[chain] != -2) $display("ERROR chain %0d: scan_out unknown after %0d shifts", chain, cycle);
           errors++;
           measured_length[chain] = -2;
         end

@@ -16,9 +16,9 @@ The picture is the routed chip of run route-2 after its ECO: the eight banks in
 two columns at the north, the spine between them, the keep-out square at the
 south-west corner and the pad ring. The design is **not signed off**.
 The whole sign-off run on it (signoff-4) passes timing in both modes at every
-corner, clocks, crossings, equivalence, the bench on RTL and netlists,
-coverage, mutants, antenna, IR drop and power; what remains open is listed in
-`signoff/pending` and below.
+corner, clocks, crossings, equivalence, LVS, the bench on RTL, coverage,
+mutants and antenna; its DRC had not finished when this was written. What
+remains open is listed in `signoff/pending` and below.
 
 The RTL is frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"): every later RTL change names the report, finding or failing test
@@ -47,10 +47,10 @@ a session.
 | clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass | signoff-4 |
 | slew and capacitance | Liberty limits | 34 pins of slew and 21 of capacitance over at the slow corner, on nets routed round the banks; MISO's pad at 10.24 pF of its 10 pF tables | signoff-4 |
 | crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-4 |
-| IR drop per rail | 3 % | 0.67 % VDD, 0.65 % VSS (before the ECO's second round) | signoff-3 |
+| IR drop per rail | 3 % | 0.67 % VDD, 0.65 % VSS (before the ECO's second round and the placeholder pads' nets, which stop sign-off's power run) | signoff-3 |
 | routing | no overflow, no router violation | 0 overflow; 0 router and 0 antenna violations after the ECO | route-2 |
-| DRC and LVS by the kit's decks | clean | DRC_LVS | signoff-4 |
-| scan chains | 8, balanced within 1 % | 8 chains of 831 cells, traced in the placed database | route-2 |
+| DRC and LVS by the kit's decks | clean | LVS 26 of 26 items pass; DRC: density (Activ 28.4 %, GatPoly 9.8 %, 7 Activ and 22 metal windows under 25 %) and 973 markers of the recommended pad-exit rule Pad.fR; the main and latch-up decks had not finished | signoff-4 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | route-2 |
 | sign-off | SIGNOFF PASS | not signed off; open items in `signoff/pending` | signoff-4 |
 
 Run time per stage on 6 threads (route-2): synthesis 48 s, floorplan 9 s,
@@ -80,10 +80,11 @@ rules (the fill step leaves out Activ and poly, and the metal fill leaves the
 routed logic short of 25 % in 800 um windows); and three items where the
 sign-off command cannot serve the chip as it stands (`tool:` rows): the bond
 pads' own TopMetal2 pins counted as routing, for which
-`scripts/check_floorplan.py` stands in, and the power and IR runs and the
+`scripts/check_floorplan.py` stands in; the power and IR runs and the
 gate-level bench on the final netlist, which do not build once the front-end
-placeholder pads are netted to their bond pads, as LVS needs; no own stand-in
-is written for those yet. Three mutants survive, two of them in power-only
+placeholder pads are netted to their bond pads, as LVS needs (no own stand-in
+is written for those yet; they passed in signoff-3 without those nets); and the
+Liberty-view check, which counts those three analog nets as signal nets. Three mutants survive, two of them in power-only
 logic and one in a reset synchroniser's stage that no port shows (run record
 function-2).
 
