@@ -47,6 +47,7 @@ a session.
 | clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass | signoff-4 |
 | slew and capacitance | Liberty limits | 34 pins of slew and 21 of capacitance over at the slow corner, on nets routed round the banks; MISO's pad at 10.24 pF of its 10 pF tables | signoff-4 |
 | crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-4 |
+| power at the slow corner, workload run | - | the power check passed in signoff-3; its figure was not kept, as that run was stopped before writing its report, and signoff-4's power run does not build (see the pending list) | signoff-3 |
 | IR drop per rail | 3 % | 0.67 % VDD, 0.65 % VSS (before the ECO's second round and the placeholder pads' nets, which stop sign-off's power run) | signoff-3 |
 | routing | no overflow, no router violation | 0 overflow; 0 router and 0 antenna violations after the ECO | route-2 |
 | DRC and LVS by the kit's decks | clean | LVS 26 of 26 items pass; DRC: density (Activ 28.4 %, GatPoly 9.8 %, 7 Activ and 22 metal windows under 25 %) and 973 markers of the recommended pad-exit rule Pad.fR; the main and latch-up decks had not finished | signoff-4 |
@@ -68,24 +69,29 @@ coverage and mutants in CI, constraints for both modes, the floorplan, pad
 ring, power grid, scan, placement, clock tree, repair after global route,
 routing and the ECO stage, and `make handoff` (GDS, LEF, Liberty for slow,
 typical and fast each in a session of its own, netlist, SPEF per corner, SDC
-per mode). At sign-off, timing passes in both modes at all three corners, as
-do clocks, crossings, equivalence, the RTL and gate-level benches, antenna,
-the grid, placement and the macros.
+per mode). At sign-off (signoff-4), timing passes in both modes at all three
+corners, as do clocks, crossings, equivalence, LVS, the RTL bench, the
+gate-level bench on the synthesized netlist, antenna, the grid, placement and
+the macros. The scan chains shift on the final routed netlist
+(`scripts/scan_flush.sh`).
 
 Open, each with its figure in `signoff/pending`: slew and capacitance at the
 slow corner on nets that the router takes round the banks (three attempts,
 best 31 pins of slew); the MISO pad's load beyond the tables of every
 tri-state pad of the kit; the Activ, poly and metal density of the kit's fill
 rules (the fill step leaves out Activ and poly, and the metal fill leaves the
-routed logic short of 25 % in 800 um windows); and three items where the
-sign-off command cannot serve the chip as it stands (`tool:` rows): the bond
+routed logic short of 25 % in 800 um windows), and the recommended pad-exit
+rule at every bond pad; and items where the sign-off command cannot serve the
+chip as it stands (`tool:` rows): the bond
 pads' own TopMetal2 pins counted as routing, for which
 `scripts/check_floorplan.py` stands in; the power and IR runs and the
 gate-level bench on the final netlist, which do not build once the front-end
 placeholder pads are netted to their bond pads, as LVS needs (no own stand-in
 is written for those yet; they passed in signoff-3 without those nets); and the
-Liberty-view check, which counts those three analog nets as signal nets. Three mutants survive, two of them in power-only
-logic and one in a reset synchroniser's stage that no port shows (run record
+Liberty-view check, which counts those three analog nets as signal nets.
+The DRC of signoff-4 had not finished when this was written, so
+`runs/signoff.csv` is not yet recorded. Three mutants survive, two of them in
+power-only logic and one in a reset synchroniser's stage that no port shows (run record
 function-2).
 
 ## Layout of the repository
