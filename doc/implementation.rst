@@ -668,7 +668,7 @@ COND entries (the timer also writes each arc without its condition), the
 TIMINGCHECK entries and the banks' bus pins, and writes the instance names of
 generate blocks with underscores for their dots.
 
-On ``6_final.odb`` of route-2 after its two-round ECO (commit ``5fa6ae6``) the trace finds 8
+On ``6_final.odb`` of route-2 after its two-round ECO (commit ``8566517``) the trace finds 8
 chains of 831 cells (6,648 scan cells, 3 lockup latches, and 511 hold delay
 cells and 63 buffers on the links). All eight shift in 831 cycles with the
 delays of 8,918 cells and 6,239 wires, and the script passes in 9 minutes: 45 s

@@ -100,7 +100,7 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - signoff-1
    * - route-2
-     - f736f7b (RTL), 2905989 to 5fa6ae6 (flow)
+     - f736f7b (RTL), 2905989 to 8566517 (flow)
      - GDS with seal ring and metal fill, after a two-round ECO
      - +0.768 (flow's extraction, slow)
      - 0.000
@@ -130,7 +130,7 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - signoff-3
    * - signoff-4
-     - 5fa6ae6
+     - 8566517
      - whole sign-off run after the two-round ECO, recorded
      - met (sign-off)
      - 0.000

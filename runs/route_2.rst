@@ -93,7 +93,7 @@ it in route-2's ECO record below.
 ECO and the final database
 --------------------------
 
-``make eco`` (commit ``594a186``, then two rounds from commit ``5fa6ae6``) and
+``make eco`` (commit ``594a186``, then two rounds from commit ``8566517``) and
 ``make final``. Round 1 buffered 7 register clock pins (up to 354 ps at the
 typical corner) and test_mode's pad output, repaired 74 slew, 58 capacitance
 and 9 fanout misses and 20 hold endpoints, and rerouted 3,274 nets; round 2,

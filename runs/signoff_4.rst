@@ -3,7 +3,7 @@ signoff-4: whole sign-off run on the final route-2 database
 
 Run: ``signoff run signoff/duckweed_chip.toml --record -j 10 --out
 build/signoff/run4`` on route-2 after its two-round ECO and the placeholder
-pads' bond nets (commit ``5fa6ae6``), both modes, all three corners, started
+pads' bond nets (commit ``8566517``), both modes, all three corners, started
 at 06:19. At the time of this record, 77 minutes in, every check had reported
 except DRC (the kit's main deck and its latch-up deck were still running in
 flat mode, each on one core) and the two that follow it, goals and record, so
