@@ -5,6 +5,12 @@
 # the three joins as shorts between unconnected pins. Each pair gets a net of
 # its own, named after the pad, which matches the layout. No wire is drawn:
 # the two cells' own shapes already join.
+#
+# The nets are special nets, as the pad ring's other hand-made connections
+# are: they carry no signal and no timing, they have no routed wire, and as
+# regular nets they would read as unrouted to the router's checks and to any
+# tool that takes the DEF. Marking the pins special lists them in the DEF's
+# SPECIALNETS section, while the netlist keeps the nets for LVS.
 
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
@@ -28,8 +34,11 @@ foreach bond [$block getInsts] {
   }
   set net [odb::dbNet_create $block "${pad_name}_bond"]
   $net setSigType ANALOG
+  $net setSpecial
   $pad_pin connect $net
   $bond_pin connect $net
+  $pad_pin setSpecial
+  $bond_pin setSpecial
   puts "bond_nets: $pad_name joined to [$bond getName] by [$net getName]"
   incr joined
 }

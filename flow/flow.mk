@@ -157,6 +157,8 @@ $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call restamp,eco final)
 
 # Final report and GDS, then the kit's seal ring and fill, for sign-off
+# bond_nets.tcl edits 5_route.odb in place, so the stage starts again from the
+# ECO's database each time it runs.
 # filler.py fills only inside a seal ring, so the ring goes in first. Its
 # Activ and poly step is left out (no_activ): it ran out of memory on this die
 # (27 GB after 23 minutes). flow/fill.py then adds Activ and GatPoly fill
@@ -165,6 +167,7 @@ $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts
 $(STAMPS)/final-%: | $(STAMPS)/eco-$(ECO_HASH)
+	cp $(CHIP_DIR)/eco.odb $(ORFS_RESULTS)/5_route.odb
 	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/bond_nets.tcl) RUN_LOG_NAME_STEM=5_5_bond_nets
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(CHIP_DIR)/
