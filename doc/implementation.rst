@@ -579,7 +579,7 @@ bit lines would load them beyond their timing models. The kit's rule tables
 kit's decks read them) give the values, except the metal fill width, which the
 tables give as 2 um while the kit's own fill and its deck use 1 um.
 
-With both fills, the kit's density deck (signoff-7) gives Activ 40.97 %,
+With both fills, the kit's density deck (signoff-8) gives Activ 40.98 %,
 GatPoly 18.02 %, Metal1 to Metal5 40.6 to 48.5 % over the die and no 800 um
 window under its limit, and the main and well decks find nothing. The fill
 step takes 7 minutes on one core at under 1 GB. The kit's extra decks are
@@ -593,7 +593,14 @@ decks; they have not been run on the layout with the own fill.
 Before the final report, ``flow/bond_nets.tcl`` gives each of the
 three front-end placeholder pads a net to its bond pad: the pad ring's
 bond-pad step finds no net on a pad without a port, while the layout joins the
-two cells, which LVS read as shorts (signoff-3).
+two cells, which LVS read as shorts (signoff-3). These three nets are special
+nets with special pins, as the pad ring's other hand-made connections are:
+they have no routed wire and carry no signal, so as regular nets they would
+read as unrouted to any tool that takes the DEF. The netlist keeps them for
+LVS. Sign-off's check of Liberty views passes over special nets and port nets,
+so the bond pads on them need no view (signoff-8). The final stage copies the
+ECO's ``eco.odb`` to ``5_route.odb`` before this script, which edits that
+file in place, so that the stage can run again on the same ECO database.
 
 =====================================  ===========================================
 figure (run)                           value

@@ -189,3 +189,23 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - kit decks clean (extra decks not run)
      - 1,042,164 um2
      - signoff-7
+   * - eco-5
+     - 620471d
+     - eco-4's ECO database through the final stage again; the placeholder pads' bond nets are special nets
+     - +0.668 (flow's extraction, slow)
+     - 0.000
+     - +0.126 slow, +0.052 fast (flow's extraction)
+     - 0
+     - 0 router violations, 0 antenna
+     - 1,042,164 um2 cells; utilization 53.0 %
+     - signoff-8
+   * - signoff-8
+     - 620471d
+     - whole sign-off run on eco-5, recorded; SIGNOFF OPEN (MISO pad load, routing top layer as a tool: row)
+     - met (sign-off: +0.394)
+     - 0.000
+     - met (sign-off: +0.053 fast)
+     - -
+     - kit decks clean (extra decks not run); LVS 26 of 26
+     - 1,042,164 um2
+     - signoff-8

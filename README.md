@@ -15,13 +15,15 @@ as one level.
 The picture is the routed chip of run eco-4 (route-2's routed database after a
 three-round ECO): the eight banks in two columns at the north, the spine
 between them, the keep-out square at the south-west corner and the pad ring.
-The design is **not signed off**: the whole sign-off run on it (signoff-7)
+Run eco-5 is the same layout with the final stage run again.
+The design is **not signed off**: the whole sign-off run on eco-5 (signoff-8)
 ends SIGNOFF OPEN, with one miss of the design's own, the MISO pad's load
-(10.24 pF against the 10 pF range of every tri-state pad of the kit), and two
-items where the sign-off command cannot serve this chip (`tool:` rows). Every
-other check passes: timing in both modes at every corner, clocks, crossings,
-slew, the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the
-bench on RTL and on both netlists, coverage and mutants.
+(10.25 pF at the slow corner against the 10 pF end of the tables of every
+tri-state pad of the kit), and one item where the sign-off command cannot
+serve this chip (a `tool:` row). Every other check passes: timing in both
+modes at every corner, clocks, crossings, constraints, slew, the kit's DRC
+decks, LVS, antenna, power, IR drop, equivalence, the bench on RTL and on both
+netlists, coverage and mutants.
 
 The RTL is frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"): every later RTL change names the report, finding or failing test
@@ -32,32 +34,35 @@ that calls for it. No RTL has changed since.
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
 a session. The layout runs are route-2 (RTL `f736f7b`, flow to the detailed
-route), eco-3 (its ECO and fill, commit `5245455`) and eco-4 (the third ECO
-round, commit `49c9bcf`); signoff-7 is the whole sign-off run on eco-4.
+route), eco-3 (its ECO and fill, commit `5245455`), eco-4 (the third ECO
+round, commit `49c9bcf`) and eco-5 (eco-4's final stage again, with the
+placeholder pads' bond nets as special nets, commit `620471d`); signoff-7 is
+the whole sign-off run on eco-4 and signoff-8 the one on eco-5, whose figures
+equal signoff-7's.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes | `make unit-bank_array`, commit f736f7b |
 | worst read-path slack per bank (A_CLK to D4, D4 to X5), slow corner | positive | A_CLK to D4 +0.668 (bank 6) to +1.031 ns (bank 7); D4 to X5 +4.254 (bank 3) to +4.646 ns (bank 4); table in run record eco-4 | eco-4, flow's extraction (`flow/report_placement.tcl` with the SPEF) |
-| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | signoff-7 (bench) |
-| single-channel search | at most 1,880 cycles | 1,293 | signoff-7 (bench) |
-| line and branch coverage | 90 % | 99.19 % and 98.44 % | signoff-7 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-7 |
-| cells after synthesis | about 31,000 (ceiling 62,000) | 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579 | route-2, signoff-7 (size) |
+| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | signoff-8 (bench) |
+| single-channel search | at most 1,880 cycles | 1,293 | signoff-8 (bench) |
+| line and branch coverage | 90 % | 99.19 % and 98.44 % | signoff-8 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-8 |
+| cells after synthesis | about 31,000 (ceiling 62,000) | 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579 | route-2, signoff-8 (size) |
 | standard-cell area, final | - | 1,042,164 um2; 859,886 um2 without tree buffers (74,487), repair buffers (105,740) and antenna diodes (2,052) | eco-4 (`scripts/cell_area.py`) |
 | utilization (cells and banks over the core, keep-out included) | 53 % | 49.8 % at placement, 53.0 % final (1,042,164 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2) | route-2, eco-4 (`scripts/check_floorplan.py`) |
 | core and die | square | core 2,056 um, die 2,819 um; 53 % of the final cells and banks gives a core of 2,057 um and, with the same pad ring, a die of 2,820 um | route-2, eco-4 |
-| setup, slow corner | no negative slack | func +0.394 ns, shift +4.513 ns (flow's own extraction: +0.668 ns) | signoff-7, eco-4 |
-| hold, fast corner | no negative slack | func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both | signoff-7 |
-| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock slew 112.5 ps | signoff-7 |
-| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.24 pF (10.25 at the slow corner) against the 10 pF end of its tables | signoff-7 |
-| crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-7 |
-| power at the slow corner, workload run | - | 71.7 mW (internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8) | signoff-7 |
-| IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV) | signoff-7 |
+| setup, slow corner | no negative slack | func +0.394 ns, shift +4.513 ns (flow's own extraction: +0.668 ns) | signoff-8, eco-4 |
+| hold, fast corner | no negative slack | func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both | signoff-8 |
+| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock slew 112.5 ps | signoff-8 |
+| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | signoff-8 |
+| crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-8 |
+| power at the slow corner, workload run | - | 71.7 mW (internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8) | signoff-8 |
+| IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV) | signoff-8 |
 | routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | route-2, eco-4 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.97 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release; LVS 26 of 26; antenna pass | signoff-7 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release; LVS 26 of 26; antenna pass | signoff-8 |
 | scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: the MISO pad's load and two `tool:` rows in `signoff/pending` | signoff-7 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8 |
 
 Run time per stage on 6 threads: synthesis 48 s, floorplan 9 s, placement
 4 min 21 s, clock tree and repair 1 min 16 s, shift-mode hold about 1 min,
@@ -76,20 +81,20 @@ routing, the three-round ECO, the seal ring and fill, and `make handoff` (GDS,
 LEF, Liberty for slow, typical and fast each in a session of its own, netlist,
 SPEF per corner, SDC per mode). `make signoff` rebuilds every stage and runs
 the sign-off command, the floorplan check and the scan flush on the final
-database. In signoff-7 every check passes but the three listed below, and the
+database. In signoff-8 every check passes but the two listed below, and the
 scan chains shift on the final routed netlist.
 
 Open, each with its figure in `signoff/pending`:
 
-* the MISO pad's load: the board's 10 pF and the bond pad's 0.24 pF lie beyond
-  the tables of every tri-state pad in the kit, which end at 10 pF;
+* the MISO pad's load: the timer adds the pad pin's own capacitance (0.25 pF
+  at the slow corner for `sg13g2_IOPadTriOut16mA`) to the board's 10 pF, and
+  every tri-state and bidirectional pad of the kit has tables that end at
+  10 pF and a pad pin of 0.16 to 0.37 pF, so no pad of the kit meets it while
+  MISO goes to high impedance with CS_n high;
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1;
   `scripts/check_floorplan.py` ("routing layers", 0 signal nets above
-  TopMetal1 on eco-4) stands in;
-* `tool:` Liberty views: the check counts the three analog nets that join the
-  front-end placeholder pads to their bond pads as signal nets whose bond pad
-  has no Liberty view; these nets carry no timing path, so nothing stands in.
+  TopMetal1 on eco-5) stands in.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
