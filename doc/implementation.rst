@@ -786,8 +786,11 @@ target of its own (``handoff-gds``, ``handoff-lef``, ``handoff-liberty``,
 rebuilt after every run of the ``final`` stage. With ``HANDOFF_NO_DEPS=1``
 they are built from the ``6_final.odb`` and ``6_final.gds`` in place, without
 the stage. Every OpenROAD view is written by ``flow/handoff_view.tcl`` in a
-session of its own. The platform's OpenRCX rules hold one RC corner, so the
-three SPEF files carry the same parasitics. Each timing model is built by
+session of its own. The platform's OpenRCX rules (the kit's) hold one,
+nominal RC corner. The sign-off's max and min RC corners scale their
+capacitance by 1.12 and 0.88, and the slow and fast SPEF files do the same
+(``adjust_rc``), with resistance nominal at every corner, so that the views
+time the chip as the sign-off does. Each timing model is built by
 ``write_timing_model`` in a session that loads only its corner's standard-cell,
 I/O and SRAM Liberty, reads the functional constraints with the clock tree
 built and the clocks propagated, and reads that corner's SPEF. The board driver
@@ -819,8 +822,8 @@ file                             content
 ``duckweed_chip_pwr.v``          the same netlist with supply ports and pins
                                  (``-include_pwr_gnd``)
 ``duckweed_chip_slow.spef``,     parasitics extracted from the routed layout
-``duckweed_chip_typ.spef``,      with the platform's rules, one file for each
-``duckweed_chip_fast.spef``      timing corner
+``duckweed_chip_typ.spef``,      with the platform's rules; capacitance times
+``duckweed_chip_fast.spef``      1.12, 1.0 and 0.88
 ``duckweed_chip_func.sdc``,      each mode's constraints as the timer reads them
 ``duckweed_chip_shift.sdc``      on the final database, with propagated clocks
 ``logs/``                        one log for each OpenROAD session

@@ -59,8 +59,12 @@ $(HANDOFF_DIR)/duckweed_chip.v: $(HANDOFF_FINAL) $(HANDOFF_VIEW_SCRIPT)
 $(HANDOFF_DIR)/duckweed_chip_pwr.v: $(HANDOFF_FINAL) $(HANDOFF_VIEW_SCRIPT)
 	$(call handoff_session,netlist,netlist_pwr,SUPPLY_PINS=1)
 
-$(HANDOFF_DIR)/duckweed_chip_%.spef: $(HANDOFF_FINAL) $(HANDOFF_VIEW_SCRIPT)
-	$(call handoff_session,spef,spef_$*,EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+# Capacitance of each corner against the kit's nominal extraction rules
+HANDOFF_CAP_SCALE_slow = 1.12
+HANDOFF_CAP_SCALE_typ = 1.0
+HANDOFF_CAP_SCALE_fast = 0.88
+$(HANDOFF_DIR)/duckweed_chip_%.spef: $(HANDOFF_FINAL) $(HANDOFF_VIEW_SCRIPT) flow/handoff.mk
+	$(call handoff_session,spef,spef_$*,EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CAP_SCALE=$(HANDOFF_CAP_SCALE_$*))
 
 # Timing models in functional mode, each from its corner's SPEF
 HANDOFF_FUNC_SDC = $(abspath flow/sdc/func.sdc)

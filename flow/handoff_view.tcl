@@ -35,10 +35,14 @@ switch $::env(HANDOFF_VIEW) {
   }
 
   spef {
-    # The platform's rules hold one RC corner (density model 0), so every
-    # timing corner's SPEF is extracted with it.
+    # The kit's rules hold one, nominal RC corner (density model 0). The slow
+    # and fast views take the capacitance of the sign-off's max and min RC
+    # corners, which scale these rules' capacitance by 1.12 and 0.88, so that
+    # the views time the chip as the sign-off does. Resistance is nominal at
+    # every corner, as in the sign-off.
     define_process_corner -ext_model_index 0 rc
     extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+    adjust_rc -cc_factor $::env(CAP_SCALE) -gndc_factor $::env(CAP_SCALE)
     write_spef $output
   }
 
