@@ -61,7 +61,7 @@ equal signoff-7's.
 | IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV) | signoff-8 |
 | routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | route-2, eco-4 |
 | DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release; LVS 26 of 26; antenna pass | signoff-8 |
-| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4, eco-5 |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8 |
 
 Run time per stage on 6 threads: synthesis 48 s, floorplan 9 s, placement
@@ -94,7 +94,7 @@ Open, each with its figure in `signoff/pending`:
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1;
   `scripts/check_floorplan.py` ("routing layers", 0 signal nets above
-  TopMetal1 on eco-5) stands in.
+  TopMetal1 on eco-5, FLOORPLAN PASS) stands in.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
