@@ -209,3 +209,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - kit decks clean (extra decks not run); LVS 26 of 26
      - 1,042,164 um2
      - signoff-8
+   * - signoff-9
+     - 0de614e
+     - whole sign-off run on eco-5 with the final pending list, recorded; SIGNOFF OPEN (MISO pad load, routing top layer as a tool: row)
+     - met (sign-off: +0.394)
+     - 0.000
+     - met (sign-off: +0.053 fast)
+     - -
+     - kit decks clean (extra decks not run); LVS 26 of 26
+     - 1,042,164 um2
+     - signoff-8

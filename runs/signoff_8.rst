@@ -76,3 +76,14 @@ DRC                                 no marker in the main, density and
                                     noted and not counted
 LVS                                 26 of 26
 ==================================  ===================================
+
+signoff-9
+---------
+
+The same whole run (``--record -j 10``) on commit ``0de614e``, with the views
+row gone from the pending list and the hand-off SPEF change, which the
+sign-off does not read: SIGNOFF OPEN, 27 passed, open ``routing`` (top_layer,
+the ``tool:`` row) and ``electrical`` (the MISO pad's capacitance, six items),
+no note of a pending row under which nothing fails, 1,245 s to the last check.
+Every figure equals signoff-8's, and ``runs/signoff.csv`` was rewritten with
+the same values.

@@ -37,8 +37,9 @@ a session. The layout runs are route-2 (RTL `f736f7b`, flow to the detailed
 route), eco-3 (its ECO and fill, commit `5245455`), eco-4 (the third ECO
 round, commit `49c9bcf`) and eco-5 (eco-4's final stage again, with the
 placeholder pads' bond nets as special nets, commit `620471d`); signoff-7 is
-the whole sign-off run on eco-4 and signoff-8 the one on eco-5, whose figures
-equal signoff-7's.
+the whole sign-off run on eco-4, and signoff-8 and signoff-9 (with the final
+pending list, commit `0de614e`) the ones on eco-5, whose figures equal
+signoff-7's.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -62,7 +63,7 @@ equal signoff-7's.
 | routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | route-2, eco-4 |
 | DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release; LVS 26 of 26; antenna pass | signoff-8 |
 | scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4, eco-5 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8, signoff-9 |
 
 Run time per stage on 6 threads: synthesis 48 s, floorplan 9 s, placement
 4 min 21 s, clock tree and repair 1 min 16 s, shift-mode hold about 1 min,
