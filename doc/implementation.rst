@@ -588,7 +588,9 @@ left out of the recorded sign-off (``[decks] extra_rules = false`` in
 cells): two of them run flat on one core, and on route-2's layout the NWell
 deck took 151 minutes and the latch-up deck 105. That run, on route-2's GDS
 with the kit's metal fill alone, found no marker in any of the six extra
-decks; they have not been run on the layout with the own fill.
+decks. On eco-5's GDS with both fills, the DRC check alone with the extra
+decks (a copy of the configuration with ``extra_rules = true``) passed with
+no marker in 136 minutes, its two one-core decks taking 131 and 80 minutes.
 
 Before the final report, ``flow/bond_nets.tcl`` gives each of the
 three front-end placeholder pads a net to its bond pad: the pad ring's

@@ -87,3 +87,17 @@ the ``tool:`` row) and ``electrical`` (the MISO pad's capacitance, six items),
 no note of a pending row under which nothing fails, 1,245 s to the last check.
 Every figure equals signoff-8's, and ``runs/signoff.csv`` was rewritten with
 the same values.
+
+The kit's extra decks on eco-5
+------------------------------
+
+A copy of ``signoff/duckweed_chip.toml`` with ``[decks] extra_rules = true``,
+kept in the build folder and not committed, was run with ``--only drc -j 4``
+on eco-5's GDS (both fills, commit ``620471d``) beside signoff-8 and -9:
+``PASS drc, 3 of 3 items passed, 8164 s``, 863 KLayout rules against 591
+without the extra decks, and no marker but the 973 Pad.fR markers where the
+kit's bond pad meets its I/O cell, which sign-off notes and does not count.
+The six extra decks took 392 to 622 s each, but for two that run on one core:
+7,889 s and 4,807 s. This is the first run of the extra decks on the layout
+with the own fill; the run before it was on route-2's GDS with the kit's metal
+fill alone.

@@ -110,5 +110,7 @@ synchroniser in each domain"""
 # 10,000 cells. On this die two of them (the flat NWell and latch-up decks) ran
 # for over 96 minutes on one core each without finishing (signoff-4), while the
 # other four found nothing; the main, density, well and back-end decks run.
+# A run of the DRC check alone with them on the final layout passed in
+# 136 minutes.
 [decks]
 extra_rules = false

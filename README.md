@@ -61,7 +61,7 @@ signoff-7's.
 | power at the slow corner, workload run | - | 71.7 mW (internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8) | signoff-8 |
 | IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV) | signoff-8 |
 | routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | route-2, eco-4 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release; LVS 26 of 26; antenna pass | signoff-8 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5; LVS 26 of 26; antenna pass | signoff-8 |
 | scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4, eco-5 |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8, signoff-9 |
 
@@ -99,10 +99,10 @@ Open, each with its figure in `signoff/pending`:
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
-over 10,000 cells), because two of them run for two hours or more on one core
-each. A whole run with them on route-2's layout, with the kit's metal fill
-alone, found no marker in any of the six (its NWell deck took 151 minutes and
-its latch-up deck 105). For simulation, sign-off takes a model of
+over 10,000 cells), because two of them run for over an hour on one core
+each. A separate run of the DRC check with them (`extra_rules = true` in a
+copy of the configuration, eco-5's GDS with both fills) passed with no marker
+in 136 minutes (run record signoff-8). For simulation, sign-off takes a model of
 `sg13g2_IOPadAnalog` with its ports and no function (`tb/models/`): the kit's
 model joins its two pins both ways, which the flat netlist writes as a net
 assigned to itself; no digital signal reaches these pads. Three mutants
