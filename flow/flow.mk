@@ -35,7 +35,9 @@ FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py
 FLOORPLAN_ARGS = $$(cat $(CHIP_DIR)/floorplan.env)
 
 content_hash = $(shell { echo "$(1)"; cat $(2); } | sha256sum | cut -c1-16)
-SYNTH_HASH = $(call content_hash,$(RTL_FILES),$(SYNTH_INPUTS))
+# The RTL list enters the key as paths inside the checkout, so that two
+# checkouts of one commit at different places get the same keys
+SYNTH_HASH = $(call content_hash,$(patsubst $(CURDIR)/%,%,$(RTL_FILES)),$(SYNTH_INPUTS))
 FLOORPLAN_HASH = $(call content_hash,$(SYNTH_HASH),$(FLOORPLAN_INPUTS))
 GLOBAL_PLACE_HASH = $(call content_hash,$(FLOORPLAN_HASH),$(PLACE_INPUTS))
 PLACE_HASH = $(call content_hash,$(GLOBAL_PLACE_HASH),)
