@@ -219,3 +219,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - kit decks clean (extra decks not run); LVS 26 of 26
      - 1,042,164 um2
      - signoff-8
+   * - rebuild-1
+     - 037e85e
+     - ``make signoff`` from an empty build folder: every stage, the three ECO rounds, the final GDS, the sign-off command and the own checks; SIGNOFF OPEN as signoff-8
+     - met (sign-off: +0.394)
+     - 0.000
+     - met (sign-off: +0.053 fast)
+     - 0
+     - kit decks clean (extra decks not run); LVS 26 of 26
+     - 1,042,164 um2
+     - rebuild-1

@@ -39,7 +39,9 @@ round, commit `49c9bcf`) and eco-5 (eco-4's final stage again, with the
 placeholder pads' bond nets as special nets, commit `620471d`); signoff-7 is
 the whole sign-off run on eco-4, and signoff-8 and signoff-9 (with the final
 pending list, commit `0de614e`) the ones on eco-5, whose figures equal
-signoff-7's.
+signoff-7's. rebuild-1 (commit `037e85e`) made every stage again from an
+empty build folder with `make signoff` and gave the same layout figures and the
+same sign-off figures as signoff-8.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -63,14 +65,17 @@ signoff-7's.
 | routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | route-2, eco-4 |
 | DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5; LVS 26 of 26; antenna pass | signoff-8 |
 | scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4, eco-5 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8, signoff-9 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8, signoff-9, rebuild-1 |
 
-Run time per stage on 6 threads: synthesis 48 s, floorplan 9 s, placement
-4 min 21 s, clock tree and repair 1 min 16 s, shift-mode hold about 1 min,
-global route and repair 7 min 19 s, detailed route 56 min (route-2); ECO
-rounds of 36, 44 and 15 minutes (eco-3, eco-4); final report, GDS, seal ring
-and both fills 12 to 16 minutes, of which `flow/fill.py` 7 (eco-3, eco-4). A
-whole sign-off run takes 22 minutes on 10 cores (signoff-5 to -7).
+Run time per stage on 6 threads, in rebuild-1 (`make signoff` from an empty
+build folder, commit `037e85e`): synthesis 1 min 17 s, floorplan 16 s,
+placement 6 min 23 s, clock tree and repair 1 min 52 s, shift-mode hold 36 s,
+global route and repair 11 min, detailed route 67 min, ECO rounds of 45, 52
+and 20 minutes, final report, GDS, seal ring and both fills 16 minutes; the
+whole flow 3 h 41 min. The stages up to global route shared the machine with a
+CI run; route-2 took 48 s for synthesis, 4 min 21 s for placement, 7 min 19 s
+for global route and 56 min for the detailed route. The sign-off command took
+30 minutes on 10 cores in rebuild-1 (22 minutes in signoff-5 to -7).
 
 ## What is closed and what is open
 
