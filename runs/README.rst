@@ -229,3 +229,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - kit decks clean (extra decks not run); LVS 26 of 26
      - 1,042,164 um2
      - rebuild-1
+   * - rebuild-2
+     - 92754e6
+     - ``make signoff`` from an empty build folder, to the ECO rounds; the routing check alone on its routed database: ``top_layer`` fails on the 51 bond-pad ports as before (``tool:`` row kept)
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - 3,737,553 um, 454,016 vias (as rebuild-1)
+     - rebuild-2
