@@ -98,9 +98,10 @@ Open, each with its figure in `signoff/pending`:
   10 pF and a pad pin of 0.16 to 0.37 pF, so no pad of the kit meets it while
   MISO goes to high impedance with CS_n high;
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
-  pins of the 51 signal ports as nets above TopMetal1;
-  `scripts/check_floorplan.py` ("routing layers", 0 signal nets above
-  TopMetal1 on eco-5, FLOORPLAN PASS) stands in.
+  pins of the 51 signal ports as nets above TopMetal1 (again with signoff
+  1.6d on rebuild-2's routed database); `scripts/check_floorplan.py`
+  ("routing layers", 0 signal nets above TopMetal1 on eco-5, FLOORPLAN PASS)
+  stands in.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
