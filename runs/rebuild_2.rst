@@ -57,4 +57,26 @@ detailed route          111 min         five rounds with antenna repair (67,
                                         4, 6 and 4 diodes); 3,737,553 um of
                                         wire and 454,016 vias, as in route-2
                                         and rebuild-1
+ECO round 1             76 min          229 long nets, as in rebuild-1 and
+                                        eco-3
+ECO round 2             84 min          101 long nets, as in rebuild-1 and
+                                        eco-3
+ECO round 3             started         49 long nets listed, as in rebuild-1
+                                        and eco-4
 ======================  ==============  ========================================
+
+Not run
+-------
+
+At the flow's pace on this machine the third ECO round, the final stage (about
+26 minutes here) and the whole sign-off run (about 50 minutes here) could not
+end before the work had to be committed. This record was written during the
+third ECO round, and the run ends there. This run therefore gives no final GDS, no hand-off views and
+no sign-off figures, and ``runs/signoff.csv`` is the one that rebuild-1 wrote.
+Up to the third round's list of long nets, every figure that the two runs
+share is equal: the stage keys of synthesis, floorplan and global placement,
+the repair and antenna counts of global route, the detailed route's wire
+length and via count, and the number of long nets in each ECO round (the
+lists themselves were not compared, since rebuild-1's are gone). The ORFS log gives the
+first 20 characters of the detailed-routed database's SHA-1 as
+``c794d986acfb70c15fce``, for a comparison with a later rebuild.

@@ -75,7 +75,11 @@ and 20 minutes, final report, GDS, seal ring and both fills 16 minutes; the
 whole flow 3 h 41 min. The stages up to global route shared the machine with a
 CI run; route-2 took 48 s for synthesis, 4 min 21 s for placement, 7 min 19 s
 for global route and 56 min for the detailed route. The sign-off command took
-30 minutes on 10 cores in rebuild-1 (22 minutes in signoff-5 to -7).
+30 minutes on 10 cores in rebuild-1 (22 minutes in signoff-5 to -7). The
+machine's speed varies: rebuild-2 (commit `92754e6`) took 111 minutes for the
+same detailed route and 76 and 84 minutes for the first two ECO rounds, with
+equal results up to there (run record rebuild-2), so a whole `make signoff`
+can take about 6 hours.
 
 ## What is closed and what is open
 
