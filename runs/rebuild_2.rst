@@ -61,8 +61,11 @@ ECO round 1             76 min          229 long nets, as in rebuild-1 and
                                         eco-3
 ECO round 2             84 min          101 long nets, as in rebuild-1 and
                                         eco-3
-ECO round 3             started         49 long nets listed, as in rebuild-1
-                                        and eco-4
+ECO round 3             over 38 min     49 long nets split, 6 buffers, 7
+                                        resized, 5 hold cells, 67,943 cells
+                                        held, 147 nets rerouted, 1 diode, as
+                                        in rebuild-1 and eco-4; its detailed
+                                        route had not ended
 ======================  ==============  ========================================
 
 Not run
@@ -73,10 +76,10 @@ At the flow's pace on this machine the third ECO round, the final stage (about
 end before the work had to be committed. This record was written during the
 third ECO round, and the run ends there. This run therefore gives no final GDS, no hand-off views and
 no sign-off figures, and ``runs/signoff.csv`` is the one that rebuild-1 wrote.
-Up to the third round's list of long nets, every figure that the two runs
+Up to the third round's final detailed route, every figure that the two runs
 share is equal: the stage keys of synthesis, floorplan and global placement,
 the repair and antenna counts of global route, the detailed route's wire
-length and via count, and the number of long nets in each ECO round (the
+length and via count, and the third round's edits and the number of long nets in each ECO round (the
 lists themselves were not compared, since rebuild-1's are gone). The ORFS log gives the
 first 20 characters of the detailed-routed database's SHA-1 as
 ``c794d986acfb70c15fce``, for a comparison with a later rebuild.
