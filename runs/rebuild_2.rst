@@ -74,12 +74,13 @@ Not run
 At the flow's pace on this machine the third ECO round, the final stage (about
 26 minutes here) and the whole sign-off run (about 50 minutes here) could not
 end before the work had to be committed. This record was written during the
-third ECO round, and the run ends there. This run therefore gives no final GDS, no hand-off views and
-no sign-off figures, and ``runs/signoff.csv`` is the one that rebuild-1 wrote.
-Up to the third round's final detailed route, every figure that the two runs
-share is equal: the stage keys of synthesis, floorplan and global placement,
-the repair and antenna counts of global route, the detailed route's wire
-length and via count, and the third round's edits and the number of long nets in each ECO round (the
-lists themselves were not compared, since rebuild-1's are gone). The ORFS log gives the
-first 20 characters of the detailed-routed database's SHA-1 as
+third ECO round, and the run ends there. This run therefore gives no final
+GDS, no hand-off views and no sign-off figures, and ``runs/signoff.csv`` is
+the one that rebuild-1 wrote. Up to the third round's final detailed route,
+every figure that the two runs share is equal: the stage keys of synthesis,
+floorplan and global placement, the repair and antenna counts of global route,
+the detailed route's wire length and via count, and the third round's edits
+and the number of long nets in each ECO round (the lists themselves were not
+compared, since rebuild-1's are gone). The ORFS log gives the first 20
+characters of the detailed-routed database's SHA-1 as
 ``c794d986acfb70c15fce``, for a comparison with a later rebuild.
