@@ -102,3 +102,10 @@ max = 7.3
 [[goal]]
 figure = "bench_max_search_cycles"     # FIGURE search_cycles: longest single-channel 256-point search
 max = 1880
+
+# Outline, set at RTL freeze: the core holds the frozen design's final cells and
+# banks (1,042,164 and 1,200,819 um2) at 53 % utilization, keep-out included,
+# a core of 2,057 um and, with the pad ring, a die of 2,820 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7952400                          # (2,820 um)^2
