@@ -58,11 +58,13 @@ scan-flush: global_place
 # final database (floorplan, keep-out, routing layers and chains; scan flush
 # with the routed delays). Each part runs even when an earlier one fails, and
 # the target fails when any did. make signoff SIGNOFF_ARGS=--record
+# The sign-off command runs 12 checks at once, as many as the flow's threads.
 # The recipe calls no sub-make, so that make -n only prints it.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 12
 signoff: final
 	status=0; \
-	signoff run signoff/duckweed_chip.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/duckweed_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CHIP_DIR)/6_final.odb \
 	  --env $(CHIP_DIR)/floorplan.env --chains 8 --log $(CHIP_DIR)/check_floorplan_final.log || status=1; \
 	SCAN_FLUSH_DIR=$(BUILD)/scan_final scripts/scan_flush.sh $(CHIP_DIR)/6_final.odb $(CHIP_DIR)/floorplan.env || status=1; \

@@ -32,8 +32,10 @@ export LOAD_ADDITIONAL_FILES = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Runs
-# Six threads, which leaves two of the eight that this flow may take for reports
-export NUM_CORES = 6
+# Twelve threads, pinned, since the detailed router's result depends on its
+# thread count: the machine has 15 cores, and a run of make signoff alone on
+# it leaves three for the report sessions and the system
+export NUM_CORES = 12
 export SKIP_REPORT_METRICS = 1
 
 # Synthesis
