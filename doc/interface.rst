@@ -196,28 +196,40 @@ CONTROL[1]               cycles         frame alignment                       no
 ``spi_cs_n`` high        50 ns min      SPI bit counter and shift registers   the frame ends
 =======================  =============  ====================================  ===================================
 
-The 140 ns of ``rst_n`` give every running clock at least four edges in
-reset (the slowest is out_clk_int at 34.04 ns). The 16 core cycles of a soft
-reset give adc_clk at least four edges. Writing 1 again to a CONTROL bit
-while its reset runs starts the 16 cycles again. In test mode the soft resets
-are masked, and every domain's reset follows ``rst_n`` without a
-synchroniser.
+The 140 ns of ``rst_n`` give every clock that runs during the reset at least
+four edges in it (the slowest is adc_clk at 31.25 ns); ``out_clk`` stops low
+while ``rst_n`` is low. The 16 core cycles of a soft reset give adc_clk at
+least four edges. Writing 1 again to a CONTROL bit while its reset runs
+starts the 16 cycles again. In test mode the soft resets are masked, and
+every domain's reset follows ``rst_n`` without a synchroniser.
 
-After a reset ends:
+After a reset ends, each clock domain leaves reset and its port takes or
+drives its first transfer in the cycles given in the specification, section
+Resets. At the ports this means:
 
-* ``rst_n``: the core clock domain leaves reset on the second rising edge of
-  ``clk_core``, ``out_clk`` first rises on the third and out_clk_int on the
-  fourth. The output registers leave reset on the second rising edge of
-  out_clk_int. The SPI port leaves reset on the sixth rising edge of
-  ``clk_core``, so an SPI frame may start 60 ns after ``rst_n`` rises. A frame
-  in progress when ``rst_n`` rises, or whose ``spi_cs_n`` falls before the
-  sixth edge, is ignored.
-* Core datapath reset: a frame whose strobe word is launched after the reset
-  ends is passed to the dechirp. A frame in progress at the end is dropped and
-  counted.
+* ``rst_n``: ``out_clk`` first rises on the third rising edge of ``clk_core``
+  after ``rst_n`` rises, and ``out_valid`` is low at each rising edge of
+  ``out_clk`` before the fourth. An SPI frame is performed if its ``spi_cs_n``
+  falls after the sixth rising edge of ``clk_core``, so a board that starts
+  its first frame 60 ns after ``rst_n`` rises is served whatever the clock
+  phase. A frame in progress when ``rst_n`` falls is lost, and one in progress
+  when ``rst_n`` rises, or whose ``spi_cs_n`` falls before the sixth edge, is
+  ignored. The first ADC frame taken is the first whose strobe word is
+  launched on or after the second rising edge of ``adc_clk`` after ``rst_n``
+  rises; a frame launched from the first edge is lost. A board that starts on
+  the third edge is served even when ``rst_n`` rises close to an ``adc_clk``
+  edge.
+* Core datapath reset: a frame is passed to the dechirp whole if its strobe
+  word is written into the FIFO after the reset ends. At the rated clocks this
+  holds for every frame whose strobe word is launched on the last rising edge
+  of ``adc_clk`` before the end of the 16 core cycles or later; the boundary
+  moves by up to one core cycle with the phase of the two clocks. A frame
+  launched earlier that was not wholly read before the reset began is dropped
+  and counted once in FRAMES_DROPPED.
 * ADC interface reset: the first frame taken is the first whose strobe word is
-  launched on or after the third rising edge of ``adc_clk`` after the reset
-  ends. It is not reported as a frame error.
+  launched on or after the second rising edge of ``adc_clk`` after the reset
+  ends, as after ``rst_n``. The frame that was cut is not reported as a frame
+  error, and no frame is counted in FRAMES_DROPPED.
 
 Registers
 ---------

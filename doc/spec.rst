@@ -382,10 +382,51 @@ two-stage synchroniser in clk_core, adc_clk and out_clk_int. The SPI domain is
 reset by ``rst_n`` directly, because spi_sclk does not run while ``rst_n`` is
 released (``spi_cs_n`` must be high and ``spi_sclk`` low then).
 
-Minimum length: ``rst_n`` low for at least 140 ns. Assertion needs no clock;
-the 140 ns give every running clock (the slowest is out_clk_int at 34.04 ns)
-four edges in reset, so that the synchronisers and the divider are flushed
-before release.
+Minimum length: ``rst_n`` low for at least 140 ns. Assertion needs no clock,
+because every register that a reset reaches is cleared asynchronously. The
+140 ns give each clock that keeps running during the reset at least four edges
+in it (the slowest is adc_clk at 31.25 ns). The divider is reset with the
+clk_core domain, so out_clk_int stops while ``rst_n`` is low and restarts
+after the release.
+
+Leaving reset. Each synchroniser releases its domain on the second rising edge
+of its own clock after its reset source rises, and the domain's registers take
+their first new values on the third. The rising edges of clk_core
+after ``rst_n`` rises are numbered E1, E2 and so on, and those of adc_clk A1, A2 and so on.
+
+==================  ======================  ========================  ==========================================
+domain              synchroniser            leaves reset              first transfer at its port
+==================  ======================  ========================  ==========================================
+clk_core            two stages on clk_core  E2                        the SPI port performs a frame whose
+                                                                      ``spi_cs_n`` falls after E6, because the
+                                                                      ``spi_cs_n`` sample of E6 arms it; a frame
+                                                                      whose ``spi_cs_n`` falls before E6 is
+                                                                      ignored
+spi_sclk            none, ``rst_n``         when ``rst_n`` rises      as for clk_core: the SCLK side counts from
+                    directly                                          ``spi_cs_n`` falling, and the core side
+                                                                      decides whether the frame is performed
+adc_clk             two stages on adc_clk   A2                        the word launched on A2, captured on the
+                                                                      falling edge after it and written into the
+                                                                      FIFO on A3; a frame whose strobe word is
+                                                                      launched on A1 is lost whole
+out_clk_int,        the divider on the      out_clk first rises on    the first byte is launched on the third
+out_clk             clk_core reset, then    E3 and out_clk_int on     rising edge of out_clk_int (E12) and
+                    two stages on           E4; the output registers  captured by the board on the fourth rising
+                    out_clk_int             leave reset on the        edge of out_clk (E15); ``out_valid`` is low
+                                            second rising edge of     at every earlier one
+                                            out_clk_int (E8)
+==================  ======================  ========================  ==========================================
+
+The soft resets end on the clk_core edge that closes their 16 cycles, and the
+same counts apply from there. After the core datapath reset the clk_core
+logic leaves reset on the second clk_core edge, and the output registers on
+the second rising edge of out_clk_int, so that a decision can leave on the
+third. After the ADC interface reset the FIFO's read side leaves reset on the
+second clk_core edge and the capture and write side on A2, and the first word
+taken is again the one launched on A2. Because ``rst_n`` and the adc_clk
+domain are asynchronous to each other, a release that falls within the
+settling time of a synchroniser's first stage can move its domain's edges one
+later; the board timing of the interface specification leaves room for that.
 
 Soft resets, written in the CONTROL register:
 

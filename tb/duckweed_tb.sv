@@ -1173,6 +1173,13 @@ module duckweed_tb;
     $display("spi: %0d frames", spi_frames);
   endtask
 
+  // distance from a time to the nearest rising edge of a clock, given one of its rising edges
+  function automatic real edge_distance(input realtime when, input realtime edge_time, input real period);
+    real phase;
+    phase = (when - edge_time) - period * $floor((when - edge_time) / period);
+    return (phase < period - phase) ? phase : period - phase;
+  endfunction
+
   // Resets: rst_n, core, ADC interface and both, each in mid-traffic
   task automatic run_resets();
     int point;
@@ -1199,6 +1206,13 @@ module duckweed_tb;
       spi_write(REG_THRESHOLD, 16'h1357);
     join_none
     #(real'(random_between(100, 1100)));
+
+    // The release is kept at least 1 ns from every rising edge of clk_core
+    // and adc_clk, so that the edges counted from it are unambiguous.
+    while (edge_distance($realtime + RESET_LENGTH_NS, core_rise_time, period_ns) < 1.0
+           || edge_distance($realtime + RESET_LENGTH_NS, adc_last_edge_time, adc_period_ns) < 1.0) begin
+      #(0.5);
+    end
     rst_n = 1'b0;
     packet_open = 1'b0;
     checking = 1'b0;
@@ -1212,14 +1226,38 @@ module duckweed_tb;
     reset_release_time = release_time;
     lock_changes = 0;
 
-    // the first usable cycle after rst_n: an SPI read at the reset recovery
-    // time, and the first ADC frame
-    start_case_after_reset();
+    // First cycle of each domain after rst_n. out_clk first rises on the
+    // third clk_core edge. The ADC interface loses a strobe launched on the
+    // first adc_clk edge and takes one on the second: the injected lone strobe
+    // takes the first edge and the case starts on the second. The SPI port
+    // takes a frame whose CS_n falls just after the sixth clk_core edge.
+    fork
+      begin
+        for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+          @(posedge clk_core);
+          #(0.1);
+          if (out_clk !== (edge_number == 3)) begin
+            fail($sformatf("out_clk %0b after clk_core edge %0d after rst_n, expected its first rise on edge 3",
+                           out_clk, edge_number));
+          end
+        end
+      end
+    join_none
+    adc_inject[0] = {1'b1, 12'h5A5};
+    adc_inject_position = 0;
+    adc_inject_count = 1;
+    checker_restart();
+    adc_schedule(0, case_words, release_time);
+    // after the rst_n process has set the default recovery time
+    #(0.01);
+    spi_ready_time = core_rise_time + 6.0 * period_ns + 0.5;
     spi_cs_rise_time = 0.0;
-    expect_register(REG_ID, ID_VALUE, 16'hFFFF, "ID read at the SPI reset recovery time");
+    expect_register(REG_ID, ID_VALUE, 16'hFFFF, "ID read with CS_n falling just after the sixth clk_core edge");
     expect_register(REG_THRESHOLD, THRESHOLD_RESET, 16'hFFFF, "THRESHOLD after a write cut by rst_n");
     configure_case();
     spi_read(REG_SYMBOLS, symbols_start);
+    expect_register(REG_STATUS, 16'h0000, STATUS_FRAME_ERROR,
+                    "STATUS frame error after a lone strobe on the first adc_clk edge after rst_n");
 
     // core datapath reset alone
     point = random_between(case_words / 8, case_words / 2);

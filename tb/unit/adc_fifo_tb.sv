@@ -1,9 +1,17 @@
-// Unit bench: ADC interface and its FIFO over several clock ratios
+// Unit bench: ADC interface and its FIFO over several clock ratios, with the chip's resets
 `timescale 1ns / 1ps
 
 module adc_fifo_tb;
 
-  localparam int MAX_FRAMES = 4096;
+  localparam int MAX_FRAMES = 8192;
+
+  // Resets
+  localparam int CHIP_RESET = 0;
+  localparam int ADC_RESET = 1;
+  localparam int CORE_RESET = 2;
+  localparam int BOTH_RESETS = 3;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] FRAMES_DROPPED = 7'h08;
 
   // Frame kinds
   localparam int NORMAL = 0;
@@ -16,12 +24,23 @@ module adc_fifo_tb;
 
   logic        clk = 1'b0;
   logic        adc_clk = 1'b0;
-  logic        reset_source_n = 1'b1;
+  logic        rst_n = 1'b1;
+  logic        adc_clk_int;
+  logic        sys_rst_n;
+  logic        core_rst_n;
   logic        adc_rst_n;
   logic        rd_rst_n;
+  logic        core_soft_reset_req;
+  logic        adc_soft_reset_req;
   logic [11:0] adc_data = 12'd0;
   logic        adc_frame = 1'b0;
-  logic        sink_ready = 1'b1;
+  logic        sink_enable = 1'b1;
+  logic        sink_ready;
+
+  logic        reg_write = 1'b0;
+  logic [6:0]  reg_addr = FRAMES_DROPPED;
+  logic [15:0] reg_wdata = 16'd0;
+  logic [15:0] reg_rdata;
 
   logic        sample_valid;
   logic [2:0]  sample_channel;
@@ -35,6 +54,8 @@ module adc_fifo_tb;
   int          frame_kind [MAX_FRAMES];
   logic [11:0] frame_words [MAX_FRAMES][17];
   bit          delivered [MAX_FRAMES];
+  realtime     strobe_time [MAX_FRAMES];
+  realtime     last_word_time [MAX_FRAMES];
   int          next_index = 0;
   int          word_queue [$];
   int          driving_index = -1;
@@ -57,22 +78,56 @@ module adc_fifo_tb;
   always #(core_half) clk = ~clk;
   always #(adc_half) adc_clk = ~adc_clk;
 
-  reset_sync u_adc_reset (
-    .clk       (adc_clk),
-    .rst_n_in  (reset_source_n),
-    .test_mode (1'b0),
-    .rst_n_out (adc_rst_n)
+  // Resets as the chip applies them: rst_n, and the soft resets of CONTROL
+  clk_rst u_clk_rst (
+    .clk_core            (clk),
+    .adc_clk             (adc_clk),
+    .spi_sclk            (1'b0),
+    .rst_n               (rst_n),
+    .test_mode           (1'b0),
+    .core_soft_reset_req (core_soft_reset_req),
+    .adc_soft_reset_req  (adc_soft_reset_req),
+    .clk                 (),
+    .adc_clk_out         (adc_clk_int),
+    .spi_clk             (),
+    .out_clk_int         (),
+    .out_clk_fwd         (),
+    .sys_rst_n           (sys_rst_n),
+    .core_rst_n          (core_rst_n),
+    .adc_rst_n           (adc_rst_n),
+    .adc_rd_rst_n        (rd_rst_n),
+    .out_rst_n           ()
   );
 
-  reset_sync u_rd_reset (
-    .clk       (clk),
-    .rst_n_in  (reset_source_n),
-    .test_mode (1'b0),
-    .rst_n_out (rd_rst_n)
+  regfile u_regfile (
+    .clk                 (clk),
+    .rst_n               (sys_rst_n),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_rdata           (reg_rdata),
+    .adc_overflow        (overflow),
+    .pipeline_overrun    (1'b0),
+    .frame_error         (frame_error),
+    .frame_dropped       (frame_dropped),
+    .lock                (1'b0),
+    .search_done         (1'b0),
+    .search_cycles       (16'd0),
+    .dop_inc             (24'd0),
+    .symbol_count        (16'd0),
+    .core_soft_reset_req (core_soft_reset_req),
+    .adc_soft_reset_req  (adc_soft_reset_req),
+    .threshold           (),
+    .soft_shift          (),
+    .dop_shift           (),
+    .irq                 ()
   );
+
+  // The dechirp takes samples only while the core datapath is out of reset
+  assign sink_ready = core_rst_n & sink_enable;
 
   adc_if u_adc_if (
-    .adc_clk        (adc_clk),
+    .adc_clk        (adc_clk_int),
     .adc_rst_n      (adc_rst_n),
     .adc_data       (adc_data),
     .adc_frame      (adc_frame),
@@ -106,6 +161,8 @@ module adc_fifo_tb;
       frame_words[index][w] = 12'($urandom);
     end
     frame_words[index][0] = 12'(index);
+    strobe_time[index] = 0.0;
+    last_word_time[index] = 0.0;
     length = (kind == SHORT) ? 10 : (kind == LONG) ? 17 : 16;
     for (int w = 0; w < length; w++) begin
       word_queue.push_back((index << 8) | (w << 1) | int'(w == 0 && kind != NO_STROBE));
@@ -124,6 +181,10 @@ module adc_fifo_tb;
     driving_word = (entry >> 1) & 8'h7F;
     adc_frame = entry[0];
     adc_data = frame_words[driving_index][driving_word];
+    if (driving_word == 0) begin
+      strobe_time[driving_index] = $realtime;
+    end
+    last_word_time[driving_index] = $realtime;
   end
 
   // Receiver: collect each frame's samples and match complete frames
@@ -190,7 +251,7 @@ module adc_fifo_tb;
 
   // Watchdog
   initial begin
-    #(2ms);
+    #(5ms);
     $display("watchdog expired");
     $display("BENCH FAIL");
     $finish;
@@ -296,15 +357,160 @@ module adc_fifo_tb;
     return count;
   endfunction
 
+  // One register write as the SPI target presents it, in one core cycle
+  task automatic register_write(input logic [6:0] address, input logic [15:0] value);
+    @(negedge clk);
+    reg_addr = address;
+    reg_wdata = value;
+    reg_write = 1'b1;
+    @(negedge clk);
+    reg_write = 1'b0;
+    reg_addr = FRAMES_DROPPED;
+  endtask
+
+  task automatic read_frames_dropped(output int value);
+    @(negedge clk);
+    value = int'(reg_rdata);
+  endtask
+
+  // The sweep covers a frame from one ADC cycle before its strobe is launched
+  // to the read of its last word: 17 ADC cycles and a few core cycles
+  localparam int SWEEP_CYCLES = 70;
+  string       reset_names [4] = '{"rst_n", "ADC interface reset", "core datapath reset", "both soft resets"};
+  int          sweep_cases = 0;
+  int          sweep_misses = 0;
+  int          sweep_delivered = 0;
+  int          sweep_dropped = 0;
+
+  // A reset placed step core cycles (half cycles for rst_n) after the first
+  // core edge that follows the ADC cycle before frame F's strobe. Frame F
+  // and its neighbours are each delivered whole or not at all; with the core
+  // datapath reset alone the FIFO keeps every word, so each frame that is
+  // not delivered is counted once in FRAMES_DROPPED, and the other resets
+  // count none. Frames that had left the FIFO before the reset, and frames
+  // whose strobe is launched in the first usable ADC cycle after it, are
+  // delivered: for rst_n and the ADC interface reset the strobe is launched on
+  // the second rising edge of adc_clk after the release, or, with early set,
+  // a whole frame launched from the first edge is lost and the next is taken.
+  task automatic reset_in_frame(input int kind, input int step, input bit early);
+    int target;
+    int first_after;
+    int lost_frame;
+    int dropped_before;
+    int dropped_after;
+    int pulses_before;
+    int errors_before;
+    int frame_errors_before;
+    int partials_before;
+    int undelivered;
+    realtime adc_period;
+    realtime core_period;
+    realtime assert_time;
+    realtime release_time;
+    string name;
+
+    errors_before = errors;
+    adc_period = 2.0 * adc_half;
+    core_period = 2.0 * core_half;
+    name = $sformatf("%s, step %0d", reset_names[kind], step);
+    target = driving_index + 2;
+    wait (driving_index == target - 1 && driving_word == 13);
+    read_frames_dropped(dropped_before);
+    pulses_before = dropped_count;
+    frame_errors_before = error_count;
+    partials_before = partial_count;
+    wait (driving_index == target - 1 && driving_word == 15);
+    @(posedge clk);
+
+    // reset
+    if (kind == CHIP_RESET) begin
+      #(real'(step) * core_half + 1.3);
+      assert_time = $realtime;
+      rst_n = 1'b0;
+      #(140.0);
+      rst_n = 1'b1;
+    end else begin
+      repeat (step) @(posedge clk);
+      register_write(CONTROL, kind == ADC_RESET ? 16'h0002 : kind == CORE_RESET ? 16'h0001 : 16'h0003);
+      assert_time = $realtime - core_half;
+      wait (!core_soft_reset_req && !adc_soft_reset_req);
+    end
+    release_time = $realtime;
+
+    // first frame after the reset
+    lost_frame = -1;
+    if (kind == CORE_RESET) begin
+      first_after = -1;
+    end else if (early) begin
+      #(0.6);
+      word_queue.delete();
+      add_frame(NORMAL);
+      lost_frame = next_index - 1;
+      first_after = lost_frame + 1;
+    end else begin
+      @(posedge adc_clk);
+      #(1.0);
+      word_queue.delete();
+      add_frame(NORMAL);
+      first_after = next_index - 1;
+    end
+    wait (driving_index >= target + 4 && driving_index >= first_after + 2);
+    #(200.0);
+    if (kind == CORE_RESET) begin
+      for (int index = target - 2; index < next_index; index++) begin
+        if (strobe_time[index] > release_time) begin
+          first_after = index;
+          break;
+        end
+      end
+    end
+
+    // every frame whole or not at all, and counted when the core alone was reset
+    undelivered = 0;
+    for (int index = target - 2; index <= first_after + 1; index++) begin
+      if (index >= first_after || (last_word_time[index] > 0.0 && last_word_time[index] + 2.0 * adc_period < assert_time)) begin
+        if (!delivered[index]) begin
+          fail($sformatf("%s: frame %0d not delivered", name, index));
+        end
+      end else if (index != lost_frame && !delivered[index]) begin
+        undelivered++;
+      end
+    end
+    if (lost_frame >= 0 && delivered[lost_frame]) begin
+      fail($sformatf("%s: a frame launched on the first adc_clk edge after the release was taken", name));
+    end
+    read_frames_dropped(dropped_after);
+    if (kind == CORE_RESET) begin
+      if (dropped_count - pulses_before != undelivered || dropped_after - dropped_before != undelivered) begin
+        fail($sformatf("%s: %0d frames not delivered, %0d dropped, FRAMES_DROPPED %0d to %0d",
+                       name, undelivered, dropped_count - pulses_before, dropped_before, dropped_after));
+      end
+    end else if (dropped_count != pulses_before || dropped_after != (kind == CHIP_RESET ? 0 : dropped_before)) begin
+      fail($sformatf("%s: frames counted as dropped, FRAMES_DROPPED %0d to %0d", name, dropped_before, dropped_after));
+    end
+    if (error_count != frame_errors_before || partial_count > partials_before + 1) begin
+      fail($sformatf("%s: %0d frame errors, %0d partial frames", name, error_count - frame_errors_before,
+                     partial_count - partials_before));
+    end
+    sweep_delivered += int'(delivered[target]);
+    sweep_dropped += (kind == CORE_RESET && !delivered[target]) ? 1 : 0;
+    sweep_cases++;
+    if (errors != errors_before) begin
+      sweep_misses++;
+      $display("- miss: %s", name);
+    end
+  endtask
+
   initial begin
     int first;
     int last;
     int lost;
 
     // Reset, with the ADC already running
-    reset_source_n = 1'b0;
+    #(20.0);
+    rst_n = 1'b0;
     #(140.0);
-    reset_source_n = 1'b1;
+    rst_n = 1'b1;
 
     // Clock ratios without loss
     lossless_run("nominal 31.06 ns", 8.51, 31.06, 40);
@@ -337,11 +543,11 @@ module adc_fifo_tb;
     wait_frame(first + 3);
     #(123.0);
     @(negedge clk);
-    sink_ready = 1'b0;
+    sink_enable = 1'b0;
     wait_frame(first + 9);
     #(77.0);
     @(negedge clk);
-    sink_ready = 1'b1;
+    sink_enable = 1'b1;
     wait_frame(first + 14);
     last = first + 12;
     #(200.0);
@@ -360,9 +566,9 @@ module adc_fifo_tb;
     first = window_first;
     wait (driving_index == first + 1 && driving_word == 8);
     @(negedge clk);
-    sink_ready = 1'b0;
+    sink_enable = 1'b0;
     repeat (3) @(negedge clk);
-    sink_ready = 1'b1;
+    sink_enable = 1'b1;
     wait_frame(first + 4);
     #(200.0);
     if (delivered[first + 1] || !delivered[first] || !delivered[first + 2] || !delivered[first + 3]) begin
@@ -381,10 +587,7 @@ module adc_fifo_tb;
       wait_frame(next_index + 1);
       open_window();
       #(31.25 * (2 * offset + 0.3));
-      @(negedge clk);
-      reset_source_n = 1'b0;
-      repeat (16) @(negedge clk);
-      reset_source_n = 1'b1;
+      register_write(CONTROL, 16'h0002);
       wait_frame(window_first + 3);
       if (error_count != window_errors || partial_count > window_partials + 1) begin
         fail("ADC reset: frame errors or more than one partial frame");
@@ -394,10 +597,26 @@ module adc_fifo_tb;
 
     // Chip reset
     set_clocks(8.51, 31.06);
-    reset_source_n = 1'b0;
+    rst_n = 1'b0;
     #(140.0);
-    reset_source_n = 1'b1;
+    rst_n = 1'b1;
     lossless_run("after chip reset", 8.51, 31.06, 10);
+
+    // Each reset at its minimum length in every core cycle of one frame's
+    // transfer, from an ADC cycle before its strobe is launched to the read of
+    // its last word; rst_n in every half core cycle
+    set_clocks(8.51, 31.25);
+    for (int kind = 0; kind < 4; kind++) begin
+      sweep_cases = 0;
+      sweep_misses = 0;
+      sweep_delivered = 0;
+      sweep_dropped = 0;
+      for (int step = 0; step < (kind == CHIP_RESET ? 2 * SWEEP_CYCLES : SWEEP_CYCLES); step++) begin
+        reset_in_frame(kind, step, step[0]);
+      end
+      $display("reset sweep, %s: %0d cases, frame under test delivered in %0d and dropped and counted in %0d, %0d misses",
+               reset_names[kind], sweep_cases, sweep_delivered, sweep_dropped, sweep_misses);
+    end
 
     $display("%0d samples", sample_count);
     if (errors == 0) begin

@@ -44,6 +44,22 @@ module out_if_tb;
   realtime     last_int_rise = 0.0;
   realtime     last_core_rise = 0.0;
 
+  // Board samples at each rising edge of out_clk, kept while recording
+  typedef struct {
+    realtime    time_ns;
+    logic       valid;
+    logic       sop;
+    logic [7:0] data;
+  } board_sample_t;
+
+  board_sample_t board_samples [$];
+  bit          recording = 1'b0;
+  int          sweep_cases = 0;
+  int          sweep_misses = 0;
+  int          sweep_whole = 0;
+  int          sweep_cut = 0;
+  int          sweep_none = 0;
+
   always #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
   always #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
   always #(SPI_PERIOD / 2.0) spi_sclk = ~spi_sclk;
@@ -175,6 +191,18 @@ module out_if_tb;
     end
   end
 
+  // Board recorder
+  always @(posedge out_clk_fwd) begin
+    board_sample_t sample;
+    if (recording) begin
+      sample.time_ns = $realtime;
+      sample.valid = out_valid;
+      sample.sop = out_sop;
+      sample.data = out_data;
+      board_samples.push_back(sample);
+    end
+  end
+
   task automatic push_decision();
     @(negedge clk);
     decision_valid = 1'b1;
@@ -225,6 +253,172 @@ module out_if_tb;
     if (reset_out !== 1'b1) begin
       fail($sformatf("%s not released on the second edge", name));
     end
+  endtask
+
+  // One reset placed step core cycles after the core edge that writes a
+  // decision D into the FIFO, phase core cycles after a rising edge of
+  // out_clk_int. The board sees D whole, or its first byte alone when the
+  // reset falls between the bytes, or nothing, and no byte of it after the
+  // reset. After the release, a decision offered in the cycle before the core
+  // domain leaves reset (core edge 2) is lost, and one offered in the cycle
+  // after (core edge 3) is written. The output registers leave reset on the
+  // second rising edge of out_clk_int after the release and launch that
+  // decision's first byte on the third, so the board sees out_valid low at
+  // the out_clk edge after the second and the first byte at the one after the
+  // third. After rst_n, out_clk first rises on core edge 3 and out_clk_int on
+  // core edge 4.
+  task automatic reset_in_packet(input bit chip, input int phase, input int step);
+    logic [15:0] first;
+    logic [15:0] lost;
+    logic [15:0] taken;
+    realtime assert_time;
+    realtime release_time;
+    realtime int_rise [3];
+    realtime fwd_first_rise;
+    realtime core_edges [4];
+    int errors_before;
+    int before_reset;
+    int after_release;
+    string name;
+
+    errors_before = errors;
+    name = chip ? "rst_n" : "core datapath reset";
+    name = $sformatf("%s, decision %0d core cycles after out_clk_int, reset %0d cycles after it", name, phase, step);
+    first = 16'($urandom);
+    lost = 16'($urandom);
+    taken = 16'($urandom);
+    capture_enable = 1'b0;
+    board_samples.delete();
+    recording = 1'b1;
+
+    // D, written on the core edge phase cycles after out_clk_int rises
+    @(posedge out_clk_int);
+    repeat (phase) @(posedge clk);
+    decision_valid = 1'b1;
+    soft_i = first[15:8];
+    soft_q = first[7:0];
+    @(posedge clk);
+    #(0.1);
+    decision_valid = 1'b0;
+
+    // the reset
+    repeat (step) @(posedge clk);
+    if (chip) begin
+      #(2.0);
+      assert_time = $realtime;
+      rst_n = 1'b0;
+      last_fwd_rise = 0.0;
+      #(140.0);
+      rst_n = 1'b1;
+    end else begin
+      #(0.1);
+      assert_time = $realtime;
+      core_soft_reset_req = 1'b1;
+      repeat (16) @(posedge clk);
+      #(0.1);
+      core_soft_reset_req = 1'b0;
+    end
+    release_time = $realtime;
+
+    // decisions offered in the cycles before and after core edge 2
+    fork
+      begin
+        for (int edge_number = 0; edge_number < 4; edge_number++) begin
+          @(posedge clk);
+          core_edges[edge_number] = $realtime;
+          #(0.1);
+          if (edge_number == 0) begin
+            decision_valid = 1'b1;
+            soft_i = lost[15:8];
+            soft_q = lost[7:0];
+          end else if (edge_number == 1) begin
+            soft_i = taken[15:8];
+            soft_q = taken[7:0];
+          end else if (edge_number == 2) begin
+            decision_valid = 1'b0;
+          end
+        end
+      end
+      begin
+        for (int edge_number = 0; edge_number < 3; edge_number++) begin
+          @(posedge out_clk_int);
+          int_rise[edge_number] = $realtime;
+          #(0.1);
+          if (edge_number == 0 && out_rst_n) begin
+            fail($sformatf("%s: output registers out of reset on the first out_clk_int edge", name));
+          end
+          if (edge_number == 1 && !out_rst_n) begin
+            fail($sformatf("%s: output registers still in reset after the second out_clk_int edge", name));
+          end
+        end
+      end
+      begin
+        @(posedge out_clk_fwd);
+        fwd_first_rise = $realtime;
+      end
+    join
+    repeat (40) @(posedge clk);
+    recording = 1'b0;
+
+    // out_clk and out_clk_int after rst_n
+    if (chip && (!near(fwd_first_rise - core_edges[2], 0.0) || !near(int_rise[0] - core_edges[3], 0.0))) begin
+      fail($sformatf("%s: out_clk first rises %0.2f ns and out_clk_int %0.2f ns after the release", name,
+                     fwd_first_rise - release_time, int_rise[0] - release_time));
+    end
+
+    // D before the reset: whole, first byte only, or nothing
+    before_reset = 0;
+    after_release = 0;
+    foreach (board_samples[k]) begin
+      if (board_samples[k].time_ns < assert_time) begin
+        if (board_samples[k].valid) begin
+          if (before_reset == 0 && !(board_samples[k].sop && board_samples[k].data == first[15:8])) begin
+            fail($sformatf("%s: first byte of D wrong", name));
+          end
+          if (before_reset == 1 && (board_samples[k].sop || board_samples[k].data != first[7:0])) begin
+            fail($sformatf("%s: second byte of D wrong", name));
+          end
+          before_reset++;
+        end
+      end else if (board_samples[k].time_ns < release_time) begin
+        if (board_samples[k].valid) begin
+          fail($sformatf("%s: out_valid high during the reset", name));
+        end
+      end else if (board_samples[k].time_ns <= int_rise[1] + 3.5 * CORE_PERIOD) begin
+        if (board_samples[k].valid) begin
+          fail($sformatf("%s: out_valid high at the out_clk edge %0.2f ns after the release, before the output registers may launch",
+                         name, board_samples[k].time_ns - release_time));
+        end
+      end else if (board_samples[k].valid) begin
+        if (after_release == 0 && !(near(board_samples[k].time_ns, int_rise[2] + 3.0 * CORE_PERIOD)
+                                    && board_samples[k].sop && board_samples[k].data == taken[15:8])) begin
+          fail($sformatf("%s: first byte after the release %0.2f ns after it, sop %0b, 0x%02h; expected 0x%02h %0.2f ns after it",
+                         name, board_samples[k].time_ns - release_time, board_samples[k].sop, board_samples[k].data,
+                         taken[15:8], int_rise[2] + 3.0 * CORE_PERIOD - release_time));
+        end
+        if (after_release == 1 && (board_samples[k].sop || board_samples[k].data != taken[7:0])) begin
+          fail($sformatf("%s: second byte after the release wrong", name));
+        end
+        if (after_release >= 2) begin
+          fail($sformatf("%s: a byte after the decision of the first cycle; the one offered before it was taken", name));
+        end
+        after_release++;
+      end
+    end
+    if (after_release != 2) begin
+      fail($sformatf("%s: %0d bytes after the release, expected the decision of the first cycle", name, after_release));
+    end
+    case (before_reset)
+      0: sweep_none++;
+      1: sweep_cut++;
+      default: sweep_whole++;
+    endcase
+    sweep_cases++;
+    if (errors != errors_before) begin
+      sweep_misses++;
+      $display("- miss: %s", name);
+    end
+    capture_enable = 1'b1;
   endtask
 
   initial begin
@@ -352,6 +546,26 @@ module out_if_tb;
     repeat (4) @(negedge clk);
     repeat (4) push_decision();
     check_packets("after chip reset", 1'b0);
+
+    // rst_n and the core datapath reset in every core cycle of a packet's
+    // transfer, from the edge that writes it to the board's capture of its
+    // second byte, at each phase of out_clk_int
+    for (int kind = 0; kind < 2; kind++) begin
+      string reset_name;
+      reset_name = (kind == 0) ? "rst_n" : "core datapath reset";
+      sweep_cases = 0;
+      sweep_misses = 0;
+      sweep_whole = 0;
+      sweep_cut = 0;
+      sweep_none = 0;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int step = 0; step < 14; step++) begin
+          reset_in_packet(kind == 0, phase, step);
+        end
+      end
+      $display("reset sweep, %s: %0d cases, the packet before the reset whole in %0d, cut after its first byte in %0d, not sent in %0d; %0d misses",
+               reset_name, sweep_cases, sweep_whole, sweep_cut, sweep_none, sweep_misses);
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

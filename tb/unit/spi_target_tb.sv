@@ -19,7 +19,6 @@ module spi_target_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic        sys_rst_n;
-  logic        sys_stage;
   logic        spi_sclk = 1'b0;
   logic        spi_cs_n = 1'b1;
   logic        spi_mosi = 1'b0;
@@ -80,17 +79,30 @@ module spi_target_tb;
   event        reset_request;
   real         reset_delay = 0.0;
   real         reset_length = 140.0;
+  int          reset_pulses = 0;
+  int          writes_at_reset = 0;
+  int          reads_at_reset = 0;
+  int          release_edges = 0;
+  bit          stop_on_reset = 1'b0;
 
   always #(core_half) clk = ~clk;
 
   // Core-side reset release, as the clock and reset unit gives it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sys_stage <= 1'b0;
-      sys_rst_n <= 1'b0;
-    end else begin
-      sys_stage <= 1'b1;
-      sys_rst_n <= sys_stage;
+  reset_sync u_sys_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (1'b0),
+    .rst_n_out (sys_rst_n)
+  );
+
+  // Rising core edges since rst_n last rose
+  always @(posedge rst_n) begin
+    release_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      release_edges++;
     end
   end
 
@@ -171,14 +183,19 @@ module spi_target_tb;
     adc_request_cycles += int'(adc_soft_reset_req);
   end
 
-  // Chip reset pulses requested by the stimulus
+  // Chip reset pulses requested by the stimulus; the access counts at the
+  // falling edge tell what a transfer did before the reset
   initial begin
     forever begin
       @(reset_request);
       #(reset_delay);
       rst_n = 1'b0;
+      writes_at_reset = write_count;
+      reads_at_reset = read_count;
       #(reset_length);
       rst_n = 1'b1;
+      release_edges = 0;
+      reset_pulses++;
     end
   end
 
@@ -215,6 +232,9 @@ module spi_target_tb;
     spi_mosi = frame_bit(tx, nbits, 0);
     #(sclk_half);
     for (int i = 0; i < clocks; i++) begin
+      if (stop_on_reset && !rst_n) begin
+        break;
+      end
       rx = {rx[30:0], spi_miso};
       if (rst_n && (nbits != 32 || i < 16) && spi_miso !== 1'b0) begin
         fail($sformatf("MISO not low in bit %0d of a %0d-bit frame", i, nbits));
@@ -222,6 +242,9 @@ module spi_target_tb;
       spi_sclk = 1'b1;
       #(sclk_half);
       spi_sclk = 1'b0;
+      if (stop_on_reset && !rst_n) begin
+        break;
+      end
       if (i == clocks - 1 && cs_on_last_fall) begin
         spi_cs_n = 1'b1;
       end
@@ -331,6 +354,110 @@ module spi_target_tb;
     wait_core(8);
     if (write_count != previous) begin
       fail($sformatf("frame across the reset release (%0d) was performed", start));
+    end
+  endtask
+
+  // The SPI port arms on the spi_cs_n sample of the sixth rising core edge
+  // after rst_n rises. A frame whose spi_cs_n falls offset_ns after that edge
+  // starts here; a negative offset starts it in the cycle before.
+  task automatic wait_spi_exit(input real offset_ns);
+    int edge_number;
+    edge_number = (offset_ns < 0.0) ? 5 : 6;
+    wait (rst_n);
+    if (release_edges > edge_number) begin
+      fail($sformatf("bench: core edge %0d after the reset has passed", edge_number));
+    end
+    wait (release_edges == edge_number);
+    #((offset_ns < 0.0) ? 2.0 * core_half + offset_ns : offset_ns);
+  endtask
+
+  // rst_n of the minimum length falls offset_ns after the SCLK edge that
+  // issues a write (24th) or read (8th) request, and the master stops the
+  // frame while rst_n is low. The access is performed whole or not at all,
+  // nothing follows the release, and the first frame that the port takes
+  // after the release is performed: its spi_cs_n falls 0.5 ns after the sixth
+  // core edge, or, with early set, a frame 0.5 ns before it is ignored first.
+  int sweep_cases = 0;
+  int sweep_performed = 0;
+  int sweep_misses = 0;
+
+  task automatic reset_in_transfer(input bit read, input real offset_ns, input bit early);
+    logic [31:0] rx;
+    logic [15:0] value;
+    real request_ns;
+    int pulses;
+    int writes_before;
+    int reads_before;
+    int case_writes;
+    int case_reads;
+    int errors_before;
+    string name;
+
+    errors_before = errors;
+    name = read ? "read" : "write";
+    name = $sformatf("rst_n %0.2f ns after the %s request", offset_ns, name);
+    value = 16'($urandom);
+    request_ns = read ? sclk_half : sclk_half + 16.0 * 2.0 * sclk_half;
+    request_ns += 7.0 * 2.0 * sclk_half;
+    wait_core(4);
+    @(posedge clk);
+    #(1.0);
+    pulses = reset_pulses;
+    writes_before = write_count;
+    reads_before = read_count;
+    reset_delay = request_ns + offset_ns;
+    reset_length = 140.0;
+    -> reset_request;
+    stop_on_reset = 1'b1;
+    if (read) begin
+      spi_frame(32, {1'b1, 7'(ID), 24'd0}, rx, 1'b0, 0);
+    end else begin
+      spi_frame(24, {8'd0, 1'b0, 7'(IRQ_ENABLE), value}, rx, 1'b0, 0);
+    end
+    stop_on_reset = 1'b0;
+    wait (reset_pulses == pulses + 1);
+
+    // the access before the reset, whole or not at all
+    case_writes = writes_at_reset - writes_before;
+    case_reads = reads_at_reset - reads_before;
+    if (read && (case_writes != 0 || case_reads > 1 || (case_reads == 1 && last_read_addr != 7'(ID)))) begin
+      fail($sformatf("%s: %0d writes and %0d reads", name, case_writes, case_reads));
+    end
+    if (!read && (case_reads != 0 || case_writes > 1
+                  || (case_writes == 1 && (last_write_addr != 7'(IRQ_ENABLE) || last_write_data != value)))) begin
+      fail($sformatf("%s: %0d writes and %0d reads", name, case_writes, case_reads));
+    end
+    sweep_performed += read ? case_reads : case_writes;
+
+    // first frame after the release
+    if (early) begin
+      wait_spi_exit(-0.5);
+      if (write_count != writes_at_reset || read_count != reads_at_reset) begin
+        fail($sformatf("%s: an access after the release", name));
+      end
+      spi_frame(24, {8'd0, 1'b0, 7'(THRESHOLD), 16'h0F0F}, rx, 1'b0, 0);
+      wait_core(8);
+      if (write_count != writes_at_reset) begin
+        fail($sformatf("%s: a write whose CS_n fell before the sixth core edge was performed", name));
+      end
+    end else begin
+      wait_spi_exit(0.5);
+      if (write_count != writes_at_reset || read_count != reads_at_reset) begin
+        fail($sformatf("%s: an access after the release", name));
+      end
+    end
+    if (read) begin
+      check_read(THRESHOLD, 16'h0100);
+    end else begin
+      spi_write(THRESHOLD, value);
+      if (threshold != value) begin
+        fail($sformatf("%s: the first write after the release did not reach THRESHOLD", name));
+      end
+    end
+    sweep_cases++;
+    if (errors != errors_before) begin
+      sweep_misses++;
+      $display("- miss: %s", name);
     end
   endtask
 
@@ -603,6 +730,23 @@ module spi_target_tb;
     spi_write(THRESHOLD, 16'h0F0F);
     check_read(THRESHOLD, 16'h0F0F);
     $display("resets done");
+
+    // rst_n in every quarter core cycle of a write transfer, from two core
+    // cycles before its request to eight after, and of a read transfer up to
+    // the SCLK edge that loads the read data onto MISO and half a period on
+    for (int step = -8; step <= 32; step++) begin
+      reset_in_transfer(1'b0, real'(step) * core_half / 2.0, step[0]);
+    end
+    $display("reset sweep, write transfer: %0d cases, %0d writes performed before the reset, %0d misses",
+             sweep_cases, sweep_performed, sweep_misses);
+    sweep_cases = 0;
+    sweep_performed = 0;
+    sweep_misses = 0;
+    for (int step = -8; step <= 211; step++) begin
+      reset_in_transfer(1'b1, real'(step) * core_half / 2.0, step[0]);
+    end
+    $display("reset sweep, read transfer: %0d cases, %0d reads performed before the reset, %0d misses",
+             sweep_cases, sweep_performed, sweep_misses);
 
     if (errors == 0) begin
       $display("BENCH PASS");
