@@ -457,6 +457,21 @@ Lockup latches sit where a chain crosses between clock trees. The SRAMs are not
 in the chains; the B2 and D4 registers are. Clock gates stop the search, each
 lane, the detector and the dechirp while they are idle.
 
+Size
+----
+
+The chip was first estimated at about 31,000 standard cells (the unit
+estimates add up to 28,600 at ``N_LANES = 1`` and 32,900 at 2), and
+``N_LANES`` was to be set by the first synthesis to come nearest 31,000. It is
+set to its minimum, 1, and the design is neither cut nor padded to reach the
+estimate. The planned size is therefore the measured one: the flow's
+hierarchical synthesis in rebuild-2 (RTL ``f736f7b``, stamp
+``synth-8e156b56``, the same netlist as route-2) maps 56,528 standard cells
+besides the eight banks and the 76 pads, and the sign-off command counts
+56,579 cells in that netlist (signoff-8). The unit notes, section Size, give
+the count of each unit beside its first estimate and say where the difference
+comes from.
+
 Floorplan
 ---------
 

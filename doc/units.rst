@@ -200,3 +200,45 @@ phase registers, reset synchronisers (``reset_sync`` wrapper) for clk_core,
 adc_clk and out_clk_int, and the soft-reset masking in test mode. Clock gates
 (``clock_gate`` wrapper around sg13g2_slgcp_1) and synchronisers
 (``sync_2ff``) are used by the units.
+
+Size
+----
+
+The first estimate gave each unit a cell count, 28,600 in all at
+``N_LANES = 1``. The measured counts below come from the synthesis report of
+rebuild-2 (``synth_stat.txt`` of stamp ``synth-8e156b56``, RTL ``f736f7b``, the
+netlist of route-2), which keeps every module. Each unit is counted with its
+submodules and its clock gate. The banks and pads are left out, and the 3,687
+buffers that ABC inserts, which the floorplan removes, are included.
+
+======================  ==========  ========  =================================================
+unit                    estimate    measured  largest parts (measured)
+======================  ==========  ========  =================================================
+clk_rst                 150         49        5 reset synchronisers, 4 test clock muxes
+adc_if                  700         1,506     FIFO 1,323 with its synchronisers
+dechirp                 3,000       10,243    rotator 3,579, input writer 3,390 (944
+                                              flip-flops), sine table 1,438
+bank_array              4,000       8,591     crossbar 5,415, eight bank wrappers of 397
+                                              (B2, D4 and ties)
+search                  8,500       18,794    complex multiplier 7,540, picker 3,911,
+                                              butterfly 2,157, twiddle sine table 1,438
+path_lane (one)         4,300       7,127     mixer 3,722, sine table 1,354
+detector                5,500       8,851     combiner 3,280 and its multiplier 2,023,
+                                              loops 1,878, held delays 1,319
+out_if                  600         399
+spi_target and regfile  1,800       952
+core glue               -           16
+total                   28,600      56,528
+======================  ==========  ========  =================================================
+
+Most of the difference is arithmetic. The kit's library has no full-adder or
+half-adder cell, so every adder and multiplier bit maps to several two-input
+gates. The four modules that hold the multipliers (the search's complex
+multiplier, the dechirp rotator, the lane mixer and the detector's multiplier)
+take 16,864 cells, more than half of the first estimate, and the design holds
+4,781 XOR and XNOR gates. The three sine tables are constant ROMs mapped to
+gates, two quarter-wave ROMs of 257 13-bit entries and a select each, and take
+4,230 cells. The 6,674 flip-flops, each with an asynchronous reset and each
+swapped one for one for its scan twin at the floorplan, and the ABC buffers
+make up most of the rest. Only the clock and reset logic, the output interface
+and the SPI target with its registers came out below their estimates.
