@@ -22,6 +22,12 @@ module bank_array_tb;
     logic [63:0] expected;
   } read_entry_t;
 
+  typedef struct packed {
+    logic [31:0] issue;
+    logic [1:0]  requester;
+    logic [8:0]  addr;
+  } write_entry_t;
+
   logic clk = 1'b0;
   logic rst_n = 1'b1;
 
@@ -64,6 +70,12 @@ module bank_array_tb;
   int           latency_max [NUM_REQ][NUM_BANKS];
   int           latency_count [NUM_REQ][NUM_BANKS];
   int           bank_reads [NUM_BANKS];
+  write_entry_t write_ring [NUM_BANKS][PENDING_DEPTH];
+  int           write_pushed [NUM_BANKS];
+  int           write_popped [NUM_BANKS];
+  int           write_latency_min [NUM_WRITERS][NUM_BANKS];
+  int           write_latency_max [NUM_WRITERS][NUM_BANKS];
+  int           write_latency_count [NUM_WRITERS][NUM_BANKS];
   int           bank_writes [NUM_BANKS];
   int           mask_writes [4];
   int           raw_checks;
@@ -127,6 +139,9 @@ module bank_array_tb;
           bank_writes[next_bank[requester]]++;
           mask_writes[next_wmask[requester]]++;
           writes_issued++;
+          write_ring[next_bank[requester]][write_pushed[next_bank[requester]] % PENDING_DEPTH] =
+            '{issue: 32'(issue_cycle), requester: 2'(requester), addr: next_addr[requester]};
+          write_pushed[next_bank[requester]]++;
         end else begin
           entry.issue = 32'(issue_cycle);
           entry.bank = next_bank[requester];
@@ -306,9 +321,32 @@ module bank_array_tb;
     end
 
     always @(posedge clk) begin
+      write_entry_t write;
+      int latency;
       if (dut.g_bank[bank].u_bank.u_sram.enable) enables++;
       if (dut.g_bank[bank].u_bank.u_sram.read_enable) reads++;
       if (dut.g_bank[bank].u_bank.u_sram.write_enable) writes++;
+
+      // write latency: the cycle that the write holds the macro pins, counted
+      // like the read latency from the cycle of the request in R0
+      if (dut.g_bank[bank].u_bank.u_sram.write_enable) begin
+        if (write_popped[bank] == write_pushed[bank]) begin
+          $display("ERROR cycle %0d: bank %0d write at the macro pins without a request", cycle, bank);
+          errors++;
+        end else begin
+          write = write_ring[bank][write_popped[bank] % PENDING_DEPTH];
+          write_popped[bank]++;
+          latency = cycle - int'(write.issue);
+          if (latency < write_latency_min[write.requester][bank]) write_latency_min[write.requester][bank] = latency;
+          if (latency > write_latency_max[write.requester][bank]) write_latency_max[write.requester][bank] = latency;
+          write_latency_count[write.requester][bank]++;
+          if (dut.g_bank[bank].u_bank.u_sram.address !== write.addr) begin
+            $display("ERROR cycle %0d: bank %0d write at the macro pins to word %0d, requested word %0d",
+                     cycle, bank, dut.g_bank[bank].u_bank.u_sram.address, write.addr);
+            errors++;
+          end
+        end
+      end
       if (dut.g_bank[bank].u_bank.u_sram.read_enable && dut.g_bank[bank].u_bank.u_sram.write_enable) begin
         $display("ERROR cycle %0d: bank %0d read and write enable together", cycle, bank);
         errors++;
@@ -349,6 +387,13 @@ module bank_array_tb;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       fill_addr[bank] = 0;
       bank_reads[bank] = 0;
+      write_pushed[bank] = 0;
+      write_popped[bank] = 0;
+      for (int writer = 0; writer < NUM_WRITERS; writer++) begin
+        write_latency_min[writer][bank] = 1000;
+        write_latency_max[writer][bank] = 0;
+        write_latency_count[writer][bank] = 0;
+      end
       bank_writes[bank] = 0;
       for (int word = 0; word < BANK_WORDS; word++) ref_mem[bank][word] = 'x;
       for (int requester = 0; requester < NUM_REQ; requester++) begin
@@ -423,6 +468,35 @@ module bank_array_tb;
     for (int requester = FIRST_READER; requester < NUM_REQ; requester++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         $display("FIGURE latency_%s_%0d %0d", requester_name(requester), bank, latency_max[requester][bank]);
+      end
+    end
+
+    // write latency of every writer to every bank
+    $display("");
+    $display("write latency, cycles from R0 to the write at the macro pins, minimum-maximum (writes measured)");
+    row = "requester";
+    for (int bank = 0; bank < NUM_BANKS; bank++) row = {row, $sformatf("  bank%0d     ", bank)};
+    $display("%s", row);
+    for (int writer = 0; writer < NUM_WRITERS; writer++) begin
+      row = $sformatf("%-9s", requester_name(writer));
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        row = {row, $sformatf("  %1d-%1d (%4d)", write_latency_min[writer][bank], write_latency_max[writer][bank],
+                              write_latency_count[writer][bank])};
+      end
+      $display("%s", row);
+    end
+    $display("");
+    for (int writer = 0; writer < NUM_WRITERS; writer++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (write_latency_count[writer][bank] == 0) begin
+          $display("ERROR requester %s never wrote bank %0d", requester_name(writer), bank);
+          errors++;
+        end else if (write_latency_min[writer][bank] != write_latency_max[writer][bank]) begin
+          $display("ERROR requester %s bank %0d: write latency %0d to %0d cycles, not fixed", requester_name(writer),
+                   bank, write_latency_min[writer][bank], write_latency_max[writer][bank]);
+          errors++;
+        end
+        $display("FIGURE write_latency_%s_%0d %0d", requester_name(writer), bank, write_latency_max[writer][bank]);
       end
     end
 
