@@ -12,7 +12,7 @@ UNITS := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 all: test
 
 # the test command of the README: every check runs, the totals close the log
-CHECKS := unit cases-check model-check function flow-ci early scan-flush
+CHECKS := unit cases-check model-check fourstate-rtl function flow-ci early scan-flush
 
 test:
 	scripts/run_checks.sh $(CHECKS)
@@ -53,24 +53,33 @@ early: global_place
 scan-flush: global_place
 	scripts/scan_flush.sh $(BUILD)/chip/global_place.odb $(BUILD)/chip/floorplan.env
 
+# Physical flow, reports beside sign-off, picture and four-state simulation
+-include flow/flow.mk
+include flow/sta_reports.mk flow/image.mk tb/fourstate/fourstate.mk
+
 # The whole sign-off from a clean checkout: every stage to the final GDS, the
 # ECO included, then the sign-off command and the project's own checks on the
 # final database (floorplan, keep-out, routing layers and chains; scan flush
-# with the routed delays). Each part runs even when an earlier one fails, and
-# the target fails when any did. make signoff SIGNOFF_ARGS=--record
+# with the routed delays; the output bus with unequal board loads on
+# sign-off's extraction; the four-state simulation of the final netlist).
+# Each part runs even when an earlier one fails, and the target fails when
+# any did. make signoff SIGNOFF_ARGS=--record
 # The sign-off command runs 12 checks at once, as many as the flow's threads.
 # The recipe calls no sub-make, so that make -n only prints it.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 12
-signoff: final
+signoff: final $(HANDOFF_DIR)/duckweed_chip.v
 	status=0; \
 	signoff run signoff/duckweed_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CHIP_DIR)/6_final.odb \
 	  --env $(CHIP_DIR)/floorplan.env --chains 8 --log $(CHIP_DIR)/check_floorplan_final.log || status=1; \
 	SCAN_FLUSH_DIR=$(BUILD)/scan_final scripts/scan_flush.sh $(CHIP_DIR)/6_final.odb $(CHIP_DIR)/floorplan.env || status=1; \
+	$(STA_ENV) SDC=$(abspath flow/sdc/func.sdc) $(OPENROAD) -no_splash -exit -threads 1 flow/report_output_bus.tcl \
+	  > $(CHIP_DIR)/output_bus.txt 2>&1 || status=1; \
+	tail -1 $(CHIP_DIR)/output_bus.txt; \
+	$(PYTHON) scripts/fourstate.py netlist $(HANDOFF_DIR)/duckweed_chip.v --work $(FOURSTATE_DIR)/netlist || status=1; \
 	exit $$status
 
--include flow/flow.mk
 
 FORCE:
 
