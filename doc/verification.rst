@@ -31,7 +31,8 @@ spi_*         mode 0 at 50 ns, MOSI changing 10 ns after the falling edge,
               CS_n rising on the last falling edge unless a run says otherwise,
               at least 50 ns high between frames; the first frame after
               ``rst_n`` starts at the SPI reset recovery time, 60 ns after
-              ``rst_n`` rises
+              ``rst_n`` rises (in ``resets``, 0.5 ns after the sixth rising
+              edge of ``clk_core``)
 spi_miso      a weak bench driver on the net: a released pin follows it, a
               driven pin does not, so high impedance is checked by moving it
 test_mode,    0
@@ -56,9 +57,11 @@ decision several blocks later, so the writes are in place before THRESHOLD,
 SOFT_SHIFT and DOPPLER_SHIFT are used.
 
 A case stream starts at the third rising edge of ``adc_clk`` after the reset
-that precedes it. A two-stage synchroniser has released the capture logic by
-the second edge, so this is the first cycle in which the ADC interface can
-take a word.
+that precedes it. The ADC interface takes a strobe word launched on the second
+edge and loses one launched on the first (specification, section Resets); the
+third edge is the one that the interface specification gives the board,
+because it is served even when ``rst_n`` rises close to an ``adc_clk`` edge.
+The ``resets`` run starts its case on the second edge.
 
 Checks in every run
 -------------------
@@ -128,11 +131,19 @@ Sign-off runs these twelve, each with ``+period_ns=8.51`` appended.
      - 1, 14
    * - ``+test=resets +seed=7``
      - From a random point of the stream (chosen by the seed), ``rst_n`` for
-       140 ns in mid-traffic, cutting an SPI write; an SPI read starts at the
-       SPI reset recovery time, 60 ns after ``rst_n`` rises, and must return
-       ID, and the cut write has no effect. The case is then replayed. At a random point a core datapath
-       reset alone, timed so that the last frame before it reaches the core
-       inside the reset (FRAMES_DROPPED must read 1); DOPPLER reads 0 and
+       140 ns in mid-traffic, cutting an SPI write; its release is kept at
+       least 1 ns from every rising edge of ``clk_core`` and ``adc_clk``, so
+       that the edges counted from it are unambiguous. ``out_clk`` must first
+       rise on the third ``clk_core`` edge after the release. An SPI read
+       whose CS_n falls 0.5 ns after the sixth ``clk_core`` edge must return
+       ID, and the cut write has no effect. A lone strobe word is launched on
+       the first ``adc_clk`` edge after the release, which the ADC interface
+       must lose, and the case is replayed from the second edge; STATUS[2]
+       (frame error) must then read 0, which it would not if the lone strobe
+       had been taken and cut by the case's first strobe. At a random point
+       a core datapath reset alone, timed so that the last frame before it
+       reaches the core inside the reset (FRAMES_DROPPED must read 1);
+       DOPPLER reads 0 and
        ``lock`` is low; the case restarts in the first cycle after the reset.
        At a random point an ADC interface reset alone in the middle of a
        frame; that frame is sent again from its strobe in the first usable
@@ -255,9 +266,10 @@ Results
 
 The figures come from ``signoff run signoff/duckweed_chip.toml --only
 design,bench`` and ``--only coverage,mutants`` on the RTL with
-``N_LANES = 1``. The coverage and mutant figures predate the cases
-``drift_fine`` and ``startup_aligned``. Gate-level runs have not been made
-yet.
+``N_LANES = 1``. The coverage and mutant figures are those of run
+function-2, the first with the cases ``drift_fine`` and ``startup_aligned``;
+signoff-8 gave the same. The gate-level runs are described in the section
+Gate-level runs and the analog pads.
 
 ===================  ===========  ==========================================
 figure               value        run
@@ -267,20 +279,30 @@ cycles_per_sample    7.2996       ``+test=workload``
 search_cycles        1,293        ``+test=workload``
 line coverage        99.2 %       coverage, all runs
 branch coverage      98.4 %       coverage, all runs
-mutants caught       26 of 30     mutants, drawn over all modules
-control mutants      19 of 20     mutants, drawn in control logic
+mutants caught       27 of 30     mutants, drawn over all modules
+control mutants      20 of 20     mutants, drawn in control logic
 ===================  ===========  ==========================================
 
 For the cases ``workload`` to ``channel_phase`` the picks, held delays and
 combined values ``z`` of every block equal those of the case's
-``blocks.json``. Five mutants survived the mutant run:
+``blocks.json``. Three mutants survived the mutant run of function-2, and
+signoff-8 and rebuild-1 list the same three:
 
 * the dechirp's operand register loading in every cycle, which reloads the
   same job, and the detector's clock gate enabled by every ``block_done``,
   which costs power only; neither changes an output;
-* the first stage of the output reset synchroniser left out of reset: the
-  output registers leave reset one out_clk_int edge early, while the output
-  FIFO is still empty, so no output changes;
+* the first stage of the output reset synchroniser (``u_out_reset``) left out
+  of reset: the output registers leave reset one out_clk_int edge early, while
+  the output FIFO is still empty, so no chip port shows it. The ``out_if``
+  unit bench now catches it: on a copy of the RTL with this mutant, 112 of the
+  112 cases of its reset sweeps miss (section Reset sweeps). The sign-off
+  mutant run uses the top-level bench and still lists it as a survivor, and
+  the four-state simulation does not catch it either (section Four-state
+  simulation).
+
+The run before (function-1, 26 of 30 and 19 of 20) had two more survivors,
+which the cases ``drift_fine`` and ``startup_aligned`` now catch:
+
 * the repeated sample of a timing correction taken as 0: one sample of 256 in
   one window moves ``z`` by about 0.4 %, below one step of the soft value at
   SOFT_SHIFT 20;
@@ -289,13 +311,12 @@ combined values ``z`` of every block equal those of the case's
   packets change only when acquisition finds the strongest arrival already at
   bin 16.
 
-The last two are now caught, each on a copy of the RTL with the mutant
-applied by hand. With the repeated sample taken as 0, ``+test=drift`` fails
-in ``drift_fine`` with 7 of 8 packets wrong, the same 7 that the model gives
-with that sample set to 0. With the block after acquisition searched as a
-tracking block, ``+test=startup_phase`` fails in ``startup_aligned`` with all
-8 packets wrong: the packets start one block early. The mutant run has not
-been repeated with these cases.
+Each was also applied by hand to a copy of the RTL. With the repeated sample
+taken as 0, ``+test=drift`` fails in ``drift_fine`` with 7 of 8 packets
+wrong, the same 7 that the model gives with that sample set to 0. With the
+block after acquisition searched as a tracking block, ``+test=startup_phase``
+fails in ``startup_aligned`` with all 8 packets wrong: the packets start one
+block early.
 
 Readings of the specification
 -----------------------------
@@ -313,9 +334,11 @@ reading.
 * SYMBOLS counts the decisions that produce a packet.
 * DOPPLER reads 0 right after a core datapath reset, because ``dop_inc`` is
   cleared with the detector.
-* The first cycle after ``rst_n`` ends is, for the SPI port, its reset
-  recovery time of 60 ns, so the first frame after each ``rst_n`` starts
-  exactly then.
+* The first frame after each ``rst_n`` starts at the SPI reset recovery time
+  of 60 ns, the earliest that the interface specification gives the board,
+  except in ``resets``, which starts it 0.5 ns after the sixth rising edge of
+  ``clk_core``, the first cycle in which the specification (section Resets)
+  has the port perform it.
 * A soft reset starts at most five core cycles after the 24th rising SCLK
   edge of its write. The bench uses this to place the ADC frame that must be
   dropped and to start the next stream in the first cycle after the reset.
@@ -331,4 +354,378 @@ an SPI frame started during ``rst_n`` and still running after it, which the
 specification excludes. Bank latency per
 requester and the access rule are checked by the ``bank_array`` unit bench and
 the crossbar assertions, the FFT by the ``search`` unit bench, and the SPI
-target alone by the ``spi_target`` unit bench.
+target alone by the ``spi_target`` unit bench. The top-level bench places each
+reset at one point of the stream; each reset in every cycle of a transfer
+across its crossing is covered by the reset sweeps of the unit benches
+(section Reset sweeps).
+
+Reset sweeps
+------------
+
+The unit benches ``spi_target``, ``adc_fifo`` and ``out_if`` place a reset in
+every cycle of one transfer across the crossing that the reset cuts, and then
+test the cycle in which the domain leaves reset, as the specification gives it
+in section Resets. Every reset has its minimum length: 140 ns for ``rst_n``
+and 16 core cycles for a soft reset. ``clk_core`` runs at 8.51 ns,
+``adc_clk`` at 31.25 ns and SCLK at 50 ns. Each case that fails a check is
+printed as ``- miss: NAME``, and a bench with a miss ends with ``BENCH FAIL``.
+Rising edges are counted from the end of the reset, as in the specification:
+core edge n (E1, E2, ...) and ``adc_clk`` edge n (A1, A2, ...).
+
+SPI target
+~~~~~~~~~~
+
+The ``spi_target`` bench holds the SPI target and the register file, with a
+``reset_sync`` instance that releases the core side as the clock and reset
+unit does. ``rst_n`` falls at a
+time counted from the SCLK rising edge that issues the request (the 24th of a
+write frame, the 8th of a read frame), in steps of a quarter core cycle, and
+the bench stops the frame while ``rst_n`` is low.
+
+* Write (IRQ_ENABLE, a random value): from two core cycles before that edge to
+  eight after it, 41 cases.
+* Read (ID): from two core cycles before that edge, through the acknowledge
+  and the falling SCLK edge that loads the read data onto MISO, to half an
+  SCLK period after that edge, 220 cases.
+
+Checks in each case:
+
+* The access of the frame was performed whole or not at all: counted at the
+  falling edge of ``rst_n``, at most one access, and only the one of the
+  frame, with its address and data.
+* No access is performed from the falling edge of ``rst_n`` to the first frame
+  after the release.
+* The first frame after the release. In even steps a frame whose CS_n falls
+  0.5 ns after E6 is performed: a read of THRESHOLD returns its reset value
+  0x0100, or a write reaches THRESHOLD. In odd steps a write of THRESHOLD
+  whose CS_n falls 0.5 ns before E6 is ignored (no access in the next eight
+  core cycles), and the read or write that follows is performed.
+
+The soft resets are not swept over the SPI crossing: they do not reach the
+SPI target or the register file.
+
+ADC interface and FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``adc_fifo`` bench holds the ADC interface and its FIFO with the chip's
+clock and reset unit (``clk_rst``) and the register file, so that the soft
+resets are written to CONTROL and a dropped frame is counted in
+FRAMES_DROPPED; the sink that stands for the dechirp takes samples only while
+the core datapath is out of reset. For one frame of the stream, the frame
+under test, the reset starts in each of 70 core cycles, from the first core
+edge after the ADC cycle before its strobe word is launched to the read of its
+last word from the FIFO; ``rst_n`` starts in each half core cycle of the same
+span (140 cases), the ADC interface reset, the core datapath reset and both
+soft resets together in each core cycle (70 cases each).
+
+Checks in each case, over the frames from two before the frame under test to
+the one after the first frame taken after the reset:
+
+* A frame whose last word was launched more than two ADC cycles before the
+  reset starts, and every frame from the first one taken after the reset on,
+  is delivered word for word and in order. Every other frame is delivered
+  whole or not at all: no frame error is raised, and at most one frame
+  reaches the sink in part.
+* After the core datapath reset alone the FIFO keeps its words, and each frame
+  that is not delivered is counted once, both in the ``frame_dropped`` pulses
+  and in FRAMES_DROPPED read from the register file. The other resets count
+  none: FRAMES_DROPPED reads 0 after ``rst_n`` and is unchanged after the ADC
+  interface reset and after both soft resets.
+* The first frame after ``rst_n``, the ADC interface reset or both soft
+  resets: in even steps a frame whose strobe word is launched on A2 is taken;
+  in odd steps a frame launched from A1 is lost whole and the next one is
+  taken. After the core datapath reset alone, the first frame whose strobe
+  word is launched after the reset ends is delivered.
+
+Output interface
+~~~~~~~~~~~~~~~~
+
+The ``out_if`` bench holds the output interface with the chip's clock and
+reset unit, and records ``out_valid``, ``out_sop`` and ``out_data`` at each
+rising edge of ``out_clk`` as the board does. A decision D is written into the
+output FIFO on a core edge 0, 1, 2 or 3 core cycles after a rising edge of
+out_clk_int, and ``rst_n`` or the core datapath reset starts in each of the 14
+core cycles from that edge to the board's capture of D's second byte: 56
+cases for each reset.
+
+Checks in each case:
+
+* The board sees D whole, its first byte alone (with ``out_sop``), or
+  nothing, and no byte of D after the reset. ``out_valid`` is low at every
+  ``out_clk`` edge during the reset.
+* A decision offered on E2 is lost and one offered on E3 is written.
+* The output registers are still in reset after the first rising edge of
+  out_clk_int and out of reset after the second. ``out_valid`` is low at
+  every board edge up to the one after the second rising edge of out_clk_int;
+  the first byte of the decision from E3, with ``out_sop``, is at the board
+  edge after the third, its second byte at the next, and nothing follows.
+* After ``rst_n``, ``out_clk`` first rises on E3 and out_clk_int on E4.
+
+Results
+~~~~~~~
+
+All three benches passed with ``make unit-spi_target``, ``make unit-adc_fifo``
+and ``make unit-out_if``, run on the working tree of this change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 40 12
+
+   * - bench
+     - reset, transfer
+     - cases
+     - transfer before the reset
+     - misses
+   * - ``spi_target``
+     - ``rst_n``, write frame
+     - 41
+     - write performed in 17
+     - 0
+   * - ``spi_target``
+     - ``rst_n``, read frame
+     - 220
+     - read performed in 196
+     - 0
+   * - ``adc_fifo``
+     - ``rst_n``
+     - 140
+     - frame under test delivered in 9
+     - 0
+   * - ``adc_fifo``
+     - ADC interface reset
+     - 70
+     - frame under test delivered in 5
+     - 0
+   * - ``adc_fifo``
+     - core datapath reset
+     - 70
+     - frame under test delivered in 7, dropped and counted in
+       FRAMES_DROPPED in 63
+     - 0
+   * - ``adc_fifo``
+     - both soft resets
+     - 70
+     - frame under test delivered in 5
+     - 0
+   * - ``out_if``
+     - ``rst_n``
+     - 56
+     - D whole in 22, cut after its first byte in 16, not sent in 18
+     - 0
+   * - ``out_if``
+     - core datapath reset
+     - 56
+     - D whole in 22, cut after its first byte in 16, not sent in 18
+     - 0
+
+The top-level bench checks the same first cycles at the chip's ports in
+``+test=resets`` (section Runs): ``out_clk`` first rising on E3, the first SPI
+read with CS_n falling 0.5 ns after E6, and a lone strobe on A1 lost while the
+case from A2 is taken, with STATUS[2] reading 0. ``+test=resets +seed=7``
+passed in 3.76 s (wall clock), run on the working tree of this change.
+
+Failure on bad inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant below was applied to a copy of ``rtl/`` outside the repository,
+and the bench was built on that copy with its file list's ``rtl/`` paths
+replaced by the copy's. For the output domain's reset synchroniser with its
+first stage never reset, the mutant that the sign-off mutant run lists as a
+survivor:
+
+.. code-block:: sh
+
+   M=/path/outside/the/repository
+   mkdir -p $M/out_sync
+   cp -r rtl $M/out_sync/rtl
+   sed -e 's/module reset_sync (/module reset_sync_stage1_kept (/' \
+       -e '/^      stage1 <= 1.b0;$/d' rtl/reset_sync.sv \
+       > $M/out_sync/rtl/reset_sync_stage1_kept.sv
+   sed -i 's/^  reset_sync u_out_reset (/  reset_sync_stage1_kept u_out_reset (/' \
+       $M/out_sync/rtl/clk_rst.sv
+   sed -e "s#^rtl/#$M/out_sync/rtl/#" tb/unit/out_if.f > $M/out_if.f
+   echo $M/out_sync/rtl/reset_sync_stage1_kept.sv >> $M/out_if.f
+   verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+       --top-module out_if_tb -Mdir $M/out_if -f $M/out_if.f -o out_if_tb
+   $M/out_if/out_if_tb
+
+The bench ends with ``BENCH FAIL``: 112 of its 112 sweep cases miss, with
+messages such as ``output registers out of reset on the first out_clk_int
+edge`` and ``out_valid high at the out_clk edge 87.67 ns after the release,
+before the output registers may launch``. The same bench passes on the RTL.
+No chip port shows this mutant, because the output FIFO is empty after the
+reset, so the sign-off mutant run, which uses the top-level bench, still lists
+it as a survivor; the four-state simulation does not catch it either (section
+Four-state simulation).
+
+The other mutants, made in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - mutant
+     - result
+   * - every ``reset_sync`` instance with its first stage never reset (the
+       line ``stage1 <= 1'b0;`` removed from ``reset_sync.sv``)
+     - ``out_if`` fails (112 misses), ``adc_fifo`` fails (148 misses),
+       ``spi_target`` fails (130 misses); ``+test=resets +seed=7`` fails
+       twice: ``out_clk 1 after clk_core edge 2`` and the STATUS read after
+       the lone strobe, which reads 0x0004
+   * - the ADC domain's synchroniser (``u_adc_reset``) alone, as above
+     - ``adc_fifo`` fails with 148 misses (74 for ``rst_n``, 37 each for the
+       ADC interface reset and both soft resets); ``+test=resets +seed=7``
+       fails on STATUS[2]
+   * - ``frame_dropped`` of the ADC interface tied to 0
+     - ``adc_fifo`` fails with 70 misses, every core datapath reset case
+   * - the SPI target's recovery count arming it one core edge early
+       (``recovery_count == 3'd4`` for ``3'd5``)
+     - ``spi_target`` fails with 130 misses (20 write and 110 read cases, the
+       odd steps, whose frame before E6 is performed)
+   * - the SPI target's ``armed`` left out of reset
+     - ``spi_target`` fails with 130 misses, and its frames across the reset
+       release are performed
+   * - the SPI request toggle (``request_toggle``) left out of ``rst_n``
+     - ``spi_target`` passes: see the weakness below
+
+All of these runs were made on the working tree of this change, the
+``+test=resets`` ones with the top-level bench built on copies with the same
+mutants.
+
+Weakness: with the reset of the SPI request toggle removed, ``spi_target``
+still passes. After the release the toggle may differ from the core side's
+copy, which the reset cleared, but the port is not armed yet when that
+difference reaches the core side, so the stale toggle is absorbed without an
+access, and no port shows it. No unit bench catches this mutant, and the
+top-level bench was not run with it.
+
+Four-state simulation
+---------------------
+
+The benches above run in Verilator, which has two states, so they cannot show
+a control output that is unknown after reset. A short four-state simulation in
+Icarus Verilog covers that: every register and memory bit starts unknown (X),
+and the control outputs must be 0 or 1 from a fixed cycle after ``rst_n``
+rises. It runs on the RTL and on a gate netlist:
+
+.. code-block:: sh
+
+   make fourstate-rtl
+   make fourstate-netlist NETLIST=path/to/duckweed_chip.v
+
+``scripts/fourstate.py`` compiles ``tb/fourstate/fourstate_tb.sv`` with the
+design and the kit's simulation models (read in place from the PDK, listed in
+``tb/fourstate/kit.f``), runs it once in functional mode and once in scan
+shift mode, and ends with ``FOURSTATE PASS`` or ``FOURSTATE FAIL`` and a
+non-zero exit status. A missing tool or file, a failed compilation or a run
+that does not end with ``FOURSTATE PASS`` fails.
+
+How X starts
+~~~~~~~~~~~~
+
+Neither the RTL nor the bench gives a register an initial value. In the
+netlist the kit's flip-flop and latch primitives start at X, and the SRAM
+model's contents and output register start at X as well. Every chip input is X
+for the first nanosecond. Then the board holds ``rst_n`` low for 140 ns, the
+minimum of the interface specification, while ``clk_core`` and ``adc_clk``
+run, and releases it at 141 ns. ADC words are idle (0, ``adc_frame`` low).
+
+What is checked
+~~~~~~~~~~~~~~~
+
+Cycle n is the core cycle that begins with the n-th rising edge of
+``clk_core`` after ``rst_n`` rises, and cycle 0 is the one in which it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 32 24
+
+   * - run
+     - inputs
+     - outputs checked
+     - checked in cycles
+   * - functional
+     - ``test_mode`` 0, ``clk_core`` at 8.51 ns, three SPI frames
+     - ``out_clk``, ``out_valid``, ``out_sop``, ``irq``, ``lock``,
+       ``spi_miso`` and the MISO pad enable
+     - 0 to 800, once a cycle at the falling edge of ``clk_core``
+   * - shift
+     - ``test_mode`` 1, ``scan_en`` 1, ``clk_core`` at 40 ns, a random
+       pattern on ``scan_in``
+     - ``scan_out[7:0]``
+     - 831 to 1,000, 30 ns after each rising edge
+
+In the functional run the bench writes 0x000F to IRQ_ENABLE at the SPI reset
+recovery time, so that an unknown STATUS bit would reach ``irq``, and then
+reads ID (which must read 0xD3ED) and STATUS, so that ``spi_miso`` is driven
+during two replies. The MISO pad enable is the ``c2p_en`` pin of
+``u_pad_spi_miso``. The kit's model of ``sg13g2_IOPadTriOut16mA`` drives
+``c2p`` onto the pad while ``c2p_en`` is 1 and leaves it in high impedance
+while it is 0, and an unknown enable gives X. Z on ``spi_miso`` therefore
+passes only in a sample where the enable is exactly 0. ``out_data`` is not
+checked, because ``out_valid`` qualifies it.
+
+In the shift run the flip-flops without a reset (2,202 of the 6,648 in the
+netlist) shift unknown bits out until the chains of 831 cells have been loaded
+from ``scan_in``, so ``scan_out`` is checked from shift cycle 831 on. The RTL
+has no chains (the flow inserts them) and drives ``scan_out`` with 0, so there
+the shift run only shows that the test-mode clocks and resets leave no output
+unknown.
+
+Delays in the netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+With zero delays, a flip-flop deep in the clock tree receives its clock some
+delta cycles after a shallow one and can take the shallow one's new output,
+so bits are lost. In a copy of the netlist the script therefore connects the
+Q pin of every flip-flop to its net through a continuous assignment of 0.2 ns.
+The flip-flop whose output is a clock (the out_clk_int divider, found by
+tracing each Q through buffers, inverters, multiplexers and clock gates to a
+clock pin) gets 0.1 ns, so that the registers on out_clk_int still take the
+core domain's old data. The kit's models are used as they stand and their
+specify blocks are left out. Annotating the same delays from an SDF
+file was tried first, but Icarus looks up each of the 6,648 instances by name in the flat
+netlist, which took 2 min 40 s per run. The zero-delay netlist also passed,
+but its shift run showed ``scan_out`` known from cycles 615, 671, 779, 366 and
+815 on chains 1 to 5 instead of 623, 691, 793, 372 and 828, which means that
+cells were skipped.
+
+Results
+~~~~~~~
+
+The netlist is a development netlist from the routed database of rebuild-2
+(its third ECO round), written as the hand-off netlist view, without supply
+pins. The final netlist has not been run yet. Times are wall-clock times on
+one core. Compilation took 0.2 s for the RTL and 10.7 s for the netlist, with
+its copy.
+
+=========================  =======  ==================================  ==========
+design                     result   first cycle known                   time
+=========================  =======  ==================================  ==========
+RTL, functional            pass     every output from reset cycle 1     0.2 s
+RTL, shift                 pass     every sample                        0.4 s
+netlist, functional        pass     every output from reset cycle 1     13.0 s
+netlist, shift             pass     chains 0 to 7: 827, 623, 691, 793,  103.6 s
+                                    372, 828, 824, 828
+=========================  =======  ==================================  ==========
+
+``make fourstate-rtl`` took 0.7 s in all and ``make fourstate-netlist`` 128 s.
+In reset the cycles count from the fall of ``rst_n``, so every functional
+output is known from the first cycle of the reset on.
+
+The check fails on a bad input. In a copy of the RTL outside the repository,
+with the line ``out_valid <= 1'b0;`` removed from the reset branch of
+``out_if``, ``scripts/fourstate.py rtl --rtl COPY`` failed with
+``ERROR out_valid is x at cycle 1`` to cycle 11 and ``FOURSTATE FAIL: func``,
+exit status 1: the register keeps its X until the first out_clk_int edge after
+the output reset ends.
+
+The four-state run does not catch a reset synchroniser of the output domain
+(``u_out_reset``) whose first stage is never reset. In a copy of the RTL with
+that instance's first stage taken out of reset, both runs passed. The
+synchroniser's output is X in cycles 4 to 7, between the first and the second
+out_clk_int edges, but the output registers hold 0: with the reset input at X
+the RTL takes the branch that is not the reset, and with the output FIFO empty
+that branch loads 0 into ``out_valid``, ``out_sop`` and ``out_data``. This is
+the mutant that survives in the mutant run for the same reason. It was not run
+on a netlist, which would need a synthesis of the changed RTL.
