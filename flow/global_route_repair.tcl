@@ -51,6 +51,7 @@ estimate_parasitics -global_routing
 # The clock pads keep their nets, which the tree has balanced.
 set index 0
 set slow [sta::find_scene slow]
+set pads {}
 foreach pin [get_pins -hierarchical u_pad_*/p2c] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || [llength [get_property $pin clocks]] > 0} {
@@ -58,22 +59,30 @@ foreach pin [get_pins -hierarchical u_pad_*/p2c] {
   }
   set cap [expr {[$net capacitance $slow max] * 1e12}]
   if {$cap > 0.256} {
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
-    set core [$block getCoreArea]
-    set units [$block getDbUnitsPerMicron]
-    set x [expr {double(min(max($x, [$core xMin]), [$core xMax] - 10 * $units)) / $units}]
-    set y [expr {double(min(max($y, [$core yMin]), [$core yMax] - 10 * $units)) / $units}]
-    global_route -start_incremental
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list $x $y] \
-      -buffer_name grt_pad_buffer_$index -net_name grt_pad_net_$index
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    puts [format "global_route_repair: a buffer takes the loads of %s (%.0f fF)" [get_full_name $pin] [expr {$cap * 1e3}]]
-    incr index
+    lappend pads [list $pin $net $cap]
   }
 }
+# The inserts run on placement estimates: on the global routes, the resizer
+# routes again after every insert (an incremental global route each, about
+# four seconds apiece here). The global router still collects the changed
+# nets and routes them together at the end.
+estimate_parasitics -placement
+global_route -start_incremental
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+foreach entry $pads {
+  lassign $entry pin net cap
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set x [expr {double(min(max($x, [$core xMin]), [$core xMax] - 10 * $units)) / $units}]
+  set y [expr {double(min(max($y, [$core yMin]), [$core yMax] - 10 * $units)) / $units}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list $x $y] \
+    -buffer_name grt_pad_buffer_$index -net_name grt_pad_net_$index
+  puts [format "global_route_repair: a buffer takes the loads of %s (%.0f fF)" [get_full_name $pin] [expr {$cap * 1e3}]]
+  incr index
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # Long nets on the global routes, split where the resizer left them; each
 # pass routes the new nets, whose detours the next pass sees
@@ -86,6 +95,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach entry [lrange [lsort -real -decreasing -index 2 $drivers] 0 4] {
     puts "global_route_repair:   [lrange $entry 0 3]"
   }
+  estimate_parasitics -placement
   global_route -start_incremental
   foreach entry $drivers {
     set net [lindex $entry 4]

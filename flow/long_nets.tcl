@@ -199,7 +199,9 @@ proc split_long_net_resizer {block net master_name buffer_name net_name obstacle
     lappend pins $sta_pin($load)
   }
   set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  insert_buffer -buffer_cell $master_name -net $net -load_pins $pins -location $location \
+  # with one load the resizer takes the net from the pin
+  set net_arg [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
+  insert_buffer -buffer_cell $master_name {*}$net_arg -load_pins $pins -location $location \
     -buffer_name $buffer_name -net_name $net_name
   return 1
 }
