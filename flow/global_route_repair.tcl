@@ -62,26 +62,22 @@ foreach pin [get_pins -hierarchical u_pad_*/p2c] {
     lappend pads [list $pin $net $cap]
   }
 }
-# The inserts run on placement estimates: on the global routes, the resizer
-# routes again after every insert (an incremental global route each, about
-# four seconds apiece here). The global router still collects the changed
-# nets and routes them together at the end.
-estimate_parasitics -placement
+# The buffers go in through the database, each pass routed together at its
+# end: the resizer's insert_buffer on the global routes routes again after
+# every insert (a pass of 428 had not ended after 20 minutes). An edit through
+# the database with global-route parasitics loaded stopped the later
+# repair_timing with EST-0104, so each pass estimates again from placement and
+# then from the new global routes, which the repair then reads consistently.
 global_route -start_incremental
-set core [$block getCoreArea]
-set units [$block getDbUnitsPerMicron]
 foreach entry $pads {
   lassign $entry pin net cap
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  set x [expr {double(min(max($x, [$core xMin]), [$core xMax] - 10 * $units)) / $units}]
-  set y [expr {double(min(max($y, [$core yMin]), [$core yMax] - 10 * $units)) / $units}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net $net -location [list $x $y] \
-    -buffer_name grt_pad_buffer_$index -net_name grt_pad_net_$index
-  puts [format "global_route_repair: a buffer takes the loads of %s (%.0f fF)" [get_full_name $pin] [expr {$cap * 1e3}]]
+  buffer_pad_output $block [get_full_name $pin] sg13g2_buf_16 grt_pad_buffer_$index grt_pad_net_$index
+  puts [format "global_route_repair: grt_pad_buffer_%d takes the loads of %s (%.0f fF)" $index [get_full_name $pin] [expr {$cap * 1e3}]]
   incr index
 }
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 
 # Long nets on the global routes, split where the resizer left them; each
@@ -95,14 +91,15 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach entry [lrange [lsort -real -decreasing -index 2 $drivers] 0 4] {
     puts "global_route_repair:   [lrange $entry 0 3]"
   }
-  estimate_parasitics -placement
   global_route -start_incremental
   foreach entry $drivers {
-    set net [lindex $entry 4]
-    incr index [split_long_net_resizer $block $net sg13g2_buf_4 grt_split_buffer_$index grt_split_net_$index $obstacles]
+    lassign $entry inst_name pin_name
+    split_long_net $block $inst_name $pin_name sg13g2_buf_4 grt_split_buffer_$index grt_split_net_$index $obstacles
+    incr index
   }
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 

@@ -141,8 +141,7 @@ proc plan_split {block driver loads obstacles} {
   return [list $far $x $y]
 }
 
-# Splits one driver's net through the database, before any parasitics are
-# estimated in the session (the ECO); returns the new buffer
+# Splits one driver's net through the database; returns the new buffer
 proc split_long_net {block inst_name pin_name master_name buffer_name net_name obstacles} {
   set driver_inst [$block findInst $inst_name]
   if {$driver_inst eq "NULL"} {
@@ -168,42 +167,6 @@ proc split_long_net {block inst_name pin_name master_name buffer_name net_name o
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
-}
-
-# Splits one net through the resizer, which keeps its parasitics consistent
-# where estimates are loaded (after global route: an edit through the
-# database there stopped the later repair with EST-0104)
-proc split_long_net_resizer {block net master_name buffer_name net_name obstacles} {
-  set units [$block getDbUnitsPerMicron]
-  set driver NULL
-  set loads {}
-  array set sta_pin {}
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      set sta_pin($iterm) $pin
-    }
-  }
-  if {$driver eq "NULL" || [llength $loads] == 0} {
-    return 0
-  }
-  lassign [plan_split $block $driver $loads $obstacles] far x y
-  set pins {}
-  foreach load $far {
-    lappend pins $sta_pin($load)
-  }
-  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  # with one load the resizer takes the net from the pin
-  set net_arg [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
-  insert_buffer -buffer_cell $master_name {*}$net_arg -load_pins $pins -location $location \
-    -buffer_name $buffer_name -net_name $net_name
-  return 1
 }
 
 # Buffers an input pad's core-side output: a buffer in the core row nearest
