@@ -64,7 +64,7 @@ include flow/sta_reports.mk flow/image.mk tb/fourstate/fourstate.mk
 # sign-off's extraction; the four-state simulation of the final netlist).
 # Each part runs even when an earlier one fails, and the target fails when
 # any did. make signoff SIGNOFF_ARGS=--record
-# The sign-off command runs 12 checks at once, as many as the flow's threads.
+# The sign-off command runs 12 checks at once; the flow keeps its pinned 6 threads.
 # The recipe calls no sub-make, so that make -n only prints it.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 12

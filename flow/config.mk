@@ -32,10 +32,8 @@ export LOAD_ADDITIONAL_FILES = 1
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Runs
-# Twelve threads, pinned, since the detailed router's result depends on its
-# thread count: the machine has 15 cores, and a run of make signoff alone on
-# it leaves three for the report sessions and the system
-export NUM_CORES = 12
+# Six threads, which leaves two of the eight that this flow may take for reports
+export NUM_CORES = 6
 export SKIP_REPORT_METRICS = 1
 
 # Synthesis

@@ -5,7 +5,6 @@
 # the extraction, and reroutes only the nets that changed.
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(FLOW_SCRIPTS)/long_nets.tcl
 
 # Extraction, in a session of its own that writes no database, since
 # extract_parasitics drops the router's patches from the database it reads.
@@ -189,25 +188,123 @@ foreach name $clock_pins {
 }
 
 # Pad outputs with a slow edge
-# A buffer in the core row nearest the pad takes over all of the pad's loads
-# (buffer_pad_output in flow/long_nets.tcl).
+# A buffer in the core row nearest the pad takes over all of the pad's loads.
+set core [$block getCoreArea]
 set pad_pins [split [string trim [read [open $::env(ECO_PAD_PINS)]]] \n]
 foreach name $pad_pins {
-  buffer_pad_output $block $name sg13g2_buf_16 "eco${round}_pad_buffer_$index" "eco${round}_pad_net_$index"
-  puts "eco: eco${round}_pad_buffer_$index takes the loads of $name"
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "eco${round}_pad_buffer_$index"]
+  set buffered_net [odb::dbNet_create $block "eco${round}_pad_net_$index"]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $buffered_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$buffer getName] takes the loads of $name"
   incr index
 }
 
 # Long nets
 # Each listed driver keeps its loads within 100 um; the others move to a
-# buffer halfway between the driver and their centre (split_long_net in
-# flow/long_nets.tcl).
-set obstacles [placement_obstacles $block]
+# buffer placed halfway between the driver and their centre, so that the
+# wire and its capacitance are split in two. Loads near the driver, such as
+# the bank's own write register on a read-data net, stay on the driver.
+# A point inside a bank or the keep-out moves to the nearest side of it, with
+# 10 um to spare, since the legalizer only looks for a site near the point.
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc point_outside {x y obstacles spare} {
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [list [list [expr {$x0 - $spare}] $y [expr {$x - $x0}]] \
+                    [list [expr {$x1 + $spare}] $y [expr {$x1 - $x}]] \
+                    [list $x [expr {$y0 - $spare}] [expr {$y - $y0}]] \
+                    [list $x [expr {$y1 + $spare}] [expr {$y1 - $y}]]]
+    lassign [lindex [lsort -real -index 2 $moves] 0] x y
+  }
+  return [list $x $y]
+}
+set spare [expr {10 * [$block getDbUnitsPerMicron]}]
+
 set long_nets [split [string trim [read [open $::env(ECO_LONG_NETS)]]] \n]
+set near [expr {100 * [$block getDbUnitsPerMicron]}]
 set buffered 0
 foreach line $long_nets {
   lassign [split $line] inst_name pin_name
-  split_long_net $block $inst_name $pin_name sg13g2_buf_4 "eco${round}_net_buffer_$index" "eco${round}_net_$index" $obstacles
+  set driver_inst [$block findInst $inst_name]
+  if {$driver_inst eq "NULL"} {
+    utl::error FLW 71 "eco: no instance $inst_name"
+  }
+  set driver [$driver_inst findITerm $pin_name]
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] found dx dy
+  if {!$found} {
+    lassign [$driver_inst getLocation] dx dy
+  }
+  set near_loads {}
+  set far_loads {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    if {!$found} {
+      lassign [[$load getInst] getLocation] x y
+    }
+    if {abs($x - $dx) + abs($y - $dy) > $near} {
+      lappend far_loads [list $load $x $y]
+    } else {
+      lappend near_loads [list $load $x $y]
+    }
+  }
+  if {[llength $far_loads] == 0} {
+    set far_loads $near_loads
+  }
+  set sx 0
+  set sy 0
+  foreach entry $far_loads {
+    lassign $entry load x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $far_loads]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco${round}_net_buffer_$index"]
+  set buffered_net [odb::dbNet_create $block "eco${round}_net_$index"]
+  foreach entry $far_loads {
+    set load [lindex $entry 0]
+    $load disconnect
+    $load connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  set x [expr {($dx + $sx / $n) / 2}]
+  set y [expr {($dy + $sy / $n) / 2}]
+  lassign [point_outside $x $y $obstacles $spare] x y
+  set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]))}]
+  set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   incr index
   incr buffered
 }

@@ -26,9 +26,9 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py \
   scan_replace.tcl macro_place.tcl pdn.tcl)
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
-GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/long_nets.tcl
+GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl flow/long_nets.tcl flow/sdc/func.sdc
+ECO_INPUTS = flow/eco.tcl flow/sdc/func.sdc
 FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
@@ -124,21 +124,18 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
 	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl), in one confined round: it
-# extracts the chip in a session of its own, lists the long nets at the slow
-# corner, repairs at three corners, and routes only the nets that it changes,
-# with no old cell moved. The long nets are held at their cause, in the repair
-# after global route (flow/global_route_repair.tcl), so that this round has
-# only the last few to split. The stage reads the route stage's copy, so a
-# rerun starts again from the routed database.
+# ECO on the routed database (flow/eco.tcl), in three rounds: each extracts
+# the chip in a session of its own, then repairs it at three corners and
+# routes the changed nets. Each round sees the one before it extracted; the
+# third is confined (no old cell moves, no other net is rerouted). The stage reads the route stage's copy, so a rerun starts again
+# from the routed database.
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 # eco_round,ROUND,SOURCE,OUTPUT,CONFINED
 # Three sessions a round: extraction (typical corner), the long nets at the
 # slow corner, and the repair with its reroute. A confined round moves no old
-# cell and reroutes only the nets that it changes; a full one (CONFINED=0)
-# also moves cells and reroutes every net on a bank pin.
+# cell and reroutes only the nets that it changes.
 ECO_ENV = TYP_LIB_FILES=\"$(TYP_LIB_FILES)\" ECO_ROUND=$(1) ECO_SOURCE_DB=$(2) ECO_OUTPUT_DB=$(3) \
   ECO_SPEF=$(CHIP_DIR)/eco$(1).spef ECO_CLOCK_PINS=$(CHIP_DIR)/eco$(1)_clock_pins.txt \
   ECO_PAD_PINS=$(CHIP_DIR)/eco$(1)_pad_pins.txt ECO_LONG_NETS=$(CHIP_DIR)/eco$(1)_long_nets.txt \
@@ -155,7 +152,9 @@ define eco_round
 endef
 
 $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
-	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(ORFS_RESULTS)/5_route.odb,1)
+	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco1.odb,0)
+	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(CHIP_DIR)/eco2.odb,0)
+	$(call eco_round,3,$(CHIP_DIR)/eco2.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
 
