@@ -239,3 +239,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations
      - 3,737,553 um, 454,016 vias (as rebuild-1)
      - rebuild-2
+   * - closure-1
+     - 6c4d258
+     - long nets held at their cause in the repair after global route (branch closure-flow); stopped in the global route's incremental reroute of the first split pass, so main keeps rebuild-1's flow
+     - -
+     - -
+     - -
+     - not reached
+     - not reached
+     - 930 + 428 buffers planned; 849 nets above 120 fF or 0.95 ns on the global routes before, 428 after repair_design
+     - closure-1

@@ -10,12 +10,18 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-![Routed chip (run eco-4)](runs/routed_4.png)
+![Floorplan of the chip (run rebuild-2)](runs/chip_rebuild_2.png)
 
-The picture is the routed chip of run eco-4 (route-2's routed database after a
-three-round ECO): the eight banks in two columns at the north, the spine
-between them, the keep-out square at the south-west corner and the pad ring.
-Run eco-5 is the same layout with the final stage run again.
+The picture shows the eight banks in two columns at the north (blue), the
+spine between them, the logic as cell density (green: the band under the
+banks and the south-east block), the keep-out square at the south-west corner
+(hatched) and the pad ring (signal pads orange, supply pads red, the three
+front-end placeholders purple, bond pads grey). It was drawn by
+`make chip-image` (`flow/chip_image.py`) from rebuild-2's routed database
+after its second ECO round (commit `92754e6`), whose stages equal rebuild-1's
+up to there; the signed-off layout (eco-5) adds the third round's buffers
+(49 long nets split, 6 buffers, 5 hold cells, 1 diode).
+The routed layout of eco-4 is in `runs/routed_4.png`.
 The design is **not signed off**: the whole sign-off run on eco-5 (signoff-8)
 ends SIGNOFF OPEN, with one miss of the design's own, the MISO pad's load
 (10.25 pF at the slow corner against the 10 pF end of the tables of every
@@ -79,7 +85,13 @@ for global route and 56 min for the detailed route. The sign-off command took
 machine's speed varies: rebuild-2 (commit `92754e6`) took 111 minutes for the
 same detailed route and 76 and 84 minutes for the first two ECO rounds, with
 equal results up to there (run record rebuild-2), so a whole `make signoff`
-can take about 6 hours.
+can take about 6 hours. The flow's thread count stays pinned at 6
+(`NUM_CORES` in `flow/config.mk`), at which rebuild-1 and rebuild-2 gave equal
+results; the sign-off command runs 12 checks at once (`SIGNOFF_JOBS`). An
+attempt to repair the long nets before the detailed route, so that one
+confined ECO round would do, did not get past the global route (run record
+closure-1: the incremental reroute after the first split pass ran over
+45 minutes); it is kept on branch `closure-flow`.
 
 ## What is closed and what is open
 
@@ -91,8 +103,23 @@ routing, the three-round ECO, the seal ring and fill, and `make handoff` (GDS,
 LEF, Liberty for slow, typical and fast each in a session of its own, netlist,
 SPEF per corner, SDC per mode). `make signoff` rebuilds every stage and runs
 the sign-off command, the floorplan check and the scan flush on the final
-database. In signoff-8 every check passes but the two listed below, and the
-scan chains shift on the final routed netlist.
+database, and now also the output bus against the forwarded clock with
+unequal board loads (`flow/report_output_bus.tcl`: out_clk at 10 pF and the
+data at 1 pF, and the reverse) and the four-state simulation of the final
+netlist (`scripts/fourstate.py`). In signoff-8 every check passes but the two
+listed below, and the scan chains shift on the final routed netlist.
+
+Checks added since signoff-8, run so far only on development inputs: the
+output-bus report on rebuild-2's routed database after its second ECO round,
+with the flow's extraction, gave hold +7.433 ns at the fast corner and setup
++7.178 ns (data at 10 pF) and fails as it must when the data launch on
+out_clk's own edge (`make output-bus-same-edge`); the four-state simulation
+passes on the RTL (in `make test`) and on a netlist written from that
+database, and fails on an RTL copy without out_valid's reset (verification
+plan, section "Four-state simulation"); the reset sweeps of the unit benches
+cover every cycle of each crossing's transfer with 0 misses (section "Reset
+sweeps"). None of these has run on a final database of this commit: no
+whole run of `make signoff` was made since signoff-8 and rebuild-1.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -147,6 +174,7 @@ Python 3 with NumPy.
 It runs every unit bench, checks the committed test vectors against their
 generator and the model against the transmitted symbols, runs
 `signoff run signoff/duckweed_chip.toml --only lock,design,bench,coverage,mutants`,
+runs the four-state simulation of the RTL (Icarus Verilog),
 takes the chip through global placement and holds it to the floorplan and scan
 targets (`scripts/check_floorplan.py`), runs `signoff run --early` on the
 placed database, and shifts every scan chain through the placed netlist
