@@ -150,7 +150,7 @@ stage that no port shows (run record function-2).
 
 | folder | content |
 |---|---|
-| `doc/` | specification, interface, units, design review, model, verification and implementation notes |
+| `doc/` | specification, interface, units, design review, model, verification and implementation notes, integration notes, bank timing and latency note |
 | `rtl/` | SystemVerilog RTL, one module per file; top `duckweed_chip` |
 | `model/` | bit-exact Python model, floating-point reference, channel simulator and the case generator |
 | `tb/` | top-level testbench (`tb/duckweed_tb.sv`) and unit benches (`tb/unit/`) |
