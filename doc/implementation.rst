@@ -12,7 +12,7 @@ The flow's own settings are in ``flow/config.mk`` and its hooks in ``flow/``.
 Flow
 ----
 
-The top-level make targets run ORFS with our hooks. Each stage is keyed by a
+The top-level make targets run ORFS with the project's hooks. Each stage is keyed by a
 hash of the content of its inputs (RTL, settings, constraints and hook
 scripts), so a stage is rebuilt when one of them changes and never for a date.
 Its database is copied to ``build/chip/``.
@@ -101,7 +101,7 @@ area without ABC's buffers (766,129 um2), plus the exact growth of replacing
 every flip-flop by its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``
 adds 14.5 um2; 99,110 um2 in all), times 1.20. The factor covers the clock
 tree, repair_design and the hold buffers of the SRAM inputs; on IHP these added
-15 to 20 % to a scan netlist, and we take the upper figure. This gives
+15 to 20 % to a scan netlist, and the upper figure is taken. This gives
 1,038,286 um2 and S = 2,055.4 um, which is rounded up to 2,056.32 um, a
 multiple of 30.24 um (the least common multiple of the 0.48 um site and the
 3.78 um row), so that the core's corner and both its sides lie on the site and

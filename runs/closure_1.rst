@@ -88,13 +88,22 @@ below, as the experiment's at 6 threads.
   non-default rule of two clock nets dropped for congestion, from 09:49 to
   10:34 UTC and was stopped.
 
+* closure-1c (branch ``closure-flow`` with the split passes moved ahead of
+  the 60 % repair_design, 6 threads, from rebuild-2's clock-tree database):
+  the pad step buffered scan_in[0] (266 fF), scan_in[1] (304 fF) and
+  test_mode (650 fF); pass 1 listed 849 nets (213 above 240 fF or 1.9 ns).
+  Its incremental global route stalled in the same way, from about 10:47 UTC
+  until the run's 45-minute limit ended it. So the 60 % repair_design's
+  buffers are not the cause.
+
 Separate sessions on rebuild-2's ``global_route.odb`` (3 threads) showed the
 passes themselves to be quick there: with the flow's layer adjustments, 801
 splits and their incremental route took 13 s, after which 389 nets were above
 120 fF or 0.95 ns and repair_timing ran; without them, four passes took 13 to
 22 s each and left 801, 387, 144, 110 and 90 nets. The difference from the
-flow runs was not found. The flow runs had the 930 buffers of repair_design
-at 60 % in place, which those sessions did not.
+flow runs was not found: those sessions read the global routes from the
+database, while the flow's session reroutes incrementally from the live
+router state of its first global route.
 
 Before and after
 ----------------
@@ -111,10 +120,11 @@ whole flow                  3 h 41 min                not reached
 What a next attempt should try
 ------------------------------
 
-The passes should run on routes that the global router can still place: the
-splits before the 60 % repair_design, whose buffers filled the corridors, or
-a fresh global route of every net after the passes (the first global route
-takes about 5 minutes) instead of the incremental one. Each is to be judged at
+Moving the splits ahead of the 60 % repair_design did not help
+(closure-1c). The next attempt should route every net again after each pass
+(the first global route takes about 5 minutes) instead of the incremental
+reroute, or write the split list from a session of its own and split at the
+start of the global-route stage, before its first global route. Each is to be judged at
 global route by the counts above, before a detailed route.
 
 Not checked
