@@ -12,7 +12,7 @@ ORFS_WORK = $(CHIP_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/duckweed_chip/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/duckweed_chip/base
 ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/duckweed_chip/base
-LATE_STAGES = cts global_route route eco final
+LATE_STAGES = cts global_route route eco1 eco2 eco final
 STAMPS = $(CHIP_DIR)/stamps
 
 # ORFS sees none of this make's variables but the ones named here
@@ -106,7 +106,7 @@ $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	cp $(ORFS_RESULTS)/4_cts.sdc $(CHIP_DIR)/cts.sdc
 	cp $(ORFS_LOGS)/4_1_cts.log $(CHIP_DIR)/cts.log
 	cp $(ORFS_LOGS)/4_2_shift_hold.log $(CHIP_DIR)/shift_hold.log
-	$(call restamp,cts global_route route eco final)
+	$(call restamp,cts global_route route eco1 eco2 eco final)
 
 # Global route; the congestion report lists each overflowed edge
 $(STAMPS)/global_route-%: | $(STAMPS)/cts-$(CTS_HASH)
@@ -115,14 +115,14 @@ $(STAMPS)/global_route-%: | $(STAMPS)/cts-$(CTS_HASH)
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(CHIP_DIR)/global_route.sdc
 	cp $(ORFS_LOGS)/5_1_grt.log $(CHIP_DIR)/global_route.log
 	-cp $(ORFS_REPORTS)/congestion.rpt $(CHIP_DIR)/congestion.rpt
-	$(call restamp,global_route route eco final)
+	$(call restamp,global_route route eco1 eco2 eco final)
 
 # Detailed route with antenna repair, then filler cells
 $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/routed.odb
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
-	$(call restamp,route eco final)
+	$(call restamp,route eco1 eco2 eco final)
 
 # ECO on the routed database (flow/eco.tcl), in three rounds: each extracts
 # the chip in a session of its own, then repairs it at three corners and
@@ -151,9 +151,17 @@ define eco_round
 	cp $(ORFS_LOGS)/5_4_eco$(1)_measure.log $(CHIP_DIR)/eco$(1)_measure.log
 endef
 
-$(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
+# Each round keeps a stamp of its own under the stage's key, so a run that
+# stops inside the ECO starts again at the round it was in.
+$(STAMPS)/eco1-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco1.odb,0)
+	$(call restamp,eco1 eco2 eco final)
+
+$(STAMPS)/eco2-%: | $(STAMPS)/eco1-$(ECO_HASH)
 	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(CHIP_DIR)/eco2.odb,0)
+	$(call restamp,eco2 eco final)
+
+$(STAMPS)/eco-%: | $(STAMPS)/eco2-$(ECO_HASH)
 	$(call eco_round,3,$(CHIP_DIR)/eco2.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
