@@ -5,14 +5,11 @@ The requirements ask for a short note that gives each bank's worst read-path
 slack and the measured latency for every requester and bank. This note gives
 both, with the run and the views that each figure rests on.
 
-Status: the slack figures below are development figures. They come from
-rebuild-2's routed database after its second ECO round (commit ``92754e6``,
-``eco2.odb``) with the flow's own extraction (``eco3.spef``, nominal, read at
-both corners), not from the sign-off command's extraction of a final
-database. No whole sign-off run has been made since the report was written;
-the figures are to be replaced by ``make bank-timing CORNER=slow`` and
-``CORNER=fast`` on the final database with sign-off's parasitics
-(``build/signoff/duckweed_chip/parasitics/CORNER.spef``).
+The slack figures are those of the final database of run rebuild-2
+(``6_final.odb``, commit ``042e9f6``), read with the parasitics that the
+sign-off command extracted from it in run signoff-10
+(``build/signoff/duckweed_chip/parasitics/CORNER.spef``), one corner a
+session, by ``make bank-timing CORNER=slow`` and ``CORNER=fast``.
 
 Read path
 ---------
@@ -26,27 +23,30 @@ query, loads one corner per session and applies sign-off's derates (5 %, early
 0.95 and late 1.05 on cells and nets). Paths into a scan input are left out.
 
 Setup slack at the slow corner and hold slack at the macro's inputs, in ns
-(development run, 1 min 10 s at the slow corner and 1 min 5 s at the fast
-corner, 2 threads):
+(signoff-10's extraction of rebuild-2's final database):
 
 ====  ===============  =============  ==========  ==============  ==============
 bank  request to       A_CLK to D4    D4 to X5    hold at macro   hold at macro
       macro (slow)     (slow)         (slow)      (fast)          (slow)
 ====  ===============  =============  ==========  ==============  ==============
-0     +5.402           +0.907         +4.495      +0.121          +0.349
-1     +5.837           +1.008         +4.577      +0.141          +0.361
-2     +4.977           +0.886         +4.373      +0.149          +0.420
-3     +5.615           +0.889         +4.461      +0.142          +0.416
-4     +4.543           +0.668         +3.150      +0.083          +0.306
-5     +5.793           +0.837         +4.431      +0.084          +0.292
-6     +5.350           +0.655         +3.379      +0.052          +0.284
-7     +5.536           +1.031         +4.271      +0.067          +0.130
+0     +5.270           +0.894         +4.387      +0.109          +0.381
+1     +5.733           +1.004         +4.364      +0.138          +0.376
+2     +4.868           +0.873         +4.266      +0.149          +0.455
+3     +5.509           +0.873         +4.016      +0.137          +0.426
+4     +4.493           +0.628         +4.429      +0.096          +0.322
+5     +5.688           +0.820         +4.181      +0.088          +0.302
+6     +5.296           +0.624         +4.104      +0.077          +0.312
+7     +5.426           +1.022         +4.013      +0.059          +0.158
 ====  ===============  =============  ==========  ==============  ==============
 
-The worst request paths all start at B2, and the worst D4 to X5 paths all
-end at lane 0's word register. The D4 to X5 figures of banks 4 and 6 are
-about 1 ns below those of eco-4's record (run record eco-4), since this
-database is before the third ECO round, which split the last long nets.
+The worst request paths all start at B2 (the write mask or write data), and
+the worst D4 to X5 paths all end at lane 0's word register. The tightest
+part of the read is the macro's own access: A_CLK to D4 leaves 0.624 ns
+(bank 6) to 1.022 ns (bank 7) of the 8.51 ns cycle. The smallest hold margin
+at a macro input is bank 7's, +0.059 ns at the fast corner. Before the third
+ECO round and the final stage (rebuild-2's ``eco2.odb`` with the flow's own
+extraction) banks 4 and 6 read about 1 ns less from D4 to X5 (+3.150 and
++3.379 ns), which the third round's splits of the last long nets removed.
 
 Latency
 -------

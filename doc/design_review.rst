@@ -124,12 +124,12 @@ verification plan).
        (``flow/report_output_bus.tcl``), since sign-off loads every pin with
        10 pF: out_clk at 10 pF and the data pins at 1 pF (the smallest load
        of the pad's tables), and the reverse, one corner a session with 5 %
-       derates. A development run on the routed database of rebuild-2 (after
-       its second ECO round) with the flow's extraction gave hold +7.433 ns
-       at the fast corner and +6.668 ns at the slow one, and setup +7.178 ns
-       (data at 10 pF); the final figures come from the final database.
-       ``make output-bus-same-edge`` launches the data on out_clk's own edge
-       and fails as it must (hold -1.077 ns fast, -1.842 ns slow).
+       derates, run by ``make signoff``. On rebuild-2's final database with
+       sign-off's extraction (signoff-10) it gave hold +7.443 ns at the fast
+       corner and +6.640 ns at the slow one, and setup +7.151 ns (data at
+       10 pF). ``make output-bus-same-edge`` launches the data on out_clk's
+       own edge and fails as it must on the same database (hold -1.067 ns
+       fast, -1.870 ns slow).
    * - 14
      - spi_miso was always driven, so the chip could not share an SPI bus.
      - medium

@@ -10,17 +10,15 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-![Floorplan of the chip (run rebuild-2)](runs/chip_rebuild_2.png)
+![Floorplan of the chip (run rebuild-2, final database)](runs/chip_signoff_10.png)
 
 The picture shows the eight banks in two columns at the north (blue), the
 spine between them, the logic as cell density (green: the band under the
 banks and the south-east block), the keep-out square at the south-west corner
 (hatched) and the pad ring (signal pads orange, supply pads red, the three
 front-end placeholders purple, bond pads grey). It was drawn by
-`make chip-image` (`flow/chip_image.py`) from rebuild-2's routed database
-after its second ECO round (commit `92754e6`), whose stages equal rebuild-1's
-up to there; the signed-off layout (eco-5) adds the third round's buffers
-(49 long nets split, 6 buffers, 5 hold cells, 1 diode).
+`make chip-image` (`flow/chip_image.py`) from rebuild-2's final database
+(`6_final.odb`, commit `042e9f6`), on which signoff-10 ran.
 The routed layout of eco-4 is in `runs/routed_4.png`.
 The design is **not signed off**: the whole sign-off run on eco-5 (signoff-8)
 ends SIGNOFF OPEN, with one miss of the design's own, the MISO pad's load
