@@ -19,15 +19,15 @@ banks and the south-east block), the keep-out square at the south-west corner
 front-end placeholders purple, bond pads grey). It was drawn by
 `make chip-image` (`flow/chip_image.py`) from rebuild-2's final database
 (`6_final.odb`, commit `042e9f6`), on which signoff-10 ran.
-The routed layout of eco-4 is in `runs/routed_4.png`.
-The design is **not signed off**: the whole sign-off run on eco-5 (signoff-8)
-ends SIGNOFF OPEN, with one miss of the design's own, the MISO pad's load
-(10.25 pF at the slow corner against the 10 pF end of the tables of every
-tri-state pad of the kit), and one item where the sign-off command cannot
-serve this chip (a `tool:` row). Every other check passes: timing in both
-modes at every corner, clocks, crossings, constraints, slew, the kit's DRC
-decks, LVS, antenna, power, IR drop, equivalence, the bench on RTL and on both
-netlists, coverage and mutants.
+
+The design is **not signed off**: the whole sign-off run on that database
+(signoff-10) ends SIGNOFF OPEN, as signoff-8 did on eco-5, with one miss of
+the design's own, the MISO pad's load (10.25 pF at the slow corner against the
+10 pF end of the tables of every tri-state pad of the kit), and one item where
+the sign-off command cannot serve this chip (a `tool:` row). Every other check
+passes: timing in both modes at every corner, clocks, crossings, constraints,
+slew, the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the
+bench on RTL and on both netlists, coverage and mutants.
 
 The RTL is frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"): every later RTL change names the report, finding or failing test
@@ -37,39 +37,61 @@ that calls for it. No RTL has changed since.
 
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
-a session. The layout runs are route-2 (RTL `f736f7b`, flow to the detailed
-route), eco-3 (its ECO and fill, commit `5245455`), eco-4 (the third ECO
-round, commit `49c9bcf`) and eco-5 (eco-4's final stage again, with the
-placeholder pads' bond nets as special nets, commit `620471d`); signoff-7 is
-the whole sign-off run on eco-4, and signoff-8 and signoff-9 (with the final
-pending list, commit `0de614e`) the ones on eco-5, whose figures equal
-signoff-7's. rebuild-1 (commit `037e85e`) made every stage again from an
-empty build folder with `make signoff` and gave the same layout figures and the
-same sign-off figures as signoff-8.
+a session. The final database is rebuild-2's: every stage built by
+`make signoff` from an empty build folder at commit `92754e6` up to the
+second ECO round, then the third round and the final stage at commit
+`042e9f6`, whose stage keys are the same (run record signoff-10).
+signoff-10 is the whole sign-off run on it, with `runs/signoff.csv`; its
+figures equal those of signoff-8 on eco-5 (commit `620471d`) and of rebuild-1
+(commit `037e85e`), the earlier whole runs. Other layout runs named below are
+route-2 (RTL `f736f7b`, flow to the detailed route) and eco-4 (the third ECO
+round, commit `49c9bcf`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes | `make unit-bank_array`, commit f736f7b |
-| worst read-path slack per bank (A_CLK to D4, D4 to X5), slow corner | positive | A_CLK to D4 +0.668 (bank 6) to +1.031 ns (bank 7); D4 to X5 +4.254 (bank 3) to +4.646 ns (bank 4); table in run record eco-4 | eco-4, flow's extraction (`flow/report_placement.tcl` with the SPEF) |
-| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | signoff-8 (bench) |
-| single-channel search | at most 1,880 cycles | 1,293 | signoff-8 (bench) |
-| line and branch coverage | 90 % | 99.19 % and 98.44 % | signoff-8 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-8 |
-| cells after synthesis | about 31,000 (ceiling 62,000) | 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579 | route-2, signoff-8 (size) |
-| standard-cell area, final | - | 1,042,164 um2; 859,886 um2 without tree buffers (74,487), repair buffers (105,740) and antenna diodes (2,052) | eco-4 (`scripts/cell_area.py`) |
-| utilization (cells and banks over the core, keep-out included) | 53 % | 49.8 % at placement, 53.0 % final (1,042,164 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2) | route-2, eco-4 (`scripts/check_floorplan.py`) |
-| core and die | square | core 2,056 um, die 2,819 um; 53 % of the final cells and banks gives a core of 2,057 um and, with the same pad ring, a die of 2,820 um | route-2, eco-4 |
-| setup, slow corner | no negative slack | func +0.394 ns, shift +4.513 ns (flow's own extraction: +0.668 ns) | signoff-8, eco-4 |
-| hold, fast corner | no negative slack | func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both | signoff-8 |
-| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock slew 112.5 ps | signoff-8 |
-| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | signoff-8 |
-| crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-8 |
-| power at the slow corner, workload run | - | 71.7 mW (internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8) | signoff-8 |
-| IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV) | signoff-8 |
-| routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | route-2, eco-4 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5; LVS 26 of 26; antenna pass | signoff-8 |
-| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | eco-4, eco-5 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-8, signoff-9, rebuild-1 |
+| bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes (2 cycles) | `make unit-bank_array`, commit f736f7b |
+| worst read-path slack per bank, slow corner | positive | request to macro +4.493 ns (bank 4), A_CLK to D4 +0.624 ns (bank 6), D4 to X5 +4.013 ns (bank 7); table below | signoff-10's extraction (`make bank-timing`) |
+| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | signoff-10 (bench) |
+| single-channel search | at most 1,880 cycles | 1,293 | signoff-10 (bench) |
+| line and branch coverage | 90 % | 99.19 % and 98.44 % | signoff-8 (signoff-10: pass) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-8 (signoff-10: pass) |
+| cells after synthesis | about 31,000 (ceiling 62,000) | 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579 | route-2, signoff-10 (size) |
+| standard-cell area, final | - | 1,042,164 um2 (signoff-10); 859,886 um2 without tree buffers (74,487), repair buffers (105,740) and antenna diodes (2,052) in eco-4, whose area is the same | signoff-10, eco-4 (`scripts/cell_area.py`) |
+| utilization (cells and banks over the core, keep-out included) | 53 % | 49.8 % at placement, 53.0 % final (1,042,164 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2) | route-2, signoff-10 (`scripts/check_floorplan.py`) |
+| core and die | square; die area at most 7,952,400 um2 | core 2,056 um, die 2,819 um (7,946,761 um2); 53 % of the final cells and banks gives a core of 2,057 um and, with the same pad ring, a die of 2,820 um | signoff-10 (goals) |
+| setup, slow corner | no negative slack | func +0.394 ns, shift +4.513 ns | signoff-10 (shift: signoff-8; signoff-10's slack check passes all 36 items) |
+| hold, fast corner | no negative slack | func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both | signoff-10 (func), signoff-8 |
+| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass (signoff-10); worst clock slew 112.5 ps (signoff-8) | signoff-10, signoff-8 |
+| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | signoff-10 |
+| crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-10 |
+| power at the slow corner, workload run | - | 71.7 mW (signoff-10); internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8 (signoff-8) | signoff-10, signoff-8 |
+| IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV); signoff-10 passes | signoff-8, signoff-10 |
+| routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | rebuild-2, signoff-10 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5 (signoff-8); LVS 26 of 26; antenna pass | signoff-10 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | signoff-10 (`make signoff`) |
+| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +7.443 ns fast, +6.640 ns slow; data at 10 pF: setup +7.151 ns slow (`flow/report_output_bus.tcl`) | signoff-10's extraction (`make signoff`) |
+| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; scan outputs once the chains are loaded | signoff-10 (`make signoff`), `make test` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-10 (as signoff-8, signoff-9, rebuild-1) |
+
+
+Worst slack of each bank's read path in its three parts at the slow corner,
+and hold at the macro's inputs at the fast corner, in ns, from signoff-10's
+extraction of the final database (bank timing and latency note):
+
+| bank | request to macro | A_CLK to D4 | D4 to X5 | hold at macro (fast) |
+|---|---|---|---|---|
+| 0 | +5.270 | +0.894 | +4.387 | +0.109 |
+| 1 | +5.733 | +1.004 | +4.364 | +0.138 |
+| 2 | +4.868 | +0.873 | +4.266 | +0.149 |
+| 3 | +5.509 | +0.873 | +4.016 | +0.137 |
+| 4 | +4.493 | +0.628 | +4.429 | +0.096 |
+| 5 | +5.688 | +0.820 | +4.181 | +0.088 |
+| 6 | +5.296 | +0.624 | +4.104 | +0.077 |
+| 7 | +5.426 | +1.022 | +4.013 | +0.059 |
+
+Every reading requester (the search and lane 0) reads every bank in 5 core
+cycles from registered request to registered data, and the input writer's
+write reaches the macro's pins in 2 (`make unit-bank_array`).
 
 Run time per stage on 6 threads, in rebuild-1 (`make signoff` from an empty
 build folder, commit `037e85e`): synthesis 1 min 17 s, floorplan 16 s,
@@ -104,20 +126,15 @@ the sign-off command, the floorplan check and the scan flush on the final
 database, and now also the output bus against the forwarded clock with
 unequal board loads (`flow/report_output_bus.tcl`: out_clk at 10 pF and the
 data at 1 pF, and the reverse) and the four-state simulation of the final
-netlist (`scripts/fourstate.py`). In signoff-8 every check passes but the two
-listed below, and the scan chains shift on the final routed netlist.
-
-Checks added since signoff-8, run so far only on development inputs: the
-output-bus report on rebuild-2's routed database after its second ECO round,
-with the flow's extraction, gave hold +7.433 ns at the fast corner and setup
-+7.178 ns (data at 10 pF) and fails as it must when the data launch on
-out_clk's own edge (`make output-bus-same-edge`); the four-state simulation
-passes on the RTL (in `make test`) and on a netlist written from that
-database, and fails on an RTL copy without out_valid's reset (verification
-plan, section "Four-state simulation"); the reset sweeps of the unit benches
-cover every cycle of each crossing's transfer with 0 misses (section "Reset
-sweeps"). None of these has run on a final database of this commit: no
-whole run of `make signoff` was made since signoff-8 and rebuild-1.
+netlist (`scripts/fourstate.py`). In signoff-10 every check passes but the two
+listed below, and on its final database the scan chains shift, the output bus
+passes with unequal loads (hold +7.443 ns at the fast corner with out_clk at
+10 pF and the data at 1 pF, and `make output-bus-same-edge` fails as it must,
+hold -1.067 ns), and the four-state simulation of the final netlist passes.
+The reset sweeps of the unit benches cover every cycle of each crossing's
+transfer with 0 misses (verification plan, section "Reset sweeps"), and the
+four-state simulation of the RTL runs in `make test`. `make handoff` built
+all 12 files from the final database in 377 s (run record signoff-10).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -128,9 +145,9 @@ Open, each with its figure in `signoff/pending`:
   MISO goes to high impedance with CS_n high;
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1 (again with signoff
-  1.6d on rebuild-2's routed database); `scripts/check_floorplan.py`
-  ("routing layers", 0 signal nets above TopMetal1 on eco-5, FLOORPLAN PASS)
-  stands in.
+  1.6d in signoff-10); `scripts/check_floorplan.py` ("routing layers",
+  0 signal nets above TopMetal1 on the final database, FLOORPLAN PASS in
+  signoff-10) stands in.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
@@ -141,8 +158,12 @@ in 136 minutes (run record signoff-8). For simulation, sign-off takes a model of
 `sg13g2_IOPadAnalog` with its ports and no function (`tb/models/`): the kit's
 model joins its two pins both ways, which the flat netlist writes as a net
 assigned to itself; no digital signal reaches these pads. Three mutants
-survive, two of them in power-only logic and one in a reset synchroniser's
-stage that no port shows (run record function-2).
+survive sign-off's mutant run, which uses the top-level bench (run record
+function-2): two in power-only logic (the rotator's operand enable, the
+detector's clock-gate enable), and one in the output domain's reset
+synchroniser (its first stage never reset). The out_if unit bench now fails
+on the third (verification plan, section "Reset sweeps"); the top-level bench
+and the four-state simulation do not.
 
 ## Layout of the repository
 
