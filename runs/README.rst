@@ -239,6 +239,16 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations
      - 3,737,553 um, 454,016 vias (as rebuild-1)
      - rebuild-2
+   * - signoff-10
+     - 042e9f6
+     - rebuild-2's build taken on from its second ECO round (same stage keys): the third ECO round, the final stage, ``signoff run --record -j 12``, the floorplan check, scan flush, output bus and four-state simulation on the final database, and ``make handoff``; SIGNOFF OPEN, 27 passed, the two listed rows only
+     - met (sign-off: +0.394)
+     - 0.000
+     - met (sign-off: +0.053 fast)
+     - 0
+     - kit decks clean (extra decks not run); LVS 26 of 26
+     - 1,042,164 um2
+     - signoff-10
    * - closure-1
      - 6c4d258
      - long nets held at their cause in the repair after global route (branch closure-flow); stopped in the global route's incremental reroute of the first split pass, so main keeps rebuild-1's flow
