@@ -40,10 +40,13 @@ target             ORFS steps and hooks                       database
 
 Settings up to placement are in ``flow/config.mk``, and those of the clock
 tree, routing and finishing in ``flow/route.mk``, so that a change to the later
-stages reruns no placement. Each run uses 6 threads (``NUM_CORES``), which
-leaves two for reports beside it. On this machine synthesis takes about a
-minute, the floorplan to detailed placement about 5 (global placement 4), and
-the clock tree with its repair under one.
+stages reruns no placement. Each run uses 12 threads (``NUM_CORES``), what
+a run alone can use on the machine's 15 cores, which leaves three for the
+system and a report beside it. Results repeat exactly only at one thread
+count. Up to signoff-10 every run used 6 threads; at 12, global placement
+gave the same placement (run record closure-1). On this machine synthesis
+takes about a minute and a half, the floorplan to detailed placement about 10
+(global placement 8), and the clock tree with its repair about two.
 
 Synthesis
 ---------

@@ -98,20 +98,27 @@ build folder, commit `037e85e`): synthesis 1 min 17 s, floorplan 16 s,
 placement 6 min 23 s, clock tree and repair 1 min 52 s, shift-mode hold 36 s,
 global route and repair 11 min, detailed route 67 min, ECO rounds of 45, 52
 and 20 minutes, final report, GDS, seal ring and both fills 16 minutes; the
-whole flow 3 h 41 min. The stages up to global route shared the machine with a
-CI run; route-2 took 48 s for synthesis, 4 min 21 s for placement, 7 min 19 s
-for global route and 56 min for the detailed route. The sign-off command took
-30 minutes on 10 cores in rebuild-1 (22 minutes in signoff-5 to -7). The
-machine's speed varies: rebuild-2 (commit `92754e6`) took 111 minutes for the
-same detailed route and 76 and 84 minutes for the first two ECO rounds, with
-equal results up to there (run record rebuild-2), so a whole `make signoff`
-can take about 6 hours. The flow's thread count stays pinned at 6
-(`NUM_CORES` in `flow/config.mk`), at which rebuild-1 and rebuild-2 gave equal
-results; the sign-off command runs 12 checks at once (`SIGNOFF_JOBS`). An
-attempt to repair the long nets before the detailed route, so that one
+whole flow 3 h 41 min. The sign-off command took 30 minutes on 10 cores in
+rebuild-1. The machine's speed varies: rebuild-2 (commit `92754e6`, same
+stages and results) took 111 minutes for the detailed route, 76, 84 and 39
+minutes for the three ECO rounds and 33 for the final stage, and signoff-10
+54 minutes at 12 checks at once, while another 6-thread run shared the
+machine (run records rebuild-2 and signoff-10); a whole `make signoff` at 6
+threads thus took about 7 hours there.
+
+The flow is now pinned at 12 threads (`NUM_CORES` in `flow/config.mk`), what
+a run alone can use on this machine's 15 cores, and the sign-off command at
+12 checks at once (`SIGNOFF_JOBS`). Every run up to signoff-10 used 6 threads;
+at 12 the placement came out the same (run record closure-1), and no run at
+12 threads has yet reached the detailed route's end. Results repeat exactly
+only at one thread count, so figures of the 6-thread runs and of the next
+12-thread run are compared, not assumed equal.
+
+An attempt to repair the long nets before the detailed route, so that one
 confined ECO round would do, did not get past the global route (run record
 closure-1: the incremental reroute after the first split pass ran over
-45 minutes); it is kept on branch `closure-flow`.
+45 minutes); it is kept on branch `closure-flow`. The flow of `main` keeps the
+three rounds.
 
 ## What is closed and what is open
 
