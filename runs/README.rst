@@ -259,3 +259,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - not reached
      - 930 + 428 buffers planned; 849 nets above 120 fF or 0.95 ns on the global routes before, 428 after repair_design
      - closure-1
+   * - closure-2
+     - 03672d2
+     - long nets held at their cause with a full global route after each split pass (branch closure-flow-2); the stage ended after 2 h 43 min with 1,842 tracks of overflow and more long nets than main's flow, so no detailed route; main keeps the three ECO rounds
+     - -2.159 (global route)
+     - -57.135
+     - -2.238 (global route)
+     - 1,842
+     - not reached
+     - 53.81 % utilization; 163 drivers above 240 fF or 1.9 ns on the global routes (main's flow: 67)
+     - closure-2

@@ -114,11 +114,17 @@ at 12 the placement came out the same (run record closure-1), and no run at
 only at one thread count, so figures of the 6-thread runs and of the next
 12-thread run are compared, not assumed equal.
 
-An attempt to repair the long nets before the detailed route, so that one
-confined ECO round would do, did not get past the global route (run record
-closure-1: the incremental reroute after the first split pass ran over
-45 minutes); it is kept on branch `closure-flow`. The flow of `main` keeps the
-three rounds.
+Two attempts to repair the long nets before the detailed route, so that one
+confined ECO round would do, did not beat the three ECO rounds, so the flow of
+`main` keeps them. closure-1 stopped in the global route's incremental reroute
+after the first split pass (run record closure-1, branch `closure-flow`).
+closure-2 routed the chip again in full after each split pass (branch
+`closure-flow-2`): the stage ended, but after 2 h 43 min, with 1,842 tracks of
+overflow, setup at -2.159 ns and 163 drivers above 240 fF or 1.9 ns on the
+global routes, against 11 min, no overflow and 67 in main's flow (run record
+closure-2, which also names the two loops of the global router that stopped
+closure-1 and a smaller next step). A `make signoff` of about 3 hours is
+therefore not reached.
 
 ## What is closed and what is open
 
