@@ -43,8 +43,8 @@ tree, routing and finishing in ``flow/route.mk``, so that a change to the later
 stages reruns no placement. Each run uses 12 threads (``NUM_CORES``), what
 a run alone can use on the machine's 15 cores, which leaves three for the
 system and a report beside it. Results repeat exactly only at one thread
-count. Up to signoff-10 every run used 6 threads; at 12, global placement
-gave the same placement (run record closure-1). On this machine synthesis
+count. Up to signoff-10 every run used 6 threads; at 12, rebuild-3 gave the
+same database at every stage to the detailed route (run record rebuild-3). On this machine synthesis
 takes about a minute and a half, the floorplan to detailed placement about 10
 (global placement 8), and the clock tree with its repair about two.
 
@@ -688,14 +688,14 @@ whose pins or places change are rerouted, not the bank-pin nets. In eco-4 it
 split 49 long nets, rerouted 147 nets in 15 minutes, and left no slew or
 capacitance miss on a standard-cell pin at any corner (signoff-7).
 
-===========  ============================  =========================================
-round        time (eco-3, eco-4)           result
-===========  ============================  =========================================
-1 (full)     36 min                        7 clock pins, 1 pad output, 229 long nets;
-                                           4,107 nets rerouted
-2 (full)     44 min                        101 long nets; 4,048 nets rerouted
-3 (confined) 15 min                        49 long nets; 147 nets rerouted
-===========  ============================  =========================================
+=============  ============================  =========================================
+round          time (eco-3, eco-4)           result
+=============  ============================  =========================================
+1 (full)       36 min                        7 clock pins, 1 pad output, 229 long nets;
+                                             4,107 nets rerouted
+2 (full)       44 min                        101 long nets; 4,048 nets rerouted
+3 (confined)   15 min                        49 long nets; 147 nets rerouted
+=============  ============================  =========================================
 
 Checks
 ------

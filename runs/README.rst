@@ -269,3 +269,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - not reached
      - 53.81 % utilization; 163 drivers above 240 fF or 1.9 ns on the global routes (main's flow: 67)
      - closure-2
+   * - rebuild-3
+     - 469b9d7
+     - ``make signoff`` from an empty build folder at 12 threads; at the record, in the first ECO round: every stage database to the detailed route equal to rebuild-2's (same SHA-1), detailed route 72 min against 111, 229 long nets in round 1
+     - +0.009 (global route)
+     - 0.000
+     - -
+     - 0
+     - 0 router violations
+     - 3,737,553 um, 454,016 vias (as rebuild-2)
+     - rebuild-3

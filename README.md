@@ -108,11 +108,13 @@ threads thus took about 7 hours there.
 
 The flow is now pinned at 12 threads (`NUM_CORES` in `flow/config.mk`), what
 a run alone can use on this machine's 15 cores, and the sign-off command at
-12 checks at once (`SIGNOFF_JOBS`). Every run up to signoff-10 used 6 threads;
-at 12 the placement came out the same (run record closure-1), and no run at
-12 threads has yet reached the detailed route's end. Results repeat exactly
-only at one thread count, so figures of the 6-thread runs and of the next
-12-thread run are compared, not assumed equal.
+12 checks at once (`SIGNOFF_JOBS`). Every run up to signoff-10 used 6 threads.
+rebuild-3 (commit `469b9d7`, from an empty build folder at 12 threads) gave
+the same database as rebuild-2 at every stage to the detailed route (equal
+SHA-1 in the ORFS logs) and the same 229 long nets in the first ECO round,
+with the detailed route in 72 minutes instead of 111; its ECO rounds, final
+stage and sign-off had not ended when this was written (run record
+rebuild-3).
 
 Two attempts to repair the long nets before the detailed route, so that one
 confined ECO round would do, did not beat the three ECO rounds, so the flow of
