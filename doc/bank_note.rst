@@ -5,11 +5,13 @@ The requirements ask for a short note that gives each bank's worst read-path
 slack and the measured latency for every requester and bank. This note gives
 both, with the run and the views that each figure rests on.
 
-The slack figures are those of the final database of run rebuild-2
-(``6_final.odb``, commit ``042e9f6``), read with the parasitics that the
-sign-off command extracted from it in run signoff-10
+The slack figures are those of the final database of the release run,
+release-1 (``6_final.odb``, commit ``5672665``), read with the parasitics
+that the sign-off command extracted from it in that run
 (``build/signoff/duckweed_chip/parasitics/CORNER.spef``), one corner a
-session, by ``make bank-timing CORNER=slow`` and ``CORNER=fast``.
+session, by ``make bank-timing CORNER=slow`` and ``CORNER=fast``. Both
+reports are line for line those of signoff-10's extraction of rebuild-2's
+final database, which is the same layout, so the table below is unchanged.
 
 Read path
 ---------
@@ -23,7 +25,7 @@ query, loads one corner per session and applies sign-off's derates (5 %, early
 0.95 and late 1.05 on cells and nets). Paths into a scan input are left out.
 
 Setup slack at the slow corner and hold slack at the macro's inputs, in ns
-(signoff-10's extraction of rebuild-2's final database):
+(release-1's extraction, equal to signoff-10's):
 
 ====  ===============  =============  ==========  ==============  ==============
 bank  request to       A_CLK to D4    D4 to X5    hold at macro   hold at macro

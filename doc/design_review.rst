@@ -124,8 +124,8 @@ verification plan).
        (``flow/report_output_bus.tcl``), since sign-off loads every pin with
        10 pF: out_clk at 10 pF and the data pins at 1 pF (the smallest load
        of the pad's tables), and the reverse, one corner a session with 5 %
-       derates, run by ``make signoff``. On rebuild-2's final database with
-       sign-off's extraction (signoff-10) it gave hold +7.443 ns at the fast
+       derates, run by ``make signoff``. On the release database with
+       sign-off's extraction (release-1) it gave hold +7.443 ns at the fast
        corner and +6.640 ns at the slow one, and setup +7.151 ns (data at
        10 pF). ``make output-bus-same-edge`` launches the data on out_clk's
        own edge and fails as it must on the same database (hold -1.067 ns

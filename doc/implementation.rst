@@ -42,9 +42,10 @@ Settings up to placement are in ``flow/config.mk``, and those of the clock
 tree, routing and finishing in ``flow/route.mk``, so that a change to the later
 stages reruns no placement. Each run uses 12 threads (``NUM_CORES``), what
 a run alone can use on the machine's 15 cores, which leaves three for the
-system and a report beside it. Results repeat exactly only at one thread
-count. Up to signoff-10 every run used 6 threads; at 12, rebuild-3 gave the
-same database at every stage to the detailed route (run record rebuild-3). On this machine synthesis
+system and a report beside it. Up to signoff-10 every run used 6 threads.
+At 12, the release run (release-1) gave the same database as rebuild-2 at 6
+at every stage, the final one included (equal SHA-1, run record release-1),
+so the thread count changes the run time and not the result. On this machine synthesis
 takes about a minute and a half, the floorplan to detailed placement about 10
 (global placement 8), and the clock tree with its repair about two.
 

@@ -693,10 +693,11 @@ cells were skipped.
 Results
 ~~~~~~~
 
-The netlist is the final netlist of rebuild-2 (``6_final.odb``, commit
-``042e9f6``), written as the hand-off netlist view without supply pins, and
-the run is the one of ``make signoff`` in signoff-10 (run record
-signoff-10). The RTL figures are those of the development run. Times are
+The netlist is the final netlist of the release run, release-1
+(``6_final.odb``, commit ``5672665``), written as the hand-off netlist view
+without supply pins, and the run is the one of ``make signoff`` in release-1
+(run record release-1). Its database is the same as rebuild-2's, on which
+signoff-10 gave the same results. The RTL figures are those of the development run. Times are
 wall-clock times on one core. Compilation took 0.2 s for the RTL and 10.7 s for the netlist, with
 its copy.
 
@@ -710,9 +711,8 @@ netlist, shift             pass     chains 0 to 7: 827, 623, 691, 793,  134.1 s
                                     372, 828, 824, 828
 =========================  =======  ==================================  ==========
 
-``make fourstate-rtl`` took 0.7 s in all, and the netlist run in signoff-10
-162 s in all, of which 134 s for the shift run; the machine ran other jobs at
-the time. The first cycles equal those of the development netlist of
+``make fourstate-rtl`` took 0.7 s in all, and the netlist run in release-1
+112 s in all, of which 93 s for the shift run. The first cycles equal those of the development netlist of
 rebuild-2's third ECO round.
 In reset the cycles count from the fall of ``rst_n``, so every functional
 output is known from the first cycle of the reset on.

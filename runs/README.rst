@@ -279,3 +279,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations
      - 3,737,553 um, 454,016 vias (as rebuild-2)
      - rebuild-3
+   * - release-1
+     - 5672665
+     - the release run: rebuild-3's clone and build folder, resumed after a stop of the machine from its stamps at a commit with the same stage keys; three ECO rounds, the final stage, ``signoff run --record -j 12``, the project's own checks and ``make handoff``; every stage database equal to rebuild-2's; SIGNOFF OPEN, 26 passed (lock not applicable in the clone's folder, passed alone), the two listed rows only; ``make signoff`` 6 h 24 min at 12 threads
+     - met (sign-off: +0.394)
+     - 0.000
+     - met (sign-off: +0.053 fast)
+     - 0
+     - kit decks clean (extra decks not run); LVS 26 of 26
+     - 1,042,164 um2
+     - release-1

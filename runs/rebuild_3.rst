@@ -51,5 +51,7 @@ Not yet run
 
 At the time of this record the three ECO rounds, the final stage, the
 sign-off command, the project's own checks and ``make handoff`` had not run
-in rebuild-3. No sign-off figure comes from it yet; the figures of the README
-are signoff-10's.
+in rebuild-3. The run was stopped in its first ECO round and later resumed
+from its stamps in the same clone and build folder; that continuation, to
+the sign-off and the hand-off views, is the release run (run record
+release-1).

@@ -117,7 +117,8 @@ one corner a session:
   integration notes, section "Clock insertion delay and skew". Banks 4 and 6
   have their A_CLK 0.230 and 0.211 ns after their D4 registers' mean at the
   slow corner, against the specification's 0.2 ns.
-* ``make chip-image``: ``runs/chip_signoff_10.png``.
+* ``make chip-image``: the picture now kept as ``runs/chip_release_1.png``,
+  which the release run (release-1) drew again, equal byte for byte.
 
 Output bus with unequal board loads (``flow/report_output_bus.tcl`` from
 ``make signoff``, signoff-10's parasitics, one corner and load case a

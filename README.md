@@ -10,24 +10,32 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-![Floorplan of the chip (run rebuild-2, final database)](runs/chip_signoff_10.png)
+Release 1.0. Its layout, sign-off and hand-off views come from the release
+run, release-1, at commit `5672665`; the release commit differs from that
+commit only in documents and run records.
+
+![Floorplan of the chip (run release-1, final database)](runs/chip_release_1.png)
 
 The picture shows the eight banks in two columns at the north (blue), the
 spine between them, the logic as cell density (green: the band under the
 banks and the south-east block), the keep-out square at the south-west corner
 (hatched) and the pad ring (signal pads orange, supply pads red, the three
 front-end placeholders purple, bond pads grey). It was drawn by
-`make chip-image` (`flow/chip_image.py`) from rebuild-2's final database
-(`6_final.odb`, commit `042e9f6`), on which signoff-10 ran.
+`make chip-image` (`flow/chip_image.py`) from release-1's final database
+(`6_final.odb`, commit `5672665`).
 
-The design is **not signed off**: the whole sign-off run on that database
-(signoff-10) ends SIGNOFF OPEN, as signoff-8 did on eco-5, with one miss of
-the design's own, the MISO pad's load (10.25 pF at the slow corner against the
-10 pF end of the tables of every tri-state pad of the kit), and one item where
-the sign-off command cannot serve this chip (a `tool:` row). Every other check
-passes: timing in both modes at every corner, clocks, crossings, constraints,
-slew, the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the
-bench on RTL and on both netlists, coverage and mutants.
+The design is **not signed off**, and stays so while rows remain in
+`signoff/pending`. The release run (release-1, one `make signoff` from an
+empty build folder) ends SIGNOFF OPEN, as signoff-10 and signoff-8 did on the
+same layout, with one miss of the design's own, the MISO pad's load
+(10.25 pF at the slow corner against the 10 pF end of the tables of every
+tri-state pad of the kit), and one item where the sign-off command cannot
+serve this chip (a `tool:` row). Every other check passes: timing in both
+modes at every corner, clocks, crossings, constraints, slew, the kit's DRC
+decks, LVS, antenna, power, IR drop, equivalence, the bench on RTL and on
+both netlists, coverage and mutants. `make signoff` took 6 h 24 min, more
+than twice the 3 hours aimed at, and two attempts to shorten it did not
+succeed (section "Targets and results").
 
 The RTL is frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"): every later RTL change names the report, finding or failing test
@@ -37,46 +45,48 @@ that calls for it. No RTL has changed since.
 
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
-a session. The final database is rebuild-2's: every stage built by
-`make signoff` from an empty build folder at commit `92754e6` up to the
-second ECO round, then the third round and the final stage at commit
-`042e9f6`, whose stage keys are the same (run record signoff-10).
-signoff-10 is the whole sign-off run on it, with `runs/signoff.csv`; its
-figures equal those of signoff-8 on eco-5 (commit `620471d`) and of rebuild-1
-(commit `037e85e`), the earlier whole runs. Other layout runs named below are
-route-2 (RTL `f736f7b`, flow to the detailed route) and eco-4 (the third ECO
-round, commit `49c9bcf`).
+a session. The final database is release-1's: every stage built by
+`make signoff` from an empty build folder in a clean clone, started at commit
+`469b9d7`, stopped once by a stop of the machine in the first ECO round and
+resumed from its stamps at commit `5672665`, whose stage keys are the same
+(run record release-1). Its sign-off run wrote `runs/signoff.csv`. Every
+stage database equals rebuild-2's, on which signoff-10 ran, and its figures
+equal those of signoff-10, signoff-8 on eco-5 (commit `620471d`) and
+rebuild-1 (commit `037e85e`), the earlier whole runs. Other layout runs
+named below are route-2 (RTL `f736f7b`, flow to the detailed route) and
+eco-4 (the third ECO round, commit `49c9bcf`).
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes (2 cycles) | `make unit-bank_array`, commit f736f7b |
-| worst read-path slack per bank, slow corner | positive | request to macro +4.493 ns (bank 4), A_CLK to D4 +0.624 ns (bank 6), D4 to X5 +4.013 ns (bank 7); table below | signoff-10's extraction (`make bank-timing`) |
-| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | signoff-10 (bench) |
-| single-channel search | at most 1,880 cycles | 1,293 | signoff-10 (bench) |
-| line and branch coverage | 90 % | 99.19 % and 98.44 % | signoff-8 (signoff-10: pass) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-8 (signoff-10: pass) |
-| cells after synthesis | about 31,000 (ceiling 62,000) | 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579 | route-2, signoff-10 (size) |
-| standard-cell area, final | - | 1,042,164 um2 (signoff-10); 859,886 um2 without tree buffers (74,487), repair buffers (105,740) and antenna diodes (2,052) in eco-4, whose area is the same | signoff-10, eco-4 (`scripts/cell_area.py`) |
-| utilization (cells and banks over the core, keep-out included) | 53 % | 49.8 % at placement, 53.0 % final (1,042,164 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2) | route-2, signoff-10 (`scripts/check_floorplan.py`) |
-| core and die | square; die area at most 7,952,400 um2 | core 2,056 um, die 2,819 um (7,946,761 um2); 53 % of the final cells and banks gives a core of 2,057 um and, with the same pad ring, a die of 2,820 um | signoff-10 (goals) |
-| setup, slow corner | no negative slack | func +0.394 ns, shift +4.513 ns | signoff-10 (shift: signoff-8; signoff-10's slack check passes all 36 items) |
-| hold, fast corner | no negative slack | func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both | signoff-10 (func), signoff-8 |
-| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass (signoff-10); worst clock slew 112.5 ps (signoff-8) | signoff-10, signoff-8 |
-| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | signoff-10 |
-| crossings | every crossing listed and of its scheme | 6 of 6 pass | signoff-10 |
-| power at the slow corner, workload run | - | 71.7 mW (signoff-10); internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8 (signoff-8) | signoff-10, signoff-8 |
-| IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV); signoff-10 passes | signoff-8, signoff-10 |
-| routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | rebuild-2, signoff-10 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5 (signoff-8); LVS 26 of 26; antenna pass | signoff-10 |
-| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | signoff-10 (`make signoff`) |
-| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +7.443 ns fast, +6.640 ns slow; data at 10 pF: setup +7.151 ns slow (`flow/report_output_bus.tcl`) | signoff-10's extraction (`make signoff`) |
-| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; scan outputs once the chains are loaded | signoff-10 (`make signoff`), `make test` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed: the MISO pad's load and one `tool:` row in `signoff/pending` | signoff-10 (as signoff-8, signoff-9, rebuild-1) |
+| worst read-path slack per bank, slow corner | positive | request to macro +4.493 ns (bank 4), A_CLK to D4 +0.624 ns (bank 6), D4 to X5 +4.013 ns (bank 7); table below | release-1's extraction (`make bank-timing`), equal to signoff-10's |
+| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-1 (bench) |
+| single-channel search | at most 1,880 cycles | 1,293 | release-1 (bench) |
+| line and branch coverage | 90 % | 99.19 % and 98.44 % | signoff-8 (release-1: pass) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | signoff-8 (release-1: pass) |
+| cells after synthesis | about 31,000 (ceiling 62,000) | 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579 | route-2, release-1 (size) |
+| standard-cell area, final | - | 1,042,164 um2 (release-1); 859,886 um2 without tree buffers (74,487), repair buffers (105,740) and antenna diodes (2,052) in eco-4, whose area is the same | release-1, eco-4 (`scripts/cell_area.py`) |
+| utilization (cells and banks over the core, keep-out included) | 53 % | 49.8 % at placement, 53.0 % final (1,042,164 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2) | route-2, release-1 (`scripts/check_floorplan.py`) |
+| core and die | square; die area at most 7,952,400 um2 | core 2,056 um, die 2,819 um (7,946,761 um2); 53 % of the final cells and banks gives a core of 2,057 um and, with the same pad ring, a die of 2,820 um | release-1 (goals) |
+| setup, slow corner | no negative slack | func +0.394 ns, shift +4.513 ns | release-1 (shift: signoff-8; release-1's slack check passes all 36 items) |
+| hold, fast corner | no negative slack | func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both | release-1 (func), signoff-8 |
+| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass (release-1); worst clock slew 112.5 ps (signoff-8) | release-1, signoff-8 |
+| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-1 |
+| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-1 |
+| power at the slow corner, workload run | - | 71.7 mW (release-1); internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8 (signoff-8) | release-1, signoff-8 |
+| IR drop per rail | 3 % | 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV); release-1 passes | signoff-8, release-1 |
+| routing | no overflow, no router violation | 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire | release-1 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5 (signoff-8); LVS 26 of 26; antenna pass | release-1 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-1 (`make signoff`) |
+| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +7.443 ns fast, +6.640 ns slow; data at 10 pF: setup +7.151 ns slow (`flow/report_output_bus.tcl`) | release-1's extraction (`make signoff`) |
+| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; scan outputs once the chains are loaded | release-1 (`make signoff`), `make test` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed and the lock check, not applicable in the clone's folder, passed in a run of its own: the MISO pad's load and one `tool:` row in `signoff/pending` | release-1 (as signoff-10, signoff-8, signoff-9, rebuild-1) |
 
 
 Worst slack of each bank's read path in its three parts at the slow corner,
-and hold at the macro's inputs at the fast corner, in ns, from signoff-10's
-extraction of the final database (bank timing and latency note):
+and hold at the macro's inputs at the fast corner, in ns, from release-1's
+extraction of the final database, line for line as in signoff-10's (bank
+timing and latency note):
 
 | bank | request to macro | A_CLK to D4 | D4 to X5 | hold at macro (fast) |
 |---|---|---|---|---|
@@ -93,28 +103,22 @@ Every reading requester (the search and lane 0) reads every bank in 5 core
 cycles from registered request to registered data, and the input writer's
 write reaches the macro's pins in 2 (`make unit-bank_array`).
 
-Run time per stage on 6 threads, in rebuild-1 (`make signoff` from an empty
-build folder, commit `037e85e`): synthesis 1 min 17 s, floorplan 16 s,
-placement 6 min 23 s, clock tree and repair 1 min 52 s, shift-mode hold 36 s,
-global route and repair 11 min, detailed route 67 min, ECO rounds of 45, 52
-and 20 minutes, final report, GDS, seal ring and both fills 16 minutes; the
-whole flow 3 h 41 min. The sign-off command took 30 minutes on 10 cores in
-rebuild-1. The machine's speed varies: rebuild-2 (commit `92754e6`, same
-stages and results) took 111 minutes for the detailed route, 76, 84 and 39
-minutes for the three ECO rounds and 33 for the final stage, and signoff-10
-54 minutes at 12 checks at once, while another 6-thread run shared the
-machine (run records rebuild-2 and signoff-10); a whole `make signoff` at 6
-threads thus took about 7 hours there.
-
-The flow is now pinned at 12 threads (`NUM_CORES` in `flow/config.mk`), what
-a run alone can use on this machine's 15 cores, and the sign-off command at
-12 checks at once (`SIGNOFF_JOBS`). Every run up to signoff-10 used 6 threads.
-rebuild-3 (commit `469b9d7`, from an empty build folder at 12 threads) gave
-the same database as rebuild-2 at every stage to the detailed route (equal
-SHA-1 in the ORFS logs) and the same 229 long nets in the first ECO round,
-with the detailed route in 72 minutes instead of 111; its ECO rounds, final
-stage and sign-off had not ended when this was written (run record
-rebuild-3).
+Run time of the release run, release-1, at 12 threads for every flow stage
+(`NUM_CORES` in `flow/config.mk`) and 12 checks at once for the sign-off
+command (`SIGNOFF_JOBS`), on this machine's 15 cores: synthesis 2 min 14 s,
+floorplan 10 s, global placement 8 min 28 s, resize and detailed placement
+1 min 55 s, clock tree and repair 2 min 54 s, global route and repair
+12 min 13 s, detailed route 71 min 37 s, ECO rounds of 65 min 39 s,
+80 min 33 s and 25 min 30 s, final stage (report, GDS, seal ring and both
+fills) 30 min 57 s; the flow in 5 h 4 min. The sign-off command took
+57 minutes, the project's own checks after it 24 (the scan flush 17), and
+`make handoff` 5. `make signoff` took 6 h 24 min and `make handoff` 5 min, more
+than twice the 3 hours aimed at. The run was stopped once, in the first ECO
+round, by a stop of the machine, and resumed from its stamps; the lost part
+of that round is not counted (run record release-1). The 6-thread times of
+rebuild-1 and rebuild-2 are in their run records; the detailed route is the
+stage that the threads serve (111 minutes at 6 in rebuild-2), while the ECO
+rounds gained little (76 and 84 minutes at 6 against 66 and 81 at 12).
 
 Two attempts to repair the long nets before the detailed route, so that one
 confined ECO round would do, did not beat the three ECO rounds, so the flow of
@@ -141,15 +145,17 @@ the sign-off command, the floorplan check and the scan flush on the final
 database, and now also the output bus against the forwarded clock with
 unequal board loads (`flow/report_output_bus.tcl`: out_clk at 10 pF and the
 data at 1 pF, and the reverse) and the four-state simulation of the final
-netlist (`scripts/fourstate.py`). In signoff-10 every check passes but the two
-listed below, and on its final database the scan chains shift, the output bus
-passes with unequal loads (hold +7.443 ns at the fast corner with out_clk at
-10 pF and the data at 1 pF, and `make output-bus-same-edge` fails as it must,
-hold -1.067 ns), and the four-state simulation of the final netlist passes.
+netlist (`scripts/fourstate.py`). In the release run (release-1) every check
+passes but the two listed below, and on its final database the scan chains
+shift, the output bus passes with unequal loads (hold +7.443 ns at the fast
+corner with out_clk at 10 pF and the data at 1 pF, and
+`make output-bus-same-edge` fails as it must, hold -1.067 ns), and the
+four-state simulation of the final netlist passes.
 The reset sweeps of the unit benches cover every cycle of each crossing's
 transfer with 0 misses (verification plan, section "Reset sweeps"), and the
 four-state simulation of the RTL runs in `make test`. `make handoff` built
-all 12 files from the final database in 377 s (run record signoff-10).
+all 12 files from release-1's final database in 305 s (run record
+release-1).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -160,9 +166,9 @@ Open, each with its figure in `signoff/pending`:
   MISO goes to high impedance with CS_n high;
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1 (again with signoff
-  1.6d in signoff-10); `scripts/check_floorplan.py` ("routing layers",
+  1.6d in release-1); `scripts/check_floorplan.py` ("routing layers",
   0 signal nets above TopMetal1 on the final database, FLOORPLAN PASS in
-  signoff-10) stands in.
+  release-1) stands in.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
