@@ -71,7 +71,7 @@ SIGNOFF_JOBS ?= 12
 signoff: final $(HANDOFF_DIR)/duckweed_chip.v
 	status=0; \
 	signoff run signoff/duckweed_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CHIP_DIR)/6_final.odb \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CHIP_DIR)/6_final.odb --final \
 	  --env $(CHIP_DIR)/floorplan.env --chains 8 --log $(CHIP_DIR)/check_floorplan_final.log || status=1; \
 	SCAN_FLUSH_DIR=$(BUILD)/scan_final scripts/scan_flush.sh $(CHIP_DIR)/6_final.odb $(CHIP_DIR)/floorplan.env || status=1; \
 	$(STA_ENV) SDC=$(abspath flow/sdc/func.sdc) $(OPENROAD) -no_splash -exit -threads 1 flow/report_output_bus.tcl \

@@ -93,24 +93,36 @@ Floorplan
 Core side
 ~~~~~~~~~
 
-The core is a square of side
+The core is sized for the requirement's utilization of 53 %:
 
 .. math::
 
-   S = \sqrt{(A_{cells} + 8 \times 150{,}102\ \mathrm{um^2}) / 0.53}
+   W \times H = (A_{cells} + 8 \times 150{,}102\ \mathrm{um^2}) / 0.53
 
-where :math:`A_{cells}` is the standard-cell area after clock tree and repair.
-``scripts/core_side.py`` estimates it from the synthesized netlist: the cell
-area without ABC's buffers (766,129 um2), plus the exact growth of replacing
+where :math:`A_{cells}` is the standard-cell area of the final database, clock
+tree, repair and ECO included. ``scripts/core_side.py`` takes it from the
+synthesized netlist and the growth that a full run measured. The netlist
+gives the cell area without ABC's buffers, plus the exact growth of replacing
 every flip-flop by its scan twin (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``
-adds 14.5 um2; 99,110 um2 in all), times 1.20. The factor covers the clock
-tree, repair_design and the hold buffers of the SRAM inputs; on IHP these added
-15 to 20 % to a scan netlist, and the upper figure is taken. This gives
-1,038,286 um2 and S = 2,055.4 um, which is rounded up to 2,056.32 um, a
-multiple of 30.24 um (the least common multiple of the 0.48 um site and the
-3.78 um row), so that the core's corner and both its sides lie on the site and
-row grid. The script also keeps S above two floors: two bank columns and a
-200 um spine, and a 200 um logic band between keep-out and banks. Neither binds.
+adds 14.5 um2). ``flow/cell_area.toml`` holds a full run's final cell area
+(``scripts/utilization.py`` on its final database) and the same scan-netlist
+figure for that run; their ratio scales the current netlist. A new RTL thus
+moves the outline in proportion, and a change of the tree or the repair is
+taken in by recording the next full run there.
+
+The core's height steps by whole rows (3.78 um) and its width by whole sites
+(0.48 um), kept within half a site of the height, so the core stays square to
+a quarter of a micron and its corner and both sides lie on the site and row
+grid. One step moves utilization by about 0.2 points, and the script takes the
+step nearest 53 % and prints its neighbours. It also keeps both sides above two
+floors: two bank columns and a 200 um spine, and a 200 um logic band between
+keep-out and banks. Neither binds.
+
+Release 1.0 sized the core from the netlist times a fixed 1.20 and rounded the
+side up to a multiple of 30.24 um (the least common multiple of site and row),
+a step of about 1.6 points; that gave 2,056.32 um and a final utilization of
+53.05 % (run release-1, 1,042,164 um2 of cells). With release-1's own figures
+in ``flow/cell_area.toml`` the new rule returns the same outline.
 
 Die and pad ring
 ~~~~~~~~~~~~~~~~

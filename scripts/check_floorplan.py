@@ -17,8 +17,10 @@ from utilization import utilization  # noqa: E402
 
 TARGET_UTILIZATION = 0.53
 # At placement the tree and the timing repair are still to come, so the figure
-# may lie below the target, but not above it.
+# may lie below the target, but not above it. The final database is held to
+# the target within half a point.
 UTILIZATION_RANGE = (0.40, TARGET_UTILIZATION + 0.01)
+FINAL_UTILIZATION_RANGE = (TARGET_UTILIZATION - 0.005, TARGET_UTILIZATION + 0.005)
 MAX_SIGNAL_LAYER = "TopMetal1"
 SIDES = {
     "west": [r"adc_data\[\d+\]", "adc_frame", "adc_clk"],
@@ -310,6 +312,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--env", required=True, help="floorplan figures from scripts/core_side.py")
     parser.add_argument("--chains", type=int, default=0, help="scan chains to trace; 0 before stitching")
+    parser.add_argument("--final", action="store_true", help="hold utilization to the target window")
     parser.add_argument("--log")
     arguments = parser.parse_args()
 
@@ -319,8 +322,10 @@ def main():
     findings = Findings(log)
 
     figures = utilization(block)
-    findings.check("utilization", UTILIZATION_RANGE[0] <= figures["utilization"] <= UTILIZATION_RANGE[1],
-                   f"{figures['utilization']:.3f} ({figures['cell_area']:.0f} um2 of cells and "
+    low, high = FINAL_UTILIZATION_RANGE if arguments.final else UTILIZATION_RANGE
+    findings.check("utilization", low <= figures["utilization"] <= high,
+                   f"{figures['utilization']:.4f} in {low:.3f} to {high:.3f} "
+                   f"({figures['cell_area']:.0f} um2 of cells and "
                    f"{figures['macro_area']:.0f} um2 of banks on {figures['core_area']:.0f} um2)")
     inside = keepout_violations(block, env)
     findings.check("keep-out", not inside, f"{len(inside)} objects inside {inside[:3]}")

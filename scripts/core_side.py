@@ -1,22 +1,21 @@
 #!/usr/bin/env python3
-"""Core side S and die of duckweed_chip from the synthesized netlist."""
+"""Core sides and die of duckweed_chip from the synthesized netlist and the
+final cell area of a full run."""
 
 import argparse
 import collections
 import math
 import re
 import sys
+import tomllib
 
 SRAM_AREA = 784.48 * 191.34          # each of the eight banks, um2 (the plan rounds it to 150,102)
 SRAM_COUNT = 8
 UTILIZATION = 0.53
-# The tree, the repairs and the hold buffers of the SRAM inputs: ORFS runs on
-# IHP added 15 to 20 % to the scan netlist's cell area, so the upper figure.
-TREE_AND_REPAIR = 1.20
 RING = 70 + 70 + 180 + 60           # seal ring, bond pad, pad cell and core ring gap, per side
 SITE = 0.48
 ROW = 3.78
-GRID = 30.24                         # least common multiple of the row and the site
+GRID = 30.24                         # least common multiple of the row and the site, for the keep-out
 
 BANK_WIDTH = 784.48
 BANK_HEIGHT = 191.34
@@ -77,10 +76,48 @@ def is_abc_buffer(kind, name):
     return kind.startswith("sg13g2_buf_") and (name.startswith("_") or "$" in name)
 
 
+def read_growth(path):
+    """Growth of the scan netlist's cell area through tree, repair and ECO, as a full run measured it."""
+    with open(path, "rb") as record:
+        figures = tomllib.load(record)
+    for key in ("run", "final_cell_area", "scan_netlist_area"):
+        if key not in figures:
+            sys.exit(f"core_side: no {key} in {path}")
+    return figures["final_cell_area"] / figures["scan_netlist_area"], figures
+
+
+def outline(cell_area, floor):
+    """Core width and height nearest the target utilization.
+
+    The height steps by whole rows and the width by whole sites, kept within
+    half a site of the height, so that a step moves utilization by about 0.2
+    points; a side on the 30.24 um grid would move it by about 1.6.
+    """
+    macro_area = SRAM_COUNT * SRAM_AREA
+    ideal = math.sqrt((cell_area + macro_area) / UTILIZATION)
+    candidates = []
+    for rows in range(math.floor(ideal / ROW) - 2, math.ceil(ideal / ROW) + 3):
+        height = rows * ROW
+        width = round(height / SITE) * SITE
+        if min(width, height) < floor:
+            continue
+        candidates.append((abs((cell_area + macro_area) / (width * height) - UTILIZATION), width, height))
+    if not candidates:
+        rows = math.ceil(floor / ROW)
+        height = rows * ROW
+        width = math.ceil(height / SITE) * SITE
+        return width, height, []
+    candidates.sort()
+    _, width, height = candidates[0]
+    return width, height, sorted(candidates, key=lambda candidate: candidate[2])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", required=True)
+    parser.add_argument("--final-area", required=True,
+                        help="TOML record of a full run: run, final_cell_area, scan_netlist_area (um2)")
     parser.add_argument("--out", help="make assignments for the floorplan")
     parser.add_argument("--corridor", type=float, default=80.0, help="pin corridor height, um")
     parser.add_argument("--back-to-back", type=float, default=20.0, help="gap between bank rows 2 and 3, um")
@@ -88,6 +125,7 @@ def main():
 
     areas = liberty_areas(arguments.liberty)
     modules, top = read_netlist(arguments.netlist)
+    growth, record = read_growth(arguments.final_area)
 
     # Cells by unit, counted through the hierarchy below the core
     core = next(kind for kind, _ in modules[top] if kind in modules)
@@ -120,23 +158,20 @@ def main():
         total.update(counts)
     logic_area = total["area"] - total["buffer_area"]
     scan_area = sum(count * (areas[SCAN_TWIN[kind]] - areas[kind]) for kind, count in flops.items())
-    grown_area = (logic_area + scan_area) * TREE_AND_REPAIR
+    grown_area = (logic_area + scan_area) * growth
     macro_area = SRAM_COUNT * SRAM_AREA
 
-    side = math.sqrt((grown_area + macro_area) / UTILIZATION)
     bank_block = 4 * BANK_HEIGHT + 2 * arguments.corridor + arguments.back_to_back
     floors = {
-        "utilization": side,
         "spine": 2 * BANK_WIDTH + MIN_SPINE,
         "logic band": (bank_block + MIN_BAND) * 1.5,
     }
-    governing = max(floors, key=floors.get)
-    side = math.ceil(floors[governing] / GRID) * GRID
-    keepout = math.ceil(side / 3 / GRID) * GRID
+    width, height, steps = outline(grown_area, max(floors.values()))
+    keepout = math.ceil(width / 3 / GRID) * GRID
     # The floorplan snaps the core's corner to the site and row grid of the die
     origin_x = math.ceil(RING / SITE - 1e-9) * SITE
     origin_y = math.ceil(RING / ROW - 1e-9) * ROW
-    die = math.ceil(max(origin_x, origin_y) + side + RING)
+    die = math.ceil(max(origin_x + width, origin_y + height) + RING)
 
     print(f"{'unit':<16}{'cells':>9}{'buffers':>9}{'without':>9}{'area um2':>12}{'no buf um2':>12}")
     for unit, counts in sorted(units.items(), key=lambda item: -item[1]["area"]):
@@ -144,16 +179,21 @@ def main():
               f"{counts['area']:>12.0f}{counts['area'] - counts['buffer_area']:>12.0f}")
     print(f"{'total':<16}{total['cells']:>9}{total['buffers']:>9}{total['cells'] - total['buffers']:>9}"
           f"{total['area']:>12.0f}{logic_area:>12.0f}")
-    print(f"flops {total['flops']}, scan growth {scan_area:.0f} um2, "
-          f"after tree and repair (x{TREE_AND_REPAIR}) {grown_area:.0f} um2")
-    print(f"core side S {side:.2f} um (set by {governing}; formula {floors['utilization']:.1f}), "
+    print(f"flops {total['flops']}, scan growth {scan_area:.0f} um2, scan netlist {logic_area + scan_area:.0f} um2")
+    print(f"growth x{growth:.4f} from run {record['run']} ({record['final_cell_area']:.0f} um2 final, "
+          f"{record['scan_netlist_area']:.0f} um2 scan netlist): final cell area {grown_area:.0f} um2")
+    for _, step_width, step_height in steps:
+        mark = "  <" if (step_width, step_height) == (width, height) else ""
+        print(f"  core {step_width:.2f} x {step_height:.2f} um: utilization "
+              f"{(grown_area + macro_area) / (step_width * step_height):.4f}{mark}")
+    print(f"core {width:.2f} x {height:.2f} um ({round(height / ROW)} rows, {round(width / SITE)} sites), "
           f"keep-out {keepout:.2f} um, die {die} um, "
-          f"planned utilization {(grown_area + macro_area) / side ** 2:.3f}")
+          f"planned utilization {(grown_area + macro_area) / (width * height):.4f}")
 
     if arguments.out:
         with open(arguments.out, "w") as out:
             out.write(f"DIE_AREA='0 0 {die} {die}'\n")
-            out.write(f"CORE_AREA='{origin_x:.2f} {origin_y:.2f} {origin_x + side:.2f} {origin_y + side:.2f}'\n")
+            out.write(f"CORE_AREA='{origin_x:.2f} {origin_y:.2f} {origin_x + width:.2f} {origin_y + height:.2f}'\n")
             out.write(f"KEEPOUT_SIDE={keepout:.2f}\n")
 
 
