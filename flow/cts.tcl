@@ -17,3 +17,51 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "cts: [llength $::bank_clock_pins] bank clock pins held apart from the tree"
+
+# Clock gates beside the registers they gate
+# The placer leaves each integrated clock gate by the logic of its enable, up
+# to 500 um from the registers on its output, and the tree builder then starts
+# the gated tree with that wire on the gate's weak output. Each gate (the kit's
+# sg13g2_slgcp_* and sg13g2_lgcp_*) moves to the centroid of its output's
+# sinks; detailed placement then gives it a legal site.
+set gates_moved 0
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*lgcp_*"] {
+  set inst [sta::sta_to_db_inst $gate]
+  set gated_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set gated_net [$iterm getNet]
+    }
+  }
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isInputSignal]} {
+      lassign [$sink getAvgXY] ok x y
+      incr x_sum $x
+      incr y_sum $y
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {$x_sum / $count}]
+  set y [expr {$y_sum / $count}]
+  $inst setLocation $x $y
+  puts [format "cts: clock gate %s moved %.0f um to the centroid of its %d sinks on %s" \
+    [$inst getName] [expr {hypot($x - $old_x, $y - $old_y) / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+    $count [$gated_net getName]]
+  incr gates_moved
+}
+if {$gates_moved} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+}
+puts "cts: $gates_moved clock gates moved"

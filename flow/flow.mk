@@ -25,7 +25,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py flow/ce
   $(addprefix flow/,protect_cells.tcl pad_ring.tcl tracks.tcl fastroute.tcl floorplan.tcl \
   scan_replace.tcl macro_place.tcl pdn.tcl)
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl
+CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl \
+  flow/out_clk_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl flow/sdc/func.sdc
@@ -99,14 +100,17 @@ $(STAMPS)/place-%: | $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 	$(call restamp,place $(LATE_STAGES))
 
 # Clock tree, then setup and hold repair at both corners (flow/post_cts.tcl),
-# then hold in shift mode (flow/shift_hold.tcl)
+# then hold in shift mode (flow/shift_hold.tcl), then hold from clk_core into
+# out_clk_int at the fast corner alone (flow/out_clk_hold.tcl)
 $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-4_1_cts do-4_cts
 	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/out_clk_hold.tcl) RUN_LOG_NAME_STEM=4_3_out_clk_hold
 	cp $(ORFS_RESULTS)/4_cts.odb $(CHIP_DIR)/cts.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(CHIP_DIR)/cts.sdc
 	cp $(ORFS_LOGS)/4_1_cts.log $(CHIP_DIR)/cts.log
 	cp $(ORFS_LOGS)/4_2_shift_hold.log $(CHIP_DIR)/shift_hold.log
+	cp $(ORFS_LOGS)/4_3_out_clk_hold.log $(CHIP_DIR)/out_clk_hold.log
 	$(call restamp,cts global_route route eco1 eco2 eco final)
 
 # Global route; the congestion report lists each overflowed edge

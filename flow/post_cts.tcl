@@ -141,16 +141,15 @@ puts [format "post_cts: before repair, setup %.3f ns, hold %.3f ns" \
 # Slew, capacitance and fanout, then setup and hold at both corners
 # Routed nets beside the banks came out up to three times the capacitance that
 # placement estimates gave, so the limits are held with a fifth in reserve.
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-repair_timing_helper
-
-# Hold repair again, without the divided clock's paths
 # With both corners loaded, out_clk_int's latency up to its divider register is
 # taken from the slow corner at the fast one too, so paths from clk_core into
 # out_clk_int show hold misses of about 1.6 ns that a session with the fast
-# corner alone does not see. The first pass gives them their real delay cells
-# and then stops on them, so a second pass repairs the rest without them.
+# corner alone reads at about +0.3 ns. Their hold is left out here from the
+# start, so that no delay cell goes in for a false miss; the cts stage checks
+# and repairs them in a fast-corner session of their own (flow/out_clk_hold.tcl).
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_timing_helper -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks out_clk_int]
 

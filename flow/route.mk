@@ -2,9 +2,21 @@
 # Kept apart from config.mk so that a change here reruns no synthesis or placement.
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too, so leaves take at most 8 sinks.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers by level, from the loads they drive. A leaf drives at most 8 register
+# clock pins (the kit's fanout limit binds the tree too) within 50 um, about
+# 45 fF at the slow corner: sg13g2_buf_4 holds that under 100 ps, and its
+# input is 3.7 fF against sg13g2_buf_16's 17 fF, which every branch above a
+# leaf has to drive. Branches pick from sg13g2_buf_4 to sg13g2_buf_16 by the
+# builder's own wire characterization; the root of each tree is sg13g2_buf_16.
+# sg13g2_buf_1 and sg13g2_buf_2 are left out: their slew over a 100 um segment
+# passes the 120 ps that the ECO repairs at the clock pins.
+# The builder's dummy loads balance leaf capacitance; the per-bank and per-clock
+# latencies measured without them are within the budgets, so none go in.
+# These arguments replace the flow's own, so all are given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers 100 -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/flow/sdc/func.sdc
