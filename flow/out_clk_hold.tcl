@@ -33,7 +33,7 @@ set_false_path -hold -from $from_others -to [get_clocks out_clk_int]
 
 proc out_clk_hold_slack {} {
   set paths [find_timing_paths -path_delay min -from [get_clocks clk_core] -to [get_clocks out_clk_int] \
-    -group_path_count 1]
+    -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     error "out_clk_hold: no hold path from clk_core into out_clk_int"
   }
@@ -43,7 +43,8 @@ proc out_clk_hold_slack {} {
 puts [format "out_clk_hold: fast corner, clk_core into out_clk_int, hold %.3f ns before repair" [out_clk_hold_slack]]
 report_checks -path_delay min -from [get_clocks clk_core] -to [get_clocks out_clk_int] -group_path_count 3 \
   -digits 3 -format end
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+# The margin of 0.1 ns allows for routed wires, as in the shift-mode repair
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -1,4 +1,4 @@
-# After the clock tree: bank clock buffers, fanout split, constraints again, timing repair
+# After the clock tree: leaf buffers, bank clock buffers, fanout split, constraints again, timing repair
 
 set block [ord::get_db_block]
 
@@ -10,6 +10,66 @@ proc driver_inst {net} {
   }
   return NULL
 }
+
+proc is_buffer {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && [$cell is_buffer]}]
+}
+
+# Registers on branch nets
+# The tree builder hangs a few registers (in about 50 nets) straight on a
+# branch net among the buffers below it, up to 180 um from the branch's driver.
+# Those clock pins see the branch's whole wire, the slowest slews of the tree
+# (up to 0.26 ns at the typical corner), and sit one buffer earlier than their
+# neighbours. The registers of each such net get a leaf buffer of their own at
+# their centroid, of the builder's leaf master, fed from the branch.
+set cts_args $::env(CTS_ARGS)
+set leaf_master_name [lindex $cts_args [expr {[lsearch -exact $cts_args -sink_clustering_buffer] + 1}]]
+set leaf_master [[ord::get_db] findMaster $leaf_master_name]
+if {[lsearch -exact $cts_args -sink_clustering_buffer] < 0 || $leaf_master eq "NULL"} {
+  utl::error FLW 44 "post_cts: no leaf buffer master in CTS_ARGS"
+}
+array set register_clock_pin {}
+foreach pin [all_registers -clock_pins] {
+  set register_clock_pin([sta::sta_to_db_pin $pin]) 1
+}
+set leaf_index 0
+foreach net [$block getNets] {
+  set driver [driver_inst $net]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_buffer $driver]} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[info exists register_clock_pin($iterm)]} {
+      lappend registers $iterm
+    } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      incr buffers
+    }
+  }
+  if {!$buffers || ![llength $registers]} {
+    continue
+  }
+  set leaf_buffer [odb::dbInst_create $block $leaf_master "clock_leaf_buffer_$leaf_index"]
+  set leaf_net [odb::dbNet_create $block "clock_leaf_$leaf_index"]
+  $leaf_net setSigType CLOCK
+  [$leaf_buffer findITerm A] connect $net
+  [$leaf_buffer findITerm X] connect $leaf_net
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] ok x y
+    incr x_sum $x
+    incr y_sum $y
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf_buffer setLocation [expr {$x_sum / [llength $registers]}] [expr {$y_sum / [llength $registers]}]
+  $leaf_buffer setPlacementStatus PLACED
+  incr leaf_index
+}
+puts "post_cts: $leaf_index leaf buffers for registers on branch nets"
 
 # Bank clock buffers
 # Each bank's A_CLK gets a buffer of its own beside the pin, fed from the net

@@ -102,17 +102,7 @@ foreach pin $clock_pins {
 puts [format "clock pins: %d register clock pins, %d above %.3f ns, worst %.3f ns at %s" \
   [llength $clock_pins] $above $limit $worst $worst_pin]
 
-# Workload activity, read as the sign-off's power script reads it
-namespace eval ::so {}
-source $::env(ACTIVITY)
-if {![array exists ::so::activity] || ![array size ::so::activity]} {
-  error "report_clock_power: $::env(ACTIVITY) sets no activity"
-}
-
-# Tree cells that the activity file does not name (the tree of this database
-# need not match the one simulated) toggle as the clock net above them does:
-# their pins take the activity of the nearest named pin up the tree. Left to
-# the timer, they would toggle at the ungated clock's rate.
+# Timer objects of the database's instances
 array set sta_inst {}
 foreach inst [sta::network_leaf_instances] {
   set sta_inst([sta::sta_to_db_inst $inst]) $inst
@@ -129,6 +119,39 @@ proc sta_pin {iterm} {
   }
   error "report_clock_power: no timer pin for [[$iterm getInst] getName]/$name"
 }
+
+# Inputs of the tree's own cells, which no ECO watches
+set tree_inputs {}
+foreach inst $tree_cells {
+  set iterm [$inst findITerm A]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set pin [sta_pin $iterm]
+    lappend tree_inputs [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+set tree_above 0
+foreach entry $tree_inputs {
+  if {[lindex $entry 0] > $limit} {
+    incr tree_above
+  }
+}
+puts [format "tree inputs: %d, %d above %.3f ns" [llength $tree_inputs] $tree_above $limit]
+foreach entry [lrange [lsort -real -decreasing -index 0 $tree_inputs] 0 2] {
+  puts [format "tree input %s: slew %.3f ns" [lindex $entry 1] [lindex $entry 0]]
+}
+
+# Workload activity, read as the sign-off's power script reads it
+namespace eval ::so {}
+source $::env(ACTIVITY)
+if {![array exists ::so::activity] || ![array size ::so::activity]} {
+  error "report_clock_power: $::env(ACTIVITY) sets no activity"
+}
+
+# Tree cells that the activity file does not name (the tree of this database
+# need not match the one simulated) toggle as the clock net above them does:
+# their pins take the activity of the nearest named pin up the tree. Left to
+# the timer, they would toggle at the ungated clock's rate.
+
 # Activity of the nearest named pin up the clock path from a net
 proc upstream_activity {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

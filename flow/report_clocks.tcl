@@ -38,6 +38,64 @@ foreach clock [all_clocks] {
   report_clock_latency -clock $clock -digits 3
 }
 
+# Latency per clock tree
+# Each gated clock is its own tree under clk_core, so the timer's latency per
+# clock mixes them. Every register clock pin is counted under the first cell
+# up its clock path that is not a buffer or inverter (a clock gate, mux,
+# divider or pad), with its arrival at the loaded corner. Below a clock
+# inverter the rise at the pin comes from the clock's falling edge, half a
+# period later, so the earlier of the rise and fall arrivals is taken: the
+# latency of the clock edge that reaches the pin, inverted or not.
+proc clock_edge_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set arrivals {}
+  foreach edge {rise fall} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+    if {$path ne "NULL"} {
+      lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "report_clocks: no clock arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+proc is_tree_cell {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+proc tree_root {net} {
+  if {[info exists ::tree_root($net)]} {
+    return $::tree_root($net)
+  }
+  set root [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_tree_cell [$iterm getInst]]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set root [tree_root [$input getNet]]
+      }
+    }
+  }
+  set ::tree_root($net) $root
+  return $root
+}
+array set tree_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend tree_arrivals([tree_root $net]) [clock_edge_arrival $pin]
+}
+foreach root [lsort [array names tree_arrivals]] {
+  set arrivals $tree_arrivals($root)
+  puts [format "tree %-28s %5d clock pins, latency %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $root \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+}
+
 # Bank clock pins against their D4 registers
 set sram_pins [get_pins -hierarchical */u_macro/A_CLK]
 if {![llength $sram_pins]} {

@@ -3,19 +3,19 @@
 
 # Clock tree
 # Buffers by level, from the loads they drive. A leaf drives at most 8 register
-# clock pins (the kit's fanout limit binds the tree too) within 50 um, about
-# 45 fF at the slow corner: sg13g2_buf_4 holds that under 100 ps, and its
-# input is 3.7 fF against sg13g2_buf_16's 17 fF, which every branch above a
-# leaf has to drive. Branches pick from sg13g2_buf_4 to sg13g2_buf_16 by the
-# builder's own wire characterization; the root of each tree is sg13g2_buf_16.
-# sg13g2_buf_1 and sg13g2_buf_2 are left out: their slew over a 100 um segment
-# passes the 120 ps that the ECO repairs at the clock pins.
-# The builder's dummy loads balance leaf capacitance; the per-bank and per-clock
-# latencies measured without them are within the budgets, so none go in.
+# clock pins (the kit's fanout limit binds the tree too) within 50 um:
+# sg13g2_buf_4 keeps them under 0.12 ns at the slow corner, where sg13g2_buf_2
+# reaches 0.15 ns at 45 fF and sg13g2_buf_1 0.3 ns, and its input is 3.7 fF
+# against sg13g2_buf_16's 17 fF, which every branch above a leaf drives. A
+# branch drives two to five buffer inputs: sg13g2_buf_8, whose input is half
+# sg13g2_buf_16's. Each tree's root, which drives the longest wire, is
+# sg13g2_buf_16.
+# No dummy loads: the latency spread per tree and of each bank against its D4
+# registers is within budget without them (make flow-clocks).
 # These arguments replace the flow's own, so all are given here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 100 -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
