@@ -48,7 +48,7 @@ ROUTE_HASH = $(call content_hash,$(GLOBAL_ROUTE_HASH),$(ROUTE_INPUTS))
 ECO_HASH = $(call content_hash,$(ROUTE_HASH),$(ECO_INPUTS))
 FINAL_HASH = $(call content_hash,$(ECO_HASH),$(FINAL_INPUTS))
 
-.PHONY: synth floorplan global_place place cts global_route route eco final flow-ci flow-check flow-report flow-image flow-timing flow-clocks
+.PHONY: synth floorplan global_place place cts global_route route eco final flow-ci flow-check flow-report flow-image flow-timing flow-clocks flow-clock-power
 
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -248,6 +248,25 @@ flow-clocks:
 	  $(if $(SPEF),SPEF=$(abspath $(SPEF))) \
 	  $(OPENROAD) -no_splash -exit -threads 2 flow/report_clocks.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^\[WARNING STA' | tee $(CHIP_DIR)/clocks_$(STAGE)_$(CORNER).txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Clock cells, register clock-pin slews and power by group of a stage's
+# database, one corner, with the sign-off's workload activity and port loads:
+# make flow-clock-power STAGE=cts CORNER=slow|typ|fast [SPEF=...]
+# The slew limit is the ECO's trigger at the typical corner and the sign-off's
+# 150 ps at the others.
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+SIGNOFF_RUN ?= $(BUILD)/signoff/duckweed_chip
+ACTIVITY ?= $(SIGNOFF_RUN)/activity/activity.tcl
+PORTS_SDC ?= $(SIGNOFF_RUN)/power/ports.sdc
+flow-clock-power:
+	CORNER_NAME=$(CORNER) SLEW_LIMIT=$(if $(filter typ,$(CORNER)),0.120,0.150) \
+	  CORNER_LIBS="$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(if $(filter typ,$(CORNER)),$(TYP_LIBS),$(SLOW_LIBS)))" \
+	  STAGE_DB=$(CHIP_DIR)/$(STAGE).odb SDC=$(abspath flow/sdc/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ACTIVITY=$(abspath $(ACTIVITY)) PORTS_SDC=$(abspath $(PORTS_SDC)) $(if $(SPEF),SPEF=$(abspath $(SPEF))) \
+	  $(OPENROAD) -no_splash -exit -threads 2 flow/report_clock_power.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^\[WARNING STA' | tee $(CHIP_DIR)/clock_power_$(STAGE)_$(CORNER).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 include flow/handoff.mk
