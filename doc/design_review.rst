@@ -3,7 +3,9 @@ Design review
 
 The architecture plan was reviewed before design work by three independent
 reads that had only the requirements and the plan. A second read of the plan
-added four cases (rows 11 to 14). Each row gives the failing case, its
+added four cases (rows 11 to 14). The plan for release 1.1, a recovery of
+power, area and run time on the same RTL, had a review of its own (rows 15
+to 19). Each row gives the failing case, its
 severity, what was done, and the bench run or flow run that covers it. Bench
 runs are those of the top-level testbench (``+test=NAME``, see the
 verification plan).
@@ -136,3 +138,57 @@ verification plan).
      - spi_miso uses the three-state 16 mA pad, enabled only while spi_cs_n
        is low and rst_n is high.
      - bench ``spi`` (MISO high impedance while deselected)
+   * - 15
+     - A leaner clock tree held only to the sign-off's 150 ps clock slew could
+       leave many register clock pins between 120 and 150 ps at the typical
+       corner, and the ECO buffers every pin above 120 ps after hold is
+       closed, with a reroute of each.
+     - high
+     - The tree is held to 120 ps at the typical corner on the placement
+       estimate and 150 ps at sign-off, and the ECO's clock-pin count is
+       reported against release-1's 7.
+     - run tree-1 (no register clock pin above 0.12 ns at the typical
+       corner, worst 0.079 ns); the ECO's count in the routed trial and the
+       release run
+   * - 16
+     - Trees judged with both corners loaded see false hold misses of up to
+       1.66 ns from clk_core into out_clk_int, so the hold-cell count mixes
+       in cells added for them, and a longer out_clk_int tree below the
+       divider could eat the real +0.31 ns margin unseen.
+     - high
+     - Setup is judged at the slow corner and hold at the fast corner, each
+       in a session of its own, with those paths listed apart; the repair
+       after the tree holds them out from the start, and a fast-corner
+       session repairs them (``flow/out_clk_hold.tcl``).
+     - run tree-1 (+0.170 ns after that repair; delay cells 1,891 against
+       2,026)
+   * - 17
+     - A fix of the long nets changes the routes, so release-1's extraction
+       cannot judge it, and a net that the estimate reads 20 % low at
+       235 fF extracts at 282 fF and is still listed.
+     - high
+     - Each candidate is screened at global route with the bar set by the
+       measured ratio, and accepted only on a trial detailed route whose
+       extraction lists at most 50 drivers above 240 fF or 1.9 ns; the run
+       time is judged by the ECO's share of the flow within one run.
+     - runs closure-3 (cause and screening) and trial-1, trial-2 (detailed
+       routes)
+   * - 18
+     - The core sized from the netlist times a fixed 1.20 and stepped by
+       30.24 um (about 1.6 points) returns the same 2,056 um core whatever
+       the recovered area, and cannot land in 53.0 +/- 0.5 %.
+     - high
+     - ``scripts/core_side.py`` sizes from a full run's final cell area
+       (``flow/cell_area.toml``) and steps the height by rows and the width
+       by sites (about 0.2 points); the final floorplan check holds 53.0
+       +/- 0.5 %.
+     - the outline run before the release, and the release run's final
+       floorplan check
+   * - 19
+     - A total-power acceptance of "below 71.7 mW by the clock's saving less
+       any rise elsewhere" holds for any result.
+     - medium
+     - Total power at most 71.7 mW less the clock's saving plus 0.5 mW, and
+       every group's change explained.
+     - run tree-1 (at the tree stage every other group fell), and the
+       release run's sign-off power

@@ -437,14 +437,34 @@ have the longest way to the requesters at the foot of the spine.
 Clock tree
 ----------
 
-``make cts`` builds the tree with ORFS's TritonCTS, at most 8 sinks a leaf
-(``CTS_CLUSTER_SIZE``), since the kit's fanout limit of 8 binds clock nets too,
-and buffers every 100 um on long branches (``CTS_BUF_DISTANCE``).
+The tree is built for its loads, level by level (``CTS_ARGS`` in
+``flow/route.mk``). A leaf drives at most 8 register clock pins, since the
+kit's fanout limit of 8 binds clock nets too, within a cluster of 50 um. Its
+buffer is ``sg13g2_buf_4``: that keeps the clock pins under 0.12 ns at the
+slow corner, where ``sg13g2_buf_2`` reaches 0.15 ns at 45 fF, and its input
+is 3.7 fF against ``sg13g2_buf_16``'s 17 fF, which is what every branch above
+a leaf drives. A branch drives two to five buffer inputs and is
+``sg13g2_buf_8``; the root of each tree, which drives the longest wire, is
+``sg13g2_buf_16``. No dummy loads are inserted: without them every tree's
+spread and each bank against its D4 registers stay within budget.
+
+Each clock gate (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) is
+moved before the tree to the centroid of the registers it gates
+(``flow/cts.tcl``), and detailed placement gives it a site. The placer had
+left the four unit gates by the logic of their enables, 281 to 481 um away,
+so each gated tree began with a long wire on the gate's own weak output.
+
+The tree builder hangs a few registers, in about 50 nets, straight on a
+branch net among the buffers below it, up to 180 um from the branch's driver.
+Those clock pins saw the branch's whole wire and had the tree's slowest
+edges (0.26 ns at the typical corner, above the ECO's 0.12 ns trigger).
+``flow/post_cts.tcl`` gives the registers of each such net a leaf buffer of
+their own at their centroid, fed from the branch.
 
 The tree builder would give the eight banks a tree of their own, balanced apart
 from the registers. ``flow/cts.tcl`` therefore disconnects each bank's A_CLK
 before the tree is built. ``flow/post_cts.tcl`` then finds the leaf buffer that
-clocks most of the bank's D4 registers and adds a buffer of the same size
+clocks most of the bank's D4 registers and adds a buffer of the same master
 beside the bank's A_CLK pin, fed from the net above that leaf buffer. The bank
 and its D4 registers then sit one buffer below the same branch. Route-1 had
 instead joined a bank to its D4 leaf, or to the branch net above it when the
@@ -459,16 +479,16 @@ same net and shares the sinks out by position.
 Timing is not repaired in the tree step itself (``SKIP_CTS_REPAIR_TIMING``).
 ``flow/post_cts.tcl`` sets ``clock_tree_built``, reads the functional
 constraints again (their path comes as ``CONSTRAINTS_SDC``, since ORFS clears
-``SDC_FILE`` by then), propagates the clocks and repairs setup and hold at both
-corners with a hold margin of 0.03 ns, SRAM input pins included. With both
-corners loaded, out_clk_int's latency up to its divider register is taken from
-the slow corner at the fast one as well, which shows hold misses of up to
-1.66 ns from clk_core into out_clk_int. The first pass adds delay cells there
-until it stops on them; a session with the fast corner alone finds those paths
-met by +0.31 ns. A second hold pass therefore runs with those paths held out,
-for the rest (the first scan cells behind the scan_in pads), and the
-constraints are then restored. ``repair_design`` runs ahead of the timing
-repair, with a fifth of the slew and capacitance limits in reserve.
+``SDC_FILE`` by then), propagates the clocks, repairs slew and capacitance
+with a fifth of each limit in reserve, then setup and hold at both corners
+with a hold margin of 0.03 ns, SRAM input pins included. With both corners
+loaded, out_clk_int's latency up to its divider register is taken from the
+slow corner at the fast one as well, which shows hold misses of up to 1.66 ns
+from clk_core into out_clk_int that a session with the fast corner alone does
+not see. Those paths are held out of this repair from the start, so that no
+delay cell goes in for a false miss. ``flow/out_clk_hold.tcl`` then loads the
+fast corner alone, as sign-off does, reports those paths and repairs hold on
+them with 0.1 ns of margin for the routed wires.
 
 Scan shift mode gives every domain clk_core, so paths that cross between the
 asynchronous domains in function (the FIFO pointers and toggles into their
@@ -478,21 +498,38 @@ the tree step in an OpenROAD session of its own (ORFS's ``run`` target), reads
 the shift constraints, repairs hold at both corners with a margin of 0.1 ns
 and writes the database back for the global route.
 
-Run ``cts-3335862d``, judged one corner at a time (``make flow-timing``,
-placement parasitics):
+The tree stage of release-1 (``cts-1c0c3a45``, the tree builder's default
+buffers) against the tree built for its loads (``cts-37aafa50``), from the
+same placed database, each judged on placement parasitics, setup at the slow
+corner and hold at the fast corner in sessions of their own (``make
+flow-timing``, ``make flow-clocks``, ``make flow-clock-power``):
 
-==================================  =====================================
-figure                              value
-==================================  =====================================
-clock buffers                       1,642 sg13g2_buf_16, 631 dummy loads
-hold delay cells                    1,394 sg13g2_dlygate4sd3_1
-utilization                         0.529 (1,034,970 um2 of cells)
-setup, slow corner                  +0.492 ns, no endpoint below zero
-hold, fast corner                   +0.029 ns (a bank's A_DIN), none below
-hold, slow corner                   +0.035 ns
-==================================  =====================================
+===========================================  ======================  ======================
+figure                                       cts-1c0c3a45            cts-37aafa50
+===========================================  ======================  ======================
+tree buffers                                 1,635 sg13g2_buf_16     51 sg13g2_buf_16,
+                                                                     522 sg13g2_buf_8,
+                                                                     1,101 sg13g2_buf_4
+dummy loads                                  659                     none
+clock cells, area                            85,533 um2              30,765 um2
+hold delay cells (sg13g2_dlygate4sd3_1)      2,026                   1,891
+setup, slow corner                           -0.020 ns               +0.079 ns
+hold, fast corner                            +0.100 ns               +0.095 ns
+hold, clk_core into out_clk_int, fast alone  +0.441 ns               +0.170 ns
+register clock pins above 0.12 ns, typical   10 (worst 0.515 ns)     none (worst 0.079 ns)
+register clock pins above 0.15 ns, slow      9 (worst 0.521 ns)      none (worst 0.120 ns)
+clock-network power, slow, workload          25.08 mW                11.09 mW
+sequential, combinational power              17.93, 3.62 mW          17.70, 3.61 mW
+bank A_CLK minus D4 mean, slow               -0.134 to +0.134 ns     -0.138 to +0.064 ns
+===========================================  ======================  ======================
 
-The worst setup path ends in the lane's sine-table coefficient registers.
+The hold cells of ``cts-37aafa50`` are 1,441 from the repair after the tree,
+417 from the shift-mode repair and 33 from the fast-corner repair of the
+paths into out_clk_int. The gated trees are 0.1 to 0.2 ns later than before
+at the slow corner and have less skew. These figures come before routing;
+the routed bank offsets are the ones that count, since release-1's banks 4
+and 6 read +0.021 and +0.026 ns here and +0.230 and +0.211 ns on the final
+extraction.
 
 Global route
 ------------

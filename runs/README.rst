@@ -289,3 +289,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - kit decks clean (extra decks not run); LVS 26 of 26
      - 1,042,164 um2
      - release-1
+   * - tree-1
+     - 5913607
+     - clock tree from release-1's placed database: buffers by level (buf_4 leaves, buf_8 branches, buf_16 roots), no dummy loads, clock gates at their registers' centroid, hold into out_clk_int at the fast corner alone; clock power at the tree stage 25.08 to 11.09 mW, clock cells 85,533 to 30,765 um2
+     - +0.079 (tree stage)
+     - 0.000
+     - +0.095 fast
+     - -
+     - -
+     - 1,891 hold cells (release-1's tree stage 2,026)
+     - tree-1
