@@ -71,6 +71,41 @@ foreach net [$block getNets] {
 }
 puts "post_cts: $leaf_index leaf buffers for registers on branch nets"
 
+# Clock gate inputs
+# The gates sit at their registers' centroid (flow/cts.tcl), up to 480 um
+# from the buffer of clk_core's upper tree that feeds them, so their CLK pins
+# came out at 120 to 150 ps at the typical corner on the routed extraction
+# and would take an ECO buffer after hold is closed. Each gate gets a buffer
+# of the branch master beside it now, ahead of the timing repair.
+set branch_master_name [lindex $cts_args [expr {[lsearch -exact $cts_args -tree_buf] + 1}]]
+set branch_master [[ord::get_db] findMaster $branch_master_name]
+if {[lsearch -exact $cts_args -tree_buf] < 0 || $branch_master eq "NULL"} {
+  utl::error FLW 45 "post_cts: no branch buffer master in CTS_ARGS"
+}
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 46 "post_cts: clock gate [$inst getName] has no clock net"
+  }
+  set buffer [odb::dbInst_create $block $branch_master "clock_gate_buffer_$gate_index"]
+  set gate_net [odb::dbNet_create $block "clock_gate_input_$gate_index"]
+  $gate_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $gate_net
+  $clock_pin disconnect
+  $clock_pin connect $gate_net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "post_cts: [$buffer getName] drives [$inst getName]/CLK from [$net getName]"
+  incr gate_index
+}
+
 # Bank clock buffers
 # Each bank's A_CLK gets a buffer of its own beside the pin, fed from the net
 # above the leaf buffer that clocks most of its D4 registers (the flops on

@@ -76,14 +76,16 @@ foreach gate $gates {
     [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Register clock pins
+# Clock pins of registers and clock gates
+# The same pins as the ECO's trigger (flow/eco.tcl): every CLK pin, which
+# takes in the clock gates' inputs as well as the registers'.
 set limit $::env(SLEW_LIMIT)
 set above 0
 set worst 0.0
 set worst_pin ""
-set clock_pins [all_registers -clock_pins]
+set clock_pins [get_pins -hierarchical */CLK]
 if {![llength $clock_pins]} {
-  error "report_clock_power: no register clock pin"
+  error "report_clock_power: no clock pin"
 }
 foreach pin $clock_pins {
   set slew [get_property $pin slew_max]
@@ -99,7 +101,7 @@ foreach pin $clock_pins {
     set worst_pin [get_full_name $pin]
   }
 }
-puts [format "clock pins: %d register clock pins, %d above %.3f ns, worst %.3f ns at %s" \
+puts [format "clock pins: %d CLK pins of registers and clock gates, %d above %.3f ns, worst %.3f ns at %s" \
   [llength $clock_pins] $above $limit $worst $worst_pin]
 
 # Timer objects of the database's instances
