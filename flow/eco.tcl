@@ -69,49 +69,12 @@ if {$::env(ECO_STEP) eq "measure"} {
   read_spef $::env(ECO_SPEF)
   set_max_capacitance 0.240 [current_design]
   set_max_transition 1.9 [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set drivers [dict create]
-  set unread 0
-  foreach line [split $text \n] {
-    if {![string match "*VIOLATED*" $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> name]} {
-      incr unread
-      puts "eco: unread line: $line"
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      # a port: the pads' board side, judged by the pads' own limits
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$net getSigType] eq "CLOCK"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      # Pads and macros keep their nets: the pad step above buffers the
-      # input pads, and the bank pins' nets are short by placement.
-      if {[$master isBlock] || [$master isPad] || [string match "sg13g2_IOPad*" [$master getName]]} {
-        continue
-      }
-      dict set drivers "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" 1
-    }
-  }
-  if {$unread > 0} {
-    utl::error FLW 70 "eco: $unread lines of the limit report not read"
-  }
+  source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
+  set drivers [long_net_drivers]
   set file [open $::env(ECO_LONG_NETS) w]
-  puts $file [join [dict keys $drivers] \n]
+  puts $file [join $drivers \n]
   close $file
-  puts "eco: [dict size $drivers] drivers of long nets above 240 fF or 1.9 ns at the slow corner"
+  puts "eco: [llength $drivers] drivers of long nets above 240 fF or 1.9 ns at the slow corner"
   exit
 }
 
@@ -213,42 +176,10 @@ foreach name $pad_pins {
   incr index
 }
 
-# Long nets
-# Each listed driver keeps its loads within 100 um; the others move to a
-# buffer placed halfway between the driver and their centre, so that the
-# wire and its capacitance are split in two. Loads near the driver, such as
-# the bank's own write register on a read-data net, stay on the driver.
-# A point inside a bank or the keep-out moves to the nearest side of it, with
-# 10 um to spare, since the legalizer only looks for a site near the point.
-set obstacles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc point_outside {x y obstacles spare} {
-  foreach box $obstacles {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-      continue
-    }
-    set moves [list [list [expr {$x0 - $spare}] $y [expr {$x - $x0}]] \
-                    [list [expr {$x1 + $spare}] $y [expr {$x1 - $x}]] \
-                    [list $x [expr {$y0 - $spare}] [expr {$y - $y0}]] \
-                    [list $x [expr {$y1 + $spare}] [expr {$y1 - $y}]]]
-    lassign [lindex [lsort -real -index 2 $moves] 0] x y
-  }
-  return [list $x $y]
-}
-set spare [expr {10 * [$block getDbUnitsPerMicron]}]
-
+# Long nets, each split by a buffer halfway to its far loads (flow/split_long_nets.tcl)
+source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
+set obstacles [long_net_obstacles $block]
 set long_nets [split [string trim [read [open $::env(ECO_LONG_NETS)]]] \n]
-set near [expr {100 * [$block getDbUnitsPerMicron]}]
 set buffered 0
 foreach line $long_nets {
   lassign [split $line] inst_name pin_name
@@ -256,55 +187,8 @@ foreach line $long_nets {
   if {$driver_inst eq "NULL"} {
     utl::error FLW 71 "eco: no instance $inst_name"
   }
-  set driver [$driver_inst findITerm $pin_name]
-  set net [$driver getNet]
-  lassign [$driver getAvgXY] found dx dy
-  if {!$found} {
-    lassign [$driver_inst getLocation] dx dy
-  }
-  set near_loads {}
-  set far_loads {}
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} {
-      continue
-    }
-    lassign [$load getAvgXY] found x y
-    if {!$found} {
-      lassign [[$load getInst] getLocation] x y
-    }
-    if {abs($x - $dx) + abs($y - $dy) > $near} {
-      lappend far_loads [list $load $x $y]
-    } else {
-      lappend near_loads [list $load $x $y]
-    }
-  }
-  if {[llength $far_loads] == 0} {
-    set far_loads $near_loads
-  }
-  set sx 0
-  set sy 0
-  foreach entry $far_loads {
-    lassign $entry load x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  set n [llength $far_loads]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco${round}_net_buffer_$index"]
-  set buffered_net [odb::dbNet_create $block "eco${round}_net_$index"]
-  foreach entry $far_loads {
-    set load [lindex $entry 0]
-    $load disconnect
-    $load connect $buffered_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered_net
-  set x [expr {($dx + $sx / $n) / 2}]
-  set y [expr {($dy + $sy / $n) / 2}]
-  lassign [point_outside $x $y $obstacles $spare] x y
-  set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]))}]
-  set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  split_long_net $block [$driver_inst findITerm $pin_name] "eco${round}_net_buffer_$index" \
+    "eco${round}_net_$index" $obstacles
   incr index
   incr buffered
 }

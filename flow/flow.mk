@@ -29,7 +29,7 @@ CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flo
   flow/out_clk_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl flow/sdc/func.sdc
+ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc
 FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
