@@ -5,6 +5,9 @@
 # seen, so slew, capacitance, fanout, setup and hold are repaired here once more
 # against the global routes.
 
+# Wire capacitance per layer as the routed chip's extraction gives it; the
+# platform's values read long nets at two thirds of it (flow/layer_rc.tcl)
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts [format "global_route_repair: before repair, setup %.3f ns, hold %.3f ns" \
@@ -12,12 +15,24 @@ puts [format "global_route_repair: before repair, setup %.3f ns, hold %.3f ns" \
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # Slew, capacitance and fanout
-# The limits keep a fifth in reserve for the difference between the global
-# routes' estimate and extraction.
+# Against the ECO's bars (flow/eco.tcl: 240 fF and 1.9 ns for every driver)
+# rather than each pin's library limit, which is 600 fF to 4.8 pF on the
+# larger buffers and flops: 100 of the 229 drivers that release-1's first ECO
+# round listed were such cells, 45 of them already above 240 fF here. The
+# margins keep a fifth in reserve for the spread of the extraction around
+# the calibrated estimate (1.07 times it in the median, 1.25 at the 90th
+# percentile, on those drivers). The limits stay in the stage's SDC; the ECO
+# and sign-off read flow/sdc/func.sdc.
+set_max_capacitance 0.240 [current_design]
+set_max_transition 1.9 [current_design]
 repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+# Congestion allowed as in the first route: without it an overflowed edge
+# sends every net across it round again, up to 31 times (run record
+# closure-2, section "Why closure-1 stopped")
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Setup, with margin for the extraction
 estimate_parasitics -global_routing
@@ -30,7 +45,8 @@ unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks out_clk_
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
 # Antennas, after the repair so that the new nets are covered too. Run inside
