@@ -251,7 +251,10 @@ def main():
     summary("unlisted nets above 100 fF or 1.0 ns extracted", near)
 
     # layer model: what the extraction gives per um on the routed wires
-    for label, nets in (("listed", listed), ("all with routed length above 50 um", [n for n in common if sum(rwires[n]["layers"]) > 50])):
+    # The nets longer than 200 um set flow/layer_rc.tcl
+    for label, nets in (("listed", listed),
+                        ("all with routed length above 50 um", [n for n in common if sum(rwires[n]["layers"]) > 50]),
+                        ("all with routed length above 200 um", [n for n in common if sum(rwires[n]["layers"]) > 200])):
         fit = fit_per_um(nets, rwires, {n: ext[n]["wire_cap"] for n in nets})
         print(f"\nfitted capacitance per um of routed wire, {label} ({len(nets)} nets), fF/um:")
         for layer in LAYERS:
