@@ -19,13 +19,17 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # rather than each pin's library limit, which is 600 fF to 4.8 pF on the
 # larger buffers and flops: 100 of the 229 drivers that release-1's first ECO
 # round listed were such cells, 45 of them already above 240 fF here. The
-# margins keep a fifth in reserve for the spread of the extraction around
+# margins keep 40 % in reserve. The nets that the repair itself makes are
+# judged on their Steiner trees, and the incremental reroute then takes them
+# round the banks at about 1.6 times that length: with a fifth in reserve, 73
+# of the buffers it placed on long wires came out at 240 to 340 fF on their
+# global routes. The reserve also covers the spread of the extraction around
 # the calibrated estimate (1.07 times it in the median, 1.25 at the 90th
-# percentile, on those drivers). The limits stay in the stage's SDC; the ECO
-# and sign-off read flow/sdc/func.sdc.
+# percentile). The limits stay in the stage's SDC; the ECO and sign-off read
+# flow/sdc/func.sdc.
 set_max_capacitance 0.240 [current_design]
 set_max_transition 1.9 [current_design]
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+repair_design -slew_margin 40 -cap_margin 40 -match_cell_footprint
 # Congestion allowed as in the first route: without it an overflowed edge
 # sends every net across it round again, up to 31 times (run record
 # closure-2, section "Why closure-1 stopped")
@@ -33,6 +37,37 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Long nets left after the repair
+# The repair judges the nets that it makes on their Steiner trees, and the
+# reroute above takes some of them round the banks at about 1.6 times that
+# length: after closure-3d's detailed route, 47 of the 59 drivers that the
+# ECO listed were the repair's own long-wire buffers. Each driver whose net
+# now reads above the ECO's bars less a fifth on its global route (192 fF,
+# 1.52 ns, the spread of the extraction around the calibrated estimate at
+# the 90th percentile) is split as the ECO splits a long net, and the new
+# nets are routed before the timing repair.
+source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
+estimate_parasitics -global_routing
+set_max_capacitance 0.192 [current_design]
+set_max_transition 1.52 [current_design]
+set long_drivers [long_net_drivers]
+set_max_capacitance 0.240 [current_design]
+set_max_transition 1.9 [current_design]
+set block [ord::get_db_block]
+set obstacles [long_net_obstacles $block]
+global_route -start_incremental
+set split_count 0
+foreach driver $long_drivers {
+  lassign [split $driver] inst_name pin_name
+  split_long_net $block [[$block findInst $inst_name] findITerm $pin_name] "split_buffer_$split_count" \
+    "split_net_$split_count" $obstacles
+  incr split_count
+}
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_split.rpt
+puts "global_route_repair: $split_count long nets split by a buffer"
 
 # Setup, with margin for the extraction
 estimate_parasitics -global_routing
