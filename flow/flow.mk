@@ -27,8 +27,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py flow/ce
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl \
   flow/out_clk_hold.tcl
-GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
-  flow/split_long_nets.tcl
+GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc
 FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py

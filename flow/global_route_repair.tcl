@@ -38,37 +38,6 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Long nets left after the repair
-# The repair judges the nets that it makes on their Steiner trees, and the
-# reroute above takes some of them round the banks at about 1.6 times that
-# length: after closure-3d's detailed route, 47 of the 59 drivers that the
-# ECO listed were the repair's own long-wire buffers. Each driver whose net
-# now reads above the ECO's bars less a fifth on its global route (192 fF,
-# 1.52 ns, the spread of the extraction around the calibrated estimate at
-# the 90th percentile) is split as the ECO splits a long net, and the new
-# nets are routed before the timing repair.
-source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
-estimate_parasitics -global_routing
-set_max_capacitance 0.192 [current_design]
-set_max_transition 1.52 [current_design]
-set long_drivers [long_net_drivers]
-set_max_capacitance 0.240 [current_design]
-set_max_transition 1.9 [current_design]
-set block [ord::get_db_block]
-set obstacles [long_net_obstacles $block]
-global_route -start_incremental
-set split_count 0
-foreach driver $long_drivers {
-  lassign [split $driver] inst_name pin_name
-  split_long_net $block [[$block findInst $inst_name] findITerm $pin_name] "split_buffer_$split_count" \
-    "split_net_$split_count" $obstacles
-  incr split_count
-}
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_split.rpt
-puts "global_route_repair: $split_count long nets split by a buffer"
-
 # Setup, with margin for the extraction
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -verbose

@@ -109,10 +109,10 @@ unchanged, so every stage up to the clock tree keeps its key):
 Candidates
 ----------
 
-* closure-3a (branch ``s20-nets``): the fix, margins of 20 % (192 fF,
+* closure-3a: the fix, margins of 20 % (192 fF,
   1.52 ns).
-* closure-3b (branch ``s20-netsb``): margins of 10 % (216 fF, 1.71 ns).
-* closure-3c (branch ``s20-netsc``): closure-3a with a second
+* closure-3b: margins of 10 % (216 fF, 1.71 ns).
+* closure-3c: closure-3a with a second
   ``repair_design`` after the first one's reroute, on the new nets' own
   routes.
 
@@ -124,7 +124,7 @@ release-1's SHA-1 (``b2be065e82b6``) under the same stamp
 (``cts-1c0c3a45d7fdd225``); the other candidates' build folders took a copy
 of it. ``make global_route`` with ``NUM_CORES`` on the ORFS line: closure-3a
 at 3 threads while closure-3b ran at 2, then closure-3c at 3. The machine
-ran other sessions' OpenROAD jobs (6 and 3 threads) at the same time; load
+ran other OpenROAD runs (6 and 3 threads) at the same time; load
 average 6 to 10. The first global route equals release-1's in every
 candidate (4,970,044 um, no overflow); before the repair, setup
 -0.289 ns and hold -1.772 ns on the calibrated estimate (release-1, platform
