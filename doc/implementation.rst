@@ -583,13 +583,39 @@ that placement put at 0.19 pF was 2.85 mm and 0.58 pF long after routing. At
 sign-off route-1 then had 1,197 slew misses, and setup read -2.76 ns where the
 estimates had promised margin. ``flow/global_route_repair.tcl`` therefore
 repairs once more after global route, against the global routes themselves
-(``estimate_parasitics -global_routing``): slew, capacitance and fanout with
-a fifth of each limit in reserve, setup with 0.3 ns of margin, and hold at both
-corners without the divided clock's false misses, each followed by an
-incremental route of the changed nets. Antenna repair follows, in the same
-hook: run in the stock step ahead of it, it left the resizer with
-inconsistent parasitics (EST-0104), so the stock step's own repair is off
-(``SKIP_ANTENNA_REPAIR``).
+(``estimate_parasitics -global_routing``): slew, capacitance and fanout,
+setup with 0.3 ns of margin, and hold at both corners without the divided
+clock's false misses, each followed by an incremental route of the changed
+nets. Antenna repair follows, in the same hook: run in the stock step ahead
+of it, it left the resizer with inconsistent parasitics (EST-0104), so the
+stock step's own repair is off (``SKIP_ANTENNA_REPAIR``).
+
+The estimate on the global routes uses the capacitance per um that the
+flow's extraction gives on the routed chip (``flow/layer_rc.tcl``), not the
+platform's values. Fitted over release-1's 3,464 routed signal nets longer
+than 200 um (run record closure-3):
+
+=========  ==================  ===============
+layer      extraction, fF/um   platform, fF/um
+=========  ==================  ===============
+Metal2     0.139               0.169
+Metal3     0.167               0.183
+Metal4     0.176               0.166
+Metal5     0.193               0.086
+TopMetal1  0.103               none
+=========  ==================  ===============
+
+The long nets run about half their length on Metal5, where the platform's
+value is less than half the extraction's, so with it the repair read the 229
+nets that release-1's ECO later listed at 0.67 of their extraction (median).
+Detours of the detailed route against the global route and the layers it
+chose were not the cause (0.955 and 0.995 in the median). The repair also
+holds every driver to the ECO's bars of 240 fF and 1.9 ns rather than to its
+cell's library limit, which is 0.6 to 4.8 pF on the larger buffers and
+flip-flops, with 40 % in reserve: the nets that the repair makes are judged
+on their Steiner trees, and its incremental reroute takes them round the
+banks at about 1.6 times that length. In trial-2 the ECO then listed 59
+drivers of long nets on the routed chip, against release-1's 229.
 
 Detailed route and finishing
 ----------------------------
@@ -704,14 +730,15 @@ the fillers go back in.
 
 Between the two, a session of its own loads the slow corner alone with the
 same SPEF and lists the drivers of long nets: every net whose capacitance
-exceeds 240 fF or whose slew exceeds 1.9 ns, against the standard cells'
-library limits of 300 fF and 2.507 ns at that corner. The margin allows for
+exceeds 240 fF or whose slew exceeds 1.9 ns, against the library's default
+limits of 300 fF and 2.507 ns at that corner. The margin allows for
 sign-off's slow corner, which reads 1.12 times the extracted capacitance, and
 for the reroute that follows. Clock nets, pads and banks are left out. The
 repair session moves each such net's loads that lie more than 100 um from the
 driver to a new ``sg13g2_buf_4``, placed halfway between the driver and those
 loads' centre (moved out of a bank or the keep-out to its nearest side, 10 um
-clear), so that the wire is split in two. The resizer's ``repair_design``
+clear), so that the wire is split in two. The listing and the split are in
+``flow/split_long_nets.tcl``. The resizer's ``repair_design``
 does not find these nets itself: it judges a net from its own placement
 estimate, which misses the detours round the banks. In route-2's ECO it left a
 crossbar write-data net with a half-perimeter of 472 um, routed at about
@@ -746,6 +773,12 @@ round          time (eco-3, eco-4)           result
 2 (full)       44 min                        101 long nets; 4,048 nets rerouted
 3 (confined)   15 min                        49 long nets; 147 nets rerouted
 =============  ============================  =========================================
+
+Since the repair at global route works against the calibrated estimate and
+the ECO's bars, the first round has far less to do: on trial-2's detailed
+route it listed 59 long nets and 3 clock pins, where release-1's listed 229
+and 7. One confined round is not yet enough for the aim of at most 50 (run
+record closure-3), so the stage keeps its three rounds.
 
 Checks
 ------

@@ -299,3 +299,33 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - 1,891 hold cells (release-1's tree stage 2,026)
      - tree-1
+   * - closure-3
+     - 2917793
+     - long nets held at their cause, third attempt: the platform's layer capacitance (Metal5 0.086 against the extraction's 0.193 fF/um) found as the cause on release-1's databases; repair at global route with the calibrated layer RC and the ECO's bars; six candidates screened at global route, two dropped (congestion, EST-0104)
+     - +0.269 (global route, closure-3d)
+     - -
+     - -
+     - 1 track
+     - -
+     - 68 drivers above 240 fF or 1.9 ns on the calibrated global-route estimate (release-1: 238)
+     - closure-3
+   * - trial-2
+     - c4f551b
+     - closure-3d with tree-1's tree, detailed route, the ECO's measure and one confined ECO round; 59 long-net drivers against the aim of 50 (release-1: 229), so the flow keeps three ECO rounds
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations
+     - 998,905 um2 after the ECO round; 3,774,213 um of wire
+     - closure-3
+   * - grt-repeat
+     - 8fd1cd6
+     - the global route of release 1.0's commit twice more from its clock tree: three runs, three SHA-1s of ``5_1_grt.odb``; only the pin-access data differs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - grt-repeat

@@ -183,13 +183,109 @@ hook's last ``estimate_parasitics -global_routing`` stopped the stage with
 EST-0005 (no global routes) after the antenna repair. Its cause was not
 looked for; the candidate is dropped.
 
+Further candidates, with the tree of tree-1
+-------------------------------------------
+
+closure-3a and closure-3b kept most of their remaining drivers on the
+repair's own long-wire buffers. The repair judges each net that it makes on
+its Steiner tree, and the incremental reroute then takes it round the banks
+at about 1.6 times that length. Three further candidates went at that, each
+from the clock tree of tree-1 (``cts-37aafa50``, copied into each build
+folder) and with the calibrated layer RC:
+
+* closure-3d: closure-3a with 40 % in reserve (144 fF, 1.14 ns), which
+  leaves room for that detour.
+* closure-3e: closure-3d with ``repair_design -max_wire_length 600``, so that
+  the repair's buffers on long wires drive at most 600 um of Steiner length
+  (about 1,000 um routed, 200 fF).
+* closure-3f: closure-3d, then after the repair's reroute every driver above
+  192 fF or 1.52 ns on its global route split by a buffer, as the ECO splits
+  a long net (``flow/split_long_nets.tcl``).
+
+At global route, with ``scripts/screen_long_nets.py`` on the calibrated
+estimate (closure-3a again with tree-1's tree for comparison):
+
+===================================  ===============  ===============  ===============  ===============
+figure at global route               closure-3a       closure-3d       closure-3e       closure-3f
+===================================  ===============  ===============  ===============  ===============
+repair_design                        -                1,378 buffers    1,663 buffers    as closure-3d,
+                                                      in 880 nets      in 987 nets      then 101 nets
+                                                                                        split
+drivers above 240 fF or 1.9 ns       91 (82 buf_8)    68 (55 buf_8)    not measured     not measured
+above 192 fF or 1.52 ns              189              101              -                -
+setup after the repair               -                +0.269 ns        -                -
+stage                                16 min, 7 thr.   23 min, 7 thr.   stopped after    stopped with
+                                                                       66 min           EST-0104
+===================================  ===============  ===============  ===============  ===============
+
+closure-3e's incremental reroutes ended with congestion at corridor C2's
+spine end (GRT-0115 twice), and the reroute after its antenna repair was
+still running 30 minutes later with one clock net's rule dropped to make
+room; it was stopped as not converging. closure-3f's split edits the
+database after the session has estimated parasitics, and the timing repair
+that follows stopped with ``EST-0104 inconsistent parasitics state``; the
+same split through the resizer's ``insert_buffer -location`` crashed
+(floating point exception in ``insertBufferPostProcess``) in a short test on
+closure-3d's global routes. Neither was taken further.
+
+Trial detailed route: trial-2
+-----------------------------
+
+closure-3d was routed (``make route``) and measured by the ECO's own first
+two sessions (extraction at the typical corner, measure at the slow corner),
+at 7 threads with one other run beside it:
+
+=====================================  ==================  ==================
+figure                                 release-1           trial-2
+                                                           (closure-3d)
+=====================================  ==================  ==================
+global route and repair                12 min 13 s, 12     23 min 6 s, 7
+                                       threads             threads
+detailed route                         71 min 37 s         49 min 54 s
+router violations, wire                0, 3,737,553 um     0, 3,774,213 um
+ECO measure: long-net drivers          229                 59
+ECO clock pins above 120 ps, typical   7 registers         3 clock gates
+ECO pad outputs above 1.0 ns           1 (test_mode)       1 (test_mode)
+=====================================  ==================  ==================
+
+Of the 59 drivers, 47 are the repair's long-wire buffers (``wire*``,
+sg13g2_buf_8), 3 its capacitance buffers and 9 other cells, among
+them three of the banks' read-data registers. The three clock pins are the
+CLK inputs of the lane, dechirp and search clock gates, fed over 400 to
+480 um from one buffer of clk_core's upper tree once tree-1 moved the gates
+to their registers; the clock tree now gives each gate a buffer of its own
+(implementation notes, section "Clock tree").
+
+One confined ECO round (``ECO_CONFINED=1``) on trial-2's route took 28
+minutes at 7 threads: 59 long nets split, 3 clock-pin buffers and 1 pad
+buffer, 20 hold buffers, 173 nets rerouted, 67,686 cells and 998,905 um2 of
+cells (``scripts/utilization.py``; routed database 997,448 um2). That area is
+the one from which the core is sized for release 1.1 (``flow/cell_area.toml``).
+
+Result
+------
+
+The aim was one confined ECO round of at most 50 drivers above 240 fF or
+1.9 ns on a trial's extraction. The best candidate, closure-3d, gave 59
+(release-1: 229), so the aim is missed, for the third time after closure-1
+and closure-2. The flow keeps three ECO rounds; closure-3d's repair at global
+route (calibrated layer RC, the ECO's bars with 40 % in reserve) stays in it,
+since it takes the first round's list from 229 to 59 drivers and shortened
+the detailed route. What limits it: the repair judges the nets that it
+creates on their Steiner trees, with no global route until its incremental
+reroute, and the corridors send those nets round the banks at about 1.6
+times that length. The two ways tried to judge them again on their own
+routes, a second ``repair_design`` (closure-3c) and a split after the
+reroute (closure-3f), failed on congestion at corridor C2's spine end and on
+the resizer's parasitic state.
+
 Not run
 -------
 
-* No detailed route, extraction, ECO or sign-off of any candidate: the
-  counts above are the calibrated estimate's, whose spread on release-1 is
-  given in section "Cause"; the ECO's true count is known only after a
-  detailed route.
+* No detailed route of closure-3a, 3b, 3c, 3e or 3f, and no sign-off of any
+  candidate: trial-2 was routed and measured by the ECO's sessions, and
+  given one confined ECO round, but its final stage and sign-off were not
+  run.
 * The ECO's own estimate for the nets it changes (``flow/eco.tcl`` sources
   ``setRC.tcl``) was left as it is.
 * Resistance per layer was not fitted; the slew ratios follow the
