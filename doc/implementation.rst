@@ -122,7 +122,9 @@ Release 1.0 sized the core from the netlist times a fixed 1.20 and rounded the
 side up to a multiple of 30.24 um (the least common multiple of site and row),
 a step of about 1.6 points; that gave 2,056.32 um and a final utilization of
 53.05 % (run release-1, 1,042,164 um2 of cells). With release-1's own figures
-in ``flow/cell_area.toml`` the new rule returns the same outline.
+in ``flow/cell_area.toml`` the new rule returns the same outline. The record
+now holds trial-2's figures (998,905 um2 of cells on the same netlist, a
+growth of 1.193), which give the core below (run record outline-1).
 
 Die and pad ring
 ~~~~~~~~~~~~~~~~
@@ -134,14 +136,17 @@ grid, and the die side is rounded up to a whole micron so that I/O fillers fill
 each side exactly:
 
 ===========================  =================================================
-figure                       value (run ``floorplan-60533667``)
+figure                       value (run outline-1)
 ===========================  =================================================
-core side S                  2,056.32 um
-core                         (380.16, 381.78) to (2,436.48, 2,438.10) um
-die                          2,819 x 2,819 um (7.95 mm2)
+core                         2,037.60 x 2,037.42 um (539 rows, 4,245 sites)
+core corners                 (380.16, 381.78) to (2,417.76, 2,419.20) um
+die                          2,800 x 2,800 um (7.84 mm2)
 keep-out                     695.52 um square at the core's south-west corner
-pad row between corners      2,179 um a side, 19 pads of 80 um (1,520 um)
+pad row between corners      2,160 um a side, 19 pads of 80 um (1,520 um)
 ===========================  =================================================
+
+Release 1.0's outline was a 2,056.32 um core on a 2,819 um die (run record
+outline-1).
 
 Keep-out
 ~~~~~~~~

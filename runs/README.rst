@@ -329,3 +329,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - -
      - grt-repeat
+   * - outline-1
+     - df98038
+     - core sized from trial-2's final cell area in row and site steps: 2,037.60 x 2,037.42 um, die 2,800 um (release-1: 2,056.32 um, 2,819 um); floorplan, placement, tree and global route with the flow of release 1.1; floorplan check passes at placement
+     - +0.303 (global route)
+     - 0.000
+     - +0.099 fast (tree stage)
+     - 0 (first route); 4 edges of one track after the repair
+     - -
+     - 52.93 % utilization at global route (996,536 um2)
+     - outline-1
