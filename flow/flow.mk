@@ -12,7 +12,7 @@ ORFS_WORK = $(CHIP_DIR)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/duckweed_chip/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/duckweed_chip/base
 ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/duckweed_chip/base
-LATE_STAGES = cts global_route route eco1 eco2 eco final
+LATE_STAGES = cts global_route route eco final
 STAMPS = $(CHIP_DIR)/stamps
 
 # ORFS sees none of this make's variables but the ones named here
@@ -27,7 +27,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py flow/ce
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl \
   flow/out_clk_hold.tcl
-GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl
+GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
+  flow/global_route_split.tcl flow/split_long_nets.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc
 FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py
@@ -111,29 +112,31 @@ $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	cp $(ORFS_LOGS)/4_1_cts.log $(CHIP_DIR)/cts.log
 	cp $(ORFS_LOGS)/4_2_shift_hold.log $(CHIP_DIR)/shift_hold.log
 	cp $(ORFS_LOGS)/4_3_out_clk_hold.log $(CHIP_DIR)/out_clk_hold.log
-	$(call restamp,cts global_route route eco1 eco2 eco final)
+	$(call restamp,cts global_route route eco final)
 
-# Global route; the congestion report lists each overflowed edge
+# Global route and repair, then the long nets that the repair leaves split in
+# a session of its own (flow/global_route_split.tcl); the congestion report
+# lists each overflowed edge
 $(STAMPS)/global_route-%: | $(STAMPS)/cts-$(CTS_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-5_1_grt
+	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/global_route_split.tcl) RUN_LOG_NAME_STEM=5_1_split
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(CHIP_DIR)/global_route.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(CHIP_DIR)/global_route.sdc
 	cp $(ORFS_LOGS)/5_1_grt.log $(CHIP_DIR)/global_route.log
 	-cp $(ORFS_REPORTS)/congestion.rpt $(CHIP_DIR)/congestion.rpt
-	$(call restamp,global_route route eco1 eco2 eco final)
+	$(call restamp,global_route route eco final)
 
 # Detailed route with antenna repair, then filler cells
 $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/routed.odb
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
-	$(call restamp,route eco1 eco2 eco final)
+	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl), in three rounds: each extracts
-# the chip in a session of its own, then repairs it at three corners and
-# routes the changed nets. Each round sees the one before it extracted; the
-# third is confined (no old cell moves, no other net is rerouted). The stage reads the route stage's copy, so a rerun starts again
-# from the routed database.
+# ECO on the routed database (flow/eco.tcl), in one confined round: it
+# extracts the chip in a session of its own, then repairs it at three corners
+# and routes only the nets that it changes; no old cell moves. The stage reads
+# the route stage's copy, so a rerun starts again from the routed database.
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
@@ -156,18 +159,8 @@ define eco_round
 	cp $(ORFS_LOGS)/5_4_eco$(1)_measure.log $(CHIP_DIR)/eco$(1)_measure.log
 endef
 
-# Each round keeps a stamp of its own under the stage's key, so a run that
-# stops inside the ECO starts again at the round it was in.
-$(STAMPS)/eco1-%: | $(STAMPS)/route-$(ROUTE_HASH)
-	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(CHIP_DIR)/eco1.odb,0)
-	$(call restamp,eco1 eco2 eco final)
-
-$(STAMPS)/eco2-%: | $(STAMPS)/eco1-$(ECO_HASH)
-	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(CHIP_DIR)/eco2.odb,0)
-	$(call restamp,eco2 eco final)
-
-$(STAMPS)/eco-%: | $(STAMPS)/eco2-$(ECO_HASH)
-	$(call eco_round,3,$(CHIP_DIR)/eco2.odb,$(ORFS_RESULTS)/5_route.odb,1)
+$(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
+	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
 

@@ -1,0 +1,52 @@
+# Long nets left after the global-route repair, split in a session of their own
+# The repair judges the nets that it makes on their Steiner trees, and its
+# incremental reroute takes some of them round the banks at about 1.6 times
+# that length: after trial-2's detailed route, 47 of the 59 drivers that the
+# ECO listed were the repair's own long-wire buffers. This session routes the
+# repaired chip again, lists every driver above the ECO's bars less a fifth
+# on the calibrated estimate (192 fF, 1.52 ns: the extraction's spread round
+# the estimate at the 90th percentile) and splits each as the ECO splits a
+# long net. It runs apart from the repair because an edit made through the
+# database after the estimate leaves the resizer with inconsistent
+# parasitics (EST-0104), and the resizer's insert_buffer crashed on the same
+# edit; no resizer command follows the split here.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/global_route.tcl
+
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
+set_max_capacitance 0.192 [current_design]
+set_max_transition 1.52 [current_design]
+set drivers [long_net_drivers]
+
+set block [ord::get_db_block]
+set obstacles [long_net_obstacles $block]
+global_route -start_incremental
+set index 0
+foreach driver $drivers {
+  lassign [split $driver] inst_name pin_name
+  split_long_net $block [[$block findInst $inst_name] findITerm $pin_name] "split_buffer_$index" \
+    "split_net_$index" $obstacles
+  incr index
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt
+check_placement -verbose
+puts "global_route_split: $index long nets split by a buffer"
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_guides $::env(RESULTS_DIR)/route.guide
