@@ -171,8 +171,8 @@ verification plan).
        measured ratio, and accepted only on a trial detailed route whose
        extraction lists at most 50 drivers above 240 fF or 1.9 ns; the run
        time is judged by the ECO's share of the flow within one run.
-     - runs closure-3 (cause and screening) and trial-1, trial-2 (detailed
-       routes)
+     - run closure-3 (cause and screening; trial-2 listed 59 drivers on
+       its extraction, trial-5 45), and the release run
    * - 18
      - The core sized from the netlist times a fixed 1.20 and stepped by
        30.24 um (about 1.6 points) returns the same 2,056 um core whatever

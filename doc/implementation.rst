@@ -782,8 +782,12 @@ round          time (eco-3, eco-4)           result
 Since the repair at global route works against the calibrated estimate and
 the ECO's bars, the first round has far less to do: on trial-2's detailed
 route it listed 59 long nets and 3 clock pins, where release-1's listed 229
-and 7. One confined round is not yet enough for the aim of at most 50 (run
-record closure-3), so the stage keeps its three rounds.
+and 7. A session after the global-route stage (``flow/global_route_split.tcl``)
+routes the repaired chip again, splits every net still above 192 fF or
+1.52 ns on the calibrated estimate as the ECO would, and repairs antennas on
+the new nets; on trial-5's detailed route the ECO then listed 45 (run record
+closure-3). The stage now runs one confined round in place of the three
+above; that flow runs in full first in the release run.
 
 Checks
 ------

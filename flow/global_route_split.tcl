@@ -45,7 +45,13 @@ detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt
+
+# Antennas on the new nets, as after the repair: without this, trial-5's
+# detailed route met 110 antenna violations against trial-2's 28 and took
+# four passes of the router to clear them
+repair_antennas -iterations 5
 check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/split_antennas.log
 puts "global_route_split: $index long nets split by a buffer"
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb

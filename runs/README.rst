@@ -339,3 +339,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - 52.93 % utilization at global route (996,536 um2)
      - outline-1
+   * - trial-5
+     - 499a977
+     - closure-3g: trial-2's global routes, then the long nets that the repair leaves split in a session of their own (127 nets), detailed route and the ECO's measure: 45 drivers, within the aim of 50, so the flow takes the split session and one confined ECO round
+     - -
+     - -
+     - -
+     - 2 tracks (fresh route before the split)
+     - 0 router violations, after four antenna passes
+     - 3,805,255 um of wire
+     - closure-3

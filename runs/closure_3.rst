@@ -262,22 +262,43 @@ buffer, 20 hold buffers, 173 nets rerouted, 67,686 cells and 998,905 um2 of
 cells (``scripts/utilization.py``; routed database 997,448 um2). That area is
 the one from which the core is sized for release 1.1 (``flow/cell_area.toml``).
 
+Trial detailed route: trial-5
+-----------------------------
+
+closure-3g takes closure-3f's split out of the repair's session: a session
+of its own after the global-route stage (``flow/global_route_split.tcl``)
+reads the repaired chip, routes it again in full, lists every driver above
+192 fF or 1.52 ns on the calibrated estimate and splits each through the
+database, with no resizer command after it, so the parasitic state that
+stopped closure-3f does not arise. Tried on trial-2's global-route database
+(branch ``closure-flow-3``), at 6 threads beside outline-1:
+
+* the fresh global route ended with 2 tracks of overflow (one edge), 127
+  nets were split, and the incremental reroute ended once with congestion
+  (GRT-0115);
+* the detailed route was clean after its first pass, but then found 110
+  antenna violations (trial-2: 28), since the split session repaired none,
+  and took four more passes to clear them: 1 h 56 min in all (trial-2:
+  50 min at 7 threads), 3,805,255 um of wire;
+* the ECO's measure on its extraction listed **45 drivers** above 240 fF or
+  1.9 ns (17 of the repair's long-wire buffers, 16 of the split buffers
+  themselves, 3 capacitance buffers, 9 others), 3 clock pins (the clock
+  gates, which the tree now buffers) and 1 pad output.
+
 Result
 ------
 
 The aim was one confined ECO round of at most 50 drivers above 240 fF or
-1.9 ns on a trial's extraction. The best candidate, closure-3d, gave 59
-(release-1: 229), so the aim is missed, for the third time after closure-1
-and closure-2. The flow keeps three ECO rounds; closure-3d's repair at global
-route (calibrated layer RC, the ECO's bars with 40 % in reserve) stays in it,
-since it takes the first round's list from 229 to 59 drivers and shortened
-the detailed route. What limits it: the repair judges the nets that it
-creates on their Steiner trees, with no global route until its incremental
-reroute, and the corridors send those nets round the banks at about 1.6
-times that length. The two ways tried to judge them again on their own
-routes, a second ``repair_design`` (closure-3c) and a split after the
-reroute (closure-3f), failed on congestion at corridor C2's spine end and on
-the resizer's parasitic state.
+1.9 ns on a trial's extraction. closure-3d alone (trial-2) gave 59 against
+release-1's 229; closure-3g (trial-5) gave 45, which meets it. The flow
+therefore takes closure-3d's repair at global route (calibrated layer RC,
+the ECO's bars with 40 % in reserve), closure-3g's split session with an
+antenna repair added after its reroute (not yet run: trial-5 had none,
+hence its long detailed route), and one confined ECO round in place of
+three. No ECO round was run on trial-5, and the combined flow runs first in
+the release run. What limited closure-3d is the repair's own new nets,
+judged on their Steiner trees and then routed round the banks at about 1.6
+times that length; the split session judges them on their routes.
 
 Not run
 -------
@@ -285,7 +306,9 @@ Not run
 * No detailed route of closure-3a, 3b, 3c, 3e or 3f, and no sign-off of any
   candidate: trial-2 was routed and measured by the ECO's sessions, and
   given one confined ECO round, but its final stage and sign-off were not
-  run.
+  run; trial-5 was routed and measured only.
+* The split session's antenna repair was added after trial-5 and has not
+  run yet.
 * The ECO's own estimate for the nets it changes (``flow/eco.tcl`` sources
   ``setRC.tcl``) was left as it is.
 * Resistance per layer was not fitted; the slew ratios follow the

@@ -120,32 +120,32 @@ rebuild-1 and rebuild-2 are in their run records; the detailed route is the
 stage that the threads serve (111 minutes at 6 in rebuild-2), while the ECO
 rounds gained little (76 and 84 minutes at 6 against 66 and 81 at 12).
 
-Three attempts to repair the long nets before the detailed route, so that one
-confined ECO round of at most 50 drivers would do, have missed that aim, so the
-flow of `main` keeps the three ECO rounds. closure-1 stopped in the global
-route's incremental reroute after the first split pass (run record closure-1,
-branch `closure-flow`). closure-2 routed the chip again in full after each
-split pass (branch `closure-flow-2`): the stage ended, but after 2 h 43 min,
-with 1,842 tracks of overflow and 163 drivers above 240 fF or 1.9 ns on the
-global routes (run record closure-2). closure-3 found the cause: the
-platform's layer capacitance, which reads Metal5 at less than half the
-extraction's value, so the repair at global route read the long nets at two
-thirds of their extracted load. With the layer capacitance fitted to the
-extraction and the repair held to the ECO's bars, the best candidate's
-detailed route (trial-2) left 59 drivers for the ECO, against release-1's 229;
-the best figure is 59 against the aim of 50. What limits it is the repair's
-own new nets, judged on their Steiner trees and then routed round the banks
-at about 1.6 times that length; the two ways tried to judge them again on
-their routes stopped on congestion at corridor C2's spine end and on the
-resizer's parasitic state (run record closure-3). A `make signoff` of about
-3 hours is not yet reached; the detailed route of trial-2 took 50 minutes at
-7 threads against release-1's 72 at 12.
+Three attempts have gone at repairing the long nets before the detailed
+route, so that one confined ECO round of at most 50 drivers would do.
+closure-1 stopped in the global route's incremental reroute after the first
+split pass (run record closure-1, branch `closure-flow`). closure-2 routed the
+chip again in full after each split pass (branch `closure-flow-2`): the stage
+ended, but after 2 h 43 min, with 1,842 tracks of overflow and 163 drivers
+above 240 fF or 1.9 ns on the global routes (run record closure-2). closure-3
+found the cause: the platform's layer capacitance, which reads Metal5 at less
+than half the extraction's value, so the repair at global route read the long
+nets at two thirds of their extracted load. With the layer capacitance fitted
+to the extraction and the repair held to the ECO's bars, trial-2's detailed
+route left 59 drivers for the ECO, against release-1's 229; with the long
+nets that the repair leaves split in a session of their own after the global
+route (branch `closure-flow-3`), trial-5's left 45, which meets the aim. The
+flow now runs that session and one confined ECO round; the release run is its
+first full run (run record closure-3). A `make signoff` of about 3 hours is
+not yet shown: trial-2's detailed route took 50 minutes at 7 threads against
+release-1's 72 at 12, and trial-5's 116 at 6, most of it on antenna
+violations that the split session now repairs.
 
 Work toward release 1.1, on the same RTL, has changed the flow since the
 release run: the clock tree is built for its loads (run record tree-1: clock
 power at the tree stage 25.08 to 11.09 mW, clock cells 85,533 to 30,765 um2),
-the repair at global route uses the calibrated layer capacitance
-(closure-3), and the core is sized from a full run's final cell area in steps
+the repair at global route uses the calibrated layer capacitance and
+the long nets it leaves are split before the detailed route, with one
+confined ECO round (closure-3), and the core is sized from a full run's final cell area in steps
 of about 0.2 points of utilization (`scripts/core_side.py`,
 `flow/cell_area.toml`; from trial-2's 998,905 um2 the core is 2,037.60 x
 2,037.42 um and the die 2,800 um, against release-1's 2,056.32 um and
