@@ -13,6 +13,12 @@ gives apart:
   inserted (repair_design, repair_timing, hold repair, the ECO);
 * antenna diodes (sg13g2_antennanp).
 
+Tree and repair buffers are then listed by master, with the dummy loads of
+the clock tree apart: an inserted buffer or inverter whose input is on a clock
+net and whose output drives nothing. The sums above count a dummy load among
+the repair buffers, since its output is on no clock net, as in the earlier
+records. Cells of the sg13g2_dlygate family are the hold repair's delay cells.
+
 A cell counts as inserted by the flow when its name is not one that synthesis
 gives (_NUMBER_; synthesis keeps the hierarchy, and the buffers that ABC adds
 are removed at the floorplan) and it is not dont-touch (the clock buffers
@@ -41,6 +47,7 @@ def main():
     microns = block.getDbUnitsPerMicron()
     area = {"all": 0.0, "tree": 0.0, "repair": 0.0, "diode": 0.0}
     count = {"all": 0, "tree": 0, "repair": 0, "diode": 0}
+    by_master = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         name = master.getName()
@@ -56,6 +63,13 @@ def main():
                 outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
                 on_clock = any(net is not None and net.getSigType() == "CLOCK" for net in outputs)
                 kind = "tree" if on_clock else "repair"
+                inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()]
+                from_clock = any(net is not None and net.getSigType() == "CLOCK" for net in inputs)
+                unloaded = all(net is None or len(net.getITerms()) < 2 for net in outputs)
+                group = "dummy load" if from_clock and unloaded else kind
+                key = (group, name)
+                cells, total = by_master.get(key, (0, 0.0))
+                by_master[key] = (cells + 1, total + cell_area)
         area["all"] += cell_area
         count["all"] += 1
         if kind != "all":
@@ -69,6 +83,8 @@ def main():
     print(f"repair buffers {count['repair']}, {area['repair']:.0f} um2")
     print(f"antenna diodes {count['diode']}, {area['diode']:.0f} um2")
     print(f"without them {rest:.0f} um2")
+    for (group, name), (cells, total) in sorted(by_master.items()):
+        print(f"{group} {name} {cells}, {total:.0f} um2")
 
 
 main()
