@@ -22,6 +22,26 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/global_route.tcl
 
+# Metal5 keeps a tenth of its tracks here, not the repair's 0.15
+# The routes of this session go to the detailed router. Along the banks' pin
+# edges the Metal5 straps leave two or three tracks a gcell, and at 0.15 the
+# router rounds them down: release-2's first attempt left one edge of bank 2
+# overflowed after the split, and the detailed route refused the congested
+# guides. At 0.10 the same netlist routes with no overflow.
+set_global_routing_layer_adjustment Metal5 0.10
+
+proc congested_guides {block} {
+  set count 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
@@ -46,6 +66,16 @@ global_connect
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt
 
+# Overflow left by the incremental reroute
+# It reroutes only the nets that the split and the legalizer touched, with no
+# overflow iterations over the others, so any overflow it leaves is cleared
+# by routing the whole chip again.
+if {[congested_guides $block] > 0} {
+  puts "global_route_split: overflow after the incremental reroute, routing the chip again"
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt
+}
+
 # Antennas on the new nets, as after the repair: without this, trial-5's
 # detailed route met 110 antenna violations against trial-2's 28 and took
 # four passes of the router to clear them
@@ -53,6 +83,10 @@ repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/split_antennas.log
 puts "global_route_split: $index long nets split by a buffer"
+set congested [congested_guides $block]
+if {$congested > 0} {
+  error "global_route_split: $congested route guides still overflowed"
+}
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 write_guides $::env(RESULTS_DIR)/route.guide
