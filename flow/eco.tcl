@@ -32,15 +32,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   close $file
   puts "eco: [llength $slow_pins] register clock pins above 120 ps at the typical corner"
 
-  # Input pads whose core-side output is near its limit of 1.2 ns. The
-  # placement estimate gives these nets no wire at all, so no earlier repair
-  # saw test_mode's 4 mm net (1.32 ns after route-2).
-  set slow_pads {}
-  foreach pin [get_pins -hierarchical u_pad_*/p2c] {
-    if {[get_property $pin slew_max] > 1.0} {
-      lappend slow_pads [get_full_name $pin]
-    }
-  }
+  # Input pads whose core-side output is near its limit of 1.2 ns (test_mode's
+  # 4 mm net came to 1.32 ns after route-2)
+  source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
+  set slow_pads [slow_pad_outputs 1.0]
   set file [open $::env(ECO_PAD_PINS) w]
   puts $file [join $slow_pads \n]
   close $file
@@ -150,34 +145,16 @@ foreach name $clock_pins {
   incr index
 }
 
-# Pad outputs with a slow edge
-# A buffer in the core row nearest the pad takes over all of the pad's loads.
-set core [$block getCoreArea]
+# Pad outputs with a slow edge, and long nets, each split by a buffer halfway
+# to its far loads (flow/split_long_nets.tcl)
+source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
 set pad_pins [split [string trim [read [open $::env(ECO_PAD_PINS)]]] \n]
 foreach name $pad_pins {
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "eco${round}_pad_buffer_$index"]
-  set buffered_net [odb::dbNet_create $block "eco${round}_pad_net_$index"]
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      $load disconnect
-      $load connect $buffered_net
-    }
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered_net
-  lassign [$iterm getAvgXY] found x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set buffer [buffer_pad_output $block [sta::sta_to_db_pin [get_pins $name]] \
+    "eco${round}_pad_buffer_$index" "eco${round}_pad_net_$index"]
   puts "eco: [$buffer getName] takes the loads of $name"
   incr index
 }
-
-# Long nets, each split by a buffer halfway to its far loads (flow/split_long_nets.tcl)
-source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
 set obstacles [long_net_obstacles $block]
 set long_nets [split [string trim [read [open $::env(ECO_LONG_NETS)]]] \n]
 set buffered 0

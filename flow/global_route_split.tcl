@@ -48,6 +48,7 @@ source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
 set_max_capacitance 0.192 [current_design]
 set_max_transition 1.52 [current_design]
 set drivers [long_net_drivers]
+set pads [slow_pad_outputs 1.0]
 
 set block [ord::get_db_block]
 set obstacles [long_net_obstacles $block]
@@ -57,6 +58,16 @@ foreach driver $drivers {
   lassign [split $driver] inst_name pin_name
   split_long_net $block [[$block findInst $inst_name] findITerm $pin_name] "split_buffer_$index" \
     "split_net_$index" $obstacles
+  incr index
+}
+
+# Input pads slower than 1.0 ns at the slow corner on the calibrated estimate
+# get a buffer in the nearest core row, as the ECO gives them on the routed
+# chip (flow/eco.tcl), before the antenna repair below sees their nets
+foreach name $pads {
+  buffer_pad_output $block [sta::sta_to_db_pin [get_pins $name]] "split_pad_buffer_$index" \
+    "split_pad_net_$index"
+  puts "global_route_split: split_pad_buffer_$index takes the loads of $name"
   incr index
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

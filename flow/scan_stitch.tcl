@@ -109,10 +109,14 @@ proc scan_stitch::output_net {inst pin} {
   return $net
 }
 
-# Whether a cell samples another tree or a port first: a synchroniser's first
-# stage, on which no chain may end
+# Whether a cell is a synchroniser's first stage: the first register of a
+# synchroniser wrapper (a reset synchroniser's samples a constant), or a cell
+# that samples another tree or a port
 proc scan_stitch::first_stage {inst tree} {
   variable roots
+  if {[regexp {/stage1\M} [$inst getName]]} {
+    return 1
+  }
   set net [[$inst findITerm D] getNet]
   if {$net eq "NULL"} {
     return 0
@@ -195,8 +199,63 @@ if {[llength $heads] > $chain_count} {
   utl::error FLW 33 "scan_stitch: [llength $heads] foreign clock families for $chain_count chains"
 }
 
+# A first stage is followed in its chain by a cell of its own tree. A lockup
+# latch or the scan_out pad behind it would be a second load of the
+# synchroniser's first stage in functional mode, which the crossing check
+# rejects (release-2: u_ack_sync's first stage before a lockup latch, and
+# u_out_reset's at the end of chain 7). Such a cell moves in front of the
+# nearest cell of its tree, earlier in the chain or else later.
+proc scan_stitch::order_first_stages {members} {
+  variable block
+  variable roots
+  set first {}
+  foreach name $members {
+    dict set first $name [first_stage [$block findInst $name] $roots($name)]
+  }
+  for {set pass 0} {$pass <= [llength $members]} {incr pass} {
+    set moved -1
+    set last [expr {[llength $members] - 1}]
+    for {set index 0} {$index <= $last} {incr index} {
+      set name [lindex $members $index]
+      if {![dict get $first $name]} {
+        continue
+      }
+      if {$index < $last && $roots([lindex $members [expr {$index + 1}]]) eq $roots($name)} {
+        continue
+      }
+      set moved $index
+      break
+    }
+    if {$moved < 0} {
+      return $members
+    }
+    set name [lindex $members $moved]
+    set rest [lreplace $members $moved $moved]
+    set target -1
+    for {set index [expr {$moved - 1}]} {$index >= 0} {incr index -1} {
+      if {$roots([lindex $rest $index]) eq $roots($name)} {
+        set target $index
+        break
+      }
+    }
+    if {$target < 0} {
+      for {set index $moved} {$index < [llength $rest]} {incr index} {
+        if {$roots([lindex $rest $index]) eq $roots($name)} {
+          set target $index
+          break
+        }
+      }
+    }
+    if {$target < 0} {
+      utl::error FLW 35 "scan_stitch: first stage $name has no cell of its own tree in its chain"
+    }
+    set members [linsert $rest $target $name]
+  }
+  utl::error FLW 36 "scan_stitch: first stages could not be ordered"
+}
+
 # Chains of equal length: a foreign family's head, then clk_core's cells in
-# order, none ending on a first stage
+# order, every first stage followed by a cell of its own tree
 set chains {}
 set taken 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -208,19 +267,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set fill [expr {$length - [llength $members]}]
   set members [concat $members [lrange $main_order $taken [expr {$taken + $fill - 1}]]]
   incr taken $fill
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index > 0} {incr index -1} {
-    set name [lindex $members $index]
-    if {![scan_stitch::first_stage [$block findInst $name] $scan_stitch::roots($name)]} {
-      break
-    }
-  }
-  if {$index != $last} {
-    set moved [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $moved
-  }
-  lappend chains $members
+  lappend chains [scan_stitch::order_first_stages $members]
 }
 
 # Stitch

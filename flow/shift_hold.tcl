@@ -19,8 +19,13 @@ estimate_parasitics -placement
 puts [format "shift_hold: before repair, setup %.3f ns, hold %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# The margin of 0.1 ns allows for routed wires, which placement estimates miss
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
+# The margin allows for routed wires, which placement estimates miss, and for
+# the later repairs, which time the functional mode alone. At 0.1 ns,
+# release-2's sign-off found 11 endpoints missing by up to 0.060 ns at the
+# fast corner (ADC FIFO words into held_i, launched on the ADC tree and
+# captured on clk_core's register tree), so these paths moved by at least
+# 0.16 ns after this step.
+repair_timing -hold -hold_margin 0.25 -match_cell_footprint -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

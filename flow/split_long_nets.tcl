@@ -136,3 +136,42 @@ proc long_net_drivers {} {
   }
   return [dict keys $drivers]
 }
+
+# Input pads whose core-side output is slower than LIMIT ns
+# The placement estimate gives these nets no wire at all, so no repair before
+# the global route sees test_mode's 4 mm net.
+proc slow_pad_outputs {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical u_pad_*/p2c] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# buffer_pad_output BLOCK PAD_ITERM BUFFER_NAME NET_NAME
+# A buffer in the core row nearest the pad takes over all of the pad's loads.
+# The pad's output pin has no antenna diffusion area in the kit's LEF, so a
+# long net behind it takes diodes at its gates, and those load it again:
+# release-2's split session put 256 on test_mode's net.
+proc buffer_pad_output {block iterm buffer_name net_name} {
+  set core [$block getCoreArea]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $buffer_name]
+  set buffered_net [odb::dbNet_create $block $net_name]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $buffered_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
