@@ -28,7 +28,7 @@ PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/de
 CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl \
   flow/out_clk_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
-  flow/global_route_split.tcl flow/split_long_nets.tcl
+  flow/shift_hold.tcl flow/global_route_split.tcl flow/split_long_nets.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc
 FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py
@@ -105,7 +105,8 @@ $(STAMPS)/place-%: | $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 # out_clk_int at the fast corner alone (flow/out_clk_hold.tcl)
 $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-4_1_cts do-4_cts
-	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	eval SHIFT_HOLD_STAGE=cts $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) \
+	  RUN_LOG_NAME_STEM=4_2_shift_hold
 	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/out_clk_hold.tcl) RUN_LOG_NAME_STEM=4_3_out_clk_hold
 	cp $(ORFS_RESULTS)/4_cts.odb $(CHIP_DIR)/cts.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(CHIP_DIR)/cts.sdc
@@ -114,11 +115,14 @@ $(STAMPS)/cts-%: | $(STAMPS)/place-$(PLACE_HASH)
 	cp $(ORFS_LOGS)/4_3_out_clk_hold.log $(CHIP_DIR)/out_clk_hold.log
 	$(call restamp,cts global_route route eco final)
 
-# Global route and repair, then the long nets that the repair leaves split in
-# a session of its own (flow/global_route_split.tcl); the congestion report
+# Global route and repair, then hold in shift mode on the global routes
+# (flow/shift_hold.tcl), then the long nets that the repair leaves split in a
+# session of its own (flow/global_route_split.tcl); the congestion report
 # lists each overflowed edge
 $(STAMPS)/global_route-%: | $(STAMPS)/cts-$(CTS_HASH)
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-5_1_grt
+	eval SHIFT_HOLD_STAGE=global_route $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) \
+	  RUN_LOG_NAME_STEM=5_1_shift_hold
 	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/global_route_split.tcl) RUN_LOG_NAME_STEM=5_1_split
 	cp $(ORFS_RESULTS)/5_1_grt.odb $(CHIP_DIR)/global_route.odb
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(CHIP_DIR)/global_route.sdc

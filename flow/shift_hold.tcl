@@ -1,38 +1,53 @@
-# Hold repair in scan shift mode, after the tree and the functional repair
+# Hold repair in scan shift mode, after the tree and again after global route
 # In shift mode test_mode gives every domain clk_core, so paths that cross
-# between asynchronous domains in function (the ADC FIFO pointers, the SPI
-# toggles, chains passing from one tree to another) are timed on one clock and
-# need hold of their own. The flow's other steps time the functional mode
-# alone, so this step reads the shift constraints in a session of its own and
-# repairs hold at both corners. Setup in shift mode has 40 ns.
+# between asynchronous domains in function (the ADC FIFO pointers and words,
+# the SPI toggles, chains passing from one tree to another) are timed on one
+# clock and need hold of their own. The flow's other steps time the functional
+# mode alone, so this step reads the shift constraints in a session of its own
+# and repairs hold at both corners. Setup in shift mode has 40 ns.
+#
+# SHIFT_HOLD_STAGE is cts (placement estimates) or global_route. After the
+# tree, leaf wires of up to 1 mm are still estimated short: release-2's
+# sign-off found 11 endpoints at -0.060 ns at the fast corner (ADC FIFO words
+# into held_i, captured on clk_core's register tree behind such a leaf) that
+# held +0.1 ns here. A margin of 0.25 ns at this stage instead cost 6,550
+# delay cells, mostly on chain links, so the repair is made again on the
+# global routes, where those wires are seen.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_cts.odb
+set stage $::env(SHIFT_HOLD_STAGE)
+set database [dict get {cts 4_cts.odb global_route 5_1_grt.odb} $stage]
+read_db $::env(RESULTS_DIR)/$database
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
+if {$stage eq "global_route"} {
+  source $::env(FLOW_SCRIPTS)/layer_rc.tcl
+  source $::env(FASTROUTE_TCL)
+  source $::env(FLOW_SCRIPTS)/global_route.tcl
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  set parasitics -global_routing
+} else {
+  set parasitics -placement
+}
+estimate_parasitics $parasitics
 
-puts [format "shift_hold: before repair, setup %.3f ns, hold %.3f ns" \
+puts [format "shift_hold: %s, before repair, setup %.3f ns, hold %.3f ns" $stage \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# The margin allows for routed wires, which placement estimates miss, and for
-# the later repairs, which time the functional mode alone. At 0.1 ns,
-# release-2's sign-off found 11 endpoints missing by up to 0.060 ns at the
-# fast corner (ADC FIFO words into held_i, launched on the ADC tree and
-# captured on clk_core's register tree), so these paths moved by at least
-# 0.16 ns after this step.
-repair_timing -hold -hold_margin 0.25 -match_cell_footprint -verbose
+# The margin of 0.1 ns allows for the wires that the estimate misses
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 global_connect
-estimate_parasitics -placement
-puts [format "shift_hold: after repair, setup %.3f ns, hold %.3f ns" \
+puts [format "shift_hold: %s, after repair, setup %.3f ns, hold %.3f ns" $stage \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-write_db $::env(RESULTS_DIR)/4_cts.odb
+# After global route the split session that follows routes the whole chip
+# again, so the new cells need no reroute here
+write_db $::env(RESULTS_DIR)/$database
