@@ -148,8 +148,8 @@ verification plan).
        estimate and 150 ps at sign-off, and the ECO's clock-pin count is
        reported against release-1's 7.
      - run tree-1 (no register clock pin above 0.12 ns at the typical
-       corner, worst 0.079 ns); the ECO's count in the routed trial and the
-       release run
+       corner, worst 0.079 ns); run release-2 (the ECO listed no clock pin,
+       against release-1's 7; worst clock-pin slew 72.5 ps at sign-off)
    * - 16
      - Trees judged with both corners loaded see false hold misses of up to
        1.66 ns from clk_core into out_clk_int, so the hold-cell count mixes
@@ -161,7 +161,8 @@ verification plan).
        after the tree holds them out from the start, and a fast-corner
        session repairs them (``flow/out_clk_hold.tcl``).
      - run tree-1 (+0.170 ns after that repair; delay cells 1,891 against
-       2,026)
+       2,026); run release-2 (+0.203 ns after that repair, functional hold
+       +0.058 ns at sign-off; shift-mode hold missed, see the run record)
    * - 17
      - A fix of the long nets changes the routes, so release-1's extraction
        cannot judge it, and a net that the estimate reads 20 % low at
@@ -172,7 +173,8 @@ verification plan).
        extraction lists at most 50 drivers above 240 fF or 1.9 ns; the run
        time is judged by the ECO's share of the flow within one run.
      - run closure-3 (cause and screening; trial-2 listed 59 drivers on
-       its extraction, trial-5 45), and the release run
+       its extraction, trial-5 45); run release-2 (51 drivers in its one
+       round, 26 of the flow's 127 minutes)
    * - 18
      - The core sized from the netlist times a fixed 1.20 and stepped by
        30.24 um (about 1.6 points) returns the same 2,056 um core whatever
@@ -182,13 +184,13 @@ verification plan).
        (``flow/cell_area.toml``) and steps the height by rows and the width
        by sites (about 0.2 points); the final floorplan check holds 53.0
        +/- 0.5 %.
-     - the outline run before the release, and the release run's final
-       floorplan check
+     - run outline-1 (placement and global route); run release-2 (final
+       floorplan check: 53.05 %)
    * - 19
      - A total-power acceptance of "below 71.7 mW by the clock's saving less
        any rise elsewhere" holds for any result.
      - medium
      - Total power at most 71.7 mW less the clock's saving plus 0.5 mW, and
        every group's change explained.
-     - run tree-1 (at the tree stage every other group fell), and the
-       release run's sign-off power
+     - run tree-1 (at the tree stage every other group fell); run release-2
+       (59.27 mW against 58.63 mW: the scan_out pads rose by 1.25 mW, open)

@@ -375,8 +375,17 @@ length by location:
   the core;
 * a lockup latch (``sg13g2_dllrq_1``, reset tied high, clocked by the sending
   cell's clock) sits where a chain passes between trees with the same edge;
-* no chain ends on a cell that samples another tree or a port (a
-  synchroniser's first stage).
+* a synchroniser's first stage (the ``stage1`` register of a synchroniser
+  wrapper, or any cell that samples another tree or a port) is always
+  followed by a cell of its own tree, so that neither a lockup latch nor a
+  ``scan_out`` pad becomes a second load of it in functional mode. Where the
+  order would put it before another tree or at a chain end, it moves in front
+  of the nearest cell of its tree. Release-2's chains had the SPI acknowledge
+  synchroniser's first stage before a lockup latch and the output domain's
+  reset synchroniser's first stage at the end of chain 7, and failed the
+  sign-off's crossing check (run record release-2); the earlier rule kept
+  only cells that sample another tree off chain ends, and a reset
+  synchroniser's first stage samples a constant.
 
 Run ``global_place-6e2539b4`` gave chains of 847 and 848 cells (6,782 scan cells)
 with 3 lockup latches, and the scan flush passes on it. Within a tree the cells
@@ -501,7 +510,15 @@ synchronisers, and chains that pass from one tree to another) are timed on one
 clock there, and need hold of their own. ``flow/shift_hold.tcl`` runs after
 the tree step in an OpenROAD session of its own (ORFS's ``run`` target), reads
 the shift constraints, repairs hold at both corners with a margin of 0.1 ns
-and writes the database back for the global route.
+and writes the database back for the global route. It runs again after the
+global route's repair, on the global routes with the calibrated layer
+capacitance, before the split session. The tree step's placement estimate
+takes the wire of a leaf buffer that drives registers about 1 mm away as
+short, and in release-2 the ADC FIFO's words into clk_core's registers,
+repaired to +0.1 ns there, missed hold in shift mode by up to 0.060 ns at
+the fast corner at sign-off (11 endpoints). A margin of 0.25 ns at the tree
+step alone inserted 6,550 delay cells in trial-6, mostly on chain links,
+against 398 at 0.1 ns.
 
 The tree stage of release-1 (``cts-1c0c3a45``, the tree builder's default
 buffers) against the tree built for its loads (``cts-37aafa50``), from the
@@ -787,7 +804,22 @@ routes the repaired chip again, splits every net still above 192 fF or
 1.52 ns on the calibrated estimate as the ECO would, and repairs antennas on
 the new nets; on trial-5's detailed route the ECO then listed 45 (run record
 closure-3). The stage now runs one confined round in place of the three
-above; that flow runs in full first in the release run.
+above. In release-2, the first full run of that flow, the round listed 51
+drivers, repaired them in 26 minutes, and no register clock pin reached the
+ECO's trigger (run record release-2).
+
+The split session's routes go to the detailed router, so Metal5 keeps 10 %
+of its tracks there instead of 15 %: along the banks' pin edges the grid's
+Metal5 straps leave two or three tracks a gcell, and release-2's first
+attempt stopped because the reroute after the split left one such gcell
+overflowed. If the incremental reroute leaves a congested guide, the session
+routes the whole chip again, and it fails if one is left after its antenna
+repair. The session also gives every input pad slower than 1.0 ns at the
+slow corner a buffer in the nearest core row, as the ECO does on the routed
+chip, before its antenna repair: a pad's output pin has no antenna diffusion
+area in the kit's LEF, so a long pad net can only be protected by diodes at
+its gates, and release-2's session put 256 diodes on test_mode's 4 mm net,
+whose far pins then exceeded their slew limit at sign-off.
 
 Checks
 ------

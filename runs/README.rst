@@ -349,3 +349,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations, after four antenna passes
      - 3,805,255 um of wire
      - closure-3
+   * - release-2
+     - e9875fe, c91d8bd
+     - the release run of release 1.1 from a clean clone: stopped at the detailed route (congested guides after the split session's reroute), fixed and resumed; one confined ECO round of 51 drivers; sign-off FAIL on three items (scan lockup latch and chain end after synchroniser first stages, slew at 256 antenna diodes on test_mode's net, shift-mode hold at the fast corner); clock power 12.13 mW, total 59.27 mW
+     - +0.665
+     - 0.000
+     - +0.058 fast (func), -0.060 fast (shift)
+     - 0 (split session)
+     - 0 router violations, DRC and LVS pass
+     - 1,001,563 um2 of cells, utilization 53.05 %
+     - release-2

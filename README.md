@@ -134,23 +134,36 @@ to the extraction and the repair held to the ECO's bars, trial-2's detailed
 route left 59 drivers for the ECO, against release-1's 229; with the long
 nets that the repair leaves split in a session of their own after the global
 route (branch `closure-flow-3`), trial-5's left 45, which meets the aim. The
-flow now runs that session and one confined ECO round; the release run is its
-first full run (run record closure-3). A `make signoff` of about 3 hours is
-not yet shown: trial-2's detailed route took 50 minutes at 7 threads against
-release-1's 72 at 12, and trial-5's 116 at 6, most of it on antenna
-violations that the split session now repairs.
+flow now runs that session and one confined ECO round. In its first full
+run, release-2, the round listed 51 drivers, one above the aim, and the
+repair's buffers and delay cells came to 107,501 um2, more than release-1's
+105,740 um2 (95,385 um2 without its tree's dummy loads), since the repair at
+global route, held to the ECO's bars with 40 % in reserve, places the
+buffers that the ECO rounds placed before. The flow to the final database
+took 2 h 7 min at 12 threads, the ECO round 26 minutes of it, against
+release-1's 5 h 4 min and 171 minutes (run record release-2).
 
-Work toward release 1.1, on the same RTL, has changed the flow since the
-release run: the clock tree is built for its loads (run record tree-1: clock
-power at the tree stage 25.08 to 11.09 mW, clock cells 85,533 to 30,765 um2),
-the repair at global route uses the calibrated layer capacitance and
-the long nets it leaves are split before the detailed route, with one
-confined ECO round (closure-3), and the core is sized from a full run's final cell area in steps
-of about 0.2 points of utilization (`scripts/core_side.py`,
-`flow/cell_area.toml`; from trial-2's 998,905 um2 the core is 2,037.60 x
-2,037.42 um and the die 2,800 um, against release-1's 2,056.32 um and
-2,819 um). The figures above remain release-1's until release 1.1 is built
-from one clean run.
+Release 1.1, on the same RTL, is built by a flow changed since release 1.0:
+the clock tree is built for its loads (run record tree-1), the repair at
+global route uses the calibrated layer capacitance and the long nets it
+leaves are split before the detailed route, with one confined ECO round
+(closure-3), and the core is sized from a full run's final cell area in
+steps of about 0.2 points of utilization (`scripts/core_side.py`,
+`flow/cell_area.toml`: core 2,037.60 x 2,037.42 um, die 2,800 um, against
+release-1's 2,056.32 um and 2,819 um). Its release run, release-2, from a
+clean clone with an empty build folder, reached sign-off with the clock
+network at 12.13 mW (release-1: 25.70), the workload at 59.27 mW (71.71),
+setup +0.665 ns, functional hold +0.058 ns, clock-pin slew 72.5 ps and
+utilization 53.05 %, but ended SIGNOFF FAIL on three items: two scan links
+that made a lockup latch and a scan_out pad second loads of synchroniser
+first stages, the slew at 256 antenna diodes that the split session put on
+test_mode's net, and shift-mode hold at the fast corner (-0.060 ns on 11
+endpoints). The total power misses its acceptance (at most 58.63 mW with
+this clock saving) by 0.64 mW, because two scan_out pads follow registers
+that toggle with the data in this placement. The flow has been fixed for
+all three (run record release-2), and release 1.1 waits for the release
+run to be resumed from its stamps with those fixes. The figures above
+remain release-1's until then.
 
 ## What is closed and what is open
 
@@ -158,7 +171,7 @@ Closed: the specification and the bit-exact model, the RTL of every unit and
 its benches, the top-level bench with the throughput and latency figures,
 coverage and mutants in CI, constraints for both modes, the floorplan, pad
 ring, power grid, scan, placement, clock tree, repair after global route,
-routing, the three-round ECO, the seal ring and fill, and `make handoff` (GDS,
+routing, the ECO (three rounds in release-1, one confined round in the flow since), the seal ring and fill, and `make handoff` (GDS,
 LEF, Liberty for slow, typical and fast each in a session of its own, netlist,
 SPEF per corner, SDC per mode). `make signoff` rebuilds every stage and runs
 the sign-off command, the floorplan check and the scan flush on the final
