@@ -808,13 +808,14 @@ above. In release-2, the first full run of that flow, the round listed 51
 drivers, repaired them in 26 minutes, and no register clock pin reached the
 ECO's trigger (run record release-2).
 
-The split session's routes go to the detailed router, so Metal5 keeps 10 %
-of its tracks there instead of 15 %: along the banks' pin edges the grid's
-Metal5 straps leave two or three tracks a gcell, and release-2's first
-attempt stopped because the reroute after the split left one such gcell
-overflowed. If the incremental reroute leaves a congested guide, the session
-routes the whole chip again, and it fails if one is left after its antenna
-repair. The session also gives every input pad slower than 1.0 ns at the
+Metal5 keeps 10 % of its tracks at global route, not 15 % as the other
+upper layers (``flow/global_route.tcl``): along the banks' pin edges the
+grid's Metal5 straps leave two or three tracks a gcell, and release-2's first
+attempt stopped because the reroute after the split left one such gcell at
+bank 2 overflowed; trial-7's stage then failed the same way in the repair's
+own reroute. If the split session's incremental reroute leaves a congested
+guide, the session routes the whole chip again, and it fails if one is left
+after its antenna repair. The session also gives every input pad slower than 1.0 ns at the
 slow corner a buffer in the nearest core row, as the ECO does on the routed
 chip, before its antenna repair: a pad's output pin has no antenna diffusion
 area in the kit's LEF, so a long pad net can only be protected by diodes at

@@ -22,14 +22,6 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/global_route.tcl
 
-# Metal5 keeps a tenth of its tracks here, not the repair's 0.15
-# The routes of this session go to the detailed router. Along the banks' pin
-# edges the Metal5 straps leave two or three tracks a gcell, and at 0.15 the
-# router rounds them down: release-2's first attempt left one edge of bank 2
-# overflowed after the split, and the detailed route refused the congested
-# guides. At 0.10 the same netlist routes with no overflow.
-set_global_routing_layer_adjustment Metal5 0.10
-
 proc congested_guides {block} {
   set count 0
   foreach net [$block getNets] {

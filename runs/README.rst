@@ -359,3 +359,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations, DRC and LVS pass
      - 1,001,563 um2 of cells, utilization 53.05 %
      - release-2
+   * - trial-6
+     - e9803af
+     - release-2's fixes from synthesis to the tree stage at 8 threads: the scan stitch leaves no synchroniser first stage before another tree or at a chain end; a 0.25 ns shift-mode hold margin at the tree stage inserted 6,550 delay cells (398 at 0.1 ns), so it was dropped and the run stopped in the global route
+     - -
+     - -
+     - +0.246 shift, fast (tree stage)
+     - -
+     - -
+     - 3 lockup latches, chains of 831
+     - release-2

@@ -269,8 +269,17 @@ Commits ``e9803af`` and ``a01d7e2``, after this run:
   6,550 delay cells, against 398 at 0.1 ns, mostly on chain links, and was
   dropped.
 
+* ``flow/global_route.tcl`` keeps 10 % of Metal5 for the whole global-route
+  stage (commit after ``a01d7e2``), in place of the split session's own
+  setting of ``c91d8bd``: trial-7, with the fixes above from the tree stage
+  on, stopped in the global route's own step with ``EST-0005 Run
+  global_route before estimating parasitics``, after the repair's last
+  incremental reroute had left seven gcells of overflow 1, one of them the
+  same two-track gcell at bank 2's pin edge (``GRT-0704 Try reduce the layer
+  adjustment from 15.000001% to 0%``).
+
 These fixes change the placement, so a resumption of this run rebuilds from
-global placement. trial-7 (below) took them to the split session.
+global placement.
 
 Figures beside release-1's
 --------------------------
@@ -347,3 +356,79 @@ utilization to 53.05 % in the smaller core, inside 53.0 +/- 0.5 %.
 Setup gained 0.27 ns at the slow corner. The clock latency of clk_core grew
 by 0.22 ns at the slow corner (leaner buffers, and the bank clock buffers of
 tree-1), which the port budgets absorb (clocks check: 19 of 19).
+
+Bank read paths and clock pins
+------------------------------
+
+``make bank-timing`` at both corners and ``make flow-clocks STAGE=6_final``
+with this run's parasitics (``build/signoff/duckweed_chip/parasitics``), one
+corner a session, run after the sign-off command. Worst slack in ns,
+release-1's in brackets:
+
+====  ================  ===============  ================  =================
+bank  request to macro  A_CLK to D4      D4 to X5          hold at macro,
+                                                           fast corner
+====  ================  ===============  ================  =================
+0     +5.213 (+5.270)   +1.043 (+0.894)  +3.894 (+4.387)   +0.108 (+0.109)
+1     +5.722 (+5.733)   +0.873 (+1.004)  +4.226 (+4.364)   +0.148 (+0.138)
+2     +5.382 (+4.868)   +1.018 (+0.873)  +4.496 (+4.266)   +0.088 (+0.149)
+3     +5.873 (+5.509)   +0.880 (+0.873)  +4.488 (+4.016)   +0.146 (+0.137)
+4     +5.508 (+4.493)   +0.914 (+0.628)  +3.501 (+4.429)   +0.062 (+0.096)
+5     +5.566 (+5.688)   +0.963 (+0.820)  +4.719 (+4.181)   +0.144 (+0.088)
+6     +5.497 (+5.296)   +1.108 (+0.624)  +3.552 (+4.104)   +0.186 (+0.077)
+7     +5.717 (+5.426)   +1.083 (+1.022)  +4.545 (+4.013)   +0.058 (+0.059)
+====  ================  ===============  ================  =================
+
+No bank's A_CLK to D4 slack falls below release-1's worst (+0.624 ns); the
+worst is now +0.873 ns (bank 1). D4 to X5 fell by 0.5 to 0.9 ns on banks 0
+(to lane 0), 4 and 6 (to the search), and still keeps 3.5 ns; the placement
+moved with the smaller core and the new tree, and these paths were not
+studied further.
+
+A_CLK minus the mean of the bank's 64 D4 registers, in ns:
+
+======  ======  ======  ======  ======  ======  ======  ======  ======
+corner  0       1       2       3       4       5       6       7
+======  ======  ======  ======  ======  ======  ======  ======  ======
+slow    -0.050  +0.074  -0.024  +0.051  -0.019  +0.047  -0.218  -0.044
+fast    -0.021  +0.048  -0.011  +0.031  -0.000  +0.032  -0.140  -0.021
+======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Banks 4 and 6 of release-1 (+0.230 and +0.211 ns) are within 0.2 ns on
+the clock side where they were late, but bank 6 now has its A_CLK 0.218 ns
+before its D4 registers' mean at the slow corner, 0.018 ns outside the
+specification's 0.2 ns. Its D4 registers themselves spread from 3.146 to
+3.442 ns over two leaves. An early A_CLK gives its read path more time, so
+the slack above holds; the offset is listed as open.
+
+The project's own checks
+------------------------
+
+``make signoff`` ran them on the final database after the sign-off command,
+from 15:39:36 to 16:03:14 UTC (23 min 38 s), and ended with status 1 at
+16:03:14 UTC because the sign-off command had failed; each of its own checks
+passed:
+
+==================  ==========  ==============================================
+check               time        result
+==================  ==========  ==============================================
+floorplan check     56 s        FLOORPLAN PASS, utilization 0.5305 in 0.525
+                                to 0.535 (1,001,563 um2 of cells and
+                                1,200,819 um2 of banks on 4,151,447 um2)
+scan flush          about       SCAN FLUSH PASS: 8 chains of 831 cells, each
+                    16 min      831 cycles, typical corner with the routed
+                                delays
+output bus          about 4     OUTPUT BUS PASS
+                    min
+four-state,         154 s       FOURSTATE PASS in both modes; every control
+netlist                         output known from reset cycle 1; scan_out[0]
+                                to [7] known from cycles 827, 588, 823, 782,
+                                245, 828, 488 and 828
+==================  ==========  ==============================================
+
+The output bus, worst data pin of each case::
+
+   case slow corner, out_clk 10 pF, data 1 pF: setup +9.993 ns, hold +6.924 ns
+   case slow corner, out_clk 1 pF, data 10 pF: setup +6.665 ns, hold +10.074 ns
+   case fast corner, out_clk 10 pF, data 1 pF: setup +10.282 ns, hold +7.529 ns
+   case fast corner, out_clk 1 pF, data 10 pF: setup +8.729 ns, hold +8.992 ns

@@ -203,6 +203,14 @@ Open, each with its figure in `signoff/pending`:
   0 signal nets above TopMetal1 on the final database, FLOORPLAN PASS in
   release-1) stands in.
 
+Open for release 1.1, from its release run so far (run record release-2):
+the three sign-off failures of that run, fixed in the flow and not yet
+shown in a run to sign-off; bank 6's A_CLK 0.218 ns before its D4
+registers' mean at the slow corner (specification: within 0.2 ns); the
+total power, 0.64 mW above its acceptance; one confined ECO round of 51
+drivers against the aim of 50; and the repair's buffers and delay cells,
+not below release-1's.
+
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
 over 10,000 cells), because two of them run for over an hour on one core
