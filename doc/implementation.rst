@@ -513,8 +513,8 @@ the shift constraints, repairs hold at both corners with a margin of 0.1 ns
 and writes the database back for the global route. It runs again after the
 global route's repair, on the global routes with the calibrated layer
 capacitance, before the split session. The tree step's placement estimate
-takes the wire of a leaf buffer that drives registers about 1 mm away as
-short, and in release-2 the ADC FIFO's words into clk_core's registers,
+takes the wires from the last branch buffers to leaves up to about 1 mm away
+as short, and in release-2 the ADC FIFO's words into clk_core's registers,
 repaired to +0.1 ns there, missed hold in shift mode by up to 0.060 ns at
 the fast corner at sign-off (11 endpoints). A margin of 0.25 ns at the tree
 step alone inserted 6,550 delay cells in trial-6, mostly on chain links,

@@ -7,12 +7,12 @@
 # and repairs hold at both corners. Setup in shift mode has 40 ns.
 #
 # SHIFT_HOLD_STAGE is cts (placement estimates) or global_route. After the
-# tree, leaf wires of up to 1 mm are still estimated short: release-2's
-# sign-off found 11 endpoints at -0.060 ns at the fast corner (ADC FIFO words
-# into held_i, captured on clk_core's register tree behind such a leaf) that
-# held +0.1 ns here. A margin of 0.25 ns at this stage instead cost 6,550
-# delay cells, mostly on chain links, so the repair is made again on the
-# global routes, where those wires are seen.
+# tree, branch wires to leaves up to about 1 mm away are still estimated
+# short: release-2's sign-off found 11 endpoints at -0.060 ns at the fast
+# corner (ADC FIFO words into held_i, captured on clk_core's register tree
+# behind such a branch) that held +0.1 ns here. A margin of 0.25 ns at this
+# stage instead cost 6,550 delay cells, mostly on chain links, so the repair
+# is made again on the global routes, where those wires are seen.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -111,7 +111,14 @@ final stage                24 min 16 s  1.3, 5.7    ``db636cde3bb809bb023c``
 
 The first attempt's global route took 29 min 24 s (load 3.5, at most 11.6);
 its ORFS database before the split had the SHA-1 ``fc9b3c5cf8eb44dd9d9c``
-against the second attempt's ``ed209c80c056860591df``, from the same inputs.
+against the second attempt's ``ed209c80c056860591df``, from the same inputs
+in the same folder on the same machine. This is what run record grt-repeat
+found for release 1.0's commit: three runs of the global route from one
+clock-tree database gave three SHA-1s, and the databases differ only in
+the pin-access data (the numbering of the access points of some antenna
+diodes' pins, and one extra access point), which the detailed route's
+result did not depend on there; nothing in them depends on the folder or
+the machine. The two databases of this run were not compared further.
 During the second attempt's first five minutes a one-core test route of the
 cause above was still running. The final stage is the report, the bond-pad
 nets, the GDS with seal ring and both fills, and the hand-off netlist for
@@ -240,10 +247,11 @@ router, had 208 diodes on the same net; release-1's had none on it.
 
 *Hold in shift mode.* In shift mode every domain takes clk_core, and the
 ADC FIFO's words are launched on the ADC tree (0.874 ns at the fast corner)
-and captured on clk_core's register tree (1.458 ns), which here ends in a
-leaf buffer driving registers about 1 mm away (0.311 ns in the buffer and
-its wire). The shift-mode hold repair ran once, after the tree, on
-placement estimates that take that wire as short, and held these paths to
+and captured on clk_core's register tree (1.458 ns), where the last branch
+buffer drives 178 fF of wire to its leaves and the leaf stage takes
+0.311 ns. The shift-mode hold repair ran once, after the tree, on placement
+estimates that take such branch wires as short (run record tree-1 saw
+branches reach leaves about 1,000 um away), and held these paths to
 +0.1 ns. No later step times the shift mode.
 
 Fixes, and what was tried
@@ -432,3 +440,62 @@ The output bus, worst data pin of each case::
    case slow corner, out_clk 1 pF, data 10 pF: setup +6.665 ns, hold +10.074 ns
    case fast corner, out_clk 10 pF, data 1 pF: setup +10.282 ns, hold +7.529 ns
    case fast corner, out_clk 1 pF, data 10 pF: setup +8.729 ns, hold +8.992 ns
+
+Hand-off views
+--------------
+
+``make handoff`` (16:03:14 to 16:10:23 UTC, 7 min 9 s, status 0) built all
+12 files from this run's final database; they are not release views, since
+the run did not sign off:
+
+==============================  ==============  ==============
+file                            size (bytes)    release-1
+==============================  ==============  ==============
+``duckweed_chip.gds``           168,289,360     169,379,270
+``duckweed_chip.lef``           10,003          10,003
+``duckweed_chip_slow.lib``      35,042          35,039
+``duckweed_chip_typ.lib``       35,036          35,036
+``duckweed_chip_fast.lib``      35,038          35,038
+``duckweed_chip.v``             16,718,365      16,663,280
+``duckweed_chip_pwr.v``         18,764,205      18,709,210
+``duckweed_chip_slow.spef``     76,707,973      77,024,677
+``duckweed_chip_typ.spef``      76,721,411      77,039,306
+``duckweed_chip_fast.spef``     76,749,096      77,067,199
+``duckweed_chip_func.sdc``      15,296          15,296
+``duckweed_chip_shift.sdc``     10,674          10,674
+==============================  ==============  ==============
+
+The LEF is the same size because the die differs only in its figures
+(2,800 against 2,819 um) and the pins are the same bond pads.
+
+Whole run
+---------
+
+=====================================  =========================================
+part                                   run time
+=====================================  =========================================
+synthesis to the tree stage            14 min 44 s (12:00:46 to 12:15:30 UTC)
+first global route, lost               29 min 24 s, and 17 min 21 s stopped
+                                       until the resumption at 13:02:15 UTC
+global route to the final database     1 h 51 min 47 s (13:02:15 to 14:54:02)
+sign-off command                       45 min 34 s
+the project's own checks               23 min 38 s
+``make signoff`` without the lost      3 h 15 min 43 s
+part and the stop
+``make handoff``                       7 min 9 s
+=====================================  =========================================
+
+The flow and the sign-off took 3 h 16 min in this run against release-1's
+6 h 24 min; the ECO round was 26 of the flow's 127 minutes. During the
+sign-off command and the own checks, a trial of the fixes (trial-6, then
+trial-7, at 8 threads) and a CI run shared the machine, from 15:17 UTC on.
+
+Not run
+-------
+
+The kit's extra DRC decks (``extra_rules = false``, as at every recorded
+sign-off). ``make chip-image`` and ``make output-bus-same-edge`` were not run
+on this database, since it is not released. Clock power at the typical
+corner on the global routes (``make flow-clock-power``) was not taken; the
+ECO's measure found no register clock pin above 120 ps at the typical corner
+on the routed extraction, and sign-off's worst clock-pin slew was 72.5 ps.
