@@ -22,18 +22,6 @@ set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_SCRIPTS)/global_route.tcl
 
-proc congested_guides {block} {
-  set count 0
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if {[$guide isCongested]} {
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 source $::env(FLOW_SCRIPTS)/split_long_nets.tcl

@@ -68,7 +68,9 @@ router, keep a tenth of Metal5; if the incremental reroute after the split
 leaves any congested guide, the whole chip is routed again; and the session
 fails if a congested guide is left after the antenna repair, so that the
 stage, not the detailed route, reports it. The repair session at global
-route keeps 0.15.
+route keeps 0.15. The session's count of congested guides
+(``congested_guides``), run alone on the first attempt's split database,
+gives 6,475, and on the second attempt's 0.
 
 The clone was fast-forwarded to ``c91d8bd``, which differs from
 ``e9875fe`` only in ``flow/global_route_split.tcl`` and
