@@ -813,13 +813,14 @@ upper layers (``flow/global_route.tcl``): along the banks' pin edges the
 grid's Metal5 straps leave two or three tracks a gcell, and release-2's first
 attempt stopped because the reroute after the split left one such gcell at
 bank 2 overflowed; trial-7's stage then failed the same way in the repair's
-own reroute. Each incremental reroute of the stage (after the repair, and
-after the split) is followed by a count of the guides that the router
-marked congested; if there are any, the whole chip is routed again, since an
-incremental reroute runs no overflow iterations over the nets it does not
-touch, and the split session fails if one is left after its antenna repair.
-In trial-7 the repair's last reroute left five gcells of overflow at bank
-0's corner by the spine, and the stage stopped in its parasitic estimate. The session also gives every input pad slower than 1.0 ns at the
+own reroute. With 0.10, trial-7's stage still stopped: the repair's last
+incremental reroute, which runs no overflow iterations over the nets it
+does not touch, left five gcells of overflow at bank 0's corner by the
+spine, and the parasitic estimate after the antenna repair refused the
+congested routes (EST-0005). A count of the congested guides inside the
+session reads 0 there, since the router marks them in the database only
+when it writes it, so it cannot serve as the test for a full reroute. This
+overflow is open (run record release-2). The session also gives every input pad slower than 1.0 ns at the
 slow corner a buffer in the nearest core row, as the ECO does on the routed
 chip, before its antenna repair: a pad's output pin has no antenna diffusion
 area in the kit's LEF, so a long pad net can only be protected by diodes at

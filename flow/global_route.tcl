@@ -15,17 +15,3 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 set_global_routing_layer_adjustment TopMetal1 0.15
 
-# Route guides that the router marked congested: an incremental reroute with
-# congestion allowed leaves them, and the detailed route and the parasitic
-# estimate refuse a database that has them
-proc congested_guides {block} {
-  set count 0
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if {[$guide isCongested]} {
-        incr count
-      }
-    }
-  }
-  return $count
-}

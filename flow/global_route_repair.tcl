@@ -53,18 +53,6 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
-# Overflow left by the incremental reroutes
-# They reroute only the nets that the repair and the legalizer touched, with
-# no overflow iterations over the others. In trial-7 the last one left five
-# gcells of overflow at bank 0's corner by the spine, and the parasitic
-# estimate below then stopped the stage (EST-0005); the whole chip is routed
-# again in that case (flow/global_route.tcl defines congested_guides).
-if {[congested_guides [ord::get_db_block]] > 0} {
-  puts "global_route_repair: overflow after the incremental reroute, routing the chip again"
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-}
-
 # Antennas, after the repair so that the new nets are covered too. Run inside
 # the stock step, ahead of this hook, the repair left the resizer with
 # inconsistent parasitics (EST-0104).

@@ -369,3 +369,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - 3 lockup latches, chains of 831
      - release-2
+   * - trial-7
+     - a01d7e2, 604ab14, 52cad38
+     - release-2's fixes from the tree stage to the global route at 8 threads, three times: the global route's own step stopped each time (EST-0005) after the repair's last incremental reroute left overflow, first with Metal5 at 0.15 (seven gcells, one at bank 2's pin edge), then at 0.10 (five gcells at bank 0's corner by the spine, twice); a congested-guide count in the session reads 0 and was taken out
+     - +0.030 (repair, first run)
+     - 0.000
+     - +0.100 shift, fast (tree stage)
+     - 5 to 7 gcells of 1 or 2 after the repair's reroute
+     - -
+     - -
+     - release-2

@@ -68,9 +68,10 @@ router, keep a tenth of Metal5; if the incremental reroute after the split
 leaves any congested guide, the whole chip is routed again; and the session
 fails if a congested guide is left after the antenna repair, so that the
 stage, not the detailed route, reports it. The repair session at global
-route keeps 0.15. The session's count of congested guides
-(``congested_guides``), run alone on the first attempt's split database,
-gives 6,475, and on the second attempt's 0.
+route keeps 0.15. The session's count of congested guides, run alone on the
+first attempt's split database, gives 6,475, and on the second attempt's
+0; inside a session it cannot see them (trial-7, below), and it was taken
+out again.
 
 The clone was fast-forwarded to ``c91d8bd``, which differs from
 ``e9875fe`` only in ``flow/global_route_split.tcl`` and
@@ -153,8 +154,9 @@ and its split session (``global_route.log``, ``5_1_split.log``)::
 
 The hold figures of the repair session are those of a session with both
 corners loaded, whose false misses from clk_core into out_clk_int it leaves
-out (tree-1). The incremental reroute after the split left no congested
-guide, so the whole chip was not routed again. The detailed route ended
+out (tree-1). The incremental reroute after the split reported no
+congestion (no GRT-0115 in the session's log), and the detailed route
+accepted its guides. The detailed route ended
 with 0 violations after its 9th stubborn-tiles iteration (2,413 s in the
 ORFS log).
 
@@ -280,13 +282,28 @@ Commits ``e9803af`` and ``a01d7e2``, after this run:
   dropped.
 
 * ``flow/global_route.tcl`` keeps 10 % of Metal5 for the whole global-route
-  stage (commit after ``a01d7e2``), in place of the split session's own
+  stage (commit ``604ab14``), in place of the split session's own
   setting of ``c91d8bd``: trial-7, with the fixes above from the tree stage
   on, stopped in the global route's own step with ``EST-0005 Run
   global_route before estimating parasitics``, after the repair's last
   incremental reroute had left seven gcells of overflow 1, one of them the
   same two-track gcell at bank 2's pin edge (``GRT-0704 Try reduce the layer
   adjustment from 15.000001% to 0%``).
+
+* trial-7 run again with Metal5 at 0.10 stopped the same way, its last
+  reroute after the hold repair having left five gcells of overflow (one of
+  2, four of 1) at the south-east corner of bank 0 by the spine, at
+  y = 1,461.6 um. Commit ``52cad38`` then counted the congested guides after
+  that reroute, to route the whole chip again if there were any; in
+  trial-7's third run the reroute again reported congestion (GRT-0115), the
+  count read 0, and the stage stopped as before (EST-0005). The router marks
+  guides congested in the database only when it writes them, so the count
+  taken in the session cannot see it; the same holds for the split
+  session's count of ``c91d8bd``, which read 6,475 only on the written
+  database. Both counts were taken out again. The global route's overflow
+  after the repair's incremental reroutes is therefore still open: on
+  trial-7's placement the stage does not finish, and it must be fixed
+  before this run is resumed.
 
 These fixes change the placement, so a resumption of this run rebuilds from
 global placement.

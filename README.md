@@ -160,9 +160,11 @@ first stages, the slew at 256 antenna diodes that the split session put on
 test_mode's net, and shift-mode hold at the fast corner (-0.060 ns on 11
 endpoints). The total power misses its acceptance (at most 58.63 mW with
 this clock saving) by 0.64 mW, because two scan_out pads follow registers
-that toggle with the data in this placement. The flow has been fixed for
-all three (run record release-2), and release 1.1 waits for the release
-run to be resumed from its stamps with those fixes. The figures above
+that toggle with the data in this placement. The flow has been changed for
+all three (run record release-2), but trial-7, which took those changes to
+the global route, stopped there on overflow that the repair's incremental
+reroutes leave at the banks' corners, so the release run is resumed from
+its stamps once that is fixed. The figures above
 remain release-1's until then.
 
 ## What is closed and what is open
@@ -205,7 +207,9 @@ Open, each with its figure in `signoff/pending`:
 
 Open for release 1.1, from its release run so far (run record release-2):
 the three sign-off failures of that run, fixed in the flow and not yet
-shown in a run to sign-off; bank 6's A_CLK 0.218 ns before its D4
+shown in a run to sign-off; the global route's overflow after the repair's
+incremental reroutes, which stopped trial-7 with those fixes in its own
+step; bank 6's A_CLK 0.218 ns before its D4
 registers' mean at the slow corner (specification: within 0.2 ns); the
 total power, 0.64 mW above its acceptance; one confined ECO round of 51
 drivers against the aim of 50; and the repair's buffers and delay cells,
