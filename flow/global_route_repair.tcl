@@ -47,11 +47,21 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks out_clk_int]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks out_clk_int]
 
-global_route -start_incremental
+# The hold repair's cells are legalised and the whole chip is routed again.
+# An incremental reroute here left 5 to 7 gcells overflowed at the banks'
+# corners by the spine in three runs of trial-7 (the router marks those
+# guides congested only when it writes the database, so a count in the
+# session reads 0); the antenna repair's own reroute below then dropped the
+# routes and the parasitic estimate stopped the step (EST-0005). A full route
+# with the stage's congestion iterations has ended without overflow in every
+# run so far, for about 2.5 minutes.
 detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
+# Without -allow_congestion, so that overflow left after the congestion
+# iterations stops the step here rather than at the next parasitic
+# estimate or at the detailed route
+global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Antennas, after the repair so that the new nets are covered too. Run inside
 # the stock step, ahead of this hook, the repair left the resizer with

@@ -32,7 +32,6 @@ set pads [slow_pad_outputs 1.0]
 
 set block [ord::get_db_block]
 set obstacles [long_net_obstacles $block]
-global_route -start_incremental
 set index 0
 foreach driver $drivers {
   lassign [split $driver] inst_name pin_name
@@ -54,7 +53,15 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 global_connect
-global_route -end_incremental -allow_congestion \
+# The whole chip is routed again rather than the split nets alone: in
+# release-2 an incremental reroute here left congested guides at bank 2's
+# pin edge, which the detailed router refuses, and an in-session count of
+# congested guides reads 0 (the router marks them only when it writes the
+# database). A full route has ended without overflow in every run so far.
+# Without -allow_congestion, so that overflow left after the congestion
+# iterations stops the step here rather than at the next parasitic
+# estimate or at the detailed route
+global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_split.rpt
 
 # Antennas on the new nets, as after the repair: without this, trial-5's
