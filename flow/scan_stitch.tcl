@@ -273,6 +273,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Stitch
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [[scan_stitch::pad_net test_mode p2c] getNet]
+if {$test_mode_net eq "NULL"} {
+  utl::error FLW 37 "scan_stitch: test_mode's pad drives no net"
+}
 set latches 0
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -307,11 +312,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $name
   }
 
-  # Chain end to its scan_out pad, whose tie cell goes if nothing else uses it
+  # Chain end to its scan_out pad through an AND gate with test_mode, placed
+  # at the chain's last cell, whose tie cell goes if nothing else uses it.
+  # The last cell is a functional register that toggles with the workload:
+  # in release-2 the scan_out pads drew 1.73 mW at the slow corner (1.14 mW
+  # on scan_out[5] alone) with the chip in function, where the
+  # specification's scan outputs carry nothing. With the gate they stay low
+  # in function, as the RTL's tie holds them, and follow the chain in test.
+  set last [$block findInst [lindex $members end]]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $source_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated_net
+  lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set pad_input [scan_stitch::pad_net "scan_out\[$chain\]" c2p]
   set old_net [$pad_input getNet]
   $pad_input disconnect
-  $pad_input connect $source_net
+  $pad_input connect $gated_net
   if {$old_net ne "NULL"} {
     set loads 0
     set drivers {}
@@ -338,4 +358,4 @@ global_connect
 set trees [lsort -unique [lmap cell $cells {lindex $cell 1}]]
 puts "scan_stitch: $total scan cells in [llength $trees] trees ([join $trees {, }]),\
   [llength $heads] chains headed by foreign clocks"
-puts "scan_stitch: chain lengths $lengths, $latches lockup latches"
+puts "scan_stitch: chain lengths $lengths, $latches lockup latches, $chain_count scan_out gates"

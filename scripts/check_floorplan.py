@@ -235,10 +235,33 @@ def repeater_output(master):
     return None
 
 
+def gated_by_test_mode(block, inst):
+    """Whether a two-input AND gate's other input B is test_mode's pad output, directly or
+    through buffers, delay cells and an even number of inverters (repair buffers the net)."""
+    pad = pad_of_port(block, "test_mode")
+    net = inst.findITerm("B").getNet()
+    inverted = False
+    for _ in range(32):
+        if net is None or pad is None:
+            return False
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        driver = drivers[0].getInst()
+        if driver == pad:
+            return drivers[0].getMTerm().getName() == "p2c" and not inverted
+        output = repeater_output(driver.getMaster())
+        if output is None:
+            return False
+        inverted = inverted != (output == "Y")
+        net = driver.findITerm("A").getNet()
+    return False
+
+
 def scan_successors(block, net, chain, inverted=False, depth=0):
-    """Scan pins that a net reaches through buffers, delay cells and inverters:
-    (kind, instance, inverted). Other loads, antenna diodes among them, are not
-    scan inputs and are passed over."""
+    """Scan pins that a net reaches through buffers, delay cells, inverters and the AND gate
+    with test_mode in front of each scan_out pad: (kind, instance, inverted). Other loads,
+    antenna diodes among them, are not scan inputs and are passed over."""
     found = []
     for iterm in net.getITerms():
         inst = iterm.getInst()
@@ -251,6 +274,9 @@ def scan_successors(block, net, chain, inverted=False, depth=0):
             found.append(("cell", inst, inverted))
         elif name.startswith("sg13g2_dllrq") and pin == "D":
             found.append(("latch", inst, inverted))
+        elif name.startswith("sg13g2_and2_") and pin == "A" and gated_by_test_mode(block, inst) and depth < 16:
+            # The gate in front of each scan_out pad, which holds the pad low in function
+            found += scan_successors(block, inst.findITerm("X").getNet(), chain, inverted, depth + 1)
         elif pin == "A" and depth < 16:
             output = repeater_output(master)
             net_out = inst.findITerm(output).getNet() if output else None
