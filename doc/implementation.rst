@@ -337,8 +337,8 @@ max delay 8.51 ns from rst_n, hold     asynchronous assertion, released through
 cut                                    synchronisers
 max delay 8.51 ns from scan_en, hold   held low in functional operation; shift mode times
 cut                                    it high
-max delay 8.51 ns to irq, lock,        levels read without a clock; scan outputs carry
-scan_out                               nothing in functional mode
+max delay 8.51 ns to irq, lock,        levels read without a clock; scan outputs are
+scan_out                               held low by test_mode in functional mode
 adc_clk to clk_core and back:          Gray pointers and qualified FIFO words; read pointer
 max delay 8.51 ns, hold cut            and the ADC reset release through synchronisers
 spi_sclk to clk_core and back:         request and acknowledge toggles through synchronisers
@@ -385,7 +385,18 @@ length by location:
   reset synchroniser's first stage at the end of chain 7, and failed the
   sign-off's crossing check (run record release-2); the earlier rule kept
   only cells that sample another tree off chain ends, and a reset
-  synchroniser's first stage samples a constant.
+  synchroniser's first stage samples a constant;
+* each chain's last cell reaches its ``scan_out`` pad through an AND gate
+  (``sg13g2_and2_1``, placed at that cell) whose other input is test_mode,
+  so that the scan outputs stay low in functional operation, as the RTL's
+  tie holds them, and follow the chains in test. The last cells are
+  functional registers: in release-2 the scan_out pads, driven straight
+  from them, drew 1.73 mW of the 59.27 mW workload power at the slow
+  corner, 1.14 mW of it on scan_out[5] (run record release-2). The chain
+  trace of ``scripts/check_floorplan.py`` passes such a gate only when its
+  other input comes from test_mode's pad, through buffers or an even number
+  of inverters; with one gate's input moved to scan_en's pad on a copy of
+  trial-8's placed database, the trace failed for that chain.
 
 Run ``global_place-6e2539b4`` gave chains of 847 and 848 cells (6,782 scan cells)
 with 3 lockup latches, and the scan flush passes on it. Within a tree the cells
@@ -607,8 +618,9 @@ estimates had promised margin. ``flow/global_route_repair.tcl`` therefore
 repairs once more after global route, against the global routes themselves
 (``estimate_parasitics -global_routing``): slew, capacitance and fanout,
 setup with 0.3 ns of margin, and hold at both corners without the divided
-clock's false misses, each followed by an incremental route of the changed
-nets. Antenna repair follows, in the same hook: run in the stock step ahead
+clock's false misses; the changed nets are routed incrementally after the
+slew repair and the whole chip again after the hold repair (see Detailed
+route and finishing). Antenna repair follows, in the same hook: run in the stock step ahead
 of it, it left the resizer with inconsistent parasitics (EST-0104), so the
 stock step's own repair is off (``SKIP_ANTENNA_REPAIR``).
 
@@ -813,15 +825,22 @@ upper layers (``flow/global_route.tcl``): along the banks' pin edges the
 grid's Metal5 straps leave two or three tracks a gcell, and release-2's first
 attempt stopped because the reroute after the split left one such gcell at
 bank 2 overflowed; trial-7's stage then failed the same way in the repair's
-own reroute. With 0.10, trial-7's stage still stopped: the repair's last
-incremental reroute, which runs no overflow iterations over the nets it
-does not touch, left five gcells of overflow at bank 0's corner by the
-spine, and the parasitic estimate after the antenna repair refused the
-congested routes (EST-0005). A count of the congested guides inside the
-session reads 0 there, since the router marks them in the database only
-when it writes it, so it cannot serve as the test for a full reroute. This
-overflow is open (run record release-2). The session also gives every input pad slower than 1.0 ns at the
-slow corner a buffer in the nearest core row, as the ECO does on the routed
+own reroute. With 0.10, trial-7's stage still stopped, three times: the
+repair's last incremental reroute, which runs no overflow iterations over
+the nets it does not touch, left five to seven gcells of overflow at the
+banks' corners by the spine, and the parasitic estimate after the antenna
+repair refused the congested routes (EST-0005). A count of the congested
+guides inside the session reads 0 there, since the router marks them in the
+database only when it writes it, so it cannot decide whether to route again.
+Both sessions therefore route the whole chip again after their edits, with
+the stage's 30 congestion iterations and without ``-allow_congestion``, so
+that overflow left at the end stops the step at once; the repair's first
+reroute, after the slew and capacitance repair, stays incremental, since
+setup repair follows it on the same routes. Each full route takes about
+2.5 minutes. In trial-7's fourth run every route of the stage ended with 0
+overflow (after the repair, in the shift-hold session and after the split)
+and its database held no congested guide. The session also gives every
+input pad slower than 1.0 ns at the slow corner a buffer in the nearest core row, as the ECO does on the routed
 chip, before its antenna repair: a pad's output pin has no antenna diffusion
 area in the kit's LEF, so a long pad net can only be protected by diodes at
 its gates, and release-2's session put 256 diodes on test_mode's 4 mm net,

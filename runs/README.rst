@@ -379,3 +379,23 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - -
      - release-2
+   * - trial-7 (fourth run)
+     - 474d222
+     - the global route again from trial-7's tree stage at 8 threads, with the repair and split sessions routing the whole chip after their edits: 0 overflow after the repair, in the shift-hold session and after the split (133 nets split, test_mode's pad buffered), no congested guide in the database
+     - +0.109 (after the repair)
+     - -
+     - +0.101 shift, fast (global routes)
+     - 0
+     - -
+     - -
+     - release-2
+   * - trial-8
+     - 4b2ae2e
+     - synthesis to global placement at 4 threads with an AND gate with test_mode in front of each scan_out pad: chains of 831 cells, scan flush passes; the chain trace fails on a copy with one gate's input moved to scan_en
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3 lockup latches, 8 scan_out gates
+     - release-2
