@@ -146,7 +146,10 @@ foreach name $clock_pins {
 }
 
 # Pad outputs with a slow edge, and long nets, each split by a buffer halfway
-# to its far loads (flow/split_long_nets.tcl)
+# to its far loads (flow/split_long_nets.tcl). A net that a split leaves long
+# on the driver's side is listed again by the next round's measure, which
+# reads the extraction of the routes that this round makes; a round with an
+# empty list only repairs and routes what the resizer changes.
 source $::env(FLOW_SCRIPTS)/split_long_nets.tcl
 set pad_pins [split [string trim [read [open $::env(ECO_PAD_PINS)]]] \n]
 foreach name $pad_pins {

@@ -137,10 +137,15 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
 	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl), in one confined round: it
+# ECO on the routed database (flow/eco.tcl), in two confined rounds: each
 # extracts the chip in a session of its own, then repairs it at three corners
-# and routes only the nets that it changes; no old cell moves. The stage reads
-# the route stage's copy, so a rerun starts again from the routed database.
+# and routes only the nets that it changes; no old cell moves. The second
+# round judges the first one's splits on their own extraction: in release-2's
+# third attempt one read-data register still drove 340.8 fF at sign-off's
+# slow corner (limit 300 fF) after the first round had split its net, since
+# the split buffer stood 308 um away and the repair had judged the new nets
+# on placement estimates. The stage reads the route stage's copy, so a rerun
+# starts again from the routed database.
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
@@ -165,6 +170,8 @@ endef
 
 $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(ORFS_RESULTS)/5_route.odb,1)
+	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco1.odb
+	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
 
