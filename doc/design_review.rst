@@ -148,8 +148,9 @@ verification plan).
        estimate and 150 ps at sign-off, and the ECO's clock-pin count is
        reported against release-1's 7.
      - run tree-1 (no register clock pin above 0.12 ns at the typical
-       corner, worst 0.079 ns); run release-2 (the ECO listed no clock pin,
-       against release-1's 7; worst clock-pin slew 72.5 ps at sign-off)
+       corner, worst 0.079 ns); run release-2 (in its second and third
+       attempts the ECO listed no clock pin, against release-1's 7; worst
+       clock-pin slew 72.5 and 77.6 ps at sign-off)
    * - 16
      - Trees judged with both corners loaded see false hold misses of up to
        1.66 ns from clk_core into out_clk_int, so the hold-cell count mixes
@@ -161,8 +162,10 @@ verification plan).
        after the tree holds them out from the start, and a fast-corner
        session repairs them (``flow/out_clk_hold.tcl``).
      - run tree-1 (+0.170 ns after that repair; delay cells 1,891 against
-       2,026); run release-2 (+0.203 ns after that repair, functional hold
-       +0.058 ns at sign-off; shift-mode hold missed, see the run record)
+       2,026); run release-2 (third attempt: +0.217 ns after that repair;
+       hold at sign-off's fast corner +0.061 ns in both modes, after the
+       shift-mode repair was made again on the global routes; the second
+       attempt had missed shift-mode hold by 0.060 ns)
    * - 17
      - A fix of the long nets changes the routes, so release-1's extraction
        cannot judge it, and a net that the estimate reads 20 % low at
@@ -173,8 +176,10 @@ verification plan).
        extraction lists at most 50 drivers above 240 fF or 1.9 ns; the run
        time is judged by the ECO's share of the flow within one run.
      - run closure-3 (cause and screening; trial-2 listed 59 drivers on
-       its extraction, trial-5 45); run release-2 (51 drivers in its one
-       round, 26 of the flow's 127 minutes)
+       its extraction, trial-5 45); run release-2 (51 drivers in the second
+       attempt's round and 85 in the third's, whose split session routes
+       the whole chip again after the split; the third attempt's round left
+       one register at 340.8 fF, and the ECO now runs a second round; open)
    * - 18
      - The core sized from the netlist times a fixed 1.20 and stepped by
        30.24 um (about 1.6 points) returns the same 2,056 um core whatever
@@ -185,7 +190,8 @@ verification plan).
        by sites (about 0.2 points); the final floorplan check holds 53.0
        +/- 0.5 %.
      - run outline-1 (placement and global route); run release-2 (final
-       floorplan check: 53.05 %)
+       floorplan check: 53.05 % in the second attempt, 52.98 % in the
+       third)
    * - 19
      - A total-power acceptance of "below 71.7 mW by the clock's saving less
        any rise elsewhere" holds for any result.
@@ -193,4 +199,6 @@ verification plan).
      - Total power at most 71.7 mW less the clock's saving plus 0.5 mW, and
        every group's change explained.
      - run tree-1 (at the tree stage every other group fell); run release-2
-       (59.27 mW against 58.63 mW: the scan_out pads rose by 1.25 mW, open)
+       (second attempt: 59.27 mW against 58.63 mW, the scan_out pads rose by
+       1.25 mW; third attempt, with the scan_out pads held low by test_mode
+       in function: 57.48 mW against 58.60 mW, met)

@@ -815,10 +815,15 @@ and 7. A session after the global-route stage (``flow/global_route_split.tcl``)
 routes the repaired chip again, splits every net still above 192 fF or
 1.52 ns on the calibrated estimate as the ECO would, and repairs antennas on
 the new nets; on trial-5's detailed route the ECO then listed 45 (run record
-closure-3). The stage now runs one confined round in place of the three
-above. In release-2, the first full run of that flow, the round listed 51
-drivers, repaired them in 26 minutes, and no register clock pin reached the
-ECO's trigger (run record release-2).
+closure-3). The stage runs confined rounds in place of the three above. In
+release-2, the first full run of that flow, one round listed 51 drivers in
+the second attempt and 85 in the third, and no register clock pin reached
+the ECO's trigger. In the third attempt one register that the round had
+split still drove 340.8 fF at sign-off's slow corner, against its 300 fF:
+the split buffer stood 308 um away, and the round judges the nets it makes
+on placement estimates. The stage therefore runs a second confined round on
+the first one's result, which measures those nets on their own extraction
+(run record release-2).
 
 Metal5 keeps 10 % of its tracks at global route, not 15 % as the other
 upper layers (``flow/global_route.tcl``): along the banks' pin edges the

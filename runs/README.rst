@@ -349,7 +349,7 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations, after four antenna passes
      - 3,805,255 um of wire
      - closure-3
-   * - release-2
+   * - release-2 (second attempt)
      - e9875fe, c91d8bd
      - the release run of release 1.1 from a clean clone: stopped at the detailed route (congested guides after the split session's reroute), fixed and resumed; one confined ECO round of 51 drivers; sign-off FAIL on three items (scan lockup latch and chain end after synchroniser first stages, slew at 256 antenna diodes on test_mode's net, shift-mode hold at the fast corner); clock power 12.13 mW, total 59.27 mW
      - +0.665
@@ -358,6 +358,16 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (split session)
      - 0 router violations, DRC and LVS pass
      - 1,001,563 um2 of cells, utilization 53.05 %
+     - release-2
+   * - release-2 (third attempt)
+     - 4b2ae2e
+     - resumed from global placement with the fixes: one confined ECO round of 85 drivers; SIGNOFF OPEN, 27 passed, with the two pending rows and, under the MISO row's capacitance items, bank 2's read_data[36] register at 340.8 fF against 300 fF, so not released; clock power 12.09 mW, total 57.48 mW (acceptance 58.60 mW met)
+     - +0.496
+     - 0.000
+     - +0.061 fast (func and shift)
+     - 0 (every route of the stage)
+     - 0 router violations, DRC and LVS pass
+     - 998,510 um2 of cells, utilization 52.98 %
      - release-2
    * - trial-6
      - e9803af

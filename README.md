@@ -134,38 +134,41 @@ to the extraction and the repair held to the ECO's bars, trial-2's detailed
 route left 59 drivers for the ECO, against release-1's 229; with the long
 nets that the repair leaves split in a session of their own after the global
 route (branch `closure-flow-3`), trial-5's left 45, which meets the aim. The
-flow now runs that session and one confined ECO round. In its first full
-run, release-2, the round listed 51 drivers, one above the aim, and the
-repair's buffers and delay cells came to 107,501 um2, more than release-1's
-105,740 um2 (95,385 um2 without its tree's dummy loads), since the repair at
-global route, held to the ECO's bars with 40 % in reserve, places the
-buffers that the ECO rounds placed before. The flow to the final database
-took 2 h 7 min at 12 threads, the ECO round 26 minutes of it, against
-release-1's 5 h 4 min and 171 minutes (run record release-2).
+flow runs that session and a confined ECO. In the release run, release-2,
+the round listed 51 drivers in its second attempt, one above the aim, and
+85 in its third, whose split session routes the whole chip again after the
+split; the third attempt's round left one register at 340.8 fF against its
+300 fF, so the ECO stage now runs a second confined round on the first
+one's extraction. The repair's buffers and delay cells came to 106,175 um2
+in the third attempt, more than release-1's 105,740 um2 (95,385 um2 without
+its tree's dummy loads), since the repair at global route, held to the
+ECO's bars with 40 % in reserve, places the buffers that the ECO rounds
+placed before. The flow to the final database took 2 h 13 min at 12
+threads, the ECO round 33 minutes of it, against release-1's 5 h 4 min and
+171 minutes (run record release-2).
 
 Release 1.1, on the same RTL, is built by a flow changed since release 1.0:
 the clock tree is built for its loads (run record tree-1), the repair at
 global route uses the calibrated layer capacitance and the long nets it
-leaves are split before the detailed route, with one confined ECO round
-(closure-3), and the core is sized from a full run's final cell area in
-steps of about 0.2 points of utilization (`scripts/core_side.py`,
+leaves are split before the detailed route, with a confined ECO
+(closure-3), the core is sized from a full run's final cell area in steps
+of about 0.2 points of utilization (`scripts/core_side.py`,
 `flow/cell_area.toml`: core 2,037.60 x 2,037.42 um, die 2,800 um, against
-release-1's 2,056.32 um and 2,819 um). Its release run, release-2, from a
-clean clone with an empty build folder, reached sign-off with the clock
-network at 12.13 mW (release-1: 25.70), the workload at 59.27 mW (71.71),
-setup +0.665 ns, functional hold +0.058 ns, clock-pin slew 72.5 ps and
-utilization 53.05 %, but ended SIGNOFF FAIL on three items: two scan links
-that made a lockup latch and a scan_out pad second loads of synchroniser
-first stages, the slew at 256 antenna diodes that the split session put on
-test_mode's net, and shift-mode hold at the fast corner (-0.060 ns on 11
-endpoints). The total power misses its acceptance (at most 58.63 mW with
-this clock saving) by 0.64 mW, because two scan_out pads follow registers
-that toggle with the data in this placement. The flow has been changed for
-all three (run record release-2), but trial-7, which took those changes to
-the global route, stopped there on overflow that the repair's incremental
-reroutes leave at the banks' corners, so the release run is resumed from
-its stamps once that is fixed. The figures above
-remain release-1's until then.
+release-1's 2,056.32 um and 2,819 um), and the scan_out pads are held low
+by test_mode in function. Its release run, release-2, from a clean clone
+with an empty build folder, has had three attempts. The second ended
+SIGNOFF FAIL on three items (two scan links after synchroniser first
+stages, slew at 256 antenna diodes on test_mode's net, shift-mode hold),
+each fixed in the flow. The third ended SIGNOFF OPEN, every check passing
+but the two that pending rows keep open, with these figures: the clock network at 12.09 mW (release-1:
+25.70), the workload at 57.48 mW (71.71; acceptance at most 58.60 mW with
+this clock saving), setup +0.496 ns, hold +0.061 ns at the fast corner in
+both modes, clock-pin slew 77.6 ps and utilization 52.98 %. But under the
+capacitance items that the MISO row keeps open it also has bank 2's
+`read_data[36]` register driving 340.8 fF at the slow corner against
+300 fF, which no row explains, so it is not released; the run is resumed
+from its route stage with the ECO's second round. The figures above remain
+release-1's until a release-2 attempt passes.
 
 ## What is closed and what is open
 
@@ -173,7 +176,7 @@ Closed: the specification and the bit-exact model, the RTL of every unit and
 its benches, the top-level bench with the throughput and latency figures,
 coverage and mutants in CI, constraints for both modes, the floorplan, pad
 ring, power grid, scan, placement, clock tree, repair after global route,
-routing, the ECO (three rounds in release-1, one confined round in the flow since), the seal ring and fill, and `make handoff` (GDS,
+routing, the ECO (three rounds in release-1, confined rounds in the flow since), the seal ring and fill, and `make handoff` (GDS,
 LEF, Liberty for slow, typical and fast each in a session of its own, netlist,
 SPEF per corner, SDC per mode). `make signoff` rebuilds every stage and runs
 the sign-off command, the floorplan check and the scan flush on the final
@@ -206,14 +209,14 @@ Open, each with its figure in `signoff/pending`:
   release-1) stands in.
 
 Open for release 1.1, from its release run so far (run record release-2):
-the three sign-off failures of that run, fixed in the flow and not yet
-shown in a run to sign-off; the global route's overflow after the repair's
-incremental reroutes, which stopped trial-7 with those fixes in its own
-step; bank 6's A_CLK 0.218 ns before its D4
-registers' mean at the slow corner (specification: within 0.2 ns); the
-total power, 0.64 mW above its acceptance; one confined ECO round of 51
-drivers against the aim of 50; and the repair's buffers and delay cells,
-not below release-1's.
+the third attempt's capacitance miss at bank 2's `read_data[36]` register,
+which the ECO's second round is to repair (not yet shown in a run); the
+ECO's aim of one confined round of at most 50 drivers (best 45 in trial-5;
+51 and 85 in release-2's second and third attempts); the repair's buffers
+and delay cells, not below release-1's. Bank 6's A_CLK, 0.218 ns before
+its D4 registers' mean at the slow corner in the second attempt, is 0.121 ns
+before it in the third, and every bank is within the specification's 0.2 ns
+at both corners there.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
