@@ -166,9 +166,11 @@ this clock saving), setup +0.496 ns, hold +0.061 ns at the fast corner in
 both modes, clock-pin slew 77.6 ps and utilization 52.98 %. But under the
 capacitance items that the MISO row keeps open it also has bank 2's
 `read_data[36]` register driving 340.8 fF at the slow corner against
-300 fF, which no row explains, so it is not released; the run is resumed
-from its route stage with the ECO's second round. The figures above remain
-release-1's until a release-2 attempt passes.
+300 fF, which no row explains, so it is not released. The run was resumed
+a fourth time from its route stage with the ECO's second round, which
+repaired that register: the sign-off's capacitance items hold the MISO pad
+alone (its other checks had not ended when this was written). The figures
+above remain release-1's until a release-2 attempt passes.
 
 ## What is closed and what is open
 
