@@ -369,6 +369,16 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 router violations, DRC and LVS pass
      - 998,510 um2 of cells, utilization 52.98 %
      - release-2
+   * - release-2 (fourth attempt)
+     - 86a5d1f
+     - resumed from the ECO stage with its second confined round (11 drivers, bank 2's read_data[36] among them); the sign-off's capacitance items hold the MISO pad alone; the rest of the sign-off had not ended when this row was written
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-2
    * - trial-6
      - e9803af
      - release-2's fixes from synthesis to the tree stage at 8 threads: the scan stitch leaves no synchroniser first stage before another tree or at a chain end; a 0.25 ns shift-mode hold margin at the tree stage inserted 6,550 delay cells (398 at 0.1 ns), so it was dropped and the run stopped in the global route

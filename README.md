@@ -211,8 +211,8 @@ Open, each with its figure in `signoff/pending`:
   release-1) stands in.
 
 Open for release 1.1, from its release run so far (run record release-2):
-the third attempt's capacitance miss at bank 2's `read_data[36]` register,
-which the ECO's second round is to repair (not yet shown in a run); the
+the sign-off of the fourth attempt, whose ECO's second round repaired the
+third attempt's capacitance miss at bank 2's `read_data[36]` register; the
 ECO's aim of one confined round of at most 50 drivers (best 45 in trial-5;
 51 and 85 in release-2's second and third attempts); the repair's buffers
 and delay cells, not below release-1's. Bank 6's A_CLK, 0.218 ns before
