@@ -146,7 +146,9 @@ pad row between corners      2,160 um a side, 19 pads of 80 um (1,520 um)
 ===========================  =================================================
 
 Release 1.0's outline was a 2,056.32 um core on a 2,819 um die (run record
-outline-1).
+outline-1). On this outline release 1.1's final database (run release-2)
+reads 52.98 % (998,677 um2 of cells and 1,200,819 um2 of banks on
+4,151,447 um2), inside 53.0 +/- 0.5 %.
 
 Keep-out
 ~~~~~~~~
@@ -564,6 +566,34 @@ the routed bank offsets are the ones that count, since release-1's banks 4
 and 6 read +0.021 and +0.026 ns here and +0.230 and +0.211 ns on the final
 extraction.
 
+On the final databases, by ``scripts/cell_area.py`` and the sign-off's
+figures at the slow corner with the workload, release 1.0 (run release-1)
+against release 1.1 (run release-2, fourth attempt):
+
+===========================================  ======================  ======================
+figure                                       release-1               release-2
+===========================================  ======================  ======================
+tree buffers by master                       1,635 sg13g2_buf_16,    55 sg13g2_buf_16,
+                                             7 sg13g2_buf_8,         532 sg13g2_buf_8,
+                                             29 sg13g2_inv_1         1,101 sg13g2_buf_4,
+                                                                     29 sg13g2_inv_1
+tree buffers, area                           74,487 um2              31,182 um2
+dummy loads                                  659 (10,355 um2)        none
+ECO clock-pin buffers                        7                       none
+hold delay cells (sg13g2_dlygate4sd3_1)      2,273 (37,117 um2)      2,052 (33,508 um2)
+clock-network power                          25.70 mW                12.08 mW
+worst clock-pin slew (sign-off)              112.5 ps                77.6 ps
+clk_core mean latency, slow                  2.883 ns                3.138 ns
+bank A_CLK minus D4 mean, slow               -0.082 to +0.230 ns     -0.126 to +0.042 ns
+===========================================  ======================  ======================
+
+The routed tree keeps the masters that the tree stage chose. Release-2's
+tree was built on its own placement in the smaller core, so it has four
+``sg13g2_buf_16`` and ten ``sg13g2_buf_8`` more than the trial
+``cts-37aafa50``; the 29 ``sg13g2_inv_1`` on the clock nets are the same in
+both releases. No register clock pin reached the ECO's trigger of 120 ps at the
+typical corner in either of release-2's ECO rounds.
+
 Global route
 ------------
 
@@ -825,6 +855,33 @@ on placement estimates. The stage therefore runs a second confined round on
 the first one's result, which measures those nets on their own extraction
 (run record release-2).
 
+In release-2's fourth attempt, which is release 1.1, the two confined rounds
+ran as follows (the first round made the third attempt's database again,
+bit for bit):
+
+=============  ========  ===============================================
+round          time      result
+=============  ========  ===============================================
+1 (confined)   31 min    85 long nets, no clock pin or pad output;
+                         85 split buffers, 1 hold cell; 218 nets rerouted
+2 (confined)   15 min    11 long nets; 11 split buffers, 1 buffer;
+                         24 nets rerouted
+=============  ========  ===============================================
+
+The stage took 46 of the flow's 146 minutes (31 %), against release-1's 171
+of 304 (56 %). The aim of one confined round of at most 50 drivers is
+missed: the best figure is trial-5's 45, and release-2 listed 51, 85 and 85
+in its second, third and fourth attempts. The second round's 11 nets had
+20.1 mm of wire between them (1.2 to 2.3 mm each) after the first round,
+which had made two of them by a split and routed eight again. After the second round's split and reroute, they and the nets it
+added have 9.0 mm, so their earlier routes ran far longer than their loads
+needed; why the detailed route and the first round took those paths was not
+traced. The first round judges the nets it makes on placement estimates,
+and the second round measures them. The repair's buffers and delay cells
+came to 106,342 um2, above release-1's 105,740 um2 (95,385 um2 without its
+dummy loads), since the repair at global route, with its 40 % reserve,
+places buffers that extraction would partly not have asked for.
+
 Metal5 keeps 10 % of its tracks at global route, not 15 % as the other
 upper layers (``flow/global_route.tcl``): along the banks' pin edges the
 grid's Metal5 straps leave two or three tracks a gcell, and release-2's first
@@ -925,6 +982,11 @@ that database with chain 3 cut at the scan input of its 400th cell fails: the
 trace stops after 399 cells, scan_out[3] is unknown from the first shift, and
 the script ends with "SCAN FLUSH FAIL: the chain trace does not pass". On
 ``global_place.odb`` of route-2 it passes in zero delay in 56 s.
+
+On release-2's final database (fourth attempt) the trace finds 8 chains of
+831 cells through the scan_out gates, and all eight shift in 831 cycles with
+the delays of 8,902 cells and 5,524 wires at the typical corner; the scan
+flush took 11 minutes 37 s in ``make signoff``.
 
 ``flow/report_clocks.tcl`` (``make flow-clocks STAGE=... CORNER=...``, one
 corner a session, with an optional SPEF) reports every clock's insertion delay
