@@ -268,7 +268,7 @@ The figures come from ``signoff run signoff/duckweed_chip.toml --only
 design,bench`` and ``--only coverage,mutants`` on the RTL with
 ``N_LANES = 1``. The coverage and mutant figures are those of run
 function-2, the first with the cases ``drift_fine`` and ``startup_aligned``;
-signoff-8 gave the same. The gate-level runs are described in the section
+signoff-8, release-1 and release-2 gave the same. The gate-level runs are described in the section
 Gate-level runs and the analog pads.
 
 ===================  ===========  ==========================================
@@ -286,7 +286,7 @@ control mutants      20 of 20     mutants, drawn in control logic
 For the cases ``workload`` to ``channel_phase`` the picks, held delays and
 combined values ``z`` of every block equal those of the case's
 ``blocks.json``. Three mutants survived the mutant run of function-2, and
-signoff-8 and rebuild-1 list the same three:
+signoff-8, rebuild-1, release-1 and release-2 list the same three:
 
 * the dechirp's operand register loading in every cycle, which reloads the
   same job, and the detector's clock gate enabled by every ``block_done``,
@@ -693,27 +693,30 @@ cells were skipped.
 Results
 ~~~~~~~
 
-The netlist is the final netlist of the release run, release-1
-(``6_final.odb``, commit ``5672665``), written as the hand-off netlist view
-without supply pins, and the run is the one of ``make signoff`` in release-1
-(run record release-1). Its database is the same as rebuild-2's, on which
-signoff-10 gave the same results. The RTL figures are those of the development run. Times are
-wall-clock times on one core. Compilation took 0.2 s for the RTL and 10.7 s for the netlist, with
-its copy.
+The netlist is the final netlist of release 1.1's run, release-2 (fourth
+attempt, ``6_final.odb``, commit ``86a5d1f``), written as the hand-off
+netlist view without supply pins, and the run is the one of ``make signoff``
+in that run (run record release-2). The RTL figures are those of the
+development run. Times are wall-clock times on one core. Compilation took
+0.2 s for the RTL and 9.4 s for the netlist, with its copy.
 
 =========================  =======  ==================================  ==========
 design                     result   first cycle known                   time
 =========================  =======  ==================================  ==========
 RTL, functional            pass     every output from reset cycle 1     0.2 s
 RTL, shift                 pass     every sample                        0.4 s
-netlist, functional        pass     every output from reset cycle 1     see below
-netlist, shift             pass     chains 0 to 7: 827, 623, 691, 793,  134.1 s
-                                    372, 828, 824, 828
+netlist, functional        pass     every output from reset cycle 1     6.6 s
+netlist, shift             pass     chains 0 to 7: 827, 588, 823, 782,  75.3 s
+                                    338, 828, 488, 828
 =========================  =======  ==================================  ==========
 
-``make fourstate-rtl`` took 0.7 s in all, and the netlist run in release-1
-112 s in all, of which 93 s for the shift run. The first cycles equal those of the development netlist of
-rebuild-2's third ECO round.
+``make fourstate-rtl`` took 0.7 s in all, and the netlist run in release-2
+91 s in all. The first known cycles of the shift run differ from release
+1.0's (827, 623, 691, 793, 372, 828, 824, 828), since the chains were
+stitched again on release-2's placement; each chain still has 831 cells,
+and a chain's ``scan_out`` becomes known once every flip-flop without a
+reset in it has shifted its unknown bit out, which depends on where those
+flip-flops stand in the chain.
 In reset the cycles count from the fall of ``rst_n``, so every functional
 output is known from the first cycle of the reset on.
 
