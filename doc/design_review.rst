@@ -148,9 +148,10 @@ verification plan).
        estimate and 150 ps at sign-off, and the ECO's clock-pin count is
        reported against release-1's 7.
      - run tree-1 (no register clock pin above 0.12 ns at the typical
-       corner, worst 0.079 ns); run release-2 (in its second and third
+       corner, worst 0.079 ns); run release-2 (in its second to fourth
        attempts the ECO listed no clock pin, against release-1's 7; worst
-       clock-pin slew 72.5 and 77.6 ps at sign-off)
+       clock-pin slew 72.5 ps in the second and 77.6 ps in release 1.1's
+       fourth attempt at sign-off)
    * - 16
      - Trees judged with both corners loaded see false hold misses of up to
        1.66 ns from clk_core into out_clk_int, so the hold-cell count mixes
@@ -162,10 +163,12 @@ verification plan).
        after the tree holds them out from the start, and a fast-corner
        session repairs them (``flow/out_clk_hold.tcl``).
      - run tree-1 (+0.170 ns after that repair; delay cells 1,891 against
-       2,026); run release-2 (third attempt: +0.217 ns after that repair;
-       hold at sign-off's fast corner +0.061 ns in both modes, after the
-       shift-mode repair was made again on the global routes; the second
-       attempt had missed shift-mode hold by 0.060 ns)
+       2,026); run release-2 (third attempt, whose tree release 1.1's fourth
+       attempt kept: +0.217 ns after that repair; hold at sign-off's fast
+       corner +0.061 ns in both modes in the third and fourth attempts,
+       after the shift-mode repair was made again on the global routes; the
+       second attempt had missed shift-mode hold by 0.060 ns; 2,052 delay
+       cells against release-1's 2,273)
    * - 17
      - A fix of the long nets changes the routes, so release-1's extraction
        cannot judge it, and a net that the estimate reads 20 % low at
@@ -179,7 +182,11 @@ verification plan).
        its extraction, trial-5 45); run release-2 (51 drivers in the second
        attempt's round and 85 in the third's, whose split session routes
        the whole chip again after the split; the third attempt's round left
-       one register at 340.8 fF, and the ECO now runs a second round; open)
+       one register at 340.8 fF, and the ECO now runs a second confined
+       round, which listed 11 in release 1.1's fourth attempt; the aim of
+       one round of at most 50 is missed, best 45 in trial-5; the ECO
+       stage took 46 of the flow's 146 minutes against release-1's 171 of
+       304)
    * - 18
      - The core sized from the netlist times a fixed 1.20 and stepped by
        30.24 um (about 1.6 points) returns the same 2,056 um core whatever
@@ -191,7 +198,7 @@ verification plan).
        +/- 0.5 %.
      - run outline-1 (placement and global route); run release-2 (final
        floorplan check: 53.05 % in the second attempt, 52.98 % in the
-       third)
+       third and in release 1.1's fourth)
    * - 19
      - A total-power acceptance of "below 71.7 mW by the clock's saving less
        any rise elsewhere" holds for any result.
@@ -201,4 +208,6 @@ verification plan).
      - run tree-1 (at the tree stage every other group fell); run release-2
        (second attempt: 59.27 mW against 58.63 mW, the scan_out pads rose by
        1.25 mW; third attempt, with the scan_out pads held low by test_mode
-       in function: 57.48 mW against 58.60 mW, met)
+       in function: 57.48 mW against 58.60 mW, met; release 1.1's fourth
+       attempt: 57.47 mW against 58.59 mW, met, every group's change in
+       the run record)

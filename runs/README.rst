@@ -371,13 +371,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - release-2
    * - release-2 (fourth attempt)
      - 86a5d1f
-     - resumed from the ECO stage with its second confined round (11 drivers, bank 2's read_data[36] among them); the sign-off's capacitance items hold the MISO pad alone; the rest of the sign-off had not ended when this row was written
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - release 1.1: resumed from the ECO stage with its second confined round (85 and 11 drivers, bank 2's read_data[36] among the 11); SIGNOFF OPEN, 27 passed, open only the two pending rows (MISO pad load, tool: row); own checks pass, make handoff built all 12 views; clock power 12.08 mW, total 57.47 mW (acceptance 58.59 mW met); flow 2 h 26 min, ECO 46 min of it
+     - +0.496
+     - 0.000
+     - +0.061 fast (func and shift)
+     - 0 (the third attempt's stage)
+     - 0 router violations, DRC and LVS pass
+     - 998,677 um2 of cells, utilization 52.98 %
      - release-2
    * - trial-6
      - e9803af
