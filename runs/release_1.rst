@@ -266,6 +266,166 @@ the time between the stop and the resumption are not counted.
 route and the three ECO rounds are 4 h 3 min of it, and two attempts to
 shorten them (closure-1 and closure-2) did not succeed.
 
+Release 1.0's targets and results
+---------------------------------
+
+The README's table of targets at release 1.0, with each figure's run as it
+stood then. Release 1.1's README replaces it with release-2's figures.
+Release 1.0's layout picture, drawn by ``make chip-image`` from release-1's
+final database, is ``runs/chip_release_1.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - bank read latency, every reading requester and bank
+     - fixed, at most 7 cycles
+     - 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes (2 cycles)
+     - ``make unit-bank_array``, commit f736f7b
+   * - worst read-path slack per bank, slow corner
+     - positive
+     - request to macro +4.493 ns (bank 4), A_CLK to D4 +0.624 ns (bank 6), D4 to X5 +4.013 ns (bank 7); table below
+     - release-1's extraction (``make bank-timing``), equal to signoff-10's
+   * - throughput
+     - at most 7.3 core cycles per complex sample
+     - 7.2996 (no overflow, every packet equal to the model)
+     - release-1 (bench)
+   * - single-channel search
+     - at most 1,880 cycles
+     - 1,293
+     - release-1 (bench)
+   * - line and branch coverage
+     - 90 %
+     - 99.19 % and 98.44 %
+     - signoff-8 (release-1: pass)
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30, 20 of 20
+     - signoff-8 (release-1: pass)
+   * - cells after synthesis
+     - about 31,000 (ceiling 62,000)
+     - 56,612, 52,925 without buffers (N_LANES = 1); sign-off's count of the same netlist 56,579
+     - route-2, release-1 (size)
+   * - standard-cell area, final
+     - -
+     - 1,042,164 um2 (release-1); 859,886 um2 without tree buffers (74,487), repair buffers (105,740) and antenna diodes (2,052) in eco-4, whose area is the same
+     - release-1, eco-4 (``scripts/cell_area.py``)
+   * - utilization (cells and banks over the core, keep-out included)
+     - 53 %
+     - 49.8 % at placement, 53.0 % final (1,042,164 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2)
+     - route-2, release-1 (``scripts/check_floorplan.py``)
+   * - core and die
+     - square; die area at most 7,952,400 um2
+     - core 2,056 um, die 2,819 um (7,946,761 um2); 53 % of the final cells and banks gives a core of 2,057 um and, with the same pad ring, a die of 2,820 um
+     - release-1 (goals)
+   * - setup, slow corner
+     - no negative slack
+     - func +0.394 ns, shift +4.513 ns
+     - release-1 (shift: signoff-8; release-1's slack check passes all 36 items)
+   * - hold, fast corner
+     - no negative slack
+     - func +0.053 ns, shift +0.053 ns; slow corner +0.158 ns in both
+     - release-1 (func), signoff-8
+   * - clocks: clock-pin slew, port skew
+     - 150 ps; 2 % / 300 ps
+     - all 19 items pass (release-1); worst clock slew 112.5 ps (signoff-8)
+     - release-1, signoff-8
+   * - slew and capacitance
+     - Liberty limits
+     - met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables
+     - release-1
+   * - crossings
+     - every crossing listed and of its scheme
+     - 6 of 6 pass
+     - release-1
+   * - power at the slow corner, workload run
+     - -
+     - 71.7 mW (release-1); internal 36.6, switching 35.0, leakage 0.09; clock network 25.7, pads 23.8 (signoff-8)
+     - release-1, signoff-8
+   * - IR drop per rail
+     - 3 %
+     - 0.636 % VDD (6.87 mV), 0.644 % VSS (6.95 mV); release-1 passes
+     - signoff-8, release-1
+   * - routing
+     - no overflow, no router violation
+     - 0 overflow at global route; 0 router and 0 antenna violations after the ECO; 3.68 m of signal wire
+     - release-1
+   * - DRC, LVS and antenna by the kit's decks
+     - clean
+     - DRC: no marker in the main, density and well decks (Activ 40.98 %, GatPoly 18.02 %, every window in range); the extra decks are left out as at a release, and pass with no marker in a run of their own on eco-5 (signoff-8); LVS 26 of 26; antenna pass
+     - release-1
+   * - scan chains
+     - 8, balanced within 1 %, shift on the final netlist
+     - 8 chains of 831 cells; all shift in 831 cycles on the final routed netlist with typical-corner delays (``scripts/scan_flush.sh``)
+     - release-1 (``make signoff``)
+   * - output bus, unequal board loads
+     - no negative slack
+     - out_clk at 10 pF and data at 1 pF: hold +7.443 ns fast, +6.640 ns slow; data at 10 pF: setup +7.151 ns slow (``flow/report_output_bus.tcl``)
+     - release-1's extraction (``make signoff``)
+   * - control outputs known after reset (four-state)
+     - 0 or 1
+     - every control output from reset cycle 1 on RTL and final netlist; scan outputs once the chains are loaded
+     - release-1 (``make signoff``), ``make test``
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, 26 checks passed and the lock check, not applicable in the clone's folder, passed in a run of its own: the MISO pad's load and one ``tool:`` row in ``signoff/pending``
+     - release-1 (as signoff-10, signoff-8, signoff-9, rebuild-1)
+
+Worst slack of each bank's read path at the slow corner, and hold at the
+macro's inputs at the fast corner, in ns, from release-1's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - request to macro
+     - A_CLK to D4
+     - D4 to X5
+     - hold at macro (fast)
+   * - 0
+     - +5.270
+     - +0.894
+     - +4.387
+     - +0.109
+   * - 1
+     - +5.733
+     - +1.004
+     - +4.364
+     - +0.138
+   * - 2
+     - +4.868
+     - +0.873
+     - +4.266
+     - +0.149
+   * - 3
+     - +5.509
+     - +0.873
+     - +4.016
+     - +0.137
+   * - 4
+     - +4.493
+     - +0.628
+     - +4.429
+     - +0.096
+   * - 5
+     - +5.688
+     - +0.820
+     - +4.181
+     - +0.088
+   * - 6
+     - +5.296
+     - +0.624
+     - +4.104
+     - +0.077
+   * - 7
+     - +5.426
+     - +1.022
+     - +4.013
+     - +0.059
+
 Not run
 -------
 

@@ -1,5 +1,5 @@
 signoff-2: whole sign-off run on route-2 before its ECO (stopped in DRC)
-======================================================================
+========================================================================
 
 Run: ``signoff run signoff/duckweed_chip.toml --record -j 12`` on
 ``6_final.odb`` and ``6_final.gds`` of route-2 before the ECO (flow of commit
