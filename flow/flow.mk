@@ -256,7 +256,7 @@ flow-clocks:
 
 # Clock cells, register clock-pin slews and power by group of a stage's
 # database, one corner, with the sign-off's workload activity and port loads:
-# make flow-clock-power STAGE=cts CORNER=slow|typ|fast [SPEF=...]
+# make flow-clock-power STAGE=cts CORNER=slow|typ|fast [SPEF=...] [GLOBAL_ROUTES=1]
 # The slew limit is the ECO's trigger at the typical corner and the sign-off's
 # 150 ps at the others.
 TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -269,6 +269,7 @@ flow-clock-power:
 	  CORNER_LIBS="$(if $(filter fast,$(CORNER)),$(FAST_LIBS),$(if $(filter typ,$(CORNER)),$(TYP_LIBS),$(SLOW_LIBS)))" \
 	  STAGE_DB=$(CHIP_DIR)/$(STAGE).odb SDC=$(abspath flow/sdc/func.sdc) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  ACTIVITY=$(abspath $(ACTIVITY)) PORTS_SDC=$(abspath $(PORTS_SDC)) $(if $(SPEF),SPEF=$(abspath $(SPEF))) \
+	  $(if $(GLOBAL_ROUTES),GLOBAL_ROUTES=$(GLOBAL_ROUTES)) \
 	  $(OPENROAD) -no_splash -exit -threads 2 flow/report_clock_power.tcl 2>&1 \
 	  | grep -v '^\[INFO\|^\[WARNING STA' | tee $(CHIP_DIR)/clock_power_$(STAGE)_$(CORNER).txt; \
 	  test $${PIPESTATUS[0]} -eq 0

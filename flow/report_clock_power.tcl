@@ -2,9 +2,10 @@
 # master, the slew at every register clock pin, and power by group with the
 # sign-off's workload activity.
 # Inputs (environment): STAGE_DB, SDC, CORNER_NAME, CORNER_LIBS, PLATFORM_DIR,
-# ACTIVITY (the sign-off's activity file), SLEW_LIMIT in ns; optional SPEF
-# (placement estimates otherwise) and PORTS_SDC, the sign-off's port loads and
-# drives, which set the pads' share of the power.
+# ACTIVITY (the sign-off's activity file), SLEW_LIMIT in ns; optional SPEF,
+# or GLOBAL_ROUTES=1 for the estimate on a global-routed database's routes
+# (placement estimates otherwise), and PORTS_SDC, the sign-off's port loads
+# and drives, which set the pads' share of the power.
 
 foreach name {STAGE_DB SDC CORNER_NAME CORNER_LIBS PLATFORM_DIR ACTIVITY SLEW_LIMIT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -29,6 +30,12 @@ if {[info exists ::env(PORTS_SDC)] && $::env(PORTS_SDC) ne ""} {
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics $::env(SPEF)
+} elseif {[info exists ::env(GLOBAL_ROUTES)] && $::env(GLOBAL_ROUTES) eq "1"} {
+  # The estimate that the global-route stage repairs against, with the
+  # layer capacitance fitted to the extraction
+  source [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
+  estimate_parasitics -global_routing
+  set parasitics "global routes, fitted layer capacitance"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -92,7 +92,7 @@ release-2, section "Fourth attempt", where every changed figure is explained):
 | clock-network power, slow corner, workload | at most 17.1 mW | 25.70 mW | 12.08 mW, met |
 | total power, slow corner, workload | at most 71.71 less the clock's saving plus 0.5 (58.59 mW) | 71.71 mW | 57.47 mW, met |
 | tree buffers | chosen by level from the loads | 1,635 sg13g2_buf_16, 7 sg13g2_buf_8, 29 sg13g2_inv_1; 659 dummy loads | 55 sg13g2_buf_16, 532 sg13g2_buf_8, 1,101 sg13g2_buf_4, 29 sg13g2_inv_1; no dummy load |
-| clock-pin slew | at most 150 ps at sign-off; 120 ps at the typical corner on the global routes, the ECO's trigger | 112.5 ps; 7 ECO clock-pin buffers | 77.6 ps at sign-off, met; on the global routes not measured, but the ECO's typical-corner measure on the routed extraction found no pin above 120 ps in either round, so no ECO clock-pin buffer |
+| clock-pin slew | at most 150 ps at sign-off; 120 ps at the typical corner on the global routes, the ECO's trigger | 112.5 ps; 7 ECO clock-pin buffers | 77.6 ps at sign-off; 80 ps at the typical corner on the global routes (measured after the release on the same database); no ECO clock-pin buffer; met |
 | each bank's A_CLK against its D4 registers' mean | within 0.2 ns, slow corner | banks 4 and 6 at 0.230 and 0.211 ns | -0.126 to +0.042 ns slow, -0.065 to +0.025 ns fast, met |
 | A_CLK to D4 slack, worst bank | not below release-1's +0.624 ns | +0.624 ns (bank 6) | +0.894 ns (bank 2), met |
 | hold delay cells | counted against release-1's | 2,273 | 2,052 |
