@@ -12,8 +12,10 @@ as one level.
 
 Release 1.1. Its layout, sign-off and hand-off views come from release
 1.1's run, release-2, whose fourth attempt ended at commit `86a5d1f`; the
-release commit differs from that commit only in documents, run records and
-the wording of a pending row. Release 1.1 has the same RTL as release 1.0
+release commit (its message begins "Release 1.1") differs from that commit
+only in documents, run records and the wording of a pending row, and the
+commit after it adds the global-route option of the clock-power report
+(`flow/report_clock_power.tcl`), which no stage reads. Release 1.1 has the same RTL as release 1.0
 and a flow changed for power, area and run time: the clock tree is built for
 its loads, the long nets are repaired before the detailed route, and the
 core is sized from a full run's final cell area. Release 1.0's figures
