@@ -6,7 +6,8 @@ reads that had only the requirements and the plan. A second read of the plan
 added four cases (rows 11 to 14). The plan for release 1.1, a recovery of
 power, area and run time on the same RTL, had a review of its own (rows 15
 to 19), and so had the plan for release 1.2, spare cells in the base layers
-and a metal-only change flow (rows 20 to 24). Each row gives the failing case, its
+and a metal-only change flow (rows 20 to 24), and the trial runs of that
+flow had one (rows 25 to 27). Each row gives the failing case, its
 severity, what was done, and the bench run or flow run that covers it. Bench
 runs are those of the top-level testbench (``+test=NAME``, see the
 verification plan).
@@ -271,3 +272,20 @@ verification plan).
        both modes at three corners before the sign-off.
      - the routing step on copies of release-2's final database (four test
        changes, no other net changed)
+   * - 25
+     - Two spare tie nets (``spare_28_low_2``, ``spare_45_low_2``) are routed
+       and joined but extract with partial parasitics, in OpenROAD's
+       extraction and the sign-off's, so the release run's parasitics check
+       would fail.
+     - high
+     - Cause: the router recorded first the tie cell's Metal2 run, which
+       starts at a junction of four sections and a Via1; the same shapes in
+       another path order extract whole. The final stage lists the partially
+       annotated nets, records their paths again with the first one last and
+       stops the flow if any net is still partial
+       (``flow/wire_order.tcl``); each tie cell is placed beside the gates
+       that it holds (mean tie-to-load distance after legalization 28.94 to
+       9.01 um).
+     - ties-1 (spares-5's routed and spares-2's final database: 2 nets
+       listed, 0 partial after; the check stops on the database as routed);
+       the release run's parasitics check

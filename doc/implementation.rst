@@ -538,6 +538,15 @@ feed were unconstrained in the sign-off's early check of a trial placement
 (constrained, func and shift). A fix that takes a flop ties its gate's
 enable high or to its own enable in metal.
 
+Each tie cell is placed in its group's rows right after the gate that holds
+its middle load, so that legalization keeps it among its gates. With the
+tie cells last in the group, as first built, the legalizer left one 26 um
+from its gates, and that net's Metal2 run was one of two tie nets that
+extracted in part (run record ties-1; the cause was the path order, see
+"Wire order" below). On release-2's global placement the mean distance from
+a tie cell to its loads after legalization fell from 28.94 um to 9.01 um,
+and the worst from 52.9 um to 39.3 um (ties-1).
+
 The supplies of every spare are connected before the gates and tie cells
 are set dont-touch, since every later ``global_connect`` skips dont-touch
 cells; the flops and clock gates stay free, because the tree builder stops
@@ -1029,6 +1038,28 @@ chip, before its antenna repair: a pad's output pin has no antenna diffusion
 area in the kit's LEF, so a long pad net can only be protected by diodes at
 its gates, and release-2's session put 256 diodes on test_mode's 4 mm net,
 whose far pins then exceeded their slew limit at sign-off.
+
+Wire order
+----------
+
+OpenROAD stores a routed net as a list of paths in the order in which the
+router wrote them. In spares-2's final database and spares-5's routed one,
+two spare tie nets extracted in part, in OpenROAD's extraction and the
+sign-off's alike: the first path recorded was the tie cell's Metal2 run,
+which starts at a junction of four Metal2 sections and a Via1 away from any
+pin, and the extraction left that run's lower end unjoined, though the
+shapes overlap. The same shapes recorded with that path last extract whole
+(run record ties-1). The final stage therefore runs ``flow/wire_order.tcl``
+on the routed database after the bond-pad nets, in three sessions, since
+``extract_parasitics`` drops the router's patches from the database that it
+reads: an extraction that lists the partially annotated nets, a session
+that records each listed net's paths again with the first one last (points,
+vias, patch rectangles and terminals; nothing added, moved or removed) and
+writes the database, and a second extraction that stops the flow if any net
+is still partial. The listed nets are kept in ``wire_order_listed.txt`` in
+the chip's build folder. On both trial databases the step listed the same 2
+nets and left none partial; only those 2 nets' DEF entries changed, each to
+the same set of routing statements.
 
 Metal-only changes
 ------------------

@@ -31,7 +31,7 @@ GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repa
   flow/shift_hold.tcl flow/global_route_split.tcl flow/split_long_nets.tcl
 ROUTE_INPUTS = flow/route.mk
 ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc
-FINAL_INPUTS = flow/bond_nets.tcl flow/fill.py
+FINAL_INPUTS = flow/bond_nets.tcl flow/wire_order.tcl flow/fill.py
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
 FLOORPLAN_ARGS = $$(cat $(CHIP_DIR)/floorplan.env)
@@ -188,10 +188,27 @@ KIT_KLAYOUT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -
 $(STAMPS)/final-%: | $(STAMPS)/eco-$(ECO_HASH)
 	cp $(CHIP_DIR)/eco.odb $(ORFS_RESULTS)/5_route.odb
 	eval $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/bond_nets.tcl) RUN_LOG_NAME_STEM=5_5_bond_nets
+	$(call wire_order,$(ORFS_RESULTS)/5_route.odb,$(CHIP_DIR))
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_final.sdc $(CHIP_DIR)/
 	$(call seal_and_fill,$(ORFS_RESULTS)/6_final.gds,$(CHIP_DIR),$(CHIP_DIR)/floorplan.env)
 	$(call restamp,final)
+
+# wire_order,DB,FOLDER: nets that OpenROAD's extraction annotates only in
+# part get their wires re-recorded in another path order, in place, and the
+# extraction is checked again (flow/wire_order.tcl); FOLDER/wire_order.txt
+# lists the nets, FOLDER/wire_order.log the three sessions
+WIRE_ORDER_RUN = PLATFORM_DIR=$(PLATFORM_DIR) TYP_LIB_FILES="$(TYP_LIB_FILES)" $(OPENROAD) -no_splash -exit \
+  -threads 4 flow/wire_order.tcl
+define wire_order
+	WIRE_ORDER_DB=$(1) WIRE_ORDER_NETS=$(2)/wire_order.txt WIRE_ORDER_STEP=list $(WIRE_ORDER_RUN) \
+	  > $(2)/wire_order.log 2>&1; status=$$?; grep '^wire_order' $(2)/wire_order.log; test $$status -eq 0
+	cp $(2)/wire_order.txt $(2)/wire_order_listed.txt
+	WIRE_ORDER_DB=$(1) WIRE_ORDER_NETS=$(2)/wire_order.txt WIRE_ORDER_STEP=reorder $(WIRE_ORDER_RUN) \
+	  >> $(2)/wire_order.log 2>&1; status=$$?; grep '^wire_order.*re-recorded\|left as' $(2)/wire_order.log; test $$status -eq 0
+	WIRE_ORDER_DB=$(1) WIRE_ORDER_NETS=$(2)/wire_order.txt WIRE_ORDER_STEP=check $(WIRE_ORDER_RUN) \
+	  >> $(2)/wire_order.log 2>&1; status=$$?; grep '^wire_order.*(check)\|FLW-010' $(2)/wire_order.log; test $$status -eq 0
+endef
 
 # seal_and_fill,GDS,FOLDER,FLOORPLAN_ENV: seal ring, the kit's metal fill,
 # then our own Activ, GatPoly and metal fill, into FOLDER/6_final.gds

@@ -45,6 +45,10 @@ proc spare_cells::read_mix {path} {
 }
 
 # Nearest point of a list {x y ...} to x y, Manhattan: {distance index}
+proc spare_cells::by_position {position a b} {
+  return [expr {[dict get $position $a] - [dict get $position $b]}]
+}
+
 proc spare_cells::nearest {points x y} {
   set best 1e18
   set found -1
@@ -271,19 +275,6 @@ foreach {anchor_x anchor_y} $anchors {
     }
   }
 
-  set x $anchor_x
-  set y $anchor_y
-  foreach {kind inst} $members {
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    if {$x + $width > $anchor_x + $spare_cells::group_width} {
-      set x $anchor_x
-      set y [expr {$y + $row_height}]
-    }
-    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round(min($y, $y_high - $row_height) * $dbu))}]
-    $inst setPlacementStatus PLACED
-    set x [expr {$x + $width}]
-  }
-
   set low_nets {}
   set index 0
   foreach {kind inst} $members {
@@ -332,6 +323,58 @@ foreach {anchor_x anchor_y} $anchors {
     if {$kind eq "clock_gate"} {
       [$inst findITerm GCLK] connect $gated_clock
     }
+  }
+
+  # Each tie cell beside the gates that it holds: placed after the gate
+  # with its middle load, so that the legalizer keeps it among them. Placed
+  # last in the group, a tie cell was left 26 um from its gates (spares-5),
+  # and the long Metal2 run to it was one of two tie nets that extracted
+  # only in part.
+  set position {}
+  foreach {kind inst} $members {
+    dict set position $inst [dict size $position]
+  }
+  set after {}
+  foreach {kind inst} $members {
+    if {$kind ni {tielo tiehi}} {
+      continue
+    }
+    set net [[$inst findITerm [expr {$kind eq "tielo" ? "L_LO" : "L_HI"}]] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load ne $inst && [lsearch -exact $loads $load] < 0} {
+        lappend loads $load
+      }
+    }
+    set loads [lsort -command [list spare_cells::by_position $position] $loads]
+    dict lappend after [lindex $loads [expr {[llength $loads] / 2}]] $kind $inst
+  }
+  set order {}
+  foreach {kind inst} $members {
+    if {$kind in {tielo tiehi}} {
+      continue
+    }
+    lappend order $kind $inst
+    if {[dict exists $after $inst]} {
+      lappend order {*}[dict get $after $inst]
+    }
+  }
+  if {[llength $order] != [llength $members]} {
+    utl::error FLW 63 "spare_cells: $prefix has a tie cell with no load"
+  }
+
+  set x $anchor_x
+  set y $anchor_y
+  foreach {kind inst} $order {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    if {$x + $width > $anchor_x + $spare_cells::group_width} {
+      set x $anchor_x
+      set y [expr {$y + $row_height}]
+    }
+    $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round(min($y, $y_high - $row_height) * $dbu))}]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + $width}]
   }
   lappend spares {*}$members
   incr group

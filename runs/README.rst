@@ -479,3 +479,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 4 shorts (scratch route)
      - 16 spares taken
      - metal-1
+   * - ties-1
+     - 37998df, 3eda10f (databases); the commit that adds its record (flow)
+     - the two partially annotated spare tie nets: path order as the cause, the final stage's wire-order step on spares-5's routed and spares-2's final database (2 nets listed, 0 partial after; sign-off parasitics 3 of 3 on spares-2's); tie cells beside their gates on release-2's global placement (mean tie-to-load 28.94 to 9.01 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ties-1
