@@ -289,3 +289,18 @@ verification plan).
      - ties-1 (spares-5's routed and spares-2's final database: 2 nets
        listed, 0 partial after; the check stops on the database as routed);
        the release run's parasitics check
+   * - 27
+     - clk_core's port skew at the scan ports, failed in spares-2 (func
+       1.198 ns against 0.5 ns, shift 1.465 ns against 1.2 ns), was not
+       judged on the tree that replaced spares-2's.
+     - high
+     - Read on spares-5's tree with the sign-off's method: func 0.338 ns
+       (spares-2's miss came from the builder's tree for the spare clock
+       gates, since removed), shift 1.2003 ns, a miss: the out_clk_int test
+       clock mux took clk_core near the top of its tree, and one of its
+       registers ends chain 7, 1.200 ns early. A step after the tree moves
+       the test input of such a mux to the net of clk_core's register tree
+       that brings its scan port registers nearest the mean
+       (``flow/test_clock_inputs.tcl``).
+     - skew-1 (spares-5 with the mux's input moved: shift 1.2003 to
+       0.378 ns, func unchanged); the release run's clocks check

@@ -664,6 +664,22 @@ the fast corner at sign-off (11 endpoints). A margin of 0.25 ns at the tree
 step alone inserted 6,550 delay cells in trial-6, mostly on chain links,
 against 398 at 0.1 ns.
 
+In shift mode the out_clk_int, SPI and ADC trees take clk_core through
+their test clock muxes, and the tree builder hangs a mux's test input where
+it likes on clk_core's tree. In spares-5 it hung the out_clk_int mux's input
+near the top (about 1.4 ns at the slow corner, against a mean of 3.09 ns for
+clk_core's registers), with two or three buffers below the mux, and the
+scan stitcher ends chain 7 on one of that tree's registers: clk_core's port
+skew in shift came to 1.2003 ns against the specification's 1.2 ns (run
+record skew-1; release-2's builder gave 1.057 ns). Before its hold repair,
+the shift session after the tree runs ``flow/test_clock_inputs.tcl``: a test
+clock mux whose tree clocks a scan port's register more than 0.25 ns from
+clk_core's mean arrival takes its test input from the net of clk_core's
+register tree, within 300 um of one of its loads, whose arrival brings
+those registers nearest the mean. On spares-5's tree this moved only the
+out_clk_int mux's input, and in a session on its routed database the shift
+port skew fell to 0.378 ns with func unchanged (skew-1).
+
 The tree stage of release-1 (``cts-1c0c3a45``, the tree builder's default
 buffers) against the tree built for its loads (``cts-37aafa50``), from the
 same placed database, each judged on placement parasitics, setup at the slow

@@ -25,7 +25,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py flow/ce
   $(addprefix flow/,protect_cells.tcl pad_ring.tcl tracks.tcl fastroute.tcl floorplan.tcl \
   scan_replace.tcl macro_place.tcl pdn.tcl)
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl \
+CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flow/post_cts.tcl flow/shift_hold.tcl flow/test_clock_inputs.tcl \
   flow/out_clk_hold.tcl
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
   flow/shift_hold.tcl flow/global_route_split.tcl flow/split_long_nets.tcl

@@ -38,6 +38,11 @@ estimate_parasitics $parasitics
 puts [format "shift_hold: %s, before repair, setup %.3f ns, hold %.3f ns" $stage \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
+if {$stage eq "cts"} {
+  source $::env(FLOW_SCRIPTS)/test_clock_inputs.tcl
+  estimate_parasitics $parasitics
+}
+
 # The margin of 0.1 ns allows for the wires that the estimate misses
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 

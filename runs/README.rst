@@ -480,7 +480,7 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 16 spares taken
      - metal-1
    * - ties-1
-     - 37998df, 3eda10f (databases); the commit that adds its record (flow)
+     - 37998df, 3eda10f (databases); d9bb263 (flow)
      - the two partially annotated spare tie nets: path order as the cause, the final stage's wire-order step on spares-5's routed and spares-2's final database (2 nets listed, 0 partial after; sign-off parasitics 3 of 3 on spares-2's); tie cells beside their gates on release-2's global placement (mean tie-to-load 28.94 to 9.01 um)
      - -
      - -
@@ -489,3 +489,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - -
      - ties-1
+   * - skew-1
+     - 37998df (spares-5's databases); the commit that adds its record (flow)
+     - clk_core's port skew read as the sign-off reads it: spares-5 func 0.338 ns (limit 0.5), shift 1.2003 ns (limit 1.2; the out_clk_int test clock mux on the top of clk_core's tree); with the mux's test input moved by the new step after the tree: shift 0.378 ns, func unchanged
+     - -
+     - -
+     - +0.005 shift (routed, slow corner)
+     - -
+     - -
+     - -
+     - skew-1
