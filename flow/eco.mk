@@ -42,7 +42,7 @@ ECO_ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory 
 ECO_SOURCE_HASH = $(call content_hash,$(ECO),$(ECO_PATCH) scripts/eco_source.py $(ECO_SOURCE_FILES))
 ECO_SYNTH_HASH = $(call content_hash,$(ECO_SOURCE_HASH),flow/config.mk flow/sdc/func.sdc flow/cells/pad_blackbox.v)
 ECO_MAP_HASH = $(call content_hash,$(ECO_SYNTH_HASH) $(ECO_BASE_KEY),scripts/eco_diff.py scripts/eco_map.py \
-  scripts/eco_netlist.py flow/spare_mix.tsv)
+  scripts/eco_access.py scripts/eco_splice.py scripts/eco_netlist.py flow/spare_mix.tsv)
 ECO_APPLY_HASH = $(call content_hash,$(ECO_MAP_HASH),scripts/eco_apply.py)
 ECO_ROUTE_HASH = $(call content_hash,$(ECO_APPLY_HASH),flow/eco_route.tcl scripts/eco_hold_nets.py flow/fastroute.tcl \
   scripts/eco_splice.py $(GLOBAL_ROUTE_INPUTS) $(ROUTE_INPUTS))
@@ -81,6 +81,9 @@ $(ECO_STAMPS)/synth-%: | $(ECO_STAMPS)/source-$(ECO_SOURCE_HASH)
 # new logic in spare cells: the cones of the changed design are cut at nets
 # that the base database already has with the same function, and what is left
 # is mapped onto the spares' masters near its loads (scripts/eco_map.py).
+# A spare is taken only if every access point of its pins is clear of the
+# base's other wiring (scripts/eco_access.py, map/pin_access.tsv); only where
+# no near spare passes are the held signal nets over one released.
 # The base's final stage comes first; its key holds rtl/, which the patch
 # leaves alone.
 $(ECO_STAMPS)/map-%: | $(ECO_STAMPS)/synth-$(ECO_SYNTH_HASH) $(ECO_BASE_STAMP)
@@ -96,21 +99,26 @@ $(ECO_STAMPS)/map-%: | $(ECO_STAMPS)/synth-$(ECO_SYNTH_HASH) $(ECO_BASE_STAMP)
 # netlist's; the changed nets' old wiring is removed for the router
 $(ECO_STAMPS)/apply-%: | $(ECO_STAMPS)/map-$(ECO_MAP_HASH)
 	$(OPENROAD) -python -no_splash -exit scripts/eco_apply.py --plan $(ECO_DIR)/plan.json --db $(ECO_BASE_DB) \
-	  --out $(ECO_DIR)/patched.odb --nets $(ECO_DIR)/changed_nets.txt --report $(ECO_DIR)/apply.json \
+	  --out $(ECO_DIR)/patched.odb --nets $(ECO_DIR)/changed_nets.txt --released $(ECO_DIR)/released_nets.txt \
+	  --report $(ECO_DIR)/apply.json \
 	  --work $(ECO_DIR)/apply 2>&1 | tee $(ECO_DIR)/apply.log; test $${PIPESTATUS[0]} -eq 0
 	$(call eco_restamp,$(filter-out source synth map,$(ECO_STAGES)))
 
-# The changed nets alone, every other wire held as special wiring in a
-# scratch session (flow/eco_route.tcl); antennas by layer changes only, since
-# no diode can be added
+# The changed nets and the held nets that the plan released over spare pins,
+# every other wire held as special wiring in a scratch session
+# (flow/eco_route.tcl); antennas by layer changes only, since no diode can be
+# added. The nets rerouted against the base are counted as the sign-off's
+# frozen check counts them.
 $(ECO_STAMPS)/route-%: | $(ECO_STAMPS)/apply-$(ECO_APPLY_HASH)
 	eval ECO_INPUT_DB=$(ECO_DIR)/patched.odb ECO_CHANGED_NETS=$(ECO_DIR)/changed_nets.txt \
+	  ECO_RELEASED_NETS=$(ECO_DIR)/released_nets.txt ECO_BASE_DB=$(ECO_BASE_DB) \
 	  ECO_OUTPUT_DB=$(ECO_DIR)/routed.odb ECO_WORK_DIR=$(ECO_DIR)/route \
 	  $(ECO_ORFS) $(ECO_FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route
 	cp $(ECO_LOGS)/6_eco_route.log $(ECO_DIR)/route.log
 	$(call eco_restamp,route final timing)
 
-# Final report and GDS of the patched database, then seal ring and fill as
+# Final report and GDS of the patched database, after the wire-order check
+# of the base's final stage (flow/wire_order.tcl), then seal ring and fill as
 # for the base: the fill of the base layers (Activ, GatPoly) depends on the
 # cells alone and comes out as the base's, the metal fill follows the new wires
 $(ECO_STAMPS)/final-%: | $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
@@ -118,6 +126,7 @@ $(ECO_STAMPS)/final-%: | $(ECO_STAMPS)/route-$(ECO_ROUTE_HASH)
 	cp $(ECO_DIR)/routed.odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(abspath $(ECO_BASE_CHIP))/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(abspath $(ECO_BASE_CHIP))/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call wire_order,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR))
 	eval $(ECO_ORFS) $(ECO_FLOORPLAN_ARGS) do-6_final.sdc do-6_report do-gds
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/
 	$(call seal_and_fill,$(ECO_RESULTS)/6_final.gds,$(ECO_DIR),$(ECO_FLOORPLAN))

@@ -10,6 +10,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_access  # noqa: E402
 import eco_netlist  # noqa: E402
 
 DEFAULT_LIBERTY = "$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -21,6 +22,12 @@ FALLBACK_KINDS = ("nand2", "nor2", "inv", "buf2")
 # A flop in a group whose clock gate this plan already opens costs this much
 # less, so that new registers share groups (microns)
 OPEN_GATE_BONUS = 30.0
+# A spare this far from its new cell's place still counts as near (microns):
+# about the distance between neighbouring spare groups. Only where no spare
+# of a master within it passes the pin-access test may held nets be released.
+NEAR_UM = 200.0
+# Held wiring is read this far around each spare group (microns)
+GROUP_MARGIN_UM = 5.0
 
 
 def fail(message):
@@ -430,6 +437,8 @@ def main():
     parser.add_argument("--out", required=True, help="plan (JSON)")
     parser.add_argument("--vectors", type=int, default=eco_netlist.SIGNATURE_BITS)
     parser.add_argument("--seed", default="eco_map")
+    parser.add_argument("--near-um", type=float, default=NEAR_UM,
+                        help="distance within which a spare counts as near its new cell")
     args = parser.parse_args()
     run(args)
 
@@ -456,6 +465,7 @@ def run(args):
         fail("no spare cells in %s" % args.db)
     print("eco_map: %d spare groups, %d free spare gates and flops" % (
         len(groups), sum(1 for spare in spares.values() if spare["free"])))
+    choice = spare_choice(block, groups, netlist, liberty, evaluator, liberty_path, args.near_um)
 
     context = {
         "evaluator": evaluator,
@@ -493,7 +503,19 @@ def run(args):
                 fail("%s: %s %s is beyond this flow" % (name, key.replace("_", " "), result[key]))
         change = ModuleChange(name, result["path"], context)
         plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, liberty_path,
-                    evaluator, args, taken, open_gates)
+                    evaluator, args, taken, open_gates, choice)
+
+    # Pin access of the spares tested, and the held nets released
+    table = os.path.join(args.work, "pin_access.tsv")
+    choice.write_table(table)
+    for line in choice.summary():
+        print("eco_map: " + line)
+    print("eco_map: pin access of each candidate in %s" % table)
+    plan["released_nets"] = [{"net": net, "reason": reason} for net, reason in sorted(choice.released.items())]
+    plan["pin_access"] = {"table": os.path.abspath(table), "near_um": args.near_um,
+                          "tested": len(choice.rows),
+                          "rejected": sum(1 for row in choice.rows if row[6] == "fail"),
+                          "released": len(choice.released)}
 
     changed = set(plan["new_nets"])
     for spare in plan["spares"]:
@@ -579,8 +601,32 @@ def find_patch(change, net, old, direct_cost, most_terms=4):
     return operator, terms, cells, cuts
 
 
+def spare_choice(block, groups, netlist, liberty, evaluator, liberty_path, near_um):
+    """Pin-access test of the spares against the base's wiring around the groups"""
+    dbu = block.getDbUnitsPerMicron()
+    margin = int(GROUP_MARGIN_UM * dbu)
+    regions = []
+    for group in groups.values():
+        boxes = [block.findInst(spare["instance"]).getBBox() for spare in group.members]
+        regions.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
+    held = eco_access.HeldWiring(block, regions)
+    access = eco_access.PinAccess(block, held)
+    clock_nets = eco_access.clock_tree_nets(block, netlist, liberty, evaluator,
+                                            eco_access.liberty_clock_pins([liberty_path]))
+    spacing = []
+    for group in groups.values():
+        others = [manhattan((group.x, group.y), (other.x, other.y)) for other in groups.values() if other is not group]
+        if others:
+            spacing.append(min(others))
+    print("eco_map: pin access: %d held Metal1 and Metal2 shapes around the groups, %d clock-tree nets; "
+          "nearest neighbouring group %.0f um away on average; near distance %g um" % (
+              held.shape_count, len(clock_nets), sum(spacing) / max(len(spacing), 1), near_um))
+    return eco_access.SpareChoice(access, clock_nets, block, near_um)
+
+
 def plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, liberty_path,
-                evaluator, args, taken, open_gates):
+                evaluator, args, taken, open_gates, choice):
     netlist = change.netlist
     mask = change.mask
     prefix = change.prefix
@@ -833,9 +879,20 @@ def plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, 
     for node_name in order:
         node = nodes[node_name]
         target_place = places[node_name]
-        best = None
         if node["kind"] == "register":
             needed = register_clock(change, node["register"], netlist, evaluator, liberty)
+            pins = ["D", "RESET_B", "Q"]
+        else:
+            pins = sorted(node["pins"])
+        # Nets that the change reroutes anyway are no obstacle
+        excluded = set()
+        for net in node["pins"].values():
+            net = resolve(net)
+            if net in database_net:
+                excluded.add(database_net[net])
+            if net in port_inputs:
+                excluded.update(change.port_nets[port_inputs[net]])
+        candidates = []
         for spare in spares.values():
             if not spare["free"] or spare["instance"] in taken or spare["master"] != node["master"]:
                 continue
@@ -843,14 +900,24 @@ def plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, 
             if node["kind"] == "register" and group_clock(groups[spare["group"]], netlist, evaluator,
                                                           liberty) != needed:
                 continue
-            cost = manhattan(target_place, (spare["x"], spare["y"]))
-            if node["kind"] == "register" and spare["group"] in open_gates:
-                cost -= OPEN_GATE_BONUS
-            if best is None or cost < best[0]:
-                best = (cost, spare)
-        if best is None:
+            distance = manhattan(target_place, (spare["x"], spare["y"]))
+            cost = distance
+            tests = [(spare["instance"], pins, tuple(sorted(excluded)))]
+            if node["kind"] == "register":
+                if spare["group"] in open_gates:
+                    cost -= OPEN_GATE_BONUS
+                gate = groups[spare["group"]].clock_gate
+                if gate is not None and not groups[spare["group"]].gate_open and spare["group"] not in open_gates:
+                    tests.append((gate["instance"], [liberty[gate["master"]].clock_gate_enable], ()))
+            candidates.append((cost, distance, spare, tests))
+        candidates.sort(key=lambda entry: (entry[0], entry[2]["instance"]))
+        if not candidates:
             fail("%s: no free spare %s" % (change.name, node["master"]))
-        spare = best[1]
+        label = node.get("register") or node_name
+        spare = choice.choose(change.name, label, node["master"], candidates)
+        if spare is None:
+            fail("%s: no free spare %s whose pins the changed nets can reach (see %s)" % (
+                change.name, node["master"], os.path.join(args.work, "pin_access.tsv")))
         taken.add(spare["instance"])
         assignment[node_name] = spare
         fixed[node_name] = (spare["x"], spare["y"])

@@ -552,6 +552,53 @@ def compare(args):
         raise SpliceError("; ".join(failures))
 
 
+def count(args):
+    """Nets whose wiring differs from the base's, as the sign-off's frozen
+    check counts them (nets_rerouted: any shape on any layer differs); none
+    but the changed and the released nets may be among them"""
+    import odb
+
+    changed = read_names(args.changed)
+    released = read_names(args.released)
+    databases = []
+    for path in (args.base_db, args.output_db):
+        database = odb.dbDatabase.create()
+        odb.read_db(database, path)
+        databases.append(database.getChip().getBlock())
+    base, output = databases
+
+    def shapes(block, name):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            return collections.Counter()
+        return wire_shapes(net.getWire())
+
+    rerouted = {"changed": [], "released": []}
+    for kind, names in (("changed", changed), ("released", released)):
+        for name in names:
+            if shapes(base, name) != shapes(output, name):
+                rerouted[kind].append(name)
+    unrerouted = sorted(set(released) - set(rerouted["released"]))
+    # Every other net keeps its wiring: compare them all
+    listed = set(changed) | set(released)
+    others = [net.getName() for net in output.getNets()
+              if not net.isSpecial() and net.getName() not in listed
+              and shapes(base, net.getName()) != shapes(output, net.getName())]
+    total = len(rerouted["changed"]) + len(rerouted["released"]) + len(others)
+    report = ["", "nets rerouted against the base (the frozen check's nets_rerouted): %d" % total,
+              "  changed nets: %d of %d" % (len(rerouted["changed"]), len(changed)),
+              "  released nets: %d of %d%s" % (len(rerouted["released"]), len(released),
+                                              (" " + " ".join(rerouted["released"])) if rerouted["released"] else ""),
+              "  other nets: %d%s" % (len(others), (" " + " ".join(others[:10])) if others else "")]
+    if unrerouted:
+        report.append("  released nets routed as before: " + " ".join(unrerouted))
+    with open(args.report, "a") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    if others:
+        raise SpliceError("%d nets outside the changed and released lists were rerouted" % len(others))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -569,10 +616,18 @@ def main():
     check.add_argument("--after", required=True)
     check.add_argument("--changed", required=True)
     check.add_argument("--report", required=True)
+    tally = commands.add_parser("count", help="count the nets whose wiring differs from the base's")
+    tally.add_argument("--base-db", required=True)
+    tally.add_argument("--output-db", required=True)
+    tally.add_argument("--changed", required=True)
+    tally.add_argument("--released", required=True, help="released nets, one a line")
+    tally.add_argument("--report", required=True)
     args = parser.parse_args()
     try:
         if args.command == "splice":
             splice(args)
+        elif args.command == "count":
+            count(args)
         else:
             compare(args)
     except (SpliceError, OSError) as error:
