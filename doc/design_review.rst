@@ -289,6 +289,21 @@ verification plan).
      - ties-1 (spares-5's routed and spares-2's final database: 2 nets
        listed, 0 partial after; the check stops on the database as routed);
        the release run's parasitics check
+   * - 26
+     - The metal-only route cannot reach a taken spare's pins under held
+       wiring: metal-1 ended with 4 Metal2 shorts between new nets and held
+       wires (a register-tree leaf, a search net) beside the spares' pins.
+     - high
+     - The mapping takes a spare only if every access point of its mapped
+       pins is clear of other nets' held Metal1 and Metal2 wiring
+       (``scripts/eco_access.py``, each candidate reported); only where no
+       spare of a master within 200 um passes is a held signal net, never a
+       clock-tree net, released, listed with its reason, routed with the
+       changed nets, counted among the nets rerouted and timed with the
+       whole chip.
+     - metal-2 (spares-2's final database: 25 candidates, 10 rejected, 2
+       nets released, 41 nets routed with 0 router violations); the trial
+       on the release run's base
    * - 27
      - clk_core's port skew at the scan ports, failed in spares-2 (func
        1.198 ns against 0.5 ns, shift 1.465 ns against 1.2 ns), was not

@@ -1097,12 +1097,13 @@ eco-source    copies the sources, applies the patch       ``src/``
 eco-synth     the release's synthesis of the copy, in     ``synth.v``
               its own ORFS folder
 eco-map       changed registers and outputs, and the      ``diff.json``,
-              plan that builds their logic in spares      ``plan.json``
+              plan that builds their logic in spares      ``plan.json``,
+              whose pins can be reached                   ``map/pin_access.tsv``
 eco-apply     the plan on a copy of the base's final      ``patched.odb``,
-              database, proved equal to the changed       ``changed_nets.txt``
-              netlist
-eco-route     the changed nets alone, every other wire    ``routed.odb``
-              held
+              database, proved equal to the changed       ``changed_nets.txt``,
+              netlist                                     ``released_nets.txt``
+eco-route     the changed and released nets, every        ``routed.odb``
+              other wire held
 eco-final     final report, GDS, seal ring and fill       ``6_final.odb``, ``.gds``
 eco-timing    the whole chip in both modes at the three   ``timing_MODE_CORNER.txt``
               corners, on its own extraction
@@ -1132,6 +1133,36 @@ and the plan ties its group's clock gate's enable high; its reset comes from
 the copy of the module's reset tree whose driver is nearest. No tool computes
 a functional patch, so this is the project's own.
 
+A spare is taken only if the changed nets can reach its pins past the
+base's wiring (``scripts/eco_access.py``). In the base, other nets run over
+the spares' pins, and the router picks a pin's access points without seeing
+the held wires: in the first trial (run record metal-1) one spare inverter's
+output lay under a register-tree leaf on its only Metal2 track, and one
+OAI21 output's chosen point under a search net, and the route ended with 4
+Metal2 shorts. The test models the router's access points as every crossing
+of a Metal2 and a Metal1 track inside the pin's Metal1 shapes (the shape's
+centre where there is none). A point is clear if a kit Via1 there keeps
+Metal1 spacing (0.18 um) from other nets' shapes, and its Metal2 pad with a
+Metal2 piece of the kit's minimum area through it, in any direction, keeps
+Metal2 spacing (0.21 um; 0.42 um from a net with the clock's non-default
+rule); held wires, vias and supply rails count, the nets that the change
+reroutes do not. A pin passes only if all its access points are clear,
+since the router keeps to the points that it chose; a spare passes if every
+pin that the plan connects passes (for a flop also its reset and, where the
+plan opens it, its group's clock gate's enable). Each candidate is listed
+with its result in ``map/pin_access.tsv``. Where no spare of a master within
+200 um passes (the mean distance between neighbouring groups is about
+206 um), the nearest one whose blocking nets are all ordinary signal nets is
+taken and those nets are released: listed with the reason in
+``released_nets.txt``, stripped of their wiring and routed again with the
+changed nets. A net of a clock tree (clock type, a non-default rule, any net
+traced back from a clock pin through buffers, inverters and clock gates, or
+a clock gate's output) is never released. The route step counts the nets
+whose wiring differs from the base's, as the sign-off's frozen check counts
+``nets_rerouted``, and stops if one is neither changed nor released. The
+model is cautious: the router reached two of the rejected spares cleanly in
+metal-1.
+
 ``scripts/eco_apply.py`` applies the plan to a copy of the base: for each
 spare taken it clears dont-touch, moves its pins from the tie nets to the
 planned nets and sets the mark again, and it moves the changed registers'
@@ -1141,7 +1172,7 @@ changed, proves the patched module equal to the changed netlist (signatures
 and a Yosys proof on the written netlist), and removes the old wiring of
 every changed net.
 
-``flow/eco_route.tcl`` routes the changed nets and nothing else. The router
+``flow/eco_route.tcl`` routes the changed and released nets and nothing else. The router
 moves neighbouring nets and clock trunks of a routed database even where
 their wires are FIXED or dont-touch, so it runs in a scratch session read
 from a DEF in which every other net is a special net made of its exact
@@ -1150,12 +1181,13 @@ non-default rules kept; the clock nets' extra spacing as blockages).
 ``scripts/eco_splice.py`` checks that the router saw every held net as it
 was, copies the changed nets' wiring into a copy of the patched database,
 and compares the input's and the output's DEF entry by entry: only the
-changed nets may differ. Antennas are repaired by wiring alone, since no
+changed and released nets may differ. Antennas are repaired by wiring alone, since no
 diode can be added: global-route jumpers, then a reroute of the nets that
 still break the rule with the top layer one lower, down to Metal3.
 
-The final stage writes the GDS from the patched database and adds the seal
-ring and the fill as the base's final stage does (``seal_and_fill`` in
+The final stage runs the wire-order check of the base's final stage, then
+writes the GDS from the patched database and adds the seal ring and the fill
+as the base's final stage does (``seal_and_fill`` in
 ``flow/flow.mk``). The Activ and GatPoly fill depends on the cells alone and
 comes out as the base's; the metal fill follows the new wires.
 

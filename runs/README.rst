@@ -490,7 +490,7 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - ties-1
    * - skew-1
-     - 37998df (spares-5's databases); the commit that adds its record (flow)
+     - 37998df (spares-5's databases); e011009 (flow)
      - clk_core's port skew read as the sign-off reads it: spares-5 func 0.338 ns (limit 0.5), shift 1.2003 ns (limit 1.2; the out_clk_int test clock mux on the top of clk_core's tree); with the mux's test input moved by the new step after the tree: shift 0.378 ns, func unchanged
      - -
      - -
