@@ -499,3 +499,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - -
      - skew-1
+   * - metal-2
+     - 57af289 (spares-2's final database as base)
+     - the lock-lost patch with the spare pin-access test: 25 candidates, 10 rejected, 2 held regfile nets released; 41 nets routed with 0 router violations (4,636 um of wire); final, whole-chip timing in both modes at three corners, frozen check PASS (nets_rerouted 41)
+     - +0.174 func slow (OpenROAD extraction)
+     - 0
+     - +0.020 shift fast
+     - -
+     - 0 (scratch route)
+     - 16 spares taken
+     - metal-2
