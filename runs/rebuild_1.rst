@@ -33,29 +33,30 @@ Times are from the stamps and logs of the build folder. The CI run shared the
 machine from synthesis to global route, so those stages took longer than in
 route-2; the detailed route and the ECO rounds ran alone.
 
-======================  ==============  ========================================
-stage                   time (6 thr.)   result
-======================  ==============  ========================================
-synthesis               1 min 17 s      stamp ``synth-8e156b568614a656``
-floorplan               16 s
-global placement        5 min 1 s
-resize, detailed place  1 min 22 s
-clock tree and repair   1 min 52 s
-shift-mode hold         36 s
-global route, repair    11 min 1 s
-detailed route          67 min 7 s      3,737,553 um of wire and 454,016 vias,
-                                        as in route-2
-ECO round 1             45 min          229 long nets, as in eco-3
-ECO round 2             52 min          101 long nets, as in eco-3
-ECO round 3             20 min          49 long nets split, 6 buffers, 7
-                                        resized, 5 hold cells, 67,943 cells
-                                        held, 147 nets rerouted, 1 diode, as
-                                        in eco-4
-final report, GDS, seal 15 min 41 s     stamp ``final-4b55073871fc654c``
-ring, kit fill, own fill
-whole flow              3 h 41 min
-sign-off command        30 min          1,803 s to the last check, on 10 cores
-======================  ==============  ========================================
+========================  ==============  ========================================
+stage                     time (6 thr.)   result
+========================  ==============  ========================================
+synthesis                 1 min 17 s      stamp ``synth-8e156b568614a656``
+floorplan                 16 s
+global placement          5 min 1 s
+resize, detailed place    1 min 22 s
+clock tree and repair     1 min 52 s
+shift-mode hold           36 s
+global route, repair      11 min 1 s
+detailed route            67 min 7 s      3,737,553 um of wire and 454,016 vias,
+                                          as in route-2
+ECO round 1               45 min          229 long nets, as in eco-3
+ECO round 2               52 min          101 long nets, as in eco-3
+ECO round 3               20 min          49 long nets split, 6 buffers, 7
+                                          resized, 5 hold cells, 67,943 cells
+                                          held, 147 nets rerouted, 1 diode, as
+                                          in eco-4
+final report, GDS,        15 min 41 s     stamp ``final-4b55073871fc654c``
+seal ring, kit fill, own
+fill
+whole flow                3 h 41 min
+sign-off command          30 min          1,803 s to the last check, on 10 cores
+========================  ==============  ========================================
 
 Sign-off
 --------
