@@ -144,6 +144,13 @@ net                    slow setup        slow hold         fast setup        fas
 ``_297_``              4.141 / 4.120     1.356 / 1.370     6.552 / 6.544     0.534 / 0.539
 =====================  ================  ================  ================  ================
 
+The frozen check seen to fail: a copy of the patched database with one
+spare, ``spare_00_nand2_0``, moved by 4.8 um (ten sites) and nothing else
+changed, checked against the same base (``--only frozen``): ``FAIL frozen
+5 of 6 items passed``, ``base_layers: 2 changes: spare_00_nand2_0
+(sg13g2_nand2_1 gone from 1210.56 472.5 R0), spare_00_nand2_0
+(sg13g2_nand2_1 new at 1215.36 472.5 R0)``, exit status 1.
+
 Not run: the metal-only sign-off's other checks (the base is a trial with
 its own open rows, run record spares-2); the release run's base takes that
 part.
