@@ -634,6 +634,20 @@ before and after, and failed on a held wire moved by 10 nm, on a changed
 net left with its partner's old wire (shorts against the held net), and on
 a net list naming a missing net, a supply net or nothing. These ran on
 copies of release-2's final database and on trial placements.
+``scripts/eco_access.py``, the mapping's pin-access test, failed (exit
+status 1) on a spare that passes once a made-up Metal2 wire of another net
+was laid over it (``--cover``; "A: 1 of 1 access points under
+eco_access_cover", "Y: 6 of 6"), and on the two spares whose pins metal-1's
+route could not reach (run record metal-2). The route step's count of
+rerouted nets, which stops on a net that is neither changed nor released,
+has not been seen to fail. The sign-off's
+frozen check failed on a patched database with one spare moved by ten sites
+(metal-2).
+
+The final stage's wire-order check (``flow/wire_order.tcl``, implementation
+notes, section Wire order) stopped with FLW-0102 and exit status 1 on
+spares-5's routed database as routed, where 2 spare tie nets extract in part,
+and passed once their paths were recorded again (run record ties-1).
 
 The trial patch (``eco/lock_lost.patch``) adds a sticky lock-lost bit,
 STATUS[5], and its interrupt enable, IRQ_ENABLE[5]. Its bench change extends
