@@ -639,8 +639,9 @@ status 1) on a spare that passes once a made-up Metal2 wire of another net
 was laid over it (``--cover``; "A: 1 of 1 access points under
 eco_access_cover", "Y: 6 of 6"), and on the two spares whose pins metal-1's
 route could not reach (run record metal-2). The route step's count of
-rerouted nets, which stops on a net that is neither changed nor released,
-has not been seen to fail. The sign-off's
+rerouted nets failed (exit status 1, "1 nets outside the changed and
+released lists were rerouted") when given metal-2's databases with one
+changed net, ``lock_c2p``, left off its list. The sign-off's
 frozen check failed on a patched database with one spare moved by ten sites
 (metal-2).
 

@@ -151,6 +151,10 @@ changed, checked against the same base (``--only frozen``): ``FAIL frozen
 (sg13g2_nand2_1 gone from 1210.56 472.5 R0), spare_00_nand2_0
 (sg13g2_nand2_1 new at 1215.36 472.5 R0)``, exit status 1.
 
+The route step's count seen to fail: ``scripts/eco_splice.py count`` on
+the same base and routed database with ``lock_c2p`` left off the changed
+list read "other nets: 1 lock_c2p" and stopped with exit status 1.
+
 Not run: the metal-only sign-off's other checks (the base is a trial with
 its own open rows, run record spares-2); the release run's base takes that
 part.
