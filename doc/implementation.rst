@@ -510,6 +510,15 @@ scan chains are stitched:
 * where a placed cell is still beyond 185 um of every group: the farthest
   such cell is taken first, and its group goes at the place within its reach
   that also reaches the most other cells still out of reach;
+* where a point of the free rows (a 20 um lattice outside the banks with
+  their 10 um halo and the blockages) is beyond 195 um of every group, in
+  the same farthest-first way: the repair and the ECO add buffers and hold
+  cells after this step, some where global placement left the rows empty.
+  Without it, release-3's first attempt ended with 27 such cells 213 to
+  394 um from every group (long-wire buffers of the crossbar in the corner
+  below bank 1 at the core's east edge, and cells along the south edge);
+  on release-3's global placement this cover adds 9 groups (75 in all), and
+  those 27 places then lie within 119 um of a group before legalization;
 * where a cell of the register map, the SPI target, the output or ADC
   interface or the detector's sequencer is beyond 140 um of every group,
   since a fix of function is most likely there.

@@ -18,6 +18,9 @@ namespace eval spare_cells {
   variable pitch 185.0
   variable reach 185.0
   variable control_reach 140.0
+  # Reach of a group over empty rows, where a later cell may land: wider
+  # than for placed cells, since most such rows stay empty
+  variable row_reach 195.0
   variable control_units {
     u_core/u_regfile/ u_core/u_spi_target/ u_core/u_out_if/ u_core/u_adc_if/
     u_core/u_detector/u_sequencer/
@@ -227,8 +230,26 @@ foreach lower $banks {
 set corridor_groups [expr {[llength $anchors] / 2 - $grid_groups}]
 set anchors [spare_cells::cover $anchors $cells $spare_cells::reach]
 set cover_groups [expr {[llength $anchors] / 2 - $grid_groups - $corridor_groups}]
+
+# Row area that no group reaches yet. The repair and the ECO add buffers and
+# hold cells after this step, some of them where global placement left the
+# rows empty: release-3's first attempt had 27 such cells 213 to 394 um from
+# every group, in the corner below bank 1 at the core's east edge and along
+# the core's south edge. Points of the free rows on a 20 um lattice, outside
+# the banks with their halo and the blockages, are covered as cells are.
+set row_points {}
+set lattice 20.0
+for {set y [expr {$y_low + $lattice / 2}]} {$y < $y_high} {set y [expr {$y + $lattice}]} {
+  for {set x [expr {$x_low + $lattice / 2}]} {$x < $x_high} {set x [expr {$x + $lattice}]} {
+    if {[spare_cells::free $obstacles $x $y 10.0]} {
+      lappend row_points $x $y
+    }
+  }
+}
+set anchors [spare_cells::cover $anchors $row_points $spare_cells::row_reach]
+set row_groups [expr {[llength $anchors] / 2 - $grid_groups - $corridor_groups - $cover_groups}]
 set anchors [spare_cells::cover $anchors $control_cells $spare_cells::control_reach]
-set control_groups [expr {[llength $anchors] / 2 - $grid_groups - $corridor_groups - $cover_groups}]
+set control_groups [expr {[llength $anchors] / 2 - $grid_groups - $corridor_groups - $cover_groups - $row_groups}]
 
 # Nets that every group shares: the core clock where the design's own clock
 # gates take it, and scan enable from its pad, as the scan cells have it
@@ -385,5 +406,5 @@ foreach {anchor_x anchor_y} $anchors {
 global_connect
 set ::spare_cells_made $spares
 puts "spare_cells: $group groups ($grid_groups on the grid, $corridor_groups in the corridors,\
-  $cover_groups for far cells,\
+  $cover_groups for far cells, $row_groups for empty rows,\
   $control_groups for the control units), [expr {[llength $spares] / 2}] cells"
