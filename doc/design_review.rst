@@ -7,7 +7,8 @@ added four cases (rows 11 to 14). The plan for release 1.1, a recovery of
 power, area and run time on the same RTL, had a review of its own (rows 15
 to 19), and so had the plan for release 1.2, spare cells in the base layers
 and a metal-only change flow (rows 20 to 24), and the trial runs of that
-flow had one (rows 25 to 27). Each row gives the failing case, its
+flow had one (rows 25 to 27); rows 28 and 29 come from the first attempt
+of release 1.2's run. Each row gives the failing case, its
 severity, what was done, and the bench run or flow run that covers it. Bench
 runs are those of the top-level testbench (``+test=NAME``, see the
 verification plan).
@@ -288,7 +289,9 @@ verification plan).
        9.01 um).
      - ties-1 (spares-5's routed and spares-2's final database: 2 nets
        listed, 0 partial after; the check stops on the database as routed);
-       the release run's parasitics check
+       release-3's first attempt (0 partial nets on its routed database
+       before any reordering, 0 listed in the final stage, sign-off
+       parasitics 3 of 3)
    * - 26
      - The metal-only route cannot reach a taken spare's pins under held
        wiring: metal-1 ended with 4 Metal2 shorts between new nets and held
@@ -318,4 +321,31 @@ verification plan).
        that brings its scan port registers nearest the mean
        (``flow/test_clock_inputs.tcl``).
      - skew-1 (spares-5 with the mux's input moved: shift 1.2003 to
-       0.378 ns, func unchanged); the release run's clocks check
+       0.378 ns, func unchanged); release-3's first attempt (the step moved
+       the out_clk_int mux's input; clocks 19 of 19, clk_core's port skew
+       0.364 ns in func and 0.392 ns in shift at the slow corner)
+   * - 28
+     - Cells that the repair and the ECO add after the spare groups are
+       placed can land in rows that global placement left empty, beyond
+       200 um of every group: 27 in release-3's first attempt (213 to
+       394 um), which failed the spare coverage check.
+     - high
+     - The group placement also covers a 20 um lattice of the free rows
+       within 195 um of a group (9 more groups on that attempt's global
+       placement, 75 in all).
+     - release-3's first attempt (the failure; the 27 places within 119 um
+       of the new groups before legalization); its second attempt's spare
+       coverage check
+   * - 29
+     - The locked four-state bench checks scan_out from shift cycle 831,
+       release 1.1's chain length; with the spare flip-flops on the chains
+       they hold 847 and 848 cells, and registers without reset shift
+       unknown bits out until cycle 844, so the shift run fails on the
+       scan outputs.
+     - medium
+     - None in the project: the bench is locked, and the spare flip-flops
+       stay on the chains so that a fix keeps its test coverage. Listed
+       as open in the README; the functional run, which checks every
+       control output, passes.
+     - release-3's first attempt (FOURSTATE FAIL in shift, 49 errors on
+       scan_out[0], [3], [5] and [7])

@@ -509,3 +509,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (scratch route)
      - 16 spares taken
      - metal-2
+   * - release-3 (first attempt)
+     - bdd2546
+     - release 1.2's run with 66 spare groups: flow 2 h 33 min, SIGNOFF OPEN with only the two pending rows open (parasitics and clocks pass); floorplan check, scan flush and output bus pass; spare coverage FAIL (27 late cells beyond 200 um) and four-state FAIL in shift (the locked bench's chain length); not released
+     - +0.232 (sign-off, slow corner)
+     - 0
+     - +0.056 (fast corner)
+     - 0
+     - 0 (sign-off)
+     - 1,027,286 um2, 53.09 %
+     - release-3

@@ -106,6 +106,9 @@ final database after the step (the rest of spares-2's files as they were):
 ``PASS parasitics 3 of 3 items passed, 209 s``. On the same database before
 the step the check failed on the 2 nets (run record spares-2).
 
-Not run: the placement change through a routed database (the release run
-is the first), and the flow's final stage as one make target (its three
-sessions were run by hand with the same environment).
+Not run here: the placement change through a routed database, and the
+flow's final stage as one make target (its three sessions were run by hand
+with the same environment). Both ran in release-3's first attempt: its
+routed database, before any reordering, extracted with no partially
+annotated net, its final stage's step listed none, and the sign-off's
+parasitics check passed (run record release-3).

@@ -26,9 +26,15 @@ Since release 1.1 the flow on `main` places groups of spare cells in the
 base layers and has a metal-only ECO flow (`make eco-metal`) that builds a
 change of function in those spares and in metal alone, with a sign-off
 configuration of its own (`signoff/duckweed_chip_metal.toml`). Their trial
-runs are recorded in `runs/spares_1.rst` and the runs after it; no release
-run has been made with them yet, so every figure below is still release
-1.1's, and `make signoff` on `main` builds a layout that differs from it.
+runs are recorded in `runs/spares_1.rst` and the runs after it. Release
+1.2's run, release-3 (`runs/release_3.rst`), has had one attempt: the
+sign-off ended SIGNOFF OPEN with only the two items below open, but the
+project's spare coverage check failed (27 late repair and hold cells more
+than 200 um from every group; the group placement now also covers the
+empty rows) and the four-state run of the final netlist failed in shift
+mode (below), so it is not released; its second attempt starts from
+global placement. Every figure below is still release 1.1's, and `make
+signoff` on `main` builds a layout that differs from it.
 
 ![Floorplan of the chip (run release-2, final database)](runs/chip_release_2.png)
 
@@ -182,6 +188,17 @@ Open, each with its figure in `signoff/pending`:
   1.6d in each of release-2's attempts); `scripts/check_floorplan.py`
   ("routing layers", 0 signal nets above TopMetal1 on the final database,
   FLOORPLAN PASS in release-2) stands in.
+
+Open on `main`, outside the sign-off (run record release-3):
+
+* the four-state run of the final netlist in shift mode: the locked bench
+  (`tb/fourstate/fourstate_tb.sv`) checks scan_out from shift cycle 831,
+  release 1.1's chain length, while the spare flip-flops, which sit on the
+  chains so that a fix keeps its test coverage, make the chains 847 and
+  848 cells long in release-3's first attempt; registers without reset then
+  shift unknown bits out of four chains until cycle 844. The bench is locked
+  and stays as it is; its constant no longer states the chains' length. The
+  functional run, which checks every control output, passes.
 
 Open at release 1.1, outside the sign-off (run record release-2):
 
