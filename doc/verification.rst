@@ -789,6 +789,14 @@ flip-flops stand in the chain.
 In reset the cycles count from the fall of ``rst_n``, so every functional
 output is known from the first cycle of the reset on.
 
+In release 1.2's first run (release-3, first attempt, commit ``bdd2546``)
+the netlist's functional run passed as above, and the shift run failed with
+49 errors: the spare flip-flops sit on the chains, which then hold 847 and
+848 cells, and ``scan_out[0]``, ``[3]``, ``[5]`` and ``[7]`` stayed unknown
+to cycles 842 to 844 (known from 843, 628, 782, 845, 637, 845, 535 and 845
+on chains 0 to 7), after the bench's cycle 831. The bench is locked, so its
+constant stays; the item is listed open in the README.
+
 The check fails on a bad input. In a copy of the RTL outside the repository,
 with the line ``out_valid <= 1'b0;`` removed from the reset branch of
 ``out_if``, ``scripts/fourstate.py rtl --rtl COPY`` failed with
