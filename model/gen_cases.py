@@ -25,6 +25,19 @@ TESTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
 # register values of the cases that do not run with the defaults
 CASE_REGISTERS = {"drift_fine": {"soft_shift": 14}}
 
+# cases longer than BLOCKS blocks: about 16 packets after lock, and 30 blocks after lock for a loss of samples
+CASE_BLOCKS = {"early_arrival": 24, "lost_samples": 40}
+
+
+def case_blocks(name):
+    """Blocks of a case, BLOCKS unless CASE_BLOCKS says otherwise."""
+    return CASE_BLOCKS.get(name, BLOCKS)
+
+
+def case_frames(name):
+    """ADC frames simulated for a case: its blocks, one more for the acquisition slip, and a margin."""
+    return (case_blocks(name) + 1) * SWEEP + 64
+
 
 def case_registers(name):
     """THRESHOLD, SOFT_SHIFT and DOPPLER_SHIFT of a case, the defaults unless CASE_REGISTERS says otherwise."""
@@ -181,6 +194,31 @@ def scenarios(n_lanes=None):
         amplitude=80.0,
         frames=frames,
         seed=103), {"repeat": True, "zero_repeat_differs": True}))
+
+    # an arrival earlier than the strongest one: path A in bin 236 of block 0, path B 36 samples later;
+    # A is the stronger on channels 0 to 3, B on channels 4 to 7 and the strongest of all on channel 4
+    early_profiles = ([[(0.0, 560.0), (36.0, 250.0)]] * 4
+                      + [[(0.0, 250.0), (36.0, 620.0)]]
+                      + [[(0.0, 250.0), (36.0, 560.0)]] * 3)
+    cases.append((Scenario(
+        name="early_arrival",
+        paths=channel_paths(111, early_profiles),
+        first_bin=236.0,
+        noise=40.0,
+        amplitude=1.0,
+        frames=case_frames("early_arrival"),
+        seed=113), {"acquired_bin": 236, "lock": True}))
+
+    # a clean signal for losing samples after lock: the strongest arrival of every channel at bin 16
+    # after acquisition and one weaker echo
+    cases.append((Scenario(
+        name="lost_samples",
+        paths=array_paths(121, [(0.0, 1.0), (48.0, 0.5)]),
+        first_bin=90.0,
+        noise=50.0,
+        amplitude=500.0,
+        frames=case_frames("lost_samples"),
+        seed=123), {"acquired_bin": 90, "no_corrections": True, "lock": True}))
     return cases
 
 
@@ -248,15 +286,16 @@ def run_variant(variant, words, registers, n_lanes):
 
 
 def run_case(scenario, n_lanes=None):
-    """Simulate, run the bit-exact model, cut the stream after BLOCKS blocks and rerun. Returns a dict."""
+    """Simulate, run the bit-exact model, cut the stream after the case's blocks and rerun. Returns a dict."""
     transmission = channel.Transmission(scenario)
     registers = case_registers(scenario.name)
     probe = SearchProbe(registers["threshold"], registers["soft_shift"], registers["doppler_shift"])
     demodulator = duckweed_model.Demodulator(probe, n_lanes)
-    demodulator.run(transmission.adc, BLOCKS)
+    blocks = case_blocks(scenario.name)
+    demodulator.run(transmission.adc, blocks)
     frames_used = demodulator.frames_used
-    if demodulator.blocks_processed < BLOCKS:
-        raise RuntimeError("%s: stream too short for %d blocks" % (scenario.name, BLOCKS))
+    if demodulator.blocks_processed < blocks:
+        raise RuntimeError("%s: stream too short for %d blocks" % (scenario.name, blocks))
     words = transmission.adc_words(frames_used)
     packets, records, _ = duckweed_model.run_words(words, registers["threshold"], registers["soft_shift"],
                                                    registers["doppler_shift"], n_lanes=n_lanes)
@@ -386,6 +425,12 @@ def check_case(scenario, expectations, results):
     return problems
 
 
+def symbol_bits(transmission, packet):
+    """The bits of the transmitted a(n) that a packet decides: b1 (Im a < 0) in bit 1, b0 (Re a < 0) in bit 0."""
+    a = transmission.a[transmission.symbol_at(packet["frame"])]
+    return (int(a.imag < 0) << 1) | int(a.real < 0)
+
+
 def write_case(directory, scenario, results):
     transmission = results["transmission"]
     words = results["words"]
@@ -397,6 +442,8 @@ def write_case(directory, scenario, results):
         handle.write("".join("%04x\n" % duckweed_model.packet_word(packet) for packet in packets))
     with open(os.path.join(directory, "counts.hex"), "w") as handle:
         handle.write("%x\n%x\n" % (len(words), len(packets)))
+    with open(os.path.join(directory, "symbols.hex"), "w") as handle:
+        handle.write("".join("%04x\n" % symbol_bits(transmission, packet) for packet in packets))
     registers = results["registers"]
     with open(os.path.join(directory, "registers.hex"), "w") as handle:
         handle.write("%04x\n%04x\n%04x\n" % (registers["threshold"], registers["soft_shift"], registers["doppler_shift"]))
@@ -450,7 +497,7 @@ own generator in ``tests/``: ``dechirp_vectors.hex``, ``search/vectors.hex``,
 by it too, and ``make cases-check`` compares the whole folder with a fresh
 run.
 
-Every case directory holds five files:
+Every case directory holds six files:
 
 =============  ================================================================
 file           content
@@ -463,13 +510,17 @@ expected.hex   one output packet a line, four hex digits: soft_I in bits 15:8,
 counts.hex     line 1: number of ADC words, line 2: number of packets (hex)
 registers.hex  the register values of the case, one a line (hex): THRESHOLD,
                SOFT_SHIFT, DOPPLER_SHIFT
+symbols.hex    one line a packet, the transmitted symbol ``a(n)`` that the
+               packet decides: bit 1 is b1 (``Im a < 0``), bit 0 is b0
+               (``Re a < 0``)
 blocks.json    the register values used, every packet with its block and
                transmitted symbol, and the per-block results of the model
 =============  ================================================================
 
 The hex files hold data only, for ``$readmemh``. The stream starts right after
-a chip reset and ends with the last word of block 11; the words may be fed
-back to back at the ADC clock. Every case runs with ``N_LANES = {lanes}``, the
+a chip reset and ends with the last word of block {last_block}, or of the last
+block of a longer case below; the words may be fed back to back at the ADC
+clock. Every case runs with ``N_LANES = {lanes}``, the
 value of the RTL package, and with the register defaults of the interface
 specification except {exceptions}.
 
@@ -482,7 +533,18 @@ correction, ``Y``, ``y16``, whether the reference was valid), the combined
 decision (``z``, soft values, contributions, Doppler error), ``dop_inc``,
 ``dmin``, the timing request and lock. Blocks before tracking carry only the
 fields that apply.
-"""
+
+Cases longer than {blocks} blocks:
+
+{longer}"""
+
+
+def readme_longer():
+    """The cases longer than BLOCKS blocks, as a README table."""
+    width = max([len("case")] + [len(case) for case in CASE_BLOCKS])
+    rule = "=" * width + "  ======\n"
+    rows = "".join("%-*s  %d\n" % (width, case, blocks) for case, blocks in sorted(CASE_BLOCKS.items()))
+    return rule + "%-*s  blocks\n" % (width, "case") + rule + rows + rule
 
 
 def readme_exceptions():
@@ -516,7 +578,9 @@ def main():
         failures += len(problems)
         write_case(os.path.join(args.out, scenario.name), scenario, results)
     with open(os.path.join(args.out, "README.rst"), "w") as handle:
-        handle.write(README.format(lanes=args.lanes, exceptions=readme_exceptions()))
+        handle.write(README.format(lanes=args.lanes, exceptions=readme_exceptions(),
+                                     last_block=BLOCKS - 1, blocks=BLOCKS,
+                                     longer=readme_longer()))
     if not args.case and not args.cases_only:
         write_unit_vectors(args.out, args.lanes)
     print("generated in %.1f s, %d problems" % (time.time() - started, failures))

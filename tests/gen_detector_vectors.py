@@ -21,6 +21,9 @@ KIND_FIRST_TRACK = 2
 KIND_TRACK = 3
 REQUESTS = {"drop": 2, "repeat": 3}
 
+# blocks taken from each case's records
+CASE_BLOCKS = 12
+
 
 def word_hex(value):
     return "%016x" % (value & ((1 << 64) - 1))
@@ -176,7 +179,8 @@ def main():
         registers = content["registers"]
         if content["n_lanes"] != args.lanes:
             raise SystemExit("%s was written for %d lanes, not %d" % (path, content["n_lanes"], args.lanes))
-        cases.append((os.path.basename(os.path.dirname(path)), content["blocks"], content["n_lanes"],
+        # the unit bench holds 16,384 words, so a longer case gives its first CASE_BLOCKS
+        cases.append((os.path.basename(os.path.dirname(path)), content["blocks"][:CASE_BLOCKS], content["n_lanes"],
                       registers["soft_shift"], registers["doppler_shift"]))
 
     # The signal stops for seven blocks and comes back at another sweep phase:
