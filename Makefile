@@ -7,12 +7,12 @@ JOBS ?= 8
 
 UNITS := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 
-.PHONY: all test unit cases cases-check model-check function early scan-flush signoff clean
+.PHONY: all test unit regress cases cases-check model-check function early scan-flush signoff clean
 
 all: test
 
 # the test command of the README: every check runs, the totals close the log
-CHECKS := unit cases-check model-check fourstate-rtl function flow-ci early scan-flush
+CHECKS := unit regress cases-check model-check fourstate-rtl function flow-ci early scan-flush
 
 test:
 	scripts/run_checks.sh $(CHECKS)
@@ -31,6 +31,48 @@ unit-%: tb/unit/%.f FORCE
 	  || { tail -40 $(BUILD)/unit/$*/build.log; exit 1; }
 	$(BUILD)/unit/$*/$*_tb | tee $(BUILD)/unit/$*/run.log
 	@grep -v '^- ' $(BUILD)/unit/$*/run.log | tail -1 | grep -qx 'BENCH PASS'
+
+# regression benches: tb/regress/NAME_tb.sv on the chip's RTL and the kit's
+# pad, cell and SRAM models, with assertions on; each run must end with BENCH
+# PASS and print no error of the simulator (a failed assertion stops the run)
+REGRESS := $(patsubst tb/regress/%_tb.sv,%,$(wildcard tb/regress/*_tb.sv))
+REGRESS_JOBS ?= 4
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+REGRESS_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  tb/models/sg13g2_IOPadAnalog.v \
+  $(KIT_MODELS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# plusargs of each run, one word a run; a bench without a list runs once with +seed=1
+REGRESS_RUNS_early_arrival := +case=early_arrival
+REGRESS_RUNS_lost_samples := +loss=control +loss=cut
+REGRESS_RUNS_cut_frames := +seed=1
+
+regress: $(addprefix regress-,$(REGRESS))
+
+# The kit's analog pad model is replaced by the project's (listed first, so
+# the duplicate is ignored), and its input pads drive a chip input from an
+# inout pin, which Verilator reports as ASSIGNIN.
+regress-%: tb/regress/%_tb.sv tb/regress/chip_ports.svh FORCE
+	@mkdir -p $(BUILD)/regress/$*
+	$(VERILATOR) --binary --timing --assert -j $(REGRESS_JOBS) --output-split 5000 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-MODDUP \
+	  --top-module $*_tb -Mdir $(BUILD)/regress/$* +incdir+tb/regress \
+	  $< $(REGRESS_SOURCES) -o $*_tb >$(BUILD)/regress/$*/build.log 2>&1 \
+	  || { tail -40 $(BUILD)/regress/$*/build.log; exit 1; }
+	status=0; \
+	for run in $(or $(REGRESS_RUNS_$*),+seed=1); do \
+	  log=$(BUILD)/regress/$*/run_$${run//[^A-Za-z0-9_]/_}.log; \
+	  echo "=== $* $$run"; \
+	  $(BUILD)/regress/$*/$*_tb $$run +period_ns=8.51 >$$log 2>&1; \
+	  grep -v '^- ' $$log | tail -3; \
+	  { grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q '%Error' $$log; } \
+	    || { echo "FAIL $* $$run (log $$log)"; status=1; }; \
+	done; \
+	exit $$status
 
 # committed vectors equal a fresh run of their generator
 cases-check:
@@ -88,4 +130,4 @@ signoff: final $(HANDOFF_DIR)/duckweed_chip.v
 FORCE:
 
 clean:
-	rm -rf $(BUILD)/unit
+	rm -rf $(BUILD)/unit $(BUILD)/regress
