@@ -85,7 +85,12 @@ each complete frame. The dechirped samples of a frame are held in per-channel
 pair registers; when the odd sample of the pair is complete, the frame's eight
 words go into eight per-channel word registers, which W drains in its
 access-rule cycles. One word a channel is enough: a channel's words are at
-least one frame apart and W reaches each bank every 8 cycles. The last frame of each block is kept raw, for a repeat.
+least one frame apart and W reaches each bank every 8 cycles. The one
+exception is a frame cut by an early strobe. It never reaches channel 7, so
+``k`` stays and the next frame writes the same addresses again; its word
+replaces a pending word of the same address, which the assertion
+``word_overflow`` allows. The last frame of each block is kept raw, for a
+repeat.
 
 search
 ------

@@ -83,9 +83,11 @@ module dechirp_writer
 
     // A channel's words are at least one frame (eight samples) apart and its
     // bank comes to W every 8 cycles, so one word register per channel never
-    // overflows.
+    // overflows. The exception is a frame cut by an early strobe: it never
+    // reaches channel 7, so the next frame writes its samples again at the
+    // same address, and that push replaces the pending word.
     word_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-      !(push[channel] && word_valid[channel] && !pop[channel]));
+      !(push[channel] && word_valid[channel] && !pop[channel] && (result_addr != word_addr[channel])));
   end
 
   // The bank that W may put in R0 for the next cycle t + 1 is -(t + 1) mod 8,
