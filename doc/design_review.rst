@@ -107,8 +107,8 @@ verification plan).
        at bin 245 is never picked.
      - high
      - Acquisition picks over all 256 bins and slips the input by
-       ``(b - 16) mod 256`` samples to bring the strongest arrival to bin 16
-       before tracking starts.
+       ``(b - 16) mod 256`` samples to bring the earliest arrival (the first
+       pick after the widest circular gap) to bin 16 before tracking starts.
      - bench ``startup_phase``, ``startup_single``
    * - 12
      - No phase reference is defined for the QPSK decisions, so a channel

@@ -147,7 +147,8 @@ doppler_step     arrivals at 0 and 40.2 samples; carrier offset 0.01 bin, then
 delay_limit      the strongest arrival of a channel is the first one (channels
                  0 to 3, bin 16), an echo 223 samples later (channels 4 and 5,
                  bin 239) or one 200 samples later (channels 6 and 7, bin 216)
-                 beside a stronger echo 232 samples later (bin 248); the delay
+                 beside a stronger echo 232 samples later (bin 248), the echoes
+                 present from block 1; the delay
                  shrinks by 0.35 samples a block from block 5 and grows by 0.4
                  a block from block 7; carrier offset 0.005 bin
 phase_flip       arrivals at 0 and 112 samples (bins 16 and 128), the echo the
@@ -173,8 +174,8 @@ takes a repeated sample as 0 (``drift_fine``) or searches the block after
 acquisition as a tracking block (``startup_aligned``).
 
 With ``N_LANES = 1`` each channel integrates only the strongest arrival that
-its search picks, and acquisition puts the strongest arrival of all channels at
-bin 16. An arrival far from bin 16 is therefore held only on a channel where it
+its search picks, and acquisition puts the earliest of the channels' first
+picks at bin 16. An arrival far from bin 16 is therefore held only on a channel where it
 is the strongest, so ``delay_limit`` and ``phase_flip`` give groups of channels
 different strongest arrivals, as shadowing can on a hydrophone array.
 
@@ -190,8 +191,11 @@ lies in bin 240 and no search finds it, so the first arrival, confirmed at bin
 17, replaces it with an invalid reference. An arrival driven towards the block
 boundary by drift is thus released once it leaves the picked range, and never
 followed to bin 255. The first arrival itself stays within bins 15 to 17. It
-starts in bin 3 of block 0, where the data change barely lowers it, so that
-acquisition takes it and not the echo beyond the supported spread.
+starts in bin 3 of block 0, and the echoes are present from block 1 on, so
+that every channel's first pick in the acquisition block is the first
+arrival. With the echoes there, the first picks (bins 3, 226 and 235) would
+span 232 samples, beyond the supported spread, and their widest gap would end
+at bin 226.
 
 Differential QPSK never changes the phase by 180 degrees between two symbols,
 so ``phase_flip`` uses the largest change the alphabet has, 135 degrees. At bin

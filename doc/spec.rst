@@ -293,14 +293,19 @@ offset does, but not from one symbol to the next, and a loop that nulled it
 would leave a rotation of 2 pi times the fractional delay in every symbol.
 
 Timing loop. The loop runs after the lanes of every block of tracking,
-with ``dmin`` the smallest valid held delay over all channels:
-``dmin > 16`` requests a drop, ``dmin < 16`` a repeat, at the start of the
-block after the one being written. The loop acts only for
-``|dmin - 16| <= 2``: a ``dmin`` further off comes from a set of held delays
-that lacks the earliest arrival, for example while it sits between two bins
-at start-up, and not from drift. A block whose predecessor requested a
-correction requests none, because its held delays do not show that correction
-yet. The correction shifts every delay by ``-s``; the detector applies that
+with ``dmin`` the smallest valid held delay over all channels. The held
+delays of a block whose predecessor requested a correction do not show that
+correction yet, so the loop takes ``e = dmin - 1`` after a requested drop,
+``e = dmin + 1`` after a requested repeat, and ``e = dmin`` otherwise.
+``16 < e <= 18`` requests a drop and ``e < 16`` a repeat, at the start of the
+block after the one being written. Drops act only near the origin: a ``dmin``
+further above it comes from a set of held delays that lacks the earliest
+arrival, for example while it sits between two bins at start-up, and not from
+drift. Every ``e`` below the origin is corrected, because samples lost at the
+input (an ADC interface reset, or a frame cut by an early strobe) move every
+arrival earlier. The loop corrects one sample a block, so after ``n`` lost
+samples the held delays are back at bin 16 after ``n`` blocks, and lock
+returns three blocks after they reach bin 15. The correction shifts every delay by ``-s``; the detector applies that
 shift to a channel's held delays and previous picks just before it uses the
 first search of the corrected block. A held delay or previous pick that the
 shift moves out of 0 to 255 is dropped. A held delay that it moves beyond bin
@@ -312,14 +317,26 @@ Acquisition and tracking
 
 After a reset of the core datapath the detector is in acquisition. The search
 then picks over all 256 bins. After the eight searches of a block, the
-strongest pick over all channels (the largest ``magn``, the lower channel on
-a tie), at bin ``b``, decides a slip of
-``(b - 16) mod 256`` samples: the input writer drops that many frames at the
-start of the block after the one being written. Search results are then
-ignored until that block has been searched; it is the first searched block of
-tracking. If no channel has a pick, acquisition repeats on the next block.
-A start at any sweep phase therefore moves the strongest arrival to bin 16,
-and a weaker arrival up to 224 samples later lies in bins 17 to 240.
+detector takes the earliest of the channels' first picks. For each first pick
+at bin ``b`` its gap is the smallest ``(b - b') mod 256`` over the first picks
+at other bins ``b'`` (256 if there is none), and the pick with the widest gap
+(the lower channel on a tie) decides a slip of ``(b - 16) mod 256`` samples:
+the input writer drops that many frames at the start of the block after the
+one being written. Search results are then ignored until that block has been
+searched; it is the first searched block of tracking. If no channel has a
+pick, acquisition repeats on the next block.
+
+The gap before the earliest arrival is at least 32, because the arrivals lie
+within the supported spread of 224 samples. It is the widest gap whenever no
+two neighbouring first picks after it are further apart, which always holds
+when the first picks span less than 128 samples; otherwise a later arrival is
+taken for the earliest. A start at any sweep phase therefore moves the earliest arrival
+to bin 16, and every later arrival lies in bins 17 to 240, in the window of its
+own symbol. For example, a direct path at bin 236 and an echo 36 samples later
+at bin 16, each the strongest on some channels, have gaps of 220 and 36, so
+the direct path is slipped to bin 16 and the echo lies at bin 52. Taking the
+strongest pick instead would slip the echo to bin 16, and the direct path,
+picked at bin 236 in tracking, would be integrated over the next symbol.
 
 In tracking, each search updates the held delays of its channel:
 

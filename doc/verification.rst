@@ -198,7 +198,7 @@ Sign-off runs these twelve, each with ``+period_ns=8.51`` appended.
      - 3
    * - ``+test=startup_phase``
      - The first arrival in bin 236 at start and an echo 36 samples later.
-       Then, after a chip reset, ``startup_aligned``: the strongest arrival
+       Then, after a chip reset, ``startup_aligned``: the first arrival
        already in bin 16 at start, so acquisition asks for no slip, and the
        block between acquisition and tracking must still be left out; searched
        as a tracking block it would give one packet more.
@@ -308,7 +308,7 @@ which the cases ``drift_fine`` and ``startup_aligned`` now catch:
   SOFT_SHIFT 20;
 * in control logic, the block between acquisition and tracking searched as a
   tracking block: its picks lie before the slip and confirm nothing, so the
-  packets change only when acquisition finds the strongest arrival already at
+  packets change only when acquisition finds the earliest arrival already at
   bin 16.
 
 Each was also applied by hand to a copy of the RTL. With the repeated sample

@@ -23,9 +23,11 @@ def qpsk(q):
 
 @dataclass
 class Path:
-    """One arrival: delay in samples after the channel's first arrival, complex gain."""
+    """One arrival: delay in samples after the channel's first arrival, complex
+    gain, and the receiver frame from which it is present."""
     delay: float
     gain: complex
+    start: int = 0
 
 
 @dataclass
@@ -92,7 +94,7 @@ class Transmission:
                 u = self.transmit_time(k) - scenario.channel_offset[channel] - path.delay
                 index = np.floor(u / SWEEP).astype(int)
                 signal = self.s[index] * np.exp(1j * sweep_phase(u))
-                received[:, channel] += path.gain * signal
+                received[:, channel] += path.gain * signal * (k >= path.start)
             received[:, channel] *= np.exp(1j * carrier)
         received *= scenario.amplitude * np.exp(1j * scenario.rotation)
         noise = rng.normal(0.0, scenario.noise, (frames, CHANNELS, 2))

@@ -40,8 +40,27 @@ DEFAULT_SOFT_SHIFT = 20
 DEFAULT_DOPPLER_SHIFT = 8
 
 LOCK_COUNT = 4
-TIMING_RANGE = 2
+DROP_RANGE = 2
 LOST_COUNT = 4
+
+
+def earliest_pick(firsts):
+    """The earliest of the channels' first picks (bin, magn, channel).
+
+    Every arrival lies within 224 samples of the earliest, so the widest
+    circular gap back to another bin (at least 32) ends at the earliest. The
+    gap is 256 when every pick has the same bin; the lower channel wins a tie.
+    Returns (bin, magn, channel, gap) or None.
+    """
+    best = None
+    for bin_p, magn_p, channel_p in firsts:
+        gap = SWEEP
+        for bin_q, _, _ in firsts:
+            if bin_q != bin_p:
+                gap = min(gap, (bin_p - bin_q) % SWEEP)
+        if best is None or gap > best[3]:
+            best = (bin_p, magn_p, channel_p, gap)
+    return best
 
 
 class BitExact:
@@ -119,6 +138,7 @@ class Demodulator:
         # boundary requests: block number -> (frames to drop, repeat)
         self.requests = {}
         self.last_request_block = None
+        self.last_request_step = 0
 
         packets = []
         records = []
@@ -192,20 +212,22 @@ class Demodulator:
 
         # acquisition
         if self.mode == "acquire":
-            best = None
+            firsts = []
             channels = []
             for c in range(CHANNELS):
                 picks, detail = ar.search(current["i"][c], current["q"][c], True, self.n_lanes)
                 channels.append({"picks": picks, "search": detail})
-                if picks and (best is None or picks[0][1] > best[1]):
-                    best = (picks[0][0], picks[0][1], c)
+                if picks:
+                    firsts.append((picks[0][0], picks[0][1], c))
             record["channels"] = channels
+            best = earliest_pick(firsts)
             if best is not None:
                 slip = (best[0] - arith.DELAY_ORIGIN) % SWEEP
                 self.requests[block + 2] = (slip, False)
                 self.mode = "track"
                 self.track_start = block + 2
-                record["acquired"] = {"bin": best[0], "magn": best[1], "channel": best[2], "slip": slip}
+                record["acquired"] = {"bin": best[0], "magn": best[1], "channel": best[2], "gap": best[3],
+                                      "slip": slip}
             return None
 
         if block < self.track_start:
@@ -268,16 +290,20 @@ class Demodulator:
             if delays:
                 dmin = min(delays)
                 record["dmin"] = dmin
-                near_origin = abs(dmin - arith.DELAY_ORIGIN) <= TIMING_RANGE
-                if self.last_request_block != block - 1 and near_origin:
-                    if dmin > arith.DELAY_ORIGIN:
-                        self.requests[block + 2] = (1, False)
-                        self.last_request_block = block
-                        record["timing_request"] = "drop"
-                    elif dmin < arith.DELAY_ORIGIN:
-                        self.requests[block + 2] = (0, True)
-                        self.last_request_block = block
-                        record["timing_request"] = "repeat"
+                # a block right after a request judges dmin as moved by that request
+                effective = dmin
+                if self.last_request_block == block - 1:
+                    effective = dmin - self.last_request_step
+                if arith.DELAY_ORIGIN < effective <= arith.DELAY_ORIGIN + DROP_RANGE:
+                    self.requests[block + 2] = (1, False)
+                    self.last_request_block = block
+                    self.last_request_step = 1
+                    record["timing_request"] = "drop"
+                elif effective < arith.DELAY_ORIGIN:
+                    self.requests[block + 2] = (0, True)
+                    self.last_request_block = block
+                    self.last_request_step = -1
+                    record["timing_request"] = "repeat"
                 self.lock_count = self.lock_count + 1 if abs(dmin - arith.DELAY_ORIGIN) <= 1 else 0
                 self.lock = self.lock_count >= LOCK_COUNT
 

@@ -42,17 +42,18 @@ def array_paths(seed, profile, phases=None):
 
 
 def channel_paths(seed, profiles, phases=None):
-    """Paths from a delay and gain profile per channel (profiles[channel])."""
+    """Paths from a delay and gain profile per channel (profiles[channel]); an
+    entry may add the frame from which its path is present."""
     rng = np.random.default_rng(seed)
     paths = []
     for c in range(CHANNELS):
         row = []
-        for index, (delay, gain) in enumerate(profiles[c]):
+        for index, (delay, gain, *start) in enumerate(profiles[c]):
             if phases is None:
                 angle = rng.uniform(0, 2 * math.pi)
             else:
                 angle = math.radians(phases[c][index])
-            row.append(Path(delay, gain * complex(math.cos(angle), math.sin(angle))))
+            row.append(Path(delay, gain * complex(math.cos(angle), math.sin(angle)), *start))
         paths.append(row)
     return paths
 
@@ -103,11 +104,11 @@ def scenarios(n_lanes=None):
         seed=33), {}))
 
     # per-channel strongest arrivals at bins 16, 239 and 216, and an ignored stronger echo at bin 248
-    # The first arrival starts in bin 3, where the data change barely lowers it, so that it and not the
-    # echo beyond the supported spread wins acquisition.
-    limit_profiles = ([[(0.0, 1.0), (223.0, 0.5)]] * 4
-                      + [[(0.0, 0.4), (223.0, 0.85)]] * 2
-                      + [[(0.0, 0.4), (200.0, 0.7), (232.0, 0.8)]] * 2)
+    # The late arrivals begin with block 1, after the acquisition block: with them, the channels' first
+    # picks (bins 3, 226 and 235) would read as one cluster from bin 226, whose widest gap ends there.
+    limit_profiles = ([[(0.0, 1.0), (223.0, 0.5, SWEEP)]] * 4
+                      + [[(0.0, 0.4), (223.0, 0.85, SWEEP)]] * 2
+                      + [[(0.0, 0.4), (200.0, 0.7, SWEEP), (232.0, 0.8, SWEEP)]] * 2)
     cases.append((Scenario(
         name="delay_limit",
         paths=channel_paths(41, limit_profiles),
@@ -159,7 +160,7 @@ def scenarios(n_lanes=None):
         frames=frames,
         seed=83), {"rotations": [90, 180, 270]}))
 
-    # the strongest arrival in bin 16 at start, so acquisition asks for no slip
+    # the first arrival in bin 16 at start, so acquisition asks for no slip
     cases.append((Scenario(
         name="startup_aligned",
         paths=array_paths(91, [(0.0, 1.0), (64.0, 0.5)]),

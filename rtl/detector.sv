@@ -16,7 +16,7 @@ module detector
   input  logic                      search_done,
   input  logic [N_LANES-1:0]        pick_valid,
   input  logic [N_LANES-1:0][7:0]   pick_bin,
-  input  logic [N_LANES-1:0][16:0]  pick_mag,
+  input  logic [N_LANES-1:0][16:0]  pick_mag,    // unused: acquisition orders picks by bin
 
   output logic                      lane_start,
   output logic [2:0]                lane_channel,
@@ -67,7 +67,6 @@ module detector
   logic                          clear_tracking;
   logic                          first_pick_valid;
   logic [7:0]                    first_pick_bin;
-  logic [16:0]                   first_pick_mag;
   logic [7:0][N_LANES-1:0]       held_valid;
   logic [7:0][N_LANES-1:0][7:0]  held_delay;
   logic signed [37:0]            sum_i;
@@ -118,10 +117,8 @@ module detector
     .search_done             (search_done),
     .pick_valid              (pick_valid),
     .pick_bin                (pick_bin),
-    .pick_mag                (pick_mag),
     .first_pick_valid        (first_pick_valid),
     .first_pick_bin          (first_pick_bin),
-    .first_pick_mag          (first_pick_mag),
     .update_start            (update_start),
     .update_channel          (update_channel),
     .update_shift            (update_shift),
@@ -168,7 +165,6 @@ module detector
     .result_acquire   (result_acquire),
     .first_pick_valid (first_pick_valid),
     .first_pick_bin   (first_pick_bin),
-    .first_pick_mag   (first_pick_mag),
     .block_start      (block_start),
     .block_end        (block_end),
     .end_acquire      (end_acquire),

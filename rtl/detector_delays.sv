@@ -12,10 +12,8 @@ module detector_delays
   input  logic                           search_done,
   input  logic [N_LANES-1:0]             pick_valid,
   input  logic [N_LANES-1:0][7:0]        pick_bin,
-  input  logic [N_LANES-1:0][16:0]       pick_mag,
   output logic                           first_pick_valid,
   output logic [7:0]                     first_pick_bin,
-  output logic [16:0]                    first_pick_mag,
 
   input  logic                           update_start,
   input  logic [2:0]                     update_channel,
@@ -43,11 +41,9 @@ module detector_delays
     if (!rst_n) begin
       captured_valid <= '0;
       captured_bin <= '0;
-      first_pick_mag <= '0;
     end else if (search_done) begin
       captured_valid <= pick_valid;
       captured_bin <= pick_bin;
-      first_pick_mag <= pick_mag[0];
     end
   end
 

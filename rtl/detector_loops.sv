@@ -1,7 +1,8 @@
-// End-of-block decisions of the detector. In acquisition the strongest pick of
-// the block sets the slip. In tracking the Doppler increment follows the
-// rotation left in the combined decision, and a scan of the held delays gives
-// dmin for the timing loop and lock.
+// End-of-block decisions of the detector. In acquisition the earliest of the
+// channels' first picks, the one after the widest circular gap, sets the slip.
+// In tracking the Doppler increment follows the rotation left in the combined
+// decision, and a scan of the held delays gives dmin for the timing loop and
+// lock.
 module detector_loops
   import duckweed_pkg::*;
 (
@@ -12,7 +13,6 @@ module detector_loops
   input  logic                           result_acquire,
   input  logic                           first_pick_valid,
   input  logic [7:0]                     first_pick_bin,
-  input  logic [16:0]                    first_pick_mag,
 
   input  logic                           block_start,
   input  logic                           block_end,
@@ -38,23 +38,80 @@ module detector_loops
 
   localparam int LOCK_BLOCKS = 4;
 
-  // strongest first pick of an acquisition block; the lower channel wins a tie
-  logic        best_valid;
-  logic [7:0]  best_bin;
-  logic [16:0] best_mag;
+  // first picks of an acquisition block, in channel order
+  logic [7:0]      pick_valid;
+  logic [7:0][7:0] pick_bin;
+  logic [2:0]      pick_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pick_valid <= '0;
+      pick_bin <= '0;
+      pick_count <= 3'd0;
+    end else if (block_start) begin
+      pick_valid <= '0;
+      pick_count <= 3'd0;
+    end else if (result_valid && result_acquire) begin
+      pick_valid[pick_count] <= first_pick_valid;
+      pick_bin[pick_count] <= first_pick_bin;
+      pick_count <= pick_count + 3'd1;
+    end
+  end
+
+  // Earliest pick: the one with the widest gap back to a pick at another bin,
+  // which is the earliest arrival whenever the picks span less than 128
+  // samples. Each pick p is compared with every pick q, one pair a cycle; the
+  // lower channel wins a tie.
+  logic       order_running;
+  logic       order_finished;
+  logic [2:0] order_p;
+  logic [2:0] order_q;
+  logic [7:0] order_distance;
+  logic       order_other;
+  logic [8:0] gap;
+  logic [8:0] gap_next;
+  logic       best_valid;
+  logic [7:0] best_bin;
+  logic [8:0] best_gap;
+
+  assign order_distance = pick_bin[order_p] - pick_bin[order_q];
+  assign order_other = pick_valid[order_q] && (pick_bin[order_q] != pick_bin[order_p]);
+  assign gap_next = (order_other && (9'(order_distance) < gap)) ? 9'(order_distance) : gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_running <= 1'b0;
+      order_finished <= 1'b0;
+      order_p <= 3'd0;
+      order_q <= 3'd0;
+      gap <= 9'd256;
       best_valid <= 1'b0;
       best_bin <= 8'd0;
-      best_mag <= 17'd0;
-    end else if (block_start) begin
-      best_valid <= 1'b0;
-    end else if (result_valid && result_acquire && first_pick_valid) begin
-      if (!best_valid || first_pick_mag > best_mag) begin
-        best_valid <= 1'b1;
-        best_bin <= first_pick_bin;
-        best_mag <= first_pick_mag;
+      best_gap <= 9'd0;
+    end else begin
+      order_finished <= order_running && (order_p == 3'd7) && (order_q == 3'd7);
+      if (block_end && end_acquire) begin
+        order_running <= 1'b1;
+        order_p <= 3'd0;
+        order_q <= 3'd0;
+        gap <= 9'd256;
+        best_valid <= 1'b0;
+      end else if (order_running) begin
+        order_q <= order_q + 3'd1;
+        if (order_q == 3'd7) begin
+          gap <= 9'd256;
+          order_p <= order_p + 3'd1;
+          if (pick_valid[order_p] && (!best_valid || gap_next > best_gap)) begin
+            best_valid <= 1'b1;
+            best_bin <= pick_bin[order_p];
+            best_gap <= gap_next;
+          end
+          if (order_p == 3'd7) begin
+            order_running <= 1'b0;
+          end
+        end else begin
+          gap <= gap_next;
+        end
       end
     end
   end
@@ -148,16 +205,34 @@ module detector_loops
   end
 
   // timing loop, lock and the end of the block
-  logic       requested_last_block;
-  logic [2:0] lock_count;
-  logic       minimum_above;
-  logic       minimum_below;
-  logic       minimum_near;
-  logic       minimum_locked;
+  logic              requested_last_block;
+  logic              requested_drop;
+  logic [2:0]        lock_count;
+  logic signed [9:0] effective;
+  logic              request_drop;
+  logic              request_repeat;
+  logic              minimum_locked;
 
-  assign minimum_above = (minimum > 8'(DELAY_ORIGIN));
-  assign minimum_below = (minimum < 8'(DELAY_ORIGIN));
-  assign minimum_near = (minimum >= 8'(DELAY_ORIGIN - 2)) && (minimum <= 8'(DELAY_ORIGIN + 2));
+  localparam logic signed [9:0] ORIGIN = 10'(DELAY_ORIGIN);
+  localparam logic signed [9:0] DROP_LIMIT = 10'(DELAY_ORIGIN + 2);
+
+  // A block right after a request does not show that correction in its
+  // delays yet, so the loop judges its dmin as moved by the pending request.
+  always_comb begin
+    effective = signed'(10'(minimum));
+    if (requested_last_block && requested_drop) begin
+      effective = signed'(10'(minimum)) - 10'sd1;
+    end
+    if (requested_last_block && !requested_drop) begin
+      effective = signed'(10'(minimum)) + 10'sd1;
+    end
+  end
+
+  // Drops only near the origin: a dmin well above it means the earliest
+  // arrival is not held, not drift. Any dmin below it is a repeat, since
+  // lost samples move every arrival earlier.
+  assign request_drop = (effective > ORIGIN) && (effective <= DROP_LIMIT);
+  assign request_repeat = (effective < ORIGIN);
   assign minimum_locked = (minimum >= 8'(DELAY_ORIGIN - 1)) && (minimum <= 8'(DELAY_ORIGIN + 1));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,6 +243,7 @@ module detector_loops
       acquired <= 1'b0;
       end_done <= 1'b0;
       requested_last_block <= 1'b0;
+      requested_drop <= 1'b0;
       lock_count <= 3'd0;
       lock <= 1'b0;
     end else begin
@@ -175,8 +251,8 @@ module detector_loops
       acquired <= 1'b0;
       end_done <= 1'b0;
 
-      // acquisition: slip the strongest pick to the delay origin
-      if (block_end && end_acquire) begin
+      // acquisition: slip the earliest pick to the delay origin
+      if (order_finished) begin
         end_done <= 1'b1;
         requested_last_block <= 1'b0;
         if (best_valid) begin
@@ -197,17 +273,16 @@ module detector_loops
         end
       end
 
-      // A block right after a request sees no correction in its delays yet,
-      // so it requests none.
       if (scan_finished) begin
         end_done <= 1'b1;
         requested_last_block <= 1'b0;
         if (minimum_valid) begin
-          if (!requested_last_block && minimum_near && (minimum_above || minimum_below)) begin
+          if (request_drop || request_repeat) begin
             corr_valid <= 1'b1;
-            corr_drop <= {7'd0, minimum_above};
-            corr_repeat <= minimum_below;
+            corr_drop <= {7'd0, request_drop};
+            corr_repeat <= request_repeat;
             requested_last_block <= 1'b1;
+            requested_drop <= request_drop;
           end
           if (minimum_locked) begin
             if (32'(lock_count) < LOCK_BLOCKS) begin

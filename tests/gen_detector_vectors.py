@@ -119,8 +119,8 @@ def scripted_picks(searched_block, c, acquire):
     if k == 0:
         return []
     if k == 1:
-        # equal strongest picks on channels 2 and 5: the lower channel sets the slip
-        return {2: [(40, 5000), (120, 900)], 5: [(90, 5000)], 6: [(60, 4000)]}.get(c, [])
+        # the earliest first pick (after the widest gap, 206 bins) is the weakest: channel 2 sets the slip
+        return {2: [(40, 3000), (120, 900)], 5: [(90, 5000)], 6: [(60, 4000)]}.get(c, [])
     if 2 <= k <= 5:
         return [(16, 3000), (100 + c, 2000)]
     # first picks, so that one lane sees them too
