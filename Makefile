@@ -35,7 +35,7 @@ unit-%: tb/unit/%.f FORCE
 # committed vectors equal a fresh run of their generator
 cases-check:
 	rm -rf $(BUILD)/cases && $(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q tests/cases $(BUILD)/cases
+	diff -r -q -x pending_scope tests/cases $(BUILD)/cases
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -58,11 +58,12 @@ scan-flush: global_place
 include flow/sta_reports.mk flow/image.mk tb/fourstate/fourstate.mk
 
 # The whole sign-off from a clean checkout: every stage to the final GDS, the
-# ECO included, then the sign-off command and the project's own checks on the
-# final database (floorplan, keep-out, spare cells, routing layers and chains;
-# spare-cell coverage; scan flush with the routed delays; the output bus with
-# unequal board loads on sign-off's extraction; the four-state simulation of
-# the final netlist).
+# ECO included, then the sign-off command and the project's own checks (each
+# pin row of the pending list covers its one pin alone; on the final database
+# floorplan, keep-out, spare cells, routing layers and chains; spare-cell
+# coverage; scan flush with the routed delays; the output bus with unequal
+# board loads on sign-off's extraction; the four-state simulation of the final
+# netlist).
 # Each part runs even when an earlier one fails, and the target fails when
 # any did. make signoff SIGNOFF_ARGS=--record
 # The sign-off command runs 12 checks at once; the flow keeps its pinned thread count.
@@ -72,6 +73,7 @@ SIGNOFF_JOBS ?= 12
 signoff: final $(HANDOFF_DIR)/duckweed_chip.v
 	status=0; \
 	signoff run signoff/duckweed_chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/pending_scope.py $(BUILD)/signoff/duckweed_chip/report.json || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(CHIP_DIR)/6_final.odb --final \
 	  --env $(CHIP_DIR)/floorplan.env --chains 8 --log $(CHIP_DIR)/check_floorplan_final.log || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/spare_coverage.py $(CHIP_DIR)/6_final.odb --mix flow/spare_mix.tsv \

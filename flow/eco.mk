@@ -150,7 +150,10 @@ eco-timing: $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
 # with the frozen check against the base's final database
 ECO_SIGNOFF_ARGS ?=
 eco-signoff: $(ECO_STAMPS)/final-$(ECO_FINAL_HASH)
+	status=0; \
 	signoff run signoff/duckweed_chip_metal.toml -D eco=$(ECO) -D base=$(ECO_BASE_CHIP) -j $(SIGNOFF_JOBS) \
-	  $(ECO_SIGNOFF_ARGS)
+	  $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(PYTHON) scripts/pending_scope.py $(BUILD)/signoff/duckweed_chip_metal/report.json || status=1; \
+	exit $$status
 
 eco-metal: eco-timing eco-signoff
