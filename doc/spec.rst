@@ -217,7 +217,8 @@ boundary). In acquisition all 256 bins are eligible.
    ``magn[m] > magn[m - 1]`` and ``magn[m] >= magn[m + 1]``.
 #. Split peaks: walking the peaks in list order, a peak at ``m`` is merged
    with the first later peak, not yet merged, at ``m + 2`` or ``m - 2``
-   (mod 256) whose ``magn`` is at least half that of ``m``. The two are
+   (mod 256) whose ``magn`` is at least half that of ``m``
+   (``2 magn >= magn`` of ``m``). The two are
    replaced by one peak at the bin between them, with the magnitude of ``m``,
    in the list place of ``m``. A data change of 135 degrees (the largest in
    differential QPSK) inside the block lowers the true bin below its two
@@ -338,9 +339,9 @@ In tracking, each search updates the held delays of its channel:
 #. Other held delays stay as they were.
 
 Lock is asserted while the timing loop has found ``|dmin - 16| <= 1`` in each
-of its last four blocks. When four consecutive blocks give no pick on any
-channel, the detector returns to acquisition with the next block, and clears
-lock, held delays, references and previous picks.
+of its last four blocks. When four consecutive searched blocks of tracking
+give no pick on any channel, the detector returns to acquisition with the next
+block, and clears lock, held delays, references and previous picks.
 
 Clocks
 ------
