@@ -63,14 +63,18 @@ The ADC launches a word on each rising edge of adc_clk; the chip captures it
 on the falling edge. A frame is 16 words: channel 0 I, channel 0 Q, channel 1
 I, and so on to channel 7 Q. ``adc_frame`` is high with the first word. The
 data is valid from 12 ns after the rising edge to the next rising edge.
+adc_clk must be high for at least 15.6 ns, because the words are captured on
+its falling edge.
 
-The chip checks the framing as it reads the words on the core clock. A strobe
-inside a frame ends that frame and starts a new one; a 17th word without a
-strobe starts a stretch that is discarded up to the next strobe. Either case
-sets STATUS[2] once, and the broken frame is not processed. If the ADC
-delivers words faster than the core clock can take them, the chip stops
-storing words until the next strobe and sets STATUS[0]; the frame that was cut
-also sets STATUS[2]. At the rated clocks neither happens.
+The chip checks the framing as it reads the words on the core clock. Words
+before the first strobe after a reset are discarded without a frame error. A
+strobe inside a frame ends that frame and starts a new one; a 17th word without
+a strobe starts a stretch that is discarded up to the next strobe; the 16 words
+before it are a frame and are processed. Either case sets STATUS[2] once, and
+the broken frame is not processed. If the ADC delivers words faster than the
+core clock can take them, the chip stops storing words until the next strobe
+and sets STATUS[0]; the frame that was cut also sets STATUS[2]. At the rated
+clocks neither happens.
 
 Output bus
 ----------
