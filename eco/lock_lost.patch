@@ -4,7 +4,7 @@ Made by diff -ru of edited copies against the frozen sources; applied with patch
 diff -ru a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -251,9 +251,11 @@
+@@ -258,9 +258,11 @@
                                            reset; writing 1 starts a 16-cycle reset,
                                            reads as 0
  0x02     STATUS          R/W1C   0        [0] ADC overflow, [1] pipeline overrun,
@@ -19,7 +19,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``
  0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift
  0x06     DOPPLER_SHIFT   RW      8        [4:0] Doppler loop gain shift
-@@ -265,10 +267,13 @@
+@@ -272,10 +274,13 @@
  0x0A     SYMBOLS         RO      0        decided symbols, modulo 2^16
  =======  ==============  ======  =======  ============================================
  
