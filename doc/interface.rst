@@ -199,7 +199,8 @@ reset                    length         logic reset                           se
 core datapath reset,     16 core        dechirp, bank array, search, lanes,   ``out_valid`` low at once (a
 CONTROL[0]               cycles         detector, output FIFO and output      packet in progress is cut), ADC
                          (136 ns)       registers                             frames dropped and counted in
-                                                                              FRAMES_DROPPED, ``lock`` low;
+                                                                              FRAMES_DROPPED, ``lock`` low,
+                                                                              ``out_clk`` keeps running;
                                                                               registers kept
 ADC interface reset,     16 core        ADC capture, both sides of the FIFO,  ADC words lost and not counted;
 CONTROL[1]               cycles         frame alignment                       no frame error for the frame that
@@ -211,8 +212,10 @@ The 140 ns of ``rst_n`` give every clock that runs during the reset at least
 four edges in it (the slowest is adc_clk at 31.25 ns); ``out_clk`` stops low
 while ``rst_n`` is low. The 16 core cycles of a soft reset give adc_clk at
 least four edges. Writing 1 again to a CONTROL bit while its reset runs
-starts the 16 cycles again. In test mode the soft resets are masked, and
-every domain's reset follows ``rst_n`` without a synchroniser.
+starts the 16 cycles again. With both CONTROL bits written together, the frame
+that both resets cut may or may not be counted in FRAMES_DROPPED. In test mode
+the soft resets are masked, and every domain's reset follows ``rst_n`` without
+a synchroniser.
 
 After a reset ends, each clock domain leaves reset and its port takes or
 drives its first transfer in the cycles given in the specification, section
@@ -245,10 +248,11 @@ Resets. At the ports this means:
 Registers
 ---------
 
-Registers are 16 bits. Unlisted addresses read as 0 and ignore writes. Writes
-to read-only registers are ignored. The reset column gives the value after
-``rst_n``; a soft reset changes no register, but SYMBOLS, DOPPLER and
-STATUS[4] follow the core datapath and return to 0 with it.
+Registers are 16 bits. Unlisted bits read as 0. Unlisted addresses read as 0
+and ignore writes. Writes to read-only registers are ignored. The reset column
+gives the value after ``rst_n``; a soft reset changes no register, but
+SYMBOLS, DOPPLER and STATUS[4] follow the core datapath and return to 0 with
+it.
 
 =======  ==============  ======  =======  ============================================
 address  name            access  reset    content
@@ -261,15 +265,19 @@ address  name            access  reset    content
                                           [2] ADC frame error, [3] lock change;
                                           [4] lock (live, read only)
 0x03     IRQ_ENABLE      RW      0        [3:0] enables for STATUS[3:0]
-0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``
-0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift
-0x06     DOPPLER_SHIFT   RW      8        [4:0] Doppler loop gain shift
+0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``, read by each
+                                          search at its start
+0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift, read by each
+                                          decision in its cycle
+0x06     DOPPLER_SHIFT   RW      8        [4:0] Doppler loop gain shift, read by
+                                          each decision in its cycle
 0x07     SEARCH_MAX      RO/WC   0        longest search in core cycles; any write
                                           clears it
-0x08     FRAMES_DROPPED  RO/WC   0        ADC frames dropped (saturating at 0xFFFF);
-                                          any write clears it
+0x08     FRAMES_DROPPED  RO/WC   0        ADC frames dropped by the core datapath
+                                          reset (saturating at 0xFFFF); any write
+                                          clears it
 0x09     DOPPLER         RO      0        dop_inc[23:8], live
-0x0A     SYMBOLS         RO      0        decided symbols, modulo 2^16
+0x0A     SYMBOLS         RO      0        symbols sent as packets, modulo 2^16
 =======  ==============  ======  =======  ============================================
 
 STATUS[3:0] are sticky: each is set by its event and cleared by writing 1 to

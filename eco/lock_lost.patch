@@ -4,7 +4,7 @@ Made by diff -ru of edited copies against the frozen sources; applied with patch
 diff -ru a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -258,9 +258,11 @@
+@@ -262,9 +262,11 @@
                                            reset; writing 1 starts a 16-cycle reset,
                                            reads as 0
  0x02     STATUS          R/W1C   0        [0] ADC overflow, [1] pipeline overrun,
@@ -16,11 +16,11 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
 +                                          only)
 +0x03     IRQ_ENABLE      RW      0        [3:0] and [5] enables for STATUS[3:0]
 +                                          and STATUS[5]; [4] reads as 0
- 0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``
- 0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift
- 0x06     DOPPLER_SHIFT   RW      8        [4:0] Doppler loop gain shift
-@@ -272,10 +274,13 @@
- 0x0A     SYMBOLS         RO      0        decided symbols, modulo 2^16
+ 0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``, read by each
+                                           search at its start
+ 0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift, read by each
+@@ -280,10 +282,13 @@
+ 0x0A     SYMBOLS         RO      0        symbols sent as packets, modulo 2^16
  =======  ==============  ======  =======  ============================================
  
 -STATUS[3:0] are sticky: each is set by its event and cleared by writing 1 to
