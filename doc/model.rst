@@ -25,6 +25,8 @@ file                          content
 ``model/check_model.py``      checks the written cases against the
                               transmitted symbols
 ``model/check_arith.py``      floating-point checks of ``model/arith.py``
+``model/noise_floor.py``      bin magnitudes, block maxima and picks of
+                              noise-only blocks at a threshold
 ============================  ================================================
 
 Only the standard library and numpy are used.
@@ -81,11 +83,19 @@ values of the interface specification (section Registers).
 =============  =======  ======================================================
 register       default  reason
 =============  =======  ======================================================
-THRESHOLD      0x0100   Noise of 100 to 120 LSB per ADC component gives bin
-                        magnitudes of about 50 rms per component, and noise
-                        peaks up to about 170 in a block; 256 lies five
-                        standard deviations above. An arrival of 400 LSB
-                        reaches about 3,000.
+THRESHOLD      0x0100   Noise of 100 LSB rms per ADC component gives ``magn``
+                        of 54 rms per component, and 120 LSB gives 65. The
+                        largest ``magn`` of a noise-only block over the 8
+                        channels and bins 0 to 239 is 219 on average at 100
+                        LSB and 263 at 120 LSB. Up to 85 LSB no noise-only
+                        block gave a pick, and at 90 LSB 5 of 4,000 did, so
+                        the detector returns to acquisition within the four
+                        blocks of the specification for noise up to about 90
+                        LSB. At 100 LSB 3.6 % of noise-only blocks give a pick
+                        and the return takes 4.4 blocks on average, at 110 LSB
+                        21 % and 7.4 blocks, and at 120 LSB 60 % and 62 blocks
+                        (run threshold-1). An arrival of 400 LSB reaches about
+                        3,000.
 SOFT_SHIFT     20       With the strongest arrival at 400 LSB per channel the
                         cases give mean ``|soft|`` of 30 to 56 and never
                         saturate.

@@ -519,3 +519,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,027,286 um2, 53.09 %
      - release-3
+   * - threshold-1
+     - 9721e8b
+     - bit-exact model: noise-only blocks of 60 to 120 LSB (4,000 a level) through the search of tracking at THRESHOLD 0x0100; no block with a pick up to 85 LSB, 5 at 90 LSB, 3.6 % at 100 LSB and 59.8 % at 120 LSB (62 blocks to acquisition on average)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - threshold-1
