@@ -63,14 +63,18 @@ The ADC launches a word on each rising edge of adc_clk; the chip captures it
 on the falling edge. A frame is 16 words: channel 0 I, channel 0 Q, channel 1
 I, and so on to channel 7 Q. ``adc_frame`` is high with the first word. The
 data is valid from 12 ns after the rising edge to the next rising edge.
+adc_clk must be high for at least 15.6 ns, because the words are captured on
+its falling edge.
 
-The chip checks the framing as it reads the words on the core clock. A strobe
-inside a frame ends that frame and starts a new one; a 17th word without a
-strobe starts a stretch that is discarded up to the next strobe. Either case
-sets STATUS[2] once, and the broken frame is not processed. If the ADC
-delivers words faster than the core clock can take them, the chip stops
-storing words until the next strobe and sets STATUS[0]; the frame that was cut
-also sets STATUS[2]. At the rated clocks neither happens.
+The chip checks the framing as it reads the words on the core clock. Words
+before the first strobe after a reset are discarded without a frame error. A
+strobe inside a frame ends that frame and starts a new one; a 17th word without
+a strobe starts a stretch that is discarded up to the next strobe; the 16 words
+before it are a frame and are processed. Either case sets STATUS[2] once, and
+the broken frame is not processed. If the ADC delivers words faster than the
+core clock can take them, the chip stops storing words until the next strobe
+and sets STATUS[0]; the frame that was cut also sets STATUS[2]. At the rated
+clocks neither happens.
 
 Output bus
 ----------
@@ -165,10 +169,17 @@ may start 60 ns after it rises.
 The SCLK side and the core side of the SPI target exchange a request toggle
 and an acknowledge toggle, each through a two-stage synchroniser, with the
 command, address and data held beside them. The read data reaches
-``spi_miso`` only if the acknowledge has arrived by the 16th rising edge, and
-a late answer would read as 0. In the unit bench ``spi_target`` a 20 MHz read
-was answered for every core clock period up to 111.4 ns, far above the 40 ns
-of scan shift.
+``spi_miso`` only if the acknowledge has passed the SCLK side's synchroniser by
+the 16th rising edge, and a late answer reads as 0. The acknowledge arrives at
+most four core cycles after the 8th rising edge and must precede the 15th, so
+a 20 MHz read is answered for every core clock period up to 87 ns, well above
+the 40 ns of scan shift. In simulation of the chip at 20 MHz, all 120 reads
+at core clock periods of 86 and 87 ns were answered, 54 to 56 of 60 at 88 ns,
+5 of 10 at 100 ns and 2 of 12 at 111.4 ns, and the others read 0. The unit
+bench ``spi_target`` steps the core clock period from 40 to 130 ns by 0.7 ns
+with two reads at each, checks that every read returns its register or 0, and
+prints the slowest period at which some read was answered (111.4 ns), which
+bounds no other read.
 
 Resets
 ------
@@ -188,7 +199,8 @@ reset                    length         logic reset                           se
 core datapath reset,     16 core        dechirp, bank array, search, lanes,   ``out_valid`` low at once (a
 CONTROL[0]               cycles         detector, output FIFO and output      packet in progress is cut), ADC
                          (136 ns)       registers                             frames dropped and counted in
-                                                                              FRAMES_DROPPED, ``lock`` low;
+                                                                              FRAMES_DROPPED, ``lock`` low,
+                                                                              ``out_clk`` keeps running;
                                                                               registers kept
 ADC interface reset,     16 core        ADC capture, both sides of the FIFO,  ADC words lost and not counted;
 CONTROL[1]               cycles         frame alignment                       no frame error for the frame that
@@ -200,8 +212,10 @@ The 140 ns of ``rst_n`` give every clock that runs during the reset at least
 four edges in it (the slowest is adc_clk at 31.25 ns); ``out_clk`` stops low
 while ``rst_n`` is low. The 16 core cycles of a soft reset give adc_clk at
 least four edges. Writing 1 again to a CONTROL bit while its reset runs
-starts the 16 cycles again. In test mode the soft resets are masked, and
-every domain's reset follows ``rst_n`` without a synchroniser.
+starts the 16 cycles again. With both CONTROL bits written together, the frame
+that both resets cut may or may not be counted in FRAMES_DROPPED. In test mode
+the soft resets are masked, and every domain's reset follows ``rst_n`` without
+a synchroniser.
 
 After a reset ends, each clock domain leaves reset and its port takes or
 drives its first transfer in the cycles given in the specification, section
@@ -234,10 +248,11 @@ Resets. At the ports this means:
 Registers
 ---------
 
-Registers are 16 bits. Unlisted addresses read as 0 and ignore writes. Writes
-to read-only registers are ignored. The reset column gives the value after
-``rst_n``; a soft reset changes no register, but SYMBOLS, DOPPLER and
-STATUS[4] follow the core datapath and return to 0 with it.
+Registers are 16 bits. Unlisted bits read as 0. Unlisted addresses read as 0
+and ignore writes. Writes to read-only registers are ignored. The reset column
+gives the value after ``rst_n``; a soft reset changes no register, but
+SYMBOLS, DOPPLER and STATUS[4] follow the core datapath and return to 0 with
+it.
 
 =======  ==============  ======  =======  ============================================
 address  name            access  reset    content
@@ -250,15 +265,19 @@ address  name            access  reset    content
                                           [2] ADC frame error, [3] lock change;
                                           [4] lock (live, read only)
 0x03     IRQ_ENABLE      RW      0        [3:0] enables for STATUS[3:0]
-0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``
-0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift
-0x06     DOPPLER_SHIFT   RW      8        [4:0] Doppler loop gain shift
+0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``, read by each
+                                          search at its start
+0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift, read by each
+                                          decision in its cycle
+0x06     DOPPLER_SHIFT   RW      8        [4:0] Doppler loop gain shift, read by
+                                          each decision in its cycle
 0x07     SEARCH_MAX      RO/WC   0        longest search in core cycles; any write
                                           clears it
-0x08     FRAMES_DROPPED  RO/WC   0        ADC frames dropped (saturating at 0xFFFF);
-                                          any write clears it
+0x08     FRAMES_DROPPED  RO/WC   0        ADC frames dropped by the core datapath
+                                          reset (saturating at 0xFFFF); any write
+                                          clears it
 0x09     DOPPLER         RO      0        dop_inc[23:8], live
-0x0A     SYMBOLS         RO      0        decided symbols, modulo 2^16
+0x0A     SYMBOLS         RO      0        symbols sent as packets, modulo 2^16
 =======  ==============  ======  =======  ============================================
 
 STATUS[3:0] are sticky: each is set by its event and cleared by writing 1 to
