@@ -173,13 +173,11 @@ command, address and data held beside them. The read data reaches
 the 16th rising edge, and a late answer reads as 0. The acknowledge arrives at
 most four core cycles after the 8th rising edge and must precede the 15th, so
 a 20 MHz read is answered for every core clock period up to 87 ns, well above
-the 40 ns of scan shift. In simulation of the chip at 20 MHz, all 120 reads
-at core clock periods of 86 and 87 ns were answered, 54 to 56 of 60 at 88 ns,
-5 of 10 at 100 ns and 2 of 12 at 111.4 ns, and the others read 0. The unit
-bench ``spi_target`` steps the core clock period from 40 to 130 ns by 0.7 ns
-with two reads at each, checks that every read returns its register or 0, and
-prints the slowest period at which some read was answered (111.4 ns), which
-bounds no other read.
+the 40 ns of scan shift. A slower core clock answers some reads and not
+others. The unit bench ``spi_target`` steps the core clock period from 40 to
+130 ns by 0.7 ns with two reads at each, checks that every read returns its
+register or 0, and prints the slowest period at which some read was answered
+(111.4 ns), which is not a bound for every read.
 
 Resets
 ------

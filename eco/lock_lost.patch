@@ -4,7 +4,7 @@ Made by diff -ru of edited copies against the frozen sources; applied with patch
 diff -ru a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -262,9 +262,11 @@
+@@ -260,9 +260,11 @@
                                            reset; writing 1 starts a 16-cycle reset,
                                            reads as 0
  0x02     STATUS          R/W1C   0        [0] ADC overflow, [1] pipeline overrun,
@@ -19,7 +19,7 @@ diff -ru a/doc/interface.rst b/doc/interface.rst
  0x04     THRESHOLD       RW      0x0100   pick threshold on ``magn``, read by each
                                            search at its start
  0x05     SOFT_SHIFT      RW      20       [5:0] soft-decision shift, read by each
-@@ -280,10 +282,13 @@
+@@ -278,10 +280,13 @@
  0x0A     SYMBOLS         RO      0        symbols sent as packets, modulo 2^16
  =======  ==============  ======  =======  ============================================
  
