@@ -25,6 +25,8 @@ file                          content
 ``model/check_model.py``      checks the written cases against the
                               transmitted symbols
 ``model/check_arith.py``      floating-point checks of ``model/arith.py``
+``model/noise_floor.py``      bin magnitudes, block maxima and picks of
+                              noise-only blocks at a threshold
 ============================  ================================================
 
 Only the standard library and numpy are used.
@@ -81,11 +83,19 @@ values of the interface specification (section Registers).
 =============  =======  ======================================================
 register       default  reason
 =============  =======  ======================================================
-THRESHOLD      0x0100   Noise of 100 to 120 LSB per ADC component gives bin
-                        magnitudes of about 50 rms per component, and noise
-                        peaks up to about 170 in a block; 256 lies five
-                        standard deviations above. An arrival of 400 LSB
-                        reaches about 3,000.
+THRESHOLD      0x0100   Noise of 100 LSB rms per ADC component gives ``magn``
+                        of 54 rms per component, and 120 LSB gives 65. The
+                        largest ``magn`` of a noise-only block over the 8
+                        channels and bins 0 to 239 is 219 on average at 100
+                        LSB and 263 at 120 LSB. Up to 85 LSB no noise-only
+                        block gave a pick, and at 90 LSB 5 of 4,000 did, so
+                        the detector returns to acquisition within the four
+                        blocks of the specification for noise up to about 90
+                        LSB. At 100 LSB 3.6 % of noise-only blocks give a pick
+                        and the return takes 4.4 blocks on average, at 110 LSB
+                        21 % and 7.4 blocks, and at 120 LSB 60 % and 62 blocks
+                        (run threshold-1). An arrival of 400 LSB reaches about
+                        3,000.
 SOFT_SHIFT     20       With the strongest arrival at 400 LSB per channel the
                         cases give mean ``|soft|`` of 30 to 56 and never
                         saturate.
@@ -147,7 +157,8 @@ doppler_step     arrivals at 0 and 40.2 samples; carrier offset 0.01 bin, then
 delay_limit      the strongest arrival of a channel is the first one (channels
                  0 to 3, bin 16), an echo 223 samples later (channels 4 and 5,
                  bin 239) or one 200 samples later (channels 6 and 7, bin 216)
-                 beside a stronger echo 232 samples later (bin 248); the delay
+                 beside a stronger echo 232 samples later (bin 248), the echoes
+                 present from block 1; the delay
                  shrinks by 0.35 samples a block from block 5 and grows by 0.4
                  a block from block 7; carrier offset 0.005 bin
 phase_flip       arrivals at 0 and 112 samples (bins 16 and 128), the echo the
@@ -173,8 +184,8 @@ takes a repeated sample as 0 (``drift_fine``) or searches the block after
 acquisition as a tracking block (``startup_aligned``).
 
 With ``N_LANES = 1`` each channel integrates only the strongest arrival that
-its search picks, and acquisition puts the strongest arrival of all channels at
-bin 16. An arrival far from bin 16 is therefore held only on a channel where it
+its search picks, and acquisition puts the earliest of the channels' first
+picks at bin 16. An arrival far from bin 16 is therefore held only on a channel where it
 is the strongest, so ``delay_limit`` and ``phase_flip`` give groups of channels
 different strongest arrivals, as shadowing can on a hydrophone array.
 
@@ -190,8 +201,11 @@ lies in bin 240 and no search finds it, so the first arrival, confirmed at bin
 17, replaces it with an invalid reference. An arrival driven towards the block
 boundary by drift is thus released once it leaves the picked range, and never
 followed to bin 255. The first arrival itself stays within bins 15 to 17. It
-starts in bin 3 of block 0, where the data change barely lowers it, so that
-acquisition takes it and not the echo beyond the supported spread.
+starts in bin 3 of block 0, and the echoes are present from block 1 on, so
+that every channel's first pick in the acquisition block is the first
+arrival. With the echoes there, the first picks (bins 3, 226 and 235) would
+span 232 samples, beyond the supported spread, and their widest gap would end
+at bin 226.
 
 Differential QPSK never changes the phase by 180 degrees between two symbols,
 so ``phase_flip`` uses the largest change the alphabet has, 135 degrees. At bin
