@@ -43,6 +43,7 @@ def check_case(directory, scenario, corrupt, n_lanes):
     adc = read_hex(os.path.join(directory, "adc.hex"))
     expected = read_hex(os.path.join(directory, "expected.hex"))
     counts = read_hex(os.path.join(directory, "counts.hex"))
+    symbols = read_hex(os.path.join(directory, "symbols.hex"))
     with open(os.path.join(directory, "blocks.json")) as handle:
         written_lanes = json.load(handle)["n_lanes"]
     if corrupt and len(expected) > 2:
@@ -60,6 +61,11 @@ def check_case(directory, scenario, corrupt, n_lanes):
     if expected != model_words:
         differing = sum(1 for a, b in zip(expected, model_words) if a != b) + abs(len(expected) - len(model_words))
         problems.append("expected.hex differs from the bit-exact model in %d packets" % differing)
+
+    sent = [gen_cases.symbol_bits(transmission, packet) for packet in packets]
+    if symbols != sent:
+        differing = sum(1 for a, b in zip(symbols, sent) if a != b) + abs(len(symbols) - len(sent))
+        problems.append("symbols.hex differs from the transmitted symbols in %d packets" % differing)
 
     # decisions against the transmitted symbols
     if len(expected) == len(packets):
