@@ -140,8 +140,11 @@ Test cases
 ----------
 
 Each case starts right after a reset and runs 12 blocks (about 50,000 ADC
-words). Acquisition uses block 0, tracking starts with block 2, and packets
-follow from block 4, so every case gives 8 packets.
+words), except ``early_arrival`` (24 blocks) and ``lost_samples`` (40
+blocks), which give the regression benches about 16 and 30 blocks after
+lock. Acquisition uses block 0, tracking starts with block 2, and packets
+follow from block 4, so a case of 12 blocks gives 8 packets, ``early_arrival``
+20 and ``lost_samples`` 36.
 
 ===============  ===============================================================
 case             channel
@@ -175,6 +178,14 @@ drift_fine       the delay shrinks by 0.45 samples a block from the start
                  (repeats at blocks 5, 7, 9 and 11); amplitude 80, noise 20,
                  decided with SOFT_SHIFT 14 so that a repeated sample moves the
                  soft values
+early_arrival    path A in bin 236 of block 0 and path B 36 samples later, each
+                 given in LSB per component: A 560 and B 250 on channels 0 to
+                 3, A 250 and B 560 on channels 4 to 7 (B 620 on channel 4, the
+                 strongest arrival of all); noise 40 LSB. Acquisition must slip
+                 A, the earliest arrival, to bin 16
+lost_samples     arrivals at 0 and 48 samples (gains 1 and 0.5), amplitude 500,
+                 noise 50 LSB: a clean signal that locks and runs 30 blocks
+                 more, for the benches that lose samples after lock
 ===============  ===============================================================
 
 Every case keeps its register values in ``registers.hex`` (THRESHOLD,

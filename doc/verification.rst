@@ -10,6 +10,9 @@ specification, not from the RTL. It runs in Verilator (``--binary --timing``),
 one run per ``+test=NAME``, and its last line is ``BENCH PASS`` or
 ``BENCH FAIL``. Unit benches in ``tb/unit/`` cover what the ports cannot
 reach, such as the bank latency of every requester that reads (the search and the lanes; the input writer only writes).
+Regression benches in ``tb/regress/`` drive the same ports with inputs that
+the top-level bench does not give, one bench for each fault that such input
+showed (section Regression benches).
 
 How the bench drives the chip
 -----------------------------
@@ -227,6 +230,101 @@ reset at 31.25 ns and check every packet and the end-of-case status above.
 ``drift`` and ``startup_phase`` then pull ``rst_n`` low for 140 ns and do the
 same with their second case. The cases are described in the reference model
 document, section Test cases.
+
+Regression benches
+------------------
+
+Each bench in ``tb/regress/`` is a module of its own that instantiates
+``duckweed_chip`` as ``dut`` and drives its ports through the shared
+``tb/regress/chip_ports.svh``, written from the interface specification: the
+clocks as in the top-level bench, ``rst_n`` high for 200 ns and then low for
+140 ns, the case's ADC words from the third rising edge of ``adc_clk`` after
+the release (a frame can be cut: the next frame's strobe follows after K
+words), SPI mode 0 at 20 MHz with CS_n rising on the last falling edge, the
+case's register values written while the first block comes in, and packets
+captured on ``out_clk`` with the level of ``lock`` at their second byte.
+Decisions are checked against ``symbols.hex`` of the case, the data sent for
+each of the model's packets; a packet is mapped to its symbol by the block
+periods since the first packet, so a block without a packet is seen as a
+gap. ``make regress`` builds each bench with Verilator (``--binary --timing
+--assert``, ``-j 4``) on the RTL of ``design.json`` and the kit's pad, cell
+and SRAM models, and runs it once for each entry of ``REGRESS_RUNS_NAME`` in
+the Makefile. A run passes when its last line is ``BENCH PASS`` and its log
+holds no simulator error; a failed assertion stops the run with
+``%Error``, so it fails even without the last line. ``make test`` runs
+``regress`` as one of its checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 16 14
+
+   * - run
+     - what it checks
+     - specification
+     - case
+   * - ``early_arrival +case=early_arrival``
+     - From reset, path A in bin 236 and path B 36 samples later, B the
+       strongest arrival (channel 4). Every packet equals ``expected.hex``
+       (20), every decision made while ``lock`` is high equals the data sent,
+       at least 14 such packets, ``lock`` held to the end, no overflow or
+       overrun.
+     - Acquisition and tracking
+     - ``early_arrival``
+   * - ``lost_samples +loss=control``
+     - 0.4 block periods after ``lock`` rises, three writes of CONTROL =
+       0x0002 back to back (1.275 us apart), the stream going on. ``lock``
+       must be high at the end, have fallen at most once and, if it fell,
+       risen again within 18 block periods of the first write: at most 6
+       samples lost, 2 blocks to confirm the picks at the new bin, one
+       correction a block seen two blocks after its request, lock three
+       blocks after bin 15, and 5 blocks of margin. Packets before the loss
+       equal ``expected.hex``; every decision equals the data sent, and at
+       most two packets fewer than the case's 36.
+     - Timing loop; Acquisition and tracking; interface, Resets
+     - ``lost_samples``
+   * - ``lost_samples +loss=cut``
+     - As above, with three frames cut by the next strobe after 8 words,
+       3 us apart, instead of the writes.
+     - Timing loop; interface, ADC bus
+     - ``lost_samples``
+   * - ``cut_frames +seed=1``
+     - After ``lock`` rises, 40 pairs of cut frames (frame f cut after 9
+       words, f + 1 after 2, then whole frames), 20 to 60 us apart as the
+       seed draws them. No assertion of the design may fail; STATUS[2] reads
+       0 before the pairs and 1 after them, with no overflow or overrun;
+       from lock to the end no two packets are more than 2.5 block periods
+       apart, and at least 3 packets come in the 4 block periods after the
+       last pair.
+     - interface, ADC bus; Block pipeline
+     - ``lost_samples``
+
+Each bench was seen to fail on the RTL of ``0ea0610``, taken with its
+``design.json`` into a scratch folder and built with the benches and cases
+of this change (``make -k regress BUILD=build/old REGRESS_SOURCES=...``):
+
+* ``early_arrival``: ``BENCH FAIL`` with 25 errors. All 20 packets differ
+  from ``expected.hex``, and 13 of the 18 decisions after lock equal the
+  data sent (7 the symbol before, 5 the symbol after).
+* ``lost_samples``: ``BENCH FAIL`` in both runs, "lock fell 2.6 blocks after
+  the loss and did not return"; the 34 decisions were all right.
+* ``cut_frames``: the assertion ``word_overflow`` of the input writer
+  (channel 0) failed at 2,018.3 us, and the run ended with ``Aborting...``
+  and no ``BENCH`` line.
+
+On the RTL of ``f0456a2`` (the detector change ``519ded3`` and the input
+writer change ``2831446``), ``make regress`` passed all four runs, in 42 s
+wall-clock time with the builds (each run 1.6 to 2.4 s):
+
+* ``early_arrival``: 20 packets equal to ``expected.hex``; ``lock`` rose at
+  1,099.2 us and 18 of 18 decisions after it equal the data sent.
+* ``lost_samples``: ``lock`` fell 2.6 block periods after the loss and rose
+  again 9.6 (``control``) and 8.6 (``cut``) block periods after it; 35
+  packets, every decision right.
+* ``cut_frames``: 80 frames cut from 1,028.7 to 2,609.7 us, no assertion
+  failed, STATUS 0x001c, the longest gap between packets 2.00 block periods,
+  3 packets in the 4 block periods after the pairs. ``lock`` fell at
+  2,959.7 us: 80 samples lost in about 12 blocks are more than one
+  correction a block can follow, and the bench does not require lock.
 
 Gate-level runs and the analog pads
 -----------------------------------
