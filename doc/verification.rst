@@ -599,6 +599,22 @@ difference reaches the core side, so the stale toggle is absorbed without an
 access, and no port shows it. No unit bench catches this mutant, and the
 top-level bench was not run with it.
 
+Pending rows of one pin
+-----------------------
+
+The sign-off's slew, capacitance and fanout items are one per mode and
+corner, and each lists every pin over its limit, so a pending row written for
+one pin (the MISO pad's capacitance rows) would keep open any other pin over
+its limit at that corner. ``make signoff`` and ``make eco-signoff`` therefore
+run ``scripts/pending_scope.py`` on the command's ``report.json``: every item
+under an electrical pin row must list exactly one pin over, the one that
+begins the row's reason. On the two reports in
+``tests/cases/pending_scope`` it passes ``miso_alone.json`` (6 items, the MISO
+pad alone) and fails ``extra_pin.json``, where the slow-corner items of both
+modes also list bank 2's ``read_data[36]`` register at 340.8 fF against
+300 fF (exit status 1, ``PENDING SCOPE FAIL: 3 pin rows, 6 items under
+them``).
+
 Spare cells and metal-only changes
 ----------------------------------
 

@@ -182,7 +182,10 @@ Open, each with its figure in `signoff/pending`:
   at the slow corner for `sg13g2_IOPadTriOut16mA`) to the board's 10 pF, and
   every tri-state and bidirectional pad of the kit has tables that end at
   10 pF and a pad pin of 0.16 to 0.37 pF, so no pad of the kit meets it while
-  MISO goes to high impedance with CS_n high;
+  MISO goes to high impedance with CS_n high. The sign-off's capacitance
+  item of a corner lists every pin over its limit, so these rows would keep
+  any other pin open too: `make signoff` fails unless each item under them
+  lists the MISO pad alone (`scripts/pending_scope.py`);
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1 (again with signoff
   1.6d in each of release-2's attempts); `scripts/check_floorplan.py`
