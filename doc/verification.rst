@@ -326,6 +326,13 @@ wall-clock time with the builds (each run 1.6 to 2.4 s):
   2,959.7 us: 80 samples lost in about 12 blocks are more than one
   correction a block can follow, and the bench does not require lock.
 
+Weaknesses of these benches. ``cut_frames`` checks that packets keep coming,
+not their values, because the model is given no case with the cuts written
+into its stream, and it was run with one seed only. ``lost_samples`` checks
+only the packets before the loss against the model bit for bit and the ones
+after it against the data sent. No bench loses samples and then drifts the
+arrivals earlier.
+
 Gate-level runs and the analog pads
 -----------------------------------
 

@@ -273,7 +273,7 @@ Python 3 with NumPy.
 
     make test
 
-It runs every unit bench, checks the committed test vectors against their
+It runs every unit bench and the regression benches (`tb/regress/`), checks the committed test vectors against their
 generator and the model against the transmitted symbols, runs
 `signoff run signoff/duckweed_chip.toml --only lock,design,bench,coverage,mutants`,
 runs the four-state simulation of the RTL (Icarus Verilog),
