@@ -40,6 +40,10 @@ class Scenario:
     drift is a list of (frame, rate) pairs: from that frame on the delay grows
     by rate samples per sample (time compression or expansion).
     cfo is a list of (frame, cycles per sample) pairs for the carrier offset.
+    cuts is a list of (frame, words) pairs: that receiver frame is cut by the
+    next strobe after this many words, and with 0 words it is missing from the
+    stream, as an ADC interface reset loses it. The chip processes only whole
+    frames, so every cut frame is a sample lost.
     """
     name: str
     paths: list
@@ -53,6 +57,7 @@ class Scenario:
     seed: int = 1
     data: str = "random"
     rotation: float = 0.0
+    cuts: list = field(default_factory=list)
 
 
 def piecewise_integral(points, count):
@@ -109,20 +114,33 @@ class Transmission:
         self.adc = adc
         self.clipped = int(np.sum(np.abs(received.real) > ADC_LIMIT) + np.sum(np.abs(received.imag) > ADC_LIMIT))
 
+        # the whole frames of the stream, as the chip takes them
+        self.cuts = dict(scenario.cuts)
+        self.kept = np.array([k for k in range(frames) if k not in self.cuts], dtype=np.int64)
+        self.stream = adc[self.kept]
+
     def transmit_time(self, frame):
         """Transmitter time of the earliest arrival of channel 0 at a receiver frame."""
         return self.start_time + np.asarray(frame, dtype=float) - self.drift[np.asarray(frame, dtype=int)]
 
+    def receiver_frame(self, frame):
+        """Receiver frame of a whole frame of the stream; past the simulated frames, one a frame."""
+        if frame < len(self.kept):
+            return int(self.kept[frame])
+        return int(self.kept[-1]) + frame - len(self.kept) + 1
+
     def symbol_at(self, frame):
-        """Index n of the symbol whose sweep channel 0's first arrival carries at frame."""
-        return int(math.floor(self.transmit_time(frame) / SWEEP))
+        """Index n of the symbol whose sweep channel 0's first arrival carries at a whole frame of the stream."""
+        return int(math.floor(self.transmit_time(self.receiver_frame(frame)) / SWEEP))
 
     def adc_words(self, frames=None):
-        """ADC word stream: 16 words a frame, bit 12 the frame strobe."""
-        adc = self.adc if frames is None else self.adc[:frames]
-        words = (adc.reshape(-1, 2 * CHANNELS) & 0xFFF).astype(np.int64)
+        """ADC word stream of the first frames of the stream (whole frames): 16 words a frame, bit 12 the
+        frame strobe, the cut frames before the last one included as they were cut."""
+        count = len(self.adc) if frames is None else self.receiver_frame(frames - 1) + 1
+        words = (self.adc[:count].reshape(-1, 2 * CHANNELS) & 0xFFF).astype(np.int64)
         words[:, 0] |= 0x1000
-        return words.reshape(-1)
+        rows = [words[k][:self.cuts.get(k, 2 * CHANNELS)] for k in range(count)]
+        return np.concatenate(rows)
 
 
 def frames_from_words(words):

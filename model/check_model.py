@@ -4,7 +4,8 @@
 For every case the stimulus is simulated again from the case table. The ADC
 file must match it, the expected packets must match the bit-exact model, and
 the decisions of the expected packets and of the floating-point reference
-must equal the transmitted symbols.
+must equal the transmitted symbols, except in the blocks that a case marks as
+taking windows with samples lost faster than the timing loop follows.
 """
 
 import argparse
@@ -32,11 +33,12 @@ def soft_values(word):
     return (soft_i - 256 if soft_i & 0x80 else soft_i, soft_q - 256 if soft_q & 0x80 else soft_q)
 
 
-def check_case(directory, scenario, corrupt, n_lanes):
+def check_case(directory, scenario, expectations, corrupt, n_lanes):
     """Returns a list of problems of one case directory."""
     problems = []
     results = gen_cases.run_case(scenario, n_lanes)
     transmission = results["transmission"]
+    exempt = gen_cases.exempt_blocks(expectations, transmission, results["records"])
     words = results["words"]
     packets = results["packets"]
     float_packets = results["float_packets"]
@@ -70,10 +72,10 @@ def check_case(directory, scenario, corrupt, n_lanes):
     # decisions against the transmitted symbols
     if len(expected) == len(packets):
         file_packets = [{**packet, "soft": soft_values(word)} for packet, word in zip(packets, expected)]
-        errors, symbols = gen_cases.decision_errors(transmission, file_packets)
+        errors, symbols = gen_cases.decision_errors(transmission, file_packets, exempt)
         if errors:
             problems.append("expected.hex: %d decisions differ from the transmitted symbols" % errors)
-    float_errors, _ = gen_cases.decision_errors(transmission, float_packets)
+    float_errors, _ = gen_cases.decision_errors(transmission, float_packets, exempt)
     if float_errors:
         problems.append("float reference: %d decisions differ from the transmitted symbols" % float_errors)
     if len(float_packets) != len(packets):
@@ -83,7 +85,7 @@ def check_case(directory, scenario, corrupt, n_lanes):
     return problems
 
 
-def check_long(scenario, n_lanes):
+def check_long(scenario, expectations, n_lanes):
     """The case's channel for LONG_BLOCKS blocks: decisions of both models, and
     dop_inc against the final carrier offset (within 1/100 bin)."""
     problems = []
@@ -92,16 +94,17 @@ def check_long(scenario, n_lanes):
     demodulator = duckweed_model.Demodulator(duckweed_model.BitExact(
         duckweed_model.DEFAULT_THRESHOLD, duckweed_model.DEFAULT_SOFT_SHIFT, duckweed_model.DEFAULT_DOPPLER_SHIFT),
         n_lanes)
-    packets, records = demodulator.run(transmission.adc, LONG_BLOCKS)
-    float_packets, _, _ = float_reference.run_frames(transmission.adc, n_lanes=n_lanes, blocks=LONG_BLOCKS)
-    errors, symbols = gen_cases.decision_errors(transmission, packets)
-    float_errors, _ = gen_cases.decision_errors(transmission, float_packets)
+    packets, records = demodulator.run(transmission.stream, LONG_BLOCKS)
+    float_packets, _, _ = float_reference.run_frames(transmission.stream, n_lanes=n_lanes, blocks=LONG_BLOCKS)
+    exempt = gen_cases.exempt_blocks(expectations, transmission, records)
+    errors, symbols = gen_cases.decision_errors(transmission, packets, exempt)
+    float_errors, _ = gen_cases.decision_errors(transmission, float_packets, exempt)
     target = scenario.cfo[-1][1] * 2 ** 24
     final = [r["dop_inc"] for r in records if "dop_inc" in r][-1]
     corrections = sum(1 for r in records if r["mode"] == "track" and r["corr"])
     if errors or float_errors:
         problems.append("decision errors %d (float %d)" % (errors, float_errors))
-    if symbols != list(range(symbols[0], symbols[0] + len(symbols))):
+    if gen_cases.skipped_symbols(symbols) != expectations.get("symbols_skipped", 0):
         problems.append("packets skip symbols")
     if abs(final - target) > 2 ** 24 / 256 / 100:
         problems.append("dop_inc %d, carrier offset %.0f" % (final, target))
@@ -122,7 +125,7 @@ def main():
     args = parser.parse_args()
 
     problems = 0
-    for scenario, _ in gen_cases.scenarios(args.lanes):
+    for scenario, expectations in gen_cases.scenarios(args.lanes):
         if args.case and scenario.name not in args.case:
             continue
         directory = os.path.join(args.cases, scenario.name)
@@ -130,9 +133,9 @@ def main():
             print("%-15s missing %s" % (scenario.name, directory))
             problems += 1
             continue
-        problems += len(check_case(directory, scenario, args.corrupt, args.lanes))
+        problems += len(check_case(directory, scenario, expectations, args.corrupt, args.lanes))
         if args.long:
-            problems += len(check_long(scenario, args.lanes))
+            problems += len(check_long(scenario, expectations, args.lanes))
     print("CHECK PASS" if problems == 0 else "CHECK FAIL (%d problems)" % problems)
     return 0 if problems == 0 else 1
 

@@ -26,7 +26,10 @@ TESTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
 CASE_REGISTERS = {"drift_fine": {"soft_shift": 14}}
 
 # cases longer than BLOCKS blocks: about 16 packets after lock, and 30 blocks after lock for a loss of samples
-CASE_BLOCKS = {"early_arrival": 24, "lost_samples": 40}
+CASE_BLOCKS = {"early_arrival": 24, "lost_samples": 40, "cut_frames": 28, "loss_drift": 40}
+
+# pairs of cut frames in the case cut_frames
+CUT_PAIRS = 40
 
 
 def case_blocks(name):
@@ -220,11 +223,44 @@ def scenarios(n_lanes=None):
         amplitude=500.0,
         frames=case_frames("lost_samples"),
         seed=123), {"acquired_bin": 90, "no_corrections": True, "lock": True}))
+
+    # the same signal with pairs of cut frames written into the stream after lock: frame f cut by the next
+    # strobe after 9 words, frame f + 1 after 2 words, then whole frames; 40 pairs 40 to 120 frames (20 to
+    # 60 us) apart from block 7.4. The 80 samples lost in about 13 blocks outrun the timing loop.
+    gaps = np.random.default_rng(124).integers(40, 121, CUT_PAIRS)
+    pair_frames = int(7.4 * SWEEP) + np.concatenate([[0], np.cumsum(gaps[1:] + 2)])
+    pair_cuts = [cut for frame in pair_frames for cut in ((int(frame), 9), (int(frame) + 1, 2))]
+    cases.append((Scenario(
+        name="cut_frames",
+        paths=array_paths(121, [(0.0, 1.0), (48.0, 0.5)]),
+        first_bin=90.0,
+        noise=50.0,
+        amplitude=500.0,
+        frames=case_frames("cut_frames") + len(pair_cuts),
+        seed=123,
+        cuts=pair_cuts), {"acquired_bin": 90, "lock": True, "errors_at_cuts": True, "symbols_skipped": 2,
+                          "delay_held": 192}))
+
+    # the same signal losing 4 frames at block 9.4, as an ADC interface reset can, and from there drifting
+    # earlier by 1/640 sample a sample
+    loss_frame = int(9.4 * SWEEP)
+    cases.append((Scenario(
+        name="loss_drift",
+        paths=array_paths(121, [(0.0, 1.0), (48.0, 0.5)]),
+        first_bin=90.0,
+        drift=[(0, 0.0), (loss_frame, -1.0 / 640)],
+        noise=50.0,
+        amplitude=500.0,
+        frames=case_frames("loss_drift") + 4,
+        seed=123,
+        cuts=[(loss_frame + k, 0) for k in range(4)]), {"acquired_bin": 90, "repeat": True, "lock": True,
+                                                        "lock_at_end": True, "symbols_skipped": 1}))
     return cases
 
 
-def decision_errors(transmission, packets):
-    """Compare packet decisions with the transmitted a(n). Returns (errors, symbols)."""
+def decision_errors(transmission, packets, exempt=()):
+    """Compare packet decisions with the transmitted a(n), except the packets of the blocks in exempt.
+    Returns (errors, symbols)."""
     errors = 0
     symbols = []
     for packet in packets:
@@ -232,9 +268,38 @@ def decision_errors(transmission, packets):
         a = transmission.a[n]
         soft_i, soft_q = packet["soft"]
         wrong = (soft_i >= 0) != (a.real > 0) or (soft_q >= 0) != (a.imag > 0)
-        errors += int(wrong)
+        errors += int(wrong and packet["block"] not in exempt)
         symbols.append(n)
     return errors, symbols
+
+
+def cut_blocks(transmission, records):
+    """Blocks whose packet comes from lanes on two blocks of which one holds a lost sample (a cut or
+    missing frame)."""
+    lost = sorted(set(int(np.searchsorted(transmission.kept, frame)) for frame in transmission.cuts))
+    blocks = set()
+    for previous, current in zip(records, records[1:]):
+        first = previous["first_frame"]
+        last = current["first_frame"] + SWEEP
+        if any(first <= position < last for position in lost):
+            blocks.add(current["block"])
+    return blocks
+
+
+def exempt_blocks(expectations, transmission, records):
+    """Blocks whose decisions are not checked against the transmitted symbols: with errors_at_cuts, those
+    whose lanes take a window with samples lost faster than the timing loop follows."""
+    if expectations.get("errors_at_cuts"):
+        return cut_blocks(transmission, records)
+    return set()
+
+
+def skipped_symbols(symbols):
+    """Symbols between the first and the last decided one that no packet decides, or None if the packets
+    do not decide ascending symbols."""
+    if not symbols or any(b <= a for a, b in zip(symbols, symbols[1:])):
+        return None
+    return symbols[-1] - symbols[0] + 1 - len(symbols)
 
 
 class SearchProbe(duckweed_model.BitExact):
@@ -293,14 +358,19 @@ def run_case(scenario, n_lanes=None):
     probe = SearchProbe(registers["threshold"], registers["soft_shift"], registers["doppler_shift"])
     demodulator = duckweed_model.Demodulator(probe, n_lanes)
     blocks = case_blocks(scenario.name)
-    demodulator.run(transmission.adc, blocks)
+    demodulator.run(transmission.stream, blocks)
     frames_used = demodulator.frames_used
     if demodulator.blocks_processed < blocks:
         raise RuntimeError("%s: stream too short for %d blocks" % (scenario.name, blocks))
     words = transmission.adc_words(frames_used)
+
+    # the words, parsed as the interface specification frames them, give the whole frames back
+    if not np.array_equal(channel.frames_from_words(words), transmission.stream[:frames_used]):
+        raise RuntimeError("%s: the framing of the word stream loses or adds frames" % scenario.name)
     packets, records, _ = duckweed_model.run_words(words, registers["threshold"], registers["soft_shift"],
                                                    registers["doppler_shift"], n_lanes=n_lanes)
-    float_packets, float_records, _ = float_reference.run_frames(transmission.adc[:frames_used], registers["threshold"],
+    float_packets, float_records, _ = float_reference.run_frames(transmission.stream[:frames_used],
+                                                                 registers["threshold"],
                                                                  registers["soft_shift"], registers["doppler_shift"],
                                                                  n_lanes=n_lanes)
     return {"transmission": transmission, "words": words, "packets": packets, "records": records,
@@ -346,8 +416,10 @@ def check_case(scenario, expectations, results):
     records = results["records"]
     float_packets = results["float_packets"]
     problems = []
-    errors, symbols = decision_errors(transmission, packets)
-    float_errors, _ = decision_errors(transmission, float_packets)
+    exempt = exempt_blocks(expectations, transmission, records)
+    errors, symbols = decision_errors(transmission, packets, exempt)
+    float_errors, _ = decision_errors(transmission, float_packets, exempt)
+    all_errors, _ = decision_errors(transmission, packets)
     corrections = timing_corrections(records)
     drops = sum(1 for _, s in corrections if s == 1)
     repeats = sum(1 for _, s in corrections if s == -1)
@@ -359,13 +431,21 @@ def check_case(scenario, expectations, results):
               scenario.name, len(results["words"]), len(packets), len(float_packets), errors, float_errors,
               drops, repeats, float(np.mean(np.abs(soft))) if len(soft) else 0.0, saturated,
               transmission.clipped))
+    if transmission.cuts:
+        missing = sum(1 for words in transmission.cuts.values() if words == 0)
+        unchecked = [packet for packet in packets if packet["block"] in exempt]
+        print("%-15s frames cut %d (%d missing), symbols without a packet %s, %d packets of blocks with lost "
+              "samples not checked (%d of their decisions wrong)" % (
+                  "", len(transmission.cuts), missing, skipped_symbols(symbols), len(unchecked),
+                  all_errors - errors))
     if errors:
         problems.append("bit-exact model: %d decision errors" % errors)
     if float_errors:
         problems.append("float reference: %d decision errors" % float_errors)
     if len(packets) < 8:
         problems.append("only %d packets" % len(packets))
-    if not symbols or symbols != list(range(symbols[0], symbols[0] + len(symbols))):
+    skipped = skipped_symbols(symbols)
+    if skipped != expectations.get("symbols_skipped", 0):
         problems.append("packets do not cover consecutive symbols: %s" % symbols)
     if expectations.get("drop") and drops == 0:
         problems.append("no drop")
@@ -375,6 +455,8 @@ def check_case(scenario, expectations, results):
         problems.append("timing corrections %s" % corrections)
     if expectations.get("lock") and not facts["lock"]:
         problems.append("no lock")
+    if expectations.get("lock_at_end") and not records[-1].get("lock"):
+        problems.append("no lock in the last block")
     for s, least in expectations.get("straddle", {}).items():
         if max(straddling_delays(records, s), default=-1) < least:
             problems.append("no lane at %d or more on a boundary corrected by %+d" % (least, s))
