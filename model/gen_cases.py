@@ -26,7 +26,7 @@ TESTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
 CASE_REGISTERS = {"drift_fine": {"soft_shift": 14}}
 
 # cases longer than BLOCKS blocks: about 16 packets after lock, and 30 blocks after lock for a loss of samples
-CASE_BLOCKS = {"early_arrival": 24, "lost_samples": 40, "cut_frames": 28, "loss_drift": 40}
+CASE_BLOCKS = {"early_arrival": 24, "lost_samples": 40, "cut_frames": 30, "loss_drift": 40}
 
 # pairs of cut frames in the case cut_frames
 CUT_PAIRS = 40
@@ -226,9 +226,10 @@ def scenarios(n_lanes=None):
 
     # the same signal with pairs of cut frames written into the stream after lock: frame f cut by the next
     # strobe after 9 words, frame f + 1 after 2 words, then whole frames; 40 pairs 40 to 120 frames (20 to
-    # 60 us) apart from block 7.4. The 80 samples lost in about 13 blocks outrun the timing loop.
+    # 60 us) apart from block 8.4, 0.4 block periods after lock rises at the ports. The 80 samples lost in
+    # about 13 blocks outrun the timing loop.
     gaps = np.random.default_rng(124).integers(40, 121, CUT_PAIRS)
-    pair_frames = int(7.4 * SWEEP) + np.concatenate([[0], np.cumsum(gaps[1:] + 2)])
+    pair_frames = int(8.4 * SWEEP) + np.concatenate([[0], np.cumsum(gaps[1:] + 2)])
     pair_cuts = [cut for frame in pair_frames for cut in ((int(frame), 9), (int(frame) + 1, 2))]
     cases.append((Scenario(
         name="cut_frames",

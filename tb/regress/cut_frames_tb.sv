@@ -1,9 +1,13 @@
 `timescale 1ns / 1ps
-// Two broken ADC frames in a row, after lock (case lost_samples, a clean
-// signal): frame f cut by a strobe after 9 words, frame f + 1 after 2 words,
-// then whole frames; 40 such pairs, 20 to 60 us apart (chosen by +seed).
-// The build has the design's assertions on, and a failed one ends the run
-// before BENCH PASS. STATUS[2] must read 1, and packets must keep coming.
+// Two broken ADC frames in a row, after lock: frame f cut by a strobe after 9
+// words, frame f + 1 after 2 words, then whole frames; 40 such pairs, 20 to
+// 60 us apart. With +case=NAME the pairs are written into the case's stream:
+// lock must be high and STATUS[2] read 0 before the first cut frame,
+// STATUS[2] must read 1 after the stream, and every packet must equal the
+// model's. Otherwise the bench cuts the frames of case lost_samples (a clean
+// signal) at times chosen by +seed: STATUS[2] must read 1, and packets must
+// keep coming. The build has the design's assertions on, and a failed one
+// ends the run before BENCH PASS.
 module cut_frames_tb;
 
   `include "chip_ports.svh"
@@ -29,7 +33,96 @@ module cut_frames_tb;
     return low + int'(random_state % (high - low + 1));
   endfunction
 
-  initial begin : main
+  // Word index of the strobe that ends the first cut frame of the loaded
+  // case, -1 if every frame is whole; the count of cut frames.
+  int case_first_cut = -1;
+  int case_cut_frames = 0;
+
+  task automatic find_cuts();
+    int frame_start;
+    frame_start = -1;
+    for (int index = 0; index < case_words; index++) begin
+      if (adc_words[index][12]) begin
+        if (frame_start >= 0 && index - frame_start < FRAME_WORDS) begin
+          case_cut_frames++;
+          if (case_first_cut < 0) begin
+            case_first_cut = index;
+          end
+        end
+        frame_start = index;
+      end
+    end
+  endtask
+
+  // the case's stream as written, every packet against the model
+  task automatic run_case_stream(input string name);
+    logic [15:0] status;
+    bench_name = {"cut_frames ", name};
+    start_case(name, 40.0 * BLOCK_NS);
+    find_cuts();
+    $display("case %s: %0d cut frames, the first ended by the strobe of word %0d", name, case_cut_frames,
+             case_first_cut);
+    if (case_cut_frames == 0) begin
+      fail("the case holds no cut frame");
+      finish_bench();
+    end
+
+    // no frame error before the first cut frame; the read ends 4 us before it
+    while (adc_next < case_first_cut - 128) begin
+      #(100.0);
+    end
+    spi_read(REG_STATUS, status);
+    if (adc_next >= case_first_cut) begin
+      fail("bench: STATUS read after the first cut frame");
+    end
+    $display("STATUS 0x%04h at %0.1f us, before the first cut frame; lock %0b", status, $realtime / 1000.0, lock);
+    if ((status & STATUS_FRAME_ERROR) != 16'h0000) begin
+      fail($sformatf("STATUS 0x%04h shows a frame error before any frame was cut", status));
+    end
+    if (lock !== 1'b1) begin
+      fail("no lock before the first cut frame");
+    end
+
+    // the whole stream, then its last packets
+    adc_wait_end(real'(case_words) * ADC_PERIOD_NS + BLOCK_NS);
+    wait_packets(case_packets, 2.0 * BLOCK_NS);
+    wait_cycles(2000);
+
+    // every packet as the model gives it
+    if (packet_count != case_packets) begin
+      fail($sformatf("%0d packets, the model gives %0d", packet_count, case_packets));
+    end
+    for (int index = 0; index < packet_count && index < case_packets; index++) begin
+      if (packets[index] !== expected_packets[index]) begin
+        fail($sformatf("packet %0d is 0x%04h, expected 0x%04h", index, packets[index], expected_packets[index]));
+      end
+    end
+    $display("%0d packets, %0d equal to the model's; lock: %0d rises, %0d falls, last rise at %0.1f us, last fall at %0.1f us",
+             packet_count, count_equal(), lock_rises, lock_falls, lock_rise_time / 1000.0, lock_fall_time / 1000.0);
+
+    // frame error reported, no overflow or overrun
+    spi_read(REG_STATUS, status);
+    $display("STATUS 0x%04h after the stream", status);
+    if ((status & STATUS_FRAME_ERROR) == 16'h0000) begin
+      fail($sformatf("STATUS 0x%04h without the frame error", status));
+    end
+    if ((status & (STATUS_OVERFLOW | STATUS_OVERRUN)) != 16'h0000) begin
+      fail($sformatf("STATUS 0x%04h shows overflow or overrun", status));
+    end
+    finish_bench();
+  endtask
+
+  function automatic int count_equal();
+    int equal;
+    equal = 0;
+    for (int index = 0; index < packet_count && index < case_packets; index++) begin
+      equal += int'(packets[index] === expected_packets[index]);
+    end
+    return equal;
+  endfunction
+
+  // cuts made by the bench at times chosen by the seed, on case lost_samples
+  task automatic run_seeded();
     int seed;
     logic [15:0] status;
     realtime first_cut_time;
@@ -103,6 +196,15 @@ module cut_frames_tb;
       fail($sformatf("%0d packets in the %0d blocks after the cuts", packets_after, BLOCKS_AFTER));
     end
     finish_bench();
+  endtask
+
+  initial begin : main
+    string name;
+    if ($value$plusargs("case=%s", name)) begin
+      run_case_stream(name);
+    end else begin
+      run_seeded();
+    end
   end
 
 endmodule

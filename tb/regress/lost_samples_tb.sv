@@ -5,6 +5,9 @@
 // strobe after 8 words, 3 us apart. The held delays then lie 3 to 6 bins
 // before bin 16. Lock must return within RELOCK_BLOCKS block periods and stay
 // high to the end of the stream, and every decision must equal the data sent.
+// With +case=NAME the loss is written into the case's stream and the bench
+// adds none: every packet must equal the model's, and lock must return within
+// RELOCK_BLOCKS block periods of its fall and stay high to the end.
 module lost_samples_tb;
 
   `include "chip_ports.svh"
@@ -24,8 +27,21 @@ module lost_samples_tb;
   localparam real CUT_SPACING_NS = 3000.0;
   localparam int ADC_RESETS = 3;
 
+  // the first fall of lock after the reset
+  realtime first_fall_time = 0.0;
+  bit fell = 1'b0;
+
+  always @(negedge lock) begin : first_fall
+    if (rst_n && !fell) begin
+      first_fall_time = $realtime;
+      fell = 1'b1;
+    end
+  end
+
   initial begin : main
     string loss;
+    string name;
+    string origin;
     logic [15:0] status;
     realtime loss_time;
     int packets_before;
@@ -35,13 +51,17 @@ module lost_samples_tb;
 
     bench_name = "lost_samples";
     loss = "control";
+    name = "lost_samples";
     void'($value$plusargs("loss=%s", loss));
-    if (loss != "control" && loss != "cut") begin
+    if ($value$plusargs("case=%s", name)) begin
+      loss = "case";
+    end
+    if (loss != "control" && loss != "cut" && loss != "case") begin
       fail($sformatf("unknown loss %s (control or cut)", loss));
       finish_bench();
     end
-    bench_name = {"lost_samples ", loss};
-    start_case("lost_samples", 48.0 * BLOCK_NS);
+    bench_name = {"lost_samples ", loss == "case" ? name : loss};
+    start_case(name, 48.0 * BLOCK_NS);
 
     // lock on the clean signal
     wait_lock(12.0 * BLOCK_NS);
@@ -54,7 +74,10 @@ module lost_samples_tb;
     // the loss
     packets_before = packet_count;
     loss_time = $realtime;
-    if (loss == "control") begin
+    origin = "the loss";
+    if (loss == "case") begin
+      $display("the loss is in the stream of case %s", name);
+    end else if (loss == "control") begin
       repeat (ADC_RESETS) begin
         spi_write(REG_CONTROL, CONTROL_ADC_RESET);
       end
@@ -76,35 +99,46 @@ module lost_samples_tb;
     wait_packets(case_packets, 2.0 * BLOCK_NS);
     wait_cycles(2000);
 
+    // With the loss in the case's stream, the bench sees it only by the fall
+    // of lock, and the model gives every packet.
+    if (loss == "case") begin
+      packets_before = packet_count;
+      loss_time = lock_falls > 0 ? first_fall_time : $realtime;
+      origin = "the fall of lock";
+    end
+
     // lock returns in time and stays
     $display("lock: %0d rises, %0d falls, last rise at %0.1f us, last fall at %0.1f us", lock_rises, lock_falls,
              lock_rise_time / 1000.0, lock_fall_time / 1000.0);
     if (lock !== 1'b1) begin
-      fail($sformatf("lock fell %0.1f blocks after the loss and did not return", (lock_fall_time - loss_time) / BLOCK_NS));
+      fail($sformatf("lock fell %0.1f blocks after %s and did not return", (lock_fall_time - loss_time) / BLOCK_NS,
+                     origin));
     end else if (lock_falls > 1) begin
       fail($sformatf("lock fell %0d times", lock_falls));
     end else if (lock_falls == 1) begin
-      $display("lock returned %0.1f blocks after the loss", (lock_rise_time - loss_time) / BLOCK_NS);
+      $display("lock returned %0.1f blocks after %s", (lock_rise_time - loss_time) / BLOCK_NS, origin);
       if (lock_rise_time - loss_time > RELOCK_BLOCKS * BLOCK_NS) begin
-        fail($sformatf("lock returned %0.1f blocks after the loss, limit %0d", (lock_rise_time - loss_time) / BLOCK_NS,
-                       RELOCK_BLOCKS));
+        fail($sformatf("lock returned %0.1f blocks after %s, limit %0d", (lock_rise_time - loss_time) / BLOCK_NS,
+                       origin, RELOCK_BLOCKS));
       end
     end
 
-    // packets before the loss as the model gives them
+    // packets before the loss (with the loss in the case, every packet) as
+    // the model gives them
     for (int index = 0; index < packets_before && index < case_packets; index++) begin
       if (packets[index] !== expected_packets[index]) begin
         fail($sformatf("packet %0d is 0x%04h, expected 0x%04h", index, packets[index], expected_packets[index]));
       end
     end
 
-    // Every decision equals the data sent. No block is lost with the
-    // samples, so a packet decides the symbol of the model's packet one
-    // block period apart for each period since the first packet.
+    // Every decision equals the data sent. With the loss in the case, packet
+    // n decides the symbol of the model's packet n. Otherwise no block is
+    // lost with the samples, so a packet decides the symbol of the model's
+    // packet one block period apart for each period since the first packet.
     right = 0;
     wrong = 0;
     for (int index = 0; index < packet_count; index++) begin
-      symbol = packet_symbol(index);
+      symbol = loss == "case" ? index : packet_symbol(index);
       if (symbol >= case_packets) begin
         fail($sformatf("packet %0d decides symbol %0d, beyond the case", index, symbol));
       end else if (decided_bits(packets[index]) == sent_symbols[symbol][1:0]) begin
@@ -117,7 +151,9 @@ module lost_samples_tb;
     end
     $display("%0d packets (%0d before the loss), %0d decisions equal the data sent, %0d differ", packet_count,
              packets_before, right, wrong);
-    if (packet_count < case_packets - 2) begin
+    if (loss == "case" && packet_count != case_packets) begin
+      fail($sformatf("%0d packets, the model gives %0d", packet_count, case_packets));
+    end else if (packet_count < case_packets - 2) begin
       fail($sformatf("%0d packets, the stream gives %0d without the loss", packet_count, case_packets));
     end
 
