@@ -49,7 +49,7 @@ REGRESS_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 # plusargs of each run, one word a run; a bench without a list runs once with +seed=1
 REGRESS_RUNS_early_arrival := +case=early_arrival
 REGRESS_RUNS_lost_samples := +loss=control +loss=cut +case=loss_drift
-REGRESS_RUNS_cut_frames := +case=cut_frames +seed=1
+REGRESS_RUNS_cut_frames := +case=cut_frames
 
 regress: $(addprefix regress-,$(REGRESS))
 

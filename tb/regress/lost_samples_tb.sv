@@ -110,9 +110,10 @@ module lost_samples_tb;
     // lock returns in time and stays
     $display("lock: %0d rises, %0d falls, last rise at %0.1f us, last fall at %0.1f us", lock_rises, lock_falls,
              lock_rise_time / 1000.0, lock_fall_time / 1000.0);
-    if (lock !== 1'b1) begin
-      fail($sformatf("lock fell %0.1f blocks after %s and did not return", (lock_fall_time - loss_time) / BLOCK_NS,
-                     origin));
+    if (lock !== 1'b1 && loss == "case") begin
+      fail($sformatf("lock fell at %0.1f us and did not return", lock_fall_time / 1000.0));
+    end else if (lock !== 1'b1) begin
+      fail($sformatf("lock fell %0.1f blocks after the loss and did not return", (lock_fall_time - loss_time) / BLOCK_NS));
     end else if (lock_falls > 1) begin
       fail($sformatf("lock fell %0d times", lock_falls));
     end else if (lock_falls == 1) begin
