@@ -35,10 +35,14 @@ Bit-exact model
 ---------------
 
 The model takes complete ADC frames and writes blocks of 256 dechirped samples
-per channel, with the drops, repeats and Doppler phase of the specification.
-When a block is complete it runs the eight searches, updates the held delays,
-runs the lanes on the block before, combines them into a decision and updates
-the loops. Corrections and ``dop_inc`` decided after the searches of block
+per channel. From a word stream it takes the frames as the interface
+specification (section ADC bus) gives them: words before the first strobe
+are dropped, a strobe inside a frame ends it and the broken frame is not
+processed, and words after the sixteenth are dropped up to the next strobe.
+It writes the blocks with the drops, repeats and Doppler phase of the
+specification. When a block is complete it runs the eight searches, updates
+the held delays, runs the lanes on the block before, combines them into a
+decision and updates the loops. Corrections and ``dop_inc`` decided after the searches of block
 ``n`` are taken by the writer at the end of block ``n + 1``, as in the RTL.
 
 The number of path lanes is not set in the model. It is read from the
@@ -133,6 +137,10 @@ so fractional delays and drift need no interpolation.
   bits.
 * A rotation of all channels (noise included) by a multiple of 90 degrees,
   which keeps the ADC words exact.
+* Cut and missing frames: a frame can be cut by the next strobe after a given
+  number of words, or be missing from the stream, as an ADC interface reset
+  loses it. Each costs the chip one sample. The case generator checks that the
+  word stream, framed as above, gives back exactly the whole frames.
 
 Every stream is fixed by its seed.
 
@@ -140,11 +148,13 @@ Test cases
 ----------
 
 Each case starts right after a reset and runs 12 blocks (about 50,000 ADC
-words), except ``early_arrival`` (24 blocks) and ``lost_samples`` (40
-blocks), which give the regression benches about 16 and 30 blocks after
-lock. Acquisition uses block 0, tracking starts with block 2, and packets
-follow from block 4, so a case of 12 blocks gives 8 packets, ``early_arrival``
-20 and ``lost_samples`` 36.
+words), except ``early_arrival`` (24 blocks), ``lost_samples`` (40 blocks),
+``cut_frames`` (30 blocks) and ``loss_drift`` (40 blocks), which give the
+regression benches about 16 to 30 blocks after lock. Acquisition uses block
+0, tracking starts with block 2, and packets follow from block 4, so a case
+of 12 blocks gives 8 packets, ``early_arrival`` 20 and ``lost_samples`` 36;
+``cut_frames`` gives 25 and ``loss_drift`` 35, because a loss costs blocks
+without a packet.
 
 ===============  ===============================================================
 case             channel
@@ -186,7 +196,32 @@ early_arrival    path A in bin 236 of block 0 and path B 36 samples later, each
 lost_samples     arrivals at 0 and 48 samples (gains 1 and 0.5), amplitude 500,
                  noise 50 LSB: a clean signal that locks and runs 30 blocks
                  more, for the benches that lose samples after lock
+cut_frames       the signal of ``lost_samples`` with 40 pairs of cut frames
+                 from block 8.4: frame f cut by the next strobe after 9 words,
+                 frame f + 1 after 2, then 40 to 120 whole frames (20 to 60 us)
+                 before the next pair
+loss_drift       the signal of ``lost_samples`` without 4 frames at block 9.4,
+                 and from there the arrivals drifting earlier by 1/640 sample
+                 a sample (0.4 samples a block)
 ===============  ===============================================================
+
+In ``cut_frames`` the 80 samples lost in 13 blocks are more than the timing
+loop, one correction a block, can follow. While the pairs come, no search
+confirms a pick, so every channel keeps bin 16, lock stays high, and the
+lanes integrate windows whose sweep moves by one bin with every lost sample:
+the packets of blocks 9 to 21 have soft values of -5 to 2, and 8 of the 14
+packets of blocks 8 to 21 decide wrongly. At block 22 every channel holds
+bin 192, which is bin 16 moved 80 samples earlier. ``dmin`` is then 192, far
+above the origin, so the loop requests no correction (specification,
+section Timing loop), lock falls and stays low, and the decisions are right
+again. The decisions of both models are therefore not checked against the
+data sent in the blocks whose lanes run on a block holding a lost sample
+(blocks 8 to 22 here; ``make cases`` prints their count); every other
+decision is, and two symbols get no packet. In ``loss_drift`` the held
+delays move to bin 11 with the loss, lock falls at block 11, the loop
+requests a repeat in every block from 11 to 17 and about every 2.5 blocks
+after, and lock returns at block 21 and holds to the end; the symbol of
+block 11 gets no packet.
 
 Every case keeps its register values in ``registers.hex`` (THRESHOLD,
 SOFT_SHIFT, DOPPLER_SHIFT); all but ``drift_fine`` use the reset values.
@@ -269,6 +304,21 @@ startup_single  52,816     8        0 / 0          none           16           1
 channel_phase   50,816     8        0 / 0          none           16           643      54.7
 ==============  =========  =======  =============  =============  ===========  =======  ==========
 
+For the cases ``cut_frames`` and ``loss_drift``, ``make cases`` (22.7 s with
+the unit vectors, all 14 cases, 0 problems) printed:
+
+==========  =========  =======  ===========  =============  ===========  ==========
+case        ADC words  packets  errors       corrections    held         mean
+                                model /      block: s       delays       ``|soft|``
+                                float
+==========  =========  =======  ===========  =============  ===========  ==========
+cut_frames  124,504    25       0 / 0 (14    none           16, 192      41.8
+                                not checked)
+loss_drift  164,784    35       0 / 0        15 repeats,    11 to 16     65.1
+                                             blocks 13 to
+                                             38
+==========  =========  =======  ===========  =============  ===========  ==========
+
 No soft value saturated and no ADC word clipped. ``startup_phase`` and
 ``startup_single`` acquired at bins 236 and 245, ``delay_limit`` at bin 3. The
 three turned copies of ``channel_phase`` gave the same 8 decisions, without
@@ -280,8 +330,11 @@ simulation, the model and the transmitted symbols (``CHECK PASS``), and ran
 every channel for 48 blocks: 44 packets each, no decision error in either
 model, ``dop_inc`` within 1/100 bin of the final carrier offset (for example
 4,584 against 4,588 in ``doppler_step``), and 18 timing corrections in
-``drift`` and 17 in ``delay_limit``. ``python3 model/check_model.py --corrupt
---case workload`` turns the third expected packet and fails as it must
+``drift`` and 17 in ``delay_limit``. On this change it was run for the two
+new cases only (``--long --case cut_frames --case loss_drift``, ``CHECK
+PASS``): 43 packets each, no decision error outside the blocks with lost
+samples, and 18 timing corrections in ``loss_drift``, whose drift goes on.
+``python3 model/check_model.py --corrupt --case workload`` turns the third expected packet and fails as it must
 (``CHECK FAIL (2 problems)``: the packet differs from the model and its
 decision from the transmitted symbol).
 

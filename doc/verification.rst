@@ -239,12 +239,14 @@ Each bench in ``tb/regress/`` is a module of its own that instantiates
 ``tb/regress/chip_ports.svh``, written from the interface specification: the
 clocks as in the top-level bench, ``rst_n`` high for 200 ns and then low for
 140 ns, the case's ADC words from the third rising edge of ``adc_clk`` after
-the release (a frame can be cut: the next frame's strobe follows after K
-words), SPI mode 0 at 20 MHz with CS_n rising on the last falling edge, the
-case's register values written while the first block comes in, and packets
-captured on ``out_clk`` with the level of ``lock`` at their second byte.
-Decisions are checked against ``symbols.hex`` of the case, the data sent for
-each of the model's packets; a packet is mapped to its symbol by the block
+the release (cut frames of the case as written; the bench can also cut a
+frame: the next frame's strobe follows after K words), SPI mode 0 at 20 MHz
+with CS_n rising on the last falling edge, the case's register values
+written while the first block comes in, and packets captured on ``out_clk``
+with the level of ``lock`` at their second byte. Decisions are checked
+against ``symbols.hex`` of the case, the data sent for each of the model's
+packets. In ``lost_samples +case=NAME`` packet n decides the symbol of the
+model's packet n; elsewhere a packet is mapped to its symbol by the block
 periods since the first packet, so a block without a packet is seen as a
 gap. ``make regress`` builds each bench with Verilator (``--binary --timing
 --assert``, ``-j 4``) on the RTL of ``design.json`` and the kit's pad, cell
@@ -287,51 +289,80 @@ holds no simulator error; a failed assertion stops the run with
        3 us apart, instead of the writes.
      - Timing loop; interface, ADC bus
      - ``lost_samples``
-   * - ``cut_frames +seed=1``
-     - After ``lock`` rises, 40 pairs of cut frames (frame f cut after 9
-       words, f + 1 after 2, then whole frames), 20 to 60 us apart as the
-       seed draws them. No assertion of the design may fail; STATUS[2] reads
-       0 before the pairs and 1 after them, with no overflow or overrun;
-       from lock to the end no two packets are more than 2.5 block periods
-       apart, and at least 3 packets come in the 4 block periods after the
-       last pair.
+   * - ``lost_samples +case=loss_drift``
+     - The case's stream as written: 4 frames missing at block 9.4 and the
+       arrivals then drifting earlier by 1/640 sample a sample. Every packet
+       equals ``expected.hex`` (35) and every decision the data sent;
+       ``lock`` must have fallen at most once and, if it fell, risen again
+       within 18 block periods of its fall and be high at the end; no
+       overflow or overrun.
+     - Timing loop; Acquisition and tracking
+     - ``loss_drift``
+   * - ``cut_frames +case=cut_frames``
+     - The case's stream as written: from 0.4 block periods after ``lock``
+       rises, 40 pairs of cut frames (frame f cut by the next strobe after 9
+       words, f + 1 after 2, then 40 to 120 whole frames), which the bench
+       finds and counts in the stream. No assertion of the design may fail;
+       ``lock`` is high and STATUS[2] reads 0 before the first cut frame,
+       STATUS[2] reads 1 after the stream, with no overflow or overrun; every
+       packet equals ``expected.hex`` (25).
      - interface, ADC bus; Block pipeline
-     - ``lost_samples``
+     - ``cut_frames``
 
-Each bench was seen to fail on the RTL of ``0ea0610``, taken with its
+Each run was seen to fail on the RTL of ``0ea0610``, taken with its
 ``design.json`` into a scratch folder and built with the benches and cases
 of this change (``make -k regress BUILD=build/old REGRESS_SOURCES=...``):
 
 * ``early_arrival``: ``BENCH FAIL`` with 25 errors. All 20 packets differ
   from ``expected.hex``, and 13 of the 18 decisions after lock equal the
   data sent (7 the symbol before, 5 the symbol after).
-* ``lost_samples``: ``BENCH FAIL`` in both runs, "lock fell 2.6 blocks after
-  the loss and did not return"; the 34 decisions were all right.
-* ``cut_frames``: the assertion ``word_overflow`` of the input writer
-  (channel 0) failed at 2,018.3 us, and the run ended with ``Aborting...``
-  and no ``BENCH`` line.
+* ``lost_samples +loss=control`` and ``+loss=cut``: ``BENCH FAIL``, "lock
+  fell 2.6 blocks after the loss and did not return"; the 34 decisions were
+  all right.
+* ``lost_samples +case=loss_drift``: ``BENCH FAIL`` with 21 errors. ``lock``
+  fell at 1,666.5 us and did not return, 19 of the 34 packets (between
+  packets 9 and 31; the loss lies in the window of packet 6) differ from
+  ``expected.hex``, and the model gives 35 packets; the 34 decisions were
+  all right.
+* ``cut_frames +case=cut_frames``: the assertion ``word_overflow`` of the
+  input writer (channel 0) failed at 2,150.7 us, and the run ended with
+  ``Aborting...`` and no ``BENCH`` line.
 
-On the RTL of ``f0456a2`` (the detector change ``519ded3`` and the input
-writer change ``2831446``), ``make regress`` passed all four runs, in 42 s
-wall-clock time with the builds (each run 1.6 to 2.4 s):
+On the RTL of ``630f8c8`` (the same as that of ``f0456a2``, with the
+detector change ``519ded3`` and the input writer change ``2831446``),
+``make regress`` passed all five runs, in 45.8 s wall-clock time with the
+builds from an empty build folder (each run 1.2 to 3.4 s):
 
 * ``early_arrival``: 20 packets equal to ``expected.hex``; ``lock`` rose at
   1,099.2 us and 18 of 18 decisions after it equal the data sent.
-* ``lost_samples``: ``lock`` fell 2.6 block periods after the loss and rose
-  again 9.6 (``control``) and 8.6 (``cut``) block periods after it; 35
-  packets, every decision right.
-* ``cut_frames``: 80 frames cut from 1,028.7 to 2,609.7 us, no assertion
-  failed, STATUS 0x001c, the longest gap between packets 2.00 block periods,
-  3 packets in the 4 block periods after the pairs. ``lock`` fell at
-  2,959.7 us: 80 samples lost in about 12 blocks are more than one
-  correction a block can follow, and the bench does not require lock.
+* ``lost_samples +loss=control`` and ``+loss=cut``: ``lock`` fell 2.6 block
+  periods after the loss and rose again 9.6 (``control``) and 8.6 (``cut``)
+  block periods after it; 35 packets, every decision right.
+* ``lost_samples +case=loss_drift``: 35 packets equal to ``expected.hex``,
+  every decision right; ``lock`` rose at 1,026.4 us, fell at 1,666.5 us and
+  rose again at 2,941.8 us, 10.0 block periods after its fall, and stayed
+  high to the end while the loop followed the drift; STATUS 0x001c.
+* ``cut_frames +case=cut_frames``: 40 pairs (80 cut frames) found in the
+  stream; before the first, ``lock`` high and STATUS 0x0018 at 1,073.3 us; no
+  assertion failed, 25 of 25 packets equal to ``expected.hex``, STATUS
+  0x000c after the stream. ``lock`` fell at 3,087.8 us and stayed low, as the
+  model gives it: the 80 lost samples moved the arrivals to bin 192, where
+  the timing loop requests no correction (reference model document, section
+  Test cases).
 
-Weaknesses of these benches. ``cut_frames`` checks that packets keep coming,
-not their values, because the model is given no case with the cuts written
-into its stream, and it was run with one seed only. ``lost_samples`` checks
-only the packets before the loss against the model bit for bit and the ones
-after it against the data sent. No bench loses samples and then drifts the
-arrivals earlier.
+Weaknesses of these benches. ``cut_frames`` runs one stream: one set of 40
+pair positions, at one phase of the ADC clock to the core clock. In the
+blocks with cut frames the model's own decisions are wrong, so there the run
+checks the packets against the model only, not against the data sent.
+``loss_drift`` removes 4 frames from the stream; the ADC interface reset by
+CONTROL[1] is run only by ``+loss=control``, whose packets after the loss
+are checked against the data sent and not against the model bit for bit, as
+are those of ``+loss=cut``. The benches check ``lock`` against bounds (held,
+fallen at most once, back within 18 block periods), not block by block
+against the model, whose ``lock`` is written only in ``blocks.json``. No
+bench loses samples and then drifts the arrivals later (drops after a loss),
+and none loses more than 16 samples and then shows ``lock`` returning, which
+the specification's timing loop does not give.
 
 Gate-level runs and the analog pads
 -----------------------------------

@@ -604,7 +604,12 @@ blocks.json    the register values used, every packet with its block and
 The hex files hold data only, for ``$readmemh``. The stream starts right after
 a chip reset and ends with the last word of block {last_block}, or of the last
 block of a longer case below; the words may be fed back to back at the ADC
-clock. Every case runs with ``N_LANES = {lanes}``, the
+clock. Every frame is whole except in ``cut_frames``, which holds 40 pairs of
+frames cut by the next strobe, the first after 9 words and the second after 2;
+``loss_drift`` lacks 4 frames, as an ADC interface reset loses them. The
+model processes only the whole frames, as the interface specification
+(section ADC bus) gives it, and ``expected.hex`` and ``symbols.hex`` follow
+from them. Every case runs with ``N_LANES = {lanes}``, the
 value of the RTL package, and with the register defaults of the interface
 specification except {exceptions}.
 

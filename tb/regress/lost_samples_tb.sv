@@ -150,7 +150,7 @@ module lost_samples_tb;
                        decided_bits(packets[index]), sent_symbols[symbol][1:0]));
       end
     end
-    $display("%0d packets (%0d before the loss), %0d decisions equal the data sent, %0d differ", packet_count,
+    $display("%0d packets (%0d checked against the model), %0d decisions equal the data sent, %0d differ", packet_count,
              packets_before, right, wrong);
     if (loss == "case" && packet_count != case_packets) begin
       fail($sformatf("%0d packets, the model gives %0d", packet_count, case_packets));
