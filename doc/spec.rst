@@ -306,7 +306,11 @@ drift. Every ``e`` below the origin is corrected, because samples lost at the
 input (an ADC interface reset, or a frame cut by an early strobe) move every
 arrival earlier. The loop corrects one sample a block, so after ``n`` lost
 samples the held delays are back at bin 16 after ``n`` blocks, and lock
-returns three blocks after they reach bin 15. The correction shifts every delay by ``-s``; the detector applies that
+returns three blocks after they reach bin 15. Samples lost faster than that,
+more than 16 in all, move the earliest arrival past bin 0; it is then held far
+above the origin, the loop does not follow it, and lock stays low until the
+detector returns to acquisition (loss of signal or a core datapath reset).
+The decisions stay right, because every window still holds its own symbol. The correction shifts every delay by ``-s``; the detector applies that
 shift to a channel's held delays and previous picks just before it uses the
 first search of the corrected block. A held delay or previous pick that the
 shift moves out of 0 to 255 is dropped. A held delay that it moves beyond bin
