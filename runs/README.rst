@@ -519,6 +519,16 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,027,286 um2, 53.09 %
      - release-3
+   * - release-3 (second attempt)
+     - 0cf3be5
+     - from global placement with 75 spare groups: final stage reached in 2 h 37 min; its sign-off ended with the working session, not resumed (release-4 is built from the repaired RTL)
+     - +0.251 (ECO extraction)
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - release-3
    * - threshold-1
      - 9721e8b
      - bit-exact model: noise-only blocks of 60 to 120 LSB (4,000 a level) through the search of tracking at THRESHOLD 0x0100; no block with a pick up to 85 LSB, 5 at 90 LSB, 3.6 % at 100 LSB and 59.8 % at 120 LSB (62 blocks to acquisition on average)

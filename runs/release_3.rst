@@ -299,10 +299,29 @@ placement and every later stage run again, since
 ``flow/spare_cells.tcl`` changed. The continuous integration run on
 ``0cf3be5`` placed 75 groups (31 on the grid, 12 in the corridors, 13 for
 far cells, 9 for empty rows, 10 for the control units), 2,100 cells; the
-scan chains will hold about 850 cells each. The attempt was in progress
-when this record was written; its figures, sign-off, own checks and
-hand-off come in its own section here.
+scan chains will hold about 850 cells each.
 
-The first attempt's files are kept in
-``/var/cache/duckweed/release3/attempt1`` (sign-off report, final
-database, the project's checks, bank and clock reports, picture).
+=========================  =============  ==================================
+stage                      end (UTC)      result
+=========================  =============  ==================================
+global placement           12:58          75 groups, 2,100 spare cells
+placement                  13:00
+clock tree                 13:03          chains of 849 and 850 cells
+global route               13:40          0 overflow in every route; repair
+                                          -0.467 to +0.017 ns; 139 long
+                                          nets split
+detailed route             14:23          0 violations, 3,828,007 um
+ECO, two rounds            14:56          76, then 16 long-net drivers;
+                                          setup +0.251 ns on its extraction
+final stage                15:29          wire-order check: 0 partially
+                                          annotated nets
+=========================  =============  ==================================
+
+The flow to the final database took 2 h 37 min. The sign-off command had
+started on it when the working session ended, and it ended with the
+session, so the second attempt has no sign-off, no project checks and no
+hand-off. The machine was then replaced, and its build folder and the first
+attempt's kept files with it. The attempt was not resumed: the next full
+run, release-4, is built from the RTL repaired for three faults of the
+detector and the input writer (run record release-4), so release-3's
+layout no longer matches ``rtl/``.
