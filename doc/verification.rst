@@ -721,12 +721,18 @@ The other mutants, made in the same way:
    * - the SPI target's ``armed`` left out of reset
      - ``spi_target`` fails with 130 misses, and its frames across the reset
        release are performed
+   * - the detector's earliest-pick compare taking the best bin before the
+       last pair of a pick is compared (``order_q == 3'd7`` stuck at 1 for
+       ``best_bin``, the sign-off's survivor 95 in release-4)
+     - ``detector`` fails: ``slip 44, expected 24`` in the acquisition whose
+       earliest first pick (channel 2, bin 40) is the weakest; the top-level
+       bench's cases do not show it
    * - the SPI request toggle (``request_toggle``) left out of ``rst_n``
      - ``spi_target`` passes: see the weakness below
 
 All of these runs were made on the working tree of this change, the
 ``+test=resets`` ones with the top-level bench built on copies with the same
-mutants.
+mutants; the detector row was run later, on the RTL of ``0e13822``.
 
 Weakness: with the reset of the SPI request toggle removed, ``spi_target``
 still passes. After the release the toggle may differ from the core side's
