@@ -126,10 +126,16 @@ at the extracted capacitance, so they saw this path met. Release-2 and
 release-3 ended with setup at +0.496 and +0.232 ns; the chain of weak
 buffers on ``scan_en`` depends on where placement puts the scan cells.
 
-The fix belongs in the flow: the ECO's repair session reads the slow
-corner's parasitics as the sign-off does (capacitance times 1.12), and the
-``scan_en`` net gets a buffer tree built for its fan-out instead of the
-chains that placement's repair leaves. Neither is made in this run.
+A scratch OpenROAD session on the final database (not part of the flow)
+extracted it with the kit's rules as the ECO does, read the functional
+constraints with the slow libraries, and timed the ``scan_en`` paths twice:
+with that SPEF, +0.2368 ns; after ``adjust_rc -res_factor 1.0 -cc_factor
+1.12 -gndc_factor 1.12`` and a second SPEF, -0.23787 ns on the same
+endpoint, the sign-off's figure to the last digit. The fix therefore
+belongs in the flow: the ECO's repair session reads the slow corner from a
+SPEF scaled in this way, as the sign-off reads it, and the ``scan_en`` net
+gets a buffer tree built for its fan-out instead of the chains that
+placement's repair leaves. Neither is made in this run.
 
 The project's own checks
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -213,6 +213,11 @@ Open on `main`, outside the sign-off (run records release-3 and release-4):
   follow them, so lock stays low until the detector returns to acquisition,
   although the decisions are right (specification, section "Timing loop";
   case `cut_frames`). No bench shows lock returning after such a loss.
+* the lock-lost patch built in spares on release-4's final database (run
+  metal-4) passes the frozen check, but the mapping reused two base nets
+  as cut points and gave them 9 and 10 loads, above the kit's fan-out limit
+  of 8; the mapping tests pin access but not the fan-out of the nets it
+  reuses.
 
 Open at release 1.1, outside the sign-off (run record release-2):
 
