@@ -529,16 +529,6 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (router)
      - -
      - release-3
-   * - release-4
-     - f0456a2
-     - the repaired RTL (earliest-arrival acquisition, timing loop after lost samples, input writer assertion) from an empty build folder: flow 2 h 36 min, 74 spare groups; SIGNOFF FAIL on one item, setup of the scan_en bound at the slow corner (16 endpoints of bank 4, -0.238 ns at 1.12 times the extracted capacitance; every clocked path +0.125 ns or better); the two pending rows open, every other check passes; floorplan, spare coverage, scan flush, output bus and pending-scope checks pass, four-state FAIL in shift (the locked bench's chain length); not released
-     - -0.238 (sign-off, slow corner, scan_en bound)
-     - 2.552
-     - +0.059 (fast corner)
-     - 0
-     - 0 (sign-off)
-     - 1,042,300 um2, 53.25 %
-     - release-4
    * - threshold-1
      - 9721e8b
      - bit-exact model: noise-only blocks of 60 to 120 LSB (4,000 a level) through the search of tracking at THRESHOLD 0x0100; no block with a pick up to 85 LSB, 5 at 90 LSB, 3.6 % at 100 LSB and 59.8 % at 120 LSB (62 blocks to acquisition on average)
@@ -549,3 +539,23 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - -
      - threshold-1
+   * - release-4
+     - f0456a2
+     - the repaired RTL (earliest-arrival acquisition, timing loop after lost samples, input writer assertion) from an empty build folder: flow 2 h 36 min, 74 spare groups; SIGNOFF FAIL on one item, setup of the scan_en bound at the slow corner (16 endpoints of bank 4, -0.238 ns at 1.12 times the extracted capacitance; every clocked path +0.125 ns or better); the two pending rows open, every other check passes; floorplan, spare coverage, scan flush, output bus and pending-scope checks pass, four-state FAIL in shift (the locked bench's chain length); not released
+     - -0.238 (sign-off, slow corner, scan_en bound)
+     - 2.552
+     - +0.059 (fast corner)
+     - 0
+     - 0 (sign-off)
+     - 1,042,300 um2, 53.25 %
+     - release-4
+   * - metal-4
+     - 0e13822
+     - the lock-lost patch in 16 spares and metal on release-4's final database: 45 nets routed (2 released) with 0 router violations, 5,104 um of wire added; frozen check PASS; sign-off FAIL: fan-out 10 and 9 on two reused base nets (limit 8) and the base's scan_en setup; the MISO rows cover that pin alone
+     - -0.238 (sign-off, base's scan_en bound)
+     - -
+     - +0.059 (fast corner)
+     - 0
+     - 0 (sign-off)
+     - 1,042,300 um2
+     - metal-4
