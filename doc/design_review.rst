@@ -334,8 +334,8 @@ verification plan).
        within 195 um of a group (9 more groups on that attempt's global
        placement, 75 in all).
      - release-3's first attempt (the failure; the 27 places within 119 um
-       of the new groups before legalization); its second attempt's spare
-       coverage check
+       of the new groups before legalization); release-4's spare coverage
+       check (74 groups, worst 170.4 um)
    * - 29
      - The locked four-state bench checks scan_out from shift cycle 831,
        release 1.1's chain length; with the spare flip-flops on the chains
@@ -348,4 +348,37 @@ verification plan).
        as open in the README; the functional run, which checks every
        control output, passes.
      - release-3's first attempt (FOURSTATE FAIL in shift, 49 errors on
-       scan_out[0], [3], [5] and [7])
+       scan_out[0], [3], [5] and [7]); release-4 (chains of 853 and 854,
+       38 errors on scan_out[0] and [7])
+   * - 30
+     - A direct path at bin 236 (strongest on channels 0 to 3) and its echo
+       36 samples later (strongest on channel 4): acquisition slipped the
+       strongest pick, the echo, to bin 16, the direct path was then held at
+       bin 236 and its window held the next symbol, and 63 to 89 % of the
+       decisions after lock were right.
+     - high
+     - Acquisition slips the earliest of the channels' first picks, the one
+       after the widest circular gap, which is the earliest arrival while
+       the first picks span less than 128 samples (specification,
+       Acquisition and tracking).
+     - ``tb/regress`` run ``early_arrival`` (fails on the RTL before the
+       change with 25 errors); detector unit vectors; release-4
+   * - 31
+     - Three ADC interface resets, or three frames cut by early strobes,
+       lose 3 to 6 samples: dmin falls to 10 to 13, the timing loop acted
+       only for ``|dmin - 16| <= 2``, and lock never returned.
+     - high
+     - The loop repeats for every dmin below 16, drops within two bins
+       above it, and judges the block after a request by dmin moved by the
+       pending correction, so it corrects one sample a block. A loss of
+       more than 16 samples still leaves lock low until acquisition.
+     - ``tb/regress`` runs ``lost_samples`` (control, cut and the
+       model-checked ``loss_drift``; lock back within 10 block periods)
+   * - 32
+     - Two broken ADC frames in a row (cut after 9 words, then after 2)
+       fired the input writer's assertion ``word_overflow``: a cut frame's
+       samples are written again at the same address by the next frame.
+     - low
+     - The assertion allows a push that replaces a pending word of the
+       same address; the data was right before and after.
+     - ``tb/regress`` run ``cut_frames`` (every packet against the model)
