@@ -20,6 +20,16 @@ if {$::env(ECO_STEP) eq "extract"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(ECO_SPEF)
+
+  # The kit's rules give one nominal RC corner. Sign-off times the slow
+  # corner at 1.12 and the fast one at 0.88 times this capacitance, so the
+  # repair reads each corner at its own scale. Each adjust_rc scales the
+  # extracted values, not those of the call before.
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $::env(ECO_SPEF_SLOW)
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $::env(ECO_SPEF_FAST)
+
   read_spef $::env(ECO_SPEF)
   set slow_pins {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -179,13 +189,15 @@ remove_fillers
 
 # The edits above come first: after estimate_parasitics, an edit made through
 # the database left the resizer with inconsistent parasitics (EST-0104).
-# Extracted parasitics for every net as routed. Nets that the repair changes
-# fall back to placement estimates, which the margins below allow for; the
-# sign-off extraction also reads 12 % more capacitance at the slow corner.
+# Extracted parasitics for every net as routed, each corner at sign-off's
+# capacitance scale. Nets that the repair changes fall back to placement
+# estimates, which the margins below allow for. With the nominal extraction
+# at every corner, release-4's repair saw the scan_en bound met at the slow
+# corner, which sign-off then read at -0.238 ns.
 estimate_parasitics -placement
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner typ $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 proc report_state {label} {
   puts [format "eco: %s, setup %.3f ns, hold %.3f ns" $label \

@@ -154,7 +154,8 @@ TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # slow corner, and the repair with its reroute. A confined round moves no old
 # cell and reroutes only the nets that it changes.
 ECO_ENV = TYP_LIB_FILES=\"$(TYP_LIB_FILES)\" ECO_ROUND=$(1) ECO_SOURCE_DB=$(2) ECO_OUTPUT_DB=$(3) \
-  ECO_SPEF=$(CHIP_DIR)/eco$(1).spef ECO_CLOCK_PINS=$(CHIP_DIR)/eco$(1)_clock_pins.txt \
+  ECO_SPEF=$(CHIP_DIR)/eco$(1).spef ECO_SPEF_SLOW=$(CHIP_DIR)/eco$(1)_slow.spef \
+  ECO_SPEF_FAST=$(CHIP_DIR)/eco$(1)_fast.spef ECO_CLOCK_PINS=$(CHIP_DIR)/eco$(1)_clock_pins.txt \
   ECO_PAD_PINS=$(CHIP_DIR)/eco$(1)_pad_pins.txt ECO_LONG_NETS=$(CHIP_DIR)/eco$(1)_long_nets.txt \
   ECO_CONFINED=$(4)
 define eco_round
