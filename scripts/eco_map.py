@@ -28,6 +28,11 @@ OPEN_GATE_BONUS = 30.0
 NEAR_UM = 200.0
 # Held wiring is read this far around each spare group (microns)
 GROUP_MARGIN_UM = 5.0
+# The standard cells' Liberty limit on fan-out, which sign-off checks; a base
+# net that the new logic reads must stay within it with its new loads
+MAX_FANOUT = 8
+# Plans made again with the over-full nets set aside before the map gives up
+FANOUT_ATTEMPTS = 6
 
 
 def fail(message):
@@ -143,6 +148,7 @@ class ModuleChange:
                 continue
             self.base_index.setdefault(value, []).append(net)
         self.reuse_checked = {}
+        self.full_nets = context["full_nets"]
         self.notes = []
 
     def database_instance(self, instance):
@@ -255,10 +261,14 @@ class ModuleChange:
             found = None
         else:
             net = self.base_database_net(base_net)
-            if net is not None and self.cone.value(net) == self.base_values[base_net]:
+            if net is not None and self.has_room(net) and self.cone.value(net) == self.base_values[base_net]:
                 found = net
         self.reuse_checked[base_net] = found
         return found
+
+    def has_room(self, net):
+        """A database net that can take one more load"""
+        return net not in self.full_nets and len(self.netlist.loads.get(net, [])) < MAX_FANOUT
 
     def cut_of(self, net, reuse):
         """How a changed-netlist net is reached without new logic, or None"""
@@ -494,16 +504,45 @@ def run(args):
 
     if not diff["modules"]:
         fail("the diff lists no changed module")
-    taken = set()
-    open_gates = set()
     for name, result in diff["modules"].items():
         for key in ("submodule_inputs_changed", "outputs_new", "outputs_removed", "inputs_added",
                     "inputs_removed", "registers_removed"):
             if result.get(key):
                 fail("%s: %s %s is beyond this flow" % (name, key.replace("_", " "), result[key]))
-        change = ModuleChange(name, result["path"], context)
-        plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, liberty_path,
-                    evaluator, args, taken, open_gates, choice)
+
+    # A plan whose new loads take a base net over the fan-out limit is made
+    # again with that net set aside: the cones are then cut at another net of
+    # the same function, or at the register or port behind it, and a port's
+    # loads go to another of its copies. Metal-4's plan took two reused nets
+    # to 10 and 9 loads.
+    empty_plan = json.dumps(plan)
+    context["full_nets"] = set()
+    for attempt in range(1, FANOUT_ATTEMPTS + 1):
+        plan = json.loads(empty_plan)
+        choice.rows = []
+        choice.released = {}
+        for spare in spares.values():
+            spare.pop("target", None)
+        taken = set()
+        open_gates = set()
+        for name, result in diff["modules"].items():
+            change = ModuleChange(name, result["path"], context)
+            plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, liberty_path,
+                        evaluator, args, taken, open_gates, choice)
+        over = fanout_over_limit(plan, netlist, liberty)
+        for net, count in sorted(over.items()):
+            print("eco_map: attempt %d: %s would drive %d loads (limit %d)" % (attempt, net, count, MAX_FANOUT))
+        if not over:
+            print("eco_map: attempt %d: every net that the plan loads stays within %d loads" % (
+                attempt, MAX_FANOUT))
+            break
+        repeated = set(over) & context["full_nets"]
+        if repeated:
+            fail("%s stay over the fan-out limit with no other source" % ", ".join(sorted(repeated)))
+        context["full_nets"] |= set(over)
+    else:
+        fail("the plan stays over the fan-out limit after %d attempts" % FANOUT_ATTEMPTS)
+    plan["fanout_set_aside"] = sorted(context["full_nets"])
 
     # Pin access of the spares tested, and the held nets released
     table = os.path.join(args.work, "pin_access.tsv")
@@ -538,6 +577,33 @@ def run(args):
     print("eco_map: %d spares (%s), %d pin changes, %d new nets, %d nets to route; plan %s" % (
         len(plan["spares"]), ", ".join("%s %d" % item for item in plan["spares_by_master"].items()),
         len(plan["pin_changes"]), len(plan["new_nets"]), len(plan["changed_nets"]), args.out))
+
+
+def fanout_over_limit(plan, netlist, liberty):
+    """Nets that the plan leaves with more input pins than MAX_FANOUT: the
+    database's loads, less the pins that move away, plus the spares' inputs
+    and the pins that move to the net"""
+    change = {}
+    for spare in plan["spares"]:
+        outputs = liberty[spare["master"]].outputs
+        for pin, net in spare["pins"].items():
+            if pin in outputs or net == spare["from"].get(pin):
+                continue
+            change[net] = change.get(net, 0) + 1
+            if spare["from"].get(pin):
+                change[spare["from"][pin]] = change.get(spare["from"][pin], 0) - 1
+    for moved in plan["pin_changes"]:
+        change[moved["to"]] = change.get(moved["to"], 0) + 1
+        if moved["from"]:
+            change[moved["from"]] = change.get(moved["from"], 0) - 1
+    over = {}
+    for net, added in change.items():
+        if added <= 0:
+            continue
+        count = len(netlist.loads.get(net, [])) + added
+        if count > MAX_FANOUT:
+            over[net] = count
+    return over
 
 
 def popcount(value):
@@ -969,11 +1035,15 @@ def plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, 
             return database_net[mapped_net]
         if mapped_net in port_inputs:
             candidates = change.port_nets[port_inputs[mapped_net]]
-            return min(candidates, key=lambda net: manhattan(place, place_of_net(net) or (1e18, 1e18)))
+            roomy = [net for net in candidates if change.has_room(net)]
+            return min(roomy or candidates, key=lambda net: manhattan(place, place_of_net(net) or (1e18, 1e18)))
         if mapped_net in eco_netlist.CONSTANTS:
             if group is None:
                 group = min(groups, key=lambda number: manhattan(place, (groups[number].x, groups[number].y)))
-            return groups[group].high_net if eco_netlist.CONSTANTS[mapped_net] else groups[group].low_nets[0]
+            if eco_netlist.CONSTANTS[mapped_net]:
+                return groups[group].high_net
+            roomy = [net for net in groups[group].low_nets if change.has_room(net)]
+            return (roomy or groups[group].low_nets)[0]
         fail("%s: mapped net %s has no database net" % (change.name, mapped_net))
 
     # Spare connections
@@ -1002,8 +1072,9 @@ def plan_module(change, result, plan, groups, spares, masters_of_kind, liberty, 
             candidates = sorted(candidates & set(change.port_nets.get(reset_bit, [])))
             if not candidates:
                 fail("%s: no database net for reset %s" % (change.name, reset_bit))
+            roomy = [net for net in candidates if change.has_room(net)]
             entry["pins"]["RESET_B"] = min(
-                candidates, key=lambda net: manhattan(place, place_of_net(net) or (1e18, 1e18)))
+                roomy or candidates, key=lambda net: manhattan(place, place_of_net(net) or (1e18, 1e18)))
             entry["from"]["RESET_B"] = spare["pins"].get("RESET_B")
             if spare["pins"].get("Q") is None:
                 entry["pins"]["Q"] = new_nets[node["pins"]["Q"]]
