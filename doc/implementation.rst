@@ -935,12 +935,17 @@ ECO on the routed database
 report, on a copy of the routed database, so that a rerun starts from the
 route again. A first OpenROAD session loads the typical corner alone, extracts
 the chip and writes the SPEF, and lists every register clock pin whose slew
-exceeds 120 ps. That session writes no database, because extraction drops the
-router's patches from the database it reads. The second session gives each
-listed clock pin a buffer of its own beside its register, fed from the same
-net, then reads the SPEF at all three corners and repairs slew, capacitance
-and fanout (a fifth of each limit in reserve), setup (0.15 ns of margin) and
-hold (0.05 ns). The typical corner is loaded here since its pad limits differ
+exceeds 120 ps. It also writes two copies of the SPEF with the capacitance
+scaled by 1.12 and 0.88 (``adjust_rc``), the factors at which sign-off times
+the slow and fast corners. That session writes no database, because
+extraction drops the router's patches from the database it reads. The second
+session gives each listed clock pin a buffer of its own beside its register,
+fed from the same net, then reads the slow and fast corners from the scaled
+copies and the typical corner from the SPEF as extracted, and repairs slew,
+capacitance and fanout (a fifth of each limit in reserve), setup (0.15 ns of
+margin) and hold (0.05 ns). A path that is mostly wire and weak drivers,
+such as the ``scan_en`` fan-out, loses about 0.47 ns at the slow corner to
+the scaling, so a repair at the nominal capacitance can leave it short. The typical corner is loaded here since its pad limits differ
 (the input pads' ``p2c`` transition). The divided clock's false misses are held
 out as in the tree step. The nets whose pins or cell places changed are
 rerouted, together with every net on a bank pin, since the router had stopped
