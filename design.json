@@ -84,7 +84,7 @@
       "+test=startup_phase",
       "+test=startup_single",
       "+test=channel_phase",
-      "+test=out_timing"
+      "+test=out_timing +case=startup_spread"
     ]
   },
   "spec": "doc/spec.rst",

@@ -256,6 +256,20 @@ def scenarios(n_lanes=None):
         seed=123,
         cuts=[(loss_frame + k, 0) for k in range(4)]), {"acquired_bin": 90, "repeat": True, "lock": True,
                                                         "lock_at_end": True, "symbols_skipped": 1}))
+
+    # first picks at three bins: the first arrival (bin 200 of block 0) the strongest on channel 7 alone, one
+    # 30 samples later on channels 3 to 6 and one 70 samples later (bin 14) on channels 0 to 2. Only the
+    # last row of the earliest-pick compare, channel 7's, finds the widest gap (186).
+    spread_profiles = ([[(0.0, 0.35), (30.0, 0.5), (70.0, 1.0)]] * 3
+                       + [[(0.0, 0.35), (30.0, 1.0), (70.0, 0.5)]] * 4
+                       + [[(0.0, 1.0), (30.0, 0.5), (70.0, 0.5)]])
+    cases.append((Scenario(
+        name="startup_spread",
+        paths=channel_paths(131, spread_profiles),
+        first_bin=200.0,
+        noise=100.0,
+        frames=frames,
+        seed=133), {"acquired_bin": 200, "lock": True, "first_channel_differs": True}))
     return cases
 
 
@@ -342,6 +356,31 @@ class EarlyTracking(duckweed_model.Demodulator):
         if acquiring and self.mode == "track":
             self.track_start = block + 1
         return packet
+
+
+class FirstChannelPick(duckweed_model.Demodulator):
+    """The model with acquisition taking the first pick of the lowest channel that has one instead of the
+    pick after the widest gap. For checking that a case has its earliest pick on another channel."""
+
+    def process(self, block, stored, record):
+        if self.mode != "acquire":
+            return super().process(block, stored, record)
+        search = self.arithmetic.search
+        found = []
+
+        def first_channel_only(y_i, y_q, acquire, n_lanes):
+            picks, detail = search(y_i, y_q, acquire, n_lanes)
+            if found:
+                return [], detail
+            if picks:
+                found.append(True)
+            return picks, detail
+
+        self.arithmetic.search = first_channel_only
+        try:
+            return super().process(block, stored, record)
+        finally:
+            del self.arithmetic.search
 
 
 def run_variant(variant, words, registers, n_lanes):
@@ -474,7 +513,8 @@ def check_case(scenario, expectations, results):
     if "slip" in expectations and facts["slip"] != expectations["slip"]:
         problems.append("acquisition slip %s" % facts["slip"])
     variants = [("zero_repeat_differs", ZeroRepeat, "repeated sample taken as 0"),
-                ("early_tracking_differs", EarlyTracking, "block after acquisition searched for tracking")]
+                ("early_tracking_differs", EarlyTracking, "block after acquisition searched for tracking"),
+                ("first_channel_differs", FirstChannelPick, "first pick of the lowest channel acquired")]
     for key, variant, label in variants:
         if not expectations.get(key):
             continue
@@ -612,6 +652,14 @@ model processes only the whole frames, as the interface specification
 from them. Every case runs with ``N_LANES = {lanes}``, the
 value of the RTL package, and with the register defaults of the interface
 specification except {exceptions}.
+
+``startup_spread`` has the earliest first pick of its acquisition block on
+the last channel alone. The first picks lie at bin 14 (channels 0 to 2), bin
+230 (channels 3 to 6) and bin 200 (channel 7), with gaps of 40, 30 and 186,
+so acquisition must slip bin 200 to bin 16, and only channel 7's row of the
+earliest-pick compare finds it. Taking channel 0's first pick instead gives
+7 packets, every one different from ``expected.hex``. The top-level
+testbench runs the case as ``+test=out_timing +case=startup_spread``.
 
 In ``blocks.json`` each block record gives, in this order of processing: the
 frames dropped and the repeat at its start (``corr`` is +1, -1 or 0 as the
