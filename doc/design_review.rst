@@ -362,7 +362,9 @@ verification plan).
        the first picks span less than 128 samples (specification,
        Acquisition and tracking).
      - ``tb/regress`` run ``early_arrival`` (fails on the RTL before the
-       change with 25 errors); detector unit vectors; release-4
+       change with 25 errors); detector unit vectors; release-4; bench
+       ``out_timing +case=startup_spread`` (earliest first pick on channel 7
+       alone)
    * - 31
      - Three ADC interface resets, or three frames cut by early strobes,
        lose 3 to 6 samples: dmin falls to 10 to 13, the timing loop acted

@@ -203,6 +203,11 @@ cut_frames       the signal of ``lost_samples`` with 40 pairs of cut frames
 loss_drift       the signal of ``lost_samples`` without 4 frames at block 9.4,
                  and from there the arrivals drifting earlier by 1/640 sample
                  a sample (0.4 samples a block)
+startup_spread   arrivals at 0, 30 and 70 samples, the first in bin 200 of
+                 block 0; the last is the strongest on channels 0 to 2, the
+                 second on channels 3 to 6 and the first on channel 7 alone, so
+                 the first picks lie at bins 14, 230 and 200. Acquisition must
+                 slip bin 200, channel 7's pick, to bin 16
 ===============  ===============================================================
 
 In ``cut_frames`` the 80 samples lost in 13 blocks are more than the timing
@@ -226,8 +231,11 @@ block 11 gets no packet.
 Every case keeps its register values in ``registers.hex`` (THRESHOLD,
 SOFT_SHIFT, DOPPLER_SHIFT); all but ``drift_fine`` use the reset values.
 ``make cases`` also fails a case whose packets do not change when the model
-takes a repeated sample as 0 (``drift_fine``) or searches the block after
-acquisition as a tracking block (``startup_aligned``).
+takes a repeated sample as 0 (``drift_fine``), searches the block after
+acquisition as a tracking block (``startup_aligned``) or acquires the first
+pick of the lowest channel that has one instead of the earliest
+(``startup_spread``). In every other case channel 0's first pick is the
+earliest, so that last variant gives the same packets there.
 
 With ``N_LANES = 1`` each channel integrates only the strongest arrival that
 its search picks, and acquisition puts the earliest of the channels' first
@@ -318,6 +326,14 @@ loss_drift  164,784    35       0 / 0        15 repeats,    11 to 16     65.1
                                              blocks 13 to
                                              38
 ==========  =========  =======  ===========  =============  ===========  ==========
+
+For ``startup_spread``, ``make cases`` (27.9 s with the unit vectors, all
+15 cases, 0 problems) printed 52,096 ADC words, 8 packets, 0 / 0 errors, no
+corrections, held delays 16, 46 and 86, ``dop_inc`` -5, a mean ``|soft|`` of
+55.8 and acquisition at bin 200 (gap 186, channel 7 in ``blocks.json``). The
+model that acquires channel 0's first pick (bin 14) gave 7 packets, all
+different.
+``python3 model/check_model.py`` then gave ``CHECK PASS`` on all 15 cases.
 
 No soft value saturated and no ADC word clipped. ``startup_phase`` and
 ``startup_single`` acquired at bins 236 and 245, ``delay_limit`` at bin 3. The

@@ -219,17 +219,23 @@ Sign-off runs these twelve, each with ``+period_ns=8.51`` appended.
      - Channel phases 45 degrees apart over the full circle.
      - Signal and symbols (differential decisions)
      - 12
-   * - ``+test=out_timing``
-     - The ``workload`` case at 31.25 ns, reporting the range of output
-       change times after ``out_clk`` and failing if no output changed.
-     - Clocks; interface, Output bus
-     - 13
+   * - ``+test=out_timing +case=startup_spread``
+     - The ``startup_spread`` case at 31.25 ns, reporting the range of output
+       change times after ``out_clk`` and failing if no output changed. The
+       channels' first picks lie at bins 14 (channels 0 to 2), 230 and 200
+       (channel 7 alone), so only the last row of the earliest-pick compare
+       finds bin 200, the one to slip to bin 16. With channel 0's pick
+       acquired instead, every packet differs.
+     - Clocks; interface, Output bus; Acquisition and tracking
+     - 13, 30
 
-The case runs (``drift`` to ``channel_phase``) each stream their case from
+The case runs (``drift`` to ``out_timing``) each stream their case from
 reset at 31.25 ns and check every packet and the end-of-case status above.
 ``drift`` and ``startup_phase`` then pull ``rst_n`` low for 140 ns and do the
 same with their second case. The cases are described in the reference model
-document, section Test cases.
+document, section Test cases. ``out_timing`` carried the ``workload`` case
+until ``startup_spread`` was added. Sign-off takes at most twelve runs, and
+``+test=workload`` still streams the workload case.
 
 Regression benches
 ------------------
@@ -418,6 +424,12 @@ branch coverage      98.4 %       coverage, all runs
 mutants caught       27 of 30     mutants, drawn over all modules
 control mutants      20 of 20     mutants, drawn in control logic
 ===================  ===========  ==========================================
+
+With ``out_timing`` on ``startup_spread``, ``signoff run
+signoff/duckweed_chip.toml --only design,bench`` passed design (14 of 14
+items) and bench (12 of 12 runs, 16.3 s of simulation together, 1.2 s for
+``out_timing``), with the same ``cycles_per_sample`` and ``search_cycles``.
+The coverage and mutant checks were not run on that change.
 
 For the cases ``workload`` to ``channel_phase`` the picks, held delays and
 combined values ``z`` of every block equal those of the case's
@@ -721,18 +733,30 @@ The other mutants, made in the same way:
    * - the SPI target's ``armed`` left out of reset
      - ``spi_target`` fails with 130 misses, and its frames across the reset
        release are performed
-   * - the detector's earliest-pick compare taking the best bin before the
-       last pair of a pick is compared (``order_q == 3'd7`` stuck at 1 for
-       ``best_bin``, the sign-off's survivor 95 in release-4)
+   * - the detector's earliest-pick compare closing a row after every pair
+       (``order_q == 3'd7`` stuck at 1 for ``best_bin``, the sign-off's
+       survivor 95 in release-4): ``order_p`` and ``order_q`` then step
+       together, each pick is compared only with itself, every gap is 256,
+       and the first pick of the lowest channel that has one wins the tie
      - ``detector`` fails: ``slip 44, expected 24`` in the acquisition whose
-       earliest first pick (channel 2, bin 40) is the weakest; the top-level
-       bench's cases do not show it
+       earliest first pick (channel 2, bin 40) is the weakest.
+       ``+test=out_timing +case=startup_spread`` fails with 7 packets, all
+       wrong (``packet 0 of case startup_spread is 0xc7c8, expected
+       0xc8c7``). Through ``+test=out_timing +case=NAME`` every other case
+       passes on it as on the RTL, because channel 0's first pick is at the
+       earliest bin in each of them
    * - the SPI request toggle (``request_toggle``) left out of ``rst_n``
      - ``spi_target`` passes: see the weakness below
 
 All of these runs were made on the working tree of this change, the
 ``+test=resets`` ones with the top-level bench built on copies with the same
-mutants; the detector row was run later, on the RTL of ``0e13822``.
+mutants; the detector row was run later, on the RTL of ``0e13822``, and its
+top-level runs on the RTL of ``ce53704``, with the bench built as sign-off
+builds it (``--timescale 1ns/1ps``) on the kit's pad, cell and SRAM models.
+Each of these runs took 0.9 to 4.2 s of wall-clock time (``startup_spread``
+1.1 s on the RTL, 1.4 s on the mutant). ``cut_frames`` fails on both,
+because the case runner takes only whole frames, and it is run by its own
+regression bench.
 
 Weakness: with the reset of the SPI request toggle removed, ``spi_target``
 still passes. After the release the toggle may differ from the core side's
