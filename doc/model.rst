@@ -321,7 +321,7 @@ case        ADC words  packets  errors       corrections    held         mean
                                 float
 ==========  =========  =======  ===========  =============  ===========  ==========
 cut_frames  124,504    25       0 / 0 (14    none           16, 192      41.8
-                                not checked)
+                                unchecked)
 loss_drift  164,784    35       0 / 0        15 repeats,    11 to 16     65.1
                                              blocks 13 to
                                              38
