@@ -429,7 +429,12 @@ With ``out_timing`` on ``startup_spread``, ``signoff run
 signoff/duckweed_chip.toml --only design,bench`` passed design (14 of 14
 items) and bench (12 of 12 runs, 16.3 s of simulation together, 1.2 s for
 ``out_timing``), with the same ``cycles_per_sample`` and ``search_cycles``.
-The coverage and mutant checks were not run on that change.
+The local run of ``.ci/run`` at commit ``839bc3c`` (``--only
+lock,design,bench,coverage,mutants``) then gave the same line and branch
+coverage, 99.21 % and 98.46 %, and 27 of 30 mutants and 20 of 20 control
+mutants caught. Release-4's control survivor 95, the earliest-pick compare
+stuck at one row a pair, is caught there by ``out_timing`` on
+``startup_spread``; the three survivors below remain.
 
 For the cases ``workload`` to ``channel_phase`` the picks, held delays and
 combined values ``z`` of every block equal those of the case's
