@@ -148,7 +148,7 @@ class ModuleChange:
                 continue
             self.base_index.setdefault(value, []).append(net)
         self.reuse_checked = {}
-        self.full_nets = context["full_nets"]
+        self.full_nets = context.get("full_nets", set())
         self.notes = []
 
     def database_instance(self, instance):
