@@ -559,3 +559,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,042,300 um2
      - metal-4
+   * - release-5
+     - 750bdcf
+     - the ECO and final stages again on release-4's detailed route, the ECO's repair reading the slow and fast corners at 1.12 and 0.88 times the extracted capacitance as sign-off does: 80 setup endpoints at the first round (scan_en to bank 4 first), 4 buffers of the scan_en fan-out sized up; SIGNOFF OPEN, 27 passed, the two pending rows open; scan_en bound +0.327 ns; floorplan, spare coverage, scan flush, output bus and pending-scope checks pass, four-state FAIL in shift (row fourstate_shift); not released
+     - +0.195 (sign-off, slow corner)
+     - 0
+     - +0.059 (fast corner)
+     - 0 (release-4's global route)
+     - 0 (sign-off)
+     - 1,042,340 um2, 53.25 %
+     - release-5
