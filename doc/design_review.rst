@@ -345,11 +345,11 @@ verification plan).
      - medium
      - None in the project: the bench is locked, and the spare flip-flops
        stay on the chains so that a fix keeps its test coverage. Listed
-       as open in the README; the functional run, which checks every
-       control output, passes.
+       as open in the pending list (``fourstate_shift``) and the README;
+       the functional run, which checks every control output, passes.
      - release-3's first attempt (FOURSTATE FAIL in shift, 49 errors on
-       scan_out[0], [3], [5] and [7]); release-4 (chains of 853 and 854,
-       38 errors on scan_out[0] and [7])
+       scan_out[0], [3], [5] and [7]); release-4 and release-5 (chains of
+       853 and 854, 38 errors on scan_out[0] and [7])
    * - 30
      - A direct path at bin 236 (strongest on channels 0 to 3) and its echo
        36 samples later (strongest on channel 4): acquisition slipped the

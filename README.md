@@ -10,13 +10,14 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-The layout on `main` is run release-4's (commit `f0456a2`, run record
-`runs/release_4.rst`), built by `make signoff` from an empty build folder
-with the RTL repaired for three faults (below). It is not a release: its
-sign-off ends SIGNOFF FAIL on one item, setup on the functional bound of
-`scan_en` at the slow corner (16 scan-enable pins of bank 4's write-data
-registers, -0.238 ns; every clocked path meets setup by +0.125 ns or more),
-besides the two pending rows. The last release is release 1.1 (run
+The layout on `main` is run release-5's (commit `750bdcf`, run record
+`runs/release_5.rst`), built from the RTL repaired for three faults (below).
+Its stages to the detailed route are release-4's, built by `make signoff`
+from an empty build folder at commit `f0456a2` (run record
+`runs/release_4.rst`); release-5 ran the ECO and final stages again, with the
+ECO's repair reading the slow and fast corners at sign-off's capacitance
+scale, and its sign-off ends SIGNOFF OPEN: every check passes but the two
+pending rows. It is not a release. The last release is release 1.1 (run
 release-2, commit `86a5d1f`, run record `runs/release_2.rst`), built from the
 RTL before the repair. Release 1.2's run, release-3, was not released (run
 record `runs/release_3.rst`).
@@ -26,9 +27,9 @@ and has a metal-only ECO flow (`make eco-metal`) that builds a change of
 function in those spares and in metal alone, with a sign-off configuration
 of its own (`signoff/duckweed_chip_metal.toml`). Their trial runs are
 recorded in `runs/spares_1.rst` and the runs after it; the lock-lost patch
-(`eco/lock_lost.patch`) on release-4's final database is run metal-4.
+(`eco/lock_lost.patch`) on release-5's final database is run metal-5.
 
-![Floorplan of the chip (run release-4, final database)](runs/chip_release_4.png)
+![Floorplan of the chip (run release-5, final database)](runs/chip_release_5.png)
 
 The picture shows the eight banks in two columns at the north (blue), the
 spine between them, the logic as cell density (green: the band under the
@@ -36,18 +37,20 @@ banks and the south-east block), the 74 spare-cell groups (magenta), the
 keep-out square at the south-west corner (hatched) and the pad ring (signal
 pads orange, supply pads red, the three front-end placeholders purple, bond
 pads grey). It was drawn by `make chip-image` (`flow/chip_image.py`) from
-release-4's final database (`6_final.odb`, commit `f0456a2`).
+release-5's final database (`6_final.odb`, commit `750bdcf`).
 
-The design is **not signed off**. Release-4's sign-off fails on the setup
-item above, and two items stay open in `signoff/pending`: one miss of the
-design's own, the MISO pad's load (10.25 pF at the slow corner against the
-10 pF end of the tables of every tri-state pad of the kit), and one item
-where the sign-off command cannot serve this chip (a `tool:` row). Every
-other check passes, 26 in all: hold in both modes at every corner, setup in
-shift mode and on every clocked path, clocks, crossings, constraints, slew,
-the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the bench on
-RTL and on both netlists, coverage and mutants, and the lock check, which
-compared the limits and the bench with the locked copy.
+The design is **not signed off**. Release-5's sign-off ends SIGNOFF OPEN:
+two items stay open in `signoff/pending`, one miss of the design's own, the
+MISO pad's load (10.25 pF at the slow corner against the 10 pF end of the
+tables of every tri-state pad of the kit), and one item where the sign-off
+command cannot serve this chip (a `tool:` row). Every other check passes, 27
+in all: setup and hold in both modes at every corner, clocks, crossings,
+constraints, slew, the kit's DRC decks, LVS, antenna, power, IR drop,
+equivalence, the bench on RTL and on both netlists, coverage and mutants,
+and the lock check, which compared the limits and the bench with the locked
+copy. Of the project's own checks, the four-state run of the final netlist
+in shift mode fails, as the row `fourstate_shift` of the pending list
+records (open items, below).
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
@@ -64,36 +67,36 @@ in a row (commits `519ded3` and `2831446`). The regression benches in
 
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
-a session. The final database is release-4's: every stage built by
-`make signoff` from an empty build folder in a clean clone at commit
-`f0456a2` (run record release-4). Its sign-off run wrote `runs/signoff.csv`.
+a session. The final database is release-5's: `make signoff` in a clean clone
+at commit `750bdcf`, on release-4's stages to the detailed route (run records
+release-5 and release-4). Its sign-off run wrote `runs/signoff.csv`.
 Release 1.1's figures (release-2) are in its run record.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes (2 cycles) | `make unit-bank_array`, commit f736f7b (the bank array has not changed since) |
-| worst read-path slack per bank, slow corner | positive | request to macro +4.829 ns (bank 3), A_CLK to D4 +0.682 ns (bank 4), D4 to X5 +3.219 ns (bank 6); table below | release-4's extraction (`make bank-timing`) |
-| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-4 (bench) |
-| single-channel search | at most 1,880 cycles | 1,293 | release-4 (bench) |
-| line and branch coverage | 90 % | 99.21 % and 98.46 % | release-4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-4 |
-| cells after synthesis | about 31,000 (ceiling 62,000) | sign-off's count 57,188, 53,348 logic cells (N_LANES = 1) | release-4 (size) |
-| standard-cell area, final | - | 1,042,300 um2; 866,276 um2 without tree buffers (31,385), repair buffers and delay cells (114,400), antenna diodes (969) and spare cells (29,270, 2.81 %) | release-4 (`scripts/cell_area.py`) |
-| utilization (cells and banks over the core, keep-out included) | 53 % | 53.25 % final (1,042,300 um2 of cells and 1,200,819 um2 of banks on 4,212,797 um2) | release-4 (`scripts/check_floorplan.py`) |
-| core and die | square; die area at most 7,952,400 um2 | core 2,052.48 x 2,052.54 um, die 2,815 um (7,924,225 um2) | release-4 (goals) |
-| setup, slow corner | no negative slack | func **-0.238 ns** on the `scan_en` bound (16 endpoints; clocked paths +0.125 ns), shift +4.453 ns | release-4 |
-| hold, fast corner | no negative slack | func +0.059 ns, shift +0.059 ns; slow corner +0.234 ns in both | release-4 |
-| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock-pin slew 94.0 ps | release-4 |
-| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-4 |
-| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-4 |
-| power at the slow corner, workload run | - | 58.02 mW; internal 24.93, switching 33.01, leakage 0.08; clock network 12.51, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-4 |
-| IR drop per rail | 3 % | 0.518 % VDD (5.60 mV), 0.586 % VSS (6.33 mV) | release-4 |
-| routing | no overflow, no router violation | 0 overflow in every global route of the stage; 0 router and 0 antenna violations after the ECO; 3.86 m of signal wire | release-4 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-4 |
-| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 853 and 854 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-4 (`make signoff`) |
-| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.726 ns slow, +7.478 ns fast; data at 10 pF: setup +7.015 ns slow (`flow/report_output_bus.tcl`) | release-4 (`make signoff`) |
-| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the locked bench's check of the scan outputs fails (open items) | release-4 (`make signoff`), `make test` |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed: setup (above) failed; the MISO pad's load and one `tool:` row open in `signoff/pending` | release-4 |
+| worst read-path slack per bank, slow corner | positive | request to macro +4.816 ns (bank 3), A_CLK to D4 +0.685 ns (bank 4), D4 to X5 +3.250 ns (bank 6); table below | release-5's extraction (`make bank-timing`) |
+| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-5 (bench) |
+| single-channel search | at most 1,880 cycles | 1,293 | release-5 (bench) |
+| line and branch coverage | 90 % | 99.21 % and 98.46 % | release-5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in release-5; 27 of 30, 20 of 20 with the case `startup_spread` (commit `839bc3c`) | release-5; local CI run |
+| cells after synthesis | about 31,000 (ceiling 62,000) | sign-off's count 57,188, 53,348 logic cells (N_LANES = 1) | release-5 (size) |
+| standard-cell area, final | - | 1,042,340 um2; 866,282 um2 without tree buffers (31,385), repair buffers and delay cells (114,385), antenna diodes (1,018) and spare cells (29,270, 2.81 %) | release-5 (`scripts/cell_area.py`) |
+| utilization (cells and banks over the core, keep-out included) | 53 % | 53.25 % final (1,042,340 um2 of cells and 1,200,819 um2 of banks on 4,212,797 um2) | release-5 (`scripts/check_floorplan.py`) |
+| core and die | square; die area at most 7,952,400 um2 | core 2,052.48 x 2,052.54 um, die 2,815 um (7,924,225 um2) | release-5 (goals) |
+| setup, slow corner | no negative slack | func +0.195 ns (the `scan_en` bound +0.327 ns), shift +4.453 ns | release-5 |
+| hold, fast corner | no negative slack | func +0.059 ns, shift +0.059 ns; slow corner +0.236 ns in both | release-5 |
+| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock-pin slew 94.0 ps | release-5 |
+| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-5 |
+| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-5 |
+| power at the slow corner, workload run | - | 58.03 mW; internal 24.93, switching 33.01, leakage 0.08; clock network 12.51, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-5 |
+| IR drop per rail | 3 % | 0.518 % VDD (5.60 mV), 0.586 % VSS (6.33 mV) | release-5 |
+| routing | no overflow, no router violation | 0 overflow in every global route of the stage (release-4); 0 router and 0 antenna violations after the ECO; 3.87 m of signal wire | release-5 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-5 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 853 and 854 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-5 (`make signoff`) |
+| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.732 ns slow, +7.480 ns fast; data at 10 pF: setup +7.009 ns slow (`flow/report_output_bus.tcl`) | release-5 (`make signoff`) |
+| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the locked bench's check of the scan outputs fails (row `fourstate_shift`, open items) | release-5 (`make signoff`), `make test` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; the MISO pad's load and one `tool:` row open in `signoff/pending` | release-5 |
 
 Release 1.1's own targets, against release 1.0's figures (run record
 release-2, section "Fourth attempt", where every changed figure is explained):
@@ -113,38 +116,39 @@ release-2, section "Fourth attempt", where every changed figure is explained):
 | utilization, final | 53.0 +/- 0.5 % | 53.05 % | 52.98 %, met |
 
 Worst slack of each bank's read path in its three parts at the slow corner,
-and hold at the macro's inputs at the fast corner, in ns, from release-4's
+and hold at the macro's inputs at the fast corner, in ns, from release-5's
 extraction of the final database (release-2's, release 1.1, in brackets;
 the bank timing and latency note gives release 1.1's):
 
 | bank | request to macro | A_CLK to D4 | D4 to X5 | hold at macro (fast) |
 |---|---|---|---|---|
-| 0 | +5.601 (+5.201) | +1.039 (+1.054) | +3.979 (+4.309) | +0.151 (+0.141) |
-| 1 | +5.552 (+5.922) | +0.801 (+1.098) | +3.644 (+4.283) | +0.081 (+0.122) |
-| 2 | +5.552 (+5.700) | +1.015 (+0.894) | +4.728 (+4.465) | +0.085 (+0.109) |
-| 3 | +4.829 (+5.884) | +0.874 (+0.922) | +4.211 (+4.720) | +0.192 (+0.134) |
-| 4 | +5.799 (+5.510) | +0.682 (+0.955) | +3.845 (+4.014) | +0.059 (+0.150) |
-| 5 | +5.530 (+5.326) | +0.983 (+1.064) | +4.404 (+4.614) | +0.093 (+0.068) |
-| 6 | +5.240 (+5.942) | +0.848 (+0.960) | +3.219 (+4.152) | +0.166 (+0.067) |
-| 7 | +5.865 (+5.758) | +0.953 (+1.081) | +4.258 (+4.201) | +0.109 (+0.123) |
+| 0 | +5.590 (+5.201) | +1.040 (+1.054) | +3.912 (+4.309) | +0.154 (+0.141) |
+| 1 | +5.531 (+5.922) | +0.802 (+1.098) | +3.665 (+4.283) | +0.081 (+0.122) |
+| 2 | +5.538 (+5.700) | +1.018 (+0.894) | +4.733 (+4.465) | +0.086 (+0.109) |
+| 3 | +4.816 (+5.884) | +0.877 (+0.922) | +4.204 (+4.720) | +0.193 (+0.134) |
+| 4 | +5.781 (+5.510) | +0.685 (+0.955) | +3.844 (+4.014) | +0.059 (+0.150) |
+| 5 | +5.528 (+5.326) | +0.991 (+1.064) | +4.399 (+4.614) | +0.096 (+0.068) |
+| 6 | +5.235 (+5.942) | +0.848 (+0.960) | +3.250 (+4.152) | +0.166 (+0.067) |
+| 7 | +5.872 (+5.758) | +0.948 (+1.081) | +4.292 (+4.201) | +0.105 (+0.123) |
 
-Each bank's A_CLK lies within -0.079 to +0.132 ns of its D4 registers' mean
-clock arrival at the slow corner (`make flow-clocks`, release-4).
+Each bank's A_CLK lies within -0.080 to +0.128 ns of its D4 registers' mean
+clock arrival at the slow corner (`make flow-clocks`, release-5).
 
 Every reading requester (the search and lane 0) reads every bank in 5 core
 cycles from registered request to registered data, and the input writer's
 write reaches the macro's pins in 2 (`make unit-bank_array`).
 
-Run time of release-4 at 12 threads for every flow stage (`NUM_CORES` in
+Run time at 12 threads for every flow stage (`NUM_CORES` in
 `flow/config.mk`) and 12 checks at once for the sign-off command
-(`SIGNOFF_JOBS`), on this machine's 15 cores: synthesis 1 min 19 s,
-floorplan 16 s, global placement 4 min 35 s, resize and detailed placement
-59 s, clock tree and repair 2 min 22 s, global route with its repair,
-shift-mode hold and split sessions 27 min 6 s, detailed route 33 min 43 s,
-ECO stage 60 min 37 s (two confined rounds), final stage (report, GDS, seal
-ring and both fills) 25 min 21 s; the flow in 2 h 36 min. The sign-off
-command took 44 minutes and the project's own checks after it 18: 3 h 38 min
-for `make signoff` (run record release-4).
+(`SIGNOFF_JOBS`), on this machine's 15 cores, from release-4 (run from an
+empty build folder): synthesis 1 min 19 s, floorplan 16 s, global placement
+4 min 35 s, resize and detailed placement 59 s, clock tree and repair
+2 min 22 s, global route with its repair, shift-mode hold and split sessions
+27 min 6 s, detailed route 33 min 43 s; and from release-5: ECO stage
+62 min 22 s (two confined rounds), final stage (report, GDS, seal ring and
+both fills) 24 min 46 s. The flow takes about 2 h 38 min from an empty build
+folder. In release-5 the sign-off command took 46 minutes and the project's
+own checks after it 20.
 
 ## What is closed and what is open
 
@@ -161,26 +165,16 @@ the sign-off command, the floorplan check, the scan flush, the output bus
 against the forwarded clock with unequal board loads
 (`flow/report_output_bus.tcl`) and the four-state simulation of the final
 netlist (`scripts/fourstate.py`), and holds each pin row of the pending list
-to its one pin (`scripts/pending_scope.py`); in release-4 every one of them
-passes but the sign-off's setup item and the four-state run in shift mode
-(below), besides the two open rows. Release 1.1's targets are met but two
+to its one pin (`scripts/pending_scope.py`); in release-5 every one of them
+passes but the four-state run in shift mode (below), besides the two open
+rows. Release 1.1's targets are met but two
 (table above). Release 1.0's bank clock pins that arrived more than 0.2 ns
 after their D4 registers (banks 4 and 6) are within it at both corners.
 The reset sweeps of the unit benches cover every cycle of each crossing's
 transfer with 0 misses (verification plan, section "Reset sweeps"), and the
 four-state simulation of the RTL runs in `make test`. `make handoff` built
-all 12 files from release-4's final database in 3 min 36 s (run record
-release-4).
-
-Open at release-4, outside `signoff/pending`: the sign-off's setup item in
-the functional mode at the slow corner, -0.238 ns on 16 scan-enable pins of
-bank 4's B2 registers under the one-period bound on `scan_en`. The pad's
-fan-out reaches them through 17 buffers, most of them the weakest that
-placement's repair strings along a net, and the flow's repair judges that
-path at the extracted capacitance (+0.237 ns), where the sign-off reads the
-slow corner at 1.12 times it. The fix (not yet made) is in the flow: the ECO
-reads the slow corner as the sign-off does, and `scan_en` gets a buffer tree
-built for its fan-out (run record release-4).
+all 12 files from release-5's final database in 3 min 59 s (run record
+release-5).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -194,20 +188,21 @@ Open, each with its figure in `signoff/pending`:
   lists the MISO pad alone (`scripts/pending_scope.py`);
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1 (again with signoff
-  1.6d in each of release-2's attempts and in release-4);
+  1.6d in each of release-2's attempts, in release-4 and in release-5);
   `scripts/check_floorplan.py` ("routing layers", 0 signal nets above
-  TopMetal1 on the final database, FLOORPLAN PASS in release-4) stands in.
-
-Open on `main`, outside the sign-off (run records release-3 and release-4):
-
-* the four-state run of the final netlist in shift mode: the locked bench
+  TopMetal1 on the final database, FLOORPLAN PASS in release-5) stands in;
+* `fourstate_shift`, a row of the project's own: the four-state run of the
+  final netlist in shift mode fails with 38 errors. The locked bench
   (`tb/fourstate/fourstate_tb.sv`) checks scan_out from shift cycle 831,
   release 1.1's chain length, while the spare flip-flops, which sit on the
   chains so that a fix keeps its test coverage, make the chains 853 and
-  854 cells long in release-4; registers without reset then shift unknown
-  bits out of two chains until cycle 850. The bench is locked
-  and stays as it is; its constant no longer states the chains' length. The
+  854 cells long since release-3; registers without reset then shift
+  unknown bits out of two chains until cycle 850. The bench is locked and
+  stays as it is; its constant no longer states the chains' length. The
   functional run, which checks every control output, passes.
+
+Open on `main`, outside the sign-off:
+
 * samples lost faster than the timing loop corrects them, more than 16 in
   all, leave the arrivals held far above bin 16, where the loop does not
   follow them, so lock stays low until the detector returns to acquisition,
@@ -245,8 +240,8 @@ recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
 over 10,000 cells), because two of them run for over an hour on one core
 each. A separate run of the DRC check with them (`extra_rules = true` in a
 copy of the configuration, eco-5's GDS with both fills) passed with no marker
-in 136 minutes (run record signoff-8); it was not repeated on release-2's
-or release-4's GDS. The sign-off's power figure charges 20.25 mW to the three front-end
+in 136 minutes (run record signoff-8); it was not repeated on release-2's,
+release-4's or release-5's GDS. The sign-off's power figure charges 20.25 mW to the three front-end
 placeholders (`sg13g2_IOPadAnalog`), whose `padres` pins are not connected:
 the timer gives an unannotated pin its default activity, and the pins have
 15 pF at the 3.0 V I/O supply, so the workload draws about 37.2 mW; release
@@ -255,18 +250,18 @@ sign-off gives them (integration notes, section "Power and IR drop"). For
 simulation, sign-off takes a model of `sg13g2_IOPadAnalog` with its ports
 and no function (`tb/models/`): the kit's model joins its two pins both
 ways, which the flat netlist writes as a net assigned to itself; no digital
-signal reaches these pads. Four mutants survive sign-off's mutant run in
-release-4, which uses the top-level bench (run record function-2 and
-release-2 had the first three): two in power-only logic (the rotator's
-operand enable, the detector's clock-gate enable), one in the output
-domain's reset synchroniser (its first stage never reset), and one in the
-detector's new earliest-pick compare (the best bin taken before the last
-pair of a pick is compared, `rtl/detector_loops.sv` line 101). The out_if
-unit bench fails on the third (verification plan, section "Reset sweeps"),
-and the detector unit bench on the fourth ("slip 44, expected 24", applied
-by hand to a copy of `rtl/`); the top-level bench and the four-state
-simulation catch neither, since in its cases the channels' first picks do
-not give a later channel a wide partial gap.
+signal reaches these pads. Three mutants survive sign-off's mutant run,
+which uses the top-level bench (run records function-2, release-2 and the
+local CI run at `839bc3c`): two in power-only logic (the rotator's operand
+enable, the detector's clock-gate enable) and one in the output domain's
+reset synchroniser (its first stage never reset). The out_if unit bench
+fails on the third (verification plan, section "Reset sweeps"); the
+top-level bench and the four-state simulation do not. A fourth, the
+detector's earliest-pick compare closing a row after every pair
+(`rtl/detector_loops.sv` line 101), survived release-4's and release-5's
+runs, whose bench predates the case `startup_spread`; the top-level bench
+now runs that case and fails on it (7 packets, all wrong), as does the
+detector unit bench.
 
 ## Layout of the repository
 
