@@ -1144,8 +1144,14 @@ small module and mapped by Yosys and ABC onto the spares' gate masters only,
 and each new cell takes a free spare of its master in the group nearest the
 pins it connects, then the next nearest. A new register takes a spare flop,
 and the plan ties its group's clock gate's enable high; its reset comes from
-the copy of the module's reset tree whose driver is nearest. No tool computes
-a functional patch, so this is the project's own.
+the copy of the module's reset tree whose driver is nearest. A base net is
+taken as a cut, a reset copy or a tie net only while it drives fewer than
+eight loads, the kit's fan-out limit, and after the plan is made the loads
+of every net it touches are counted again: a net that the new loads take
+over eight is set aside and the plan is made again, so that the cone is cut
+at another net of the same function, or the loads go to another copy of the
+port or reset. No tool computes a functional patch, so this is the
+project's own.
 
 A spare is taken only if the changed nets can reach its pins past the
 base's wiring (``scripts/eco_access.py``). In the base, other nets run over
