@@ -569,3 +569,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,042,340 um2, 53.25 %
      - release-5
+   * - metal-5
+     - 10fd658
+     - the lock-lost patch in 18 spares and metal on release-5's final database, the spare mapping holding every net it loads to 8 (two plans; a reset copy set aside): 46 nets routed (2 released) with 0 router violations, 5,421 um of wire added; frozen check PASS; SIGNOFF OPEN, 28 passed, the two pending rows open, every fan-out item passes; control mutants 20 of 20
+     - +0.195 (sign-off, slow corner, the base's paths)
+     - 0
+     - +0.059 (fast corner)
+     - 0
+     - 0 (sign-off)
+     - 1,042,340 um2
+     - metal-5

@@ -16,16 +16,16 @@ duckweed_chip,timed_endpoints,40796
 duckweed_chip,wire_length_um,3.86993e+06
 duckweed_chip_metal,bench_cycles_per_sample,7.2996
 duckweed_chip_metal,bench_search_cycles,1293
-duckweed_chip_metal,cell_area_um2,1.0423e+06
+duckweed_chip_metal,cell_area_um2,1.04234e+06
 duckweed_chip_metal,core_area_um2,4.2128e+06
 duckweed_chip_metal,die_area_um2,7.92422e+06
 duckweed_chip_metal,excepted_endpoints,14420
 duckweed_chip_metal,exceptions,21
-duckweed_chip_metal,hold_slack_ns,0.058622
+duckweed_chip_metal,hold_slack_ns,0.058881
 duckweed_chip_metal,max_delays_ns,127.02
 duckweed_chip_metal,period_ns,8.51
-duckweed_chip_metal,power_mw,58.033
-duckweed_chip_metal,setup_slack_ns,-0.237872
+duckweed_chip_metal,power_mw,58.0364
+duckweed_chip_metal,setup_slack_ns,0.195092
 duckweed_chip_metal,synth_cells,57192
 duckweed_chip_metal,timed_endpoints,40801
-duckweed_chip_metal,wire_length_um,3.86583e+06
+duckweed_chip_metal,wire_length_um,3.8732e+06

@@ -174,7 +174,10 @@ The reset sweeps of the unit benches cover every cycle of each crossing's
 transfer with 0 misses (verification plan, section "Reset sweeps"), and the
 four-state simulation of the RTL runs in `make test`. `make handoff` built
 all 12 files from release-5's final database in 3 min 59 s (run record
-release-5).
+release-5). The lock-lost patch built in spares and metal on release-5's final
+database (run metal-5) ends SIGNOFF OPEN on the same two pending rows as
+its base, with the frozen check and every fan-out item passing: the spare
+mapping takes a base net only while it has room for another load.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -208,11 +211,6 @@ Open on `main`, outside the sign-off:
   follow them, so lock stays low until the detector returns to acquisition,
   although the decisions are right (specification, section "Timing loop";
   case `cut_frames`). No bench shows lock returning after such a loss.
-* the lock-lost patch built in spares on release-4's final database (run
-  metal-4) passes the frozen check, but the mapping reused two base nets
-  as cut points and gave them 9 and 10 loads, above the kit's fan-out limit
-  of 8; the mapping tests pin access but not the fan-out of the nets it
-  reuses.
 
 Open at release 1.1, outside the sign-off (run record release-2):
 
