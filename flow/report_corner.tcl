@@ -17,10 +17,15 @@ if {[info exists ::env(EXTRACT_RULES)]} {
   # The timer takes extracted parasitics only from a SPEF; without this round
   # trip it kept placement estimates, which read route-1 2.8 ns too well.
   extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+
+  # The kit's rules are nominal; sign-off times the slow and fast corners at
+  # 1.12 and 0.88 times their capacitance
+  set cap_scale [dict get {slow 1.12 typ 1.0 fast 0.88} $::env(CORNER_NAME)]
+  adjust_rc -cc_factor $cap_scale -gndc_factor $cap_scale
   set spef [file rootname $::env(STAGE_DB)]_$::env(CORNER_NAME).spef
   write_spef $spef
   read_spef $spef
-  set parasitics extracted
+  set parasitics "extracted (capacitance x $cap_scale)"
 } else {
   estimate_parasitics -placement
   set parasitics placement
