@@ -92,6 +92,18 @@ func   +0.605 / +0.204 ns      +2.659 / +0.136 ns      +3.056 / +0.056 ns
 shift  +4.416 / +0.204 ns      +4.232 / +0.136 ns      +4.121 / +0.056 ns
 =====  ======================  ======================  ======================
 
+The same six sessions, run again by hand on this database with the report
+script of commit ``903bb0a``, which scales the extraction to sign-off's
+1.12 and 0.88 at the slow and fast corners, read the sign-off's figures
+(below) to the picosecond:
+
+=====  ======================  ======================  ======================
+mode   slow (setup / hold)     typical                 fast
+=====  ======================  ======================  ======================
+func   +0.195 / +0.236 ns      +2.659 / +0.136 ns      +3.102 / +0.059 ns
+shift  +4.451 / +0.236 ns      +4.232 / +0.136 ns      +4.102 / +0.059 ns
+=====  ======================  ======================  ======================
+
 Sign-off
 --------
 
@@ -129,6 +141,6 @@ The patched chip thus passes every check that the base passes, and is open
 on the same two pending rows.
 
 Not done: the frozen check seen to fail on a moved spare was not repeated
-here (metal-2 showed it). The figures of ``make eco-timing`` are at the
-nominal capacitance, so its slow-corner setup (+0.605 ns) reads better than
-sign-off's (+0.195 ns).
+here (metal-2 showed it). ``make eco-timing`` itself was not run again
+with the scaled report, since the stage keys of the patch have changed with
+later commits; the hand run above used this run's final database.
