@@ -146,7 +146,7 @@ empty build folder): synthesis 1 min 19 s, floorplan 16 s, global placement
 2 min 22 s, global route with its repair, shift-mode hold and split sessions
 27 min 6 s, detailed route 33 min 43 s; and from release-5: ECO stage
 62 min 22 s (two confined rounds), final stage (report, GDS, seal ring and
-both fills) 24 min 46 s. The flow takes about 2 h 38 min from an empty build
+both fills) 24 min 46 s. The flow takes about 2 h 37 min from an empty build
 folder. In release-5 the sign-off command took 46 minutes and the project's
 own checks after it 20.
 
