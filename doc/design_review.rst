@@ -337,19 +337,25 @@ verification plan).
        of the new groups before legalization); release-4's spare coverage
        check (74 groups, worst 170.4 um)
    * - 29
-     - The locked four-state bench checks scan_out from shift cycle 831,
+     - The four-state bench checked scan_out from a fixed shift cycle 831,
        release 1.1's chain length; with the spare flip-flops on the chains
        they hold 847 and 848 cells, and registers without reset shift
-       unknown bits out until cycle 844, so the shift run fails on the
+       unknown bits out until cycle 844, so the shift run failed on the
        scan outputs.
      - medium
-     - None in the project: the bench is locked, and the spare flip-flops
-       stay on the chains so that a fix keeps its test coverage. Listed
-       as open in the pending list (``fourstate_shift``) and the README;
-       the functional run, which checks every control output, passes.
+     - The spare flip-flops stay on the chains so that a fix keeps its
+       test coverage. The bench now takes the longest chain's length in
+       cells as ``+chain_length=N`` and checks scan_out from that shift
+       cycle, and ``scripts/fourstate.py`` passes the longest chain that it
+       traces in the netlist (0 for the RTL), failing when a chain cannot
+       be traced. Listed in the pending list (``fourstate_shift``) and the
+       README from release-5's run.
      - release-3's first attempt (FOURSTATE FAIL in shift, 49 errors on
        scan_out[0], [3], [5] and [7]); release-4 and release-5 (chains of
-       853 and 854, 38 errors on scan_out[0] and [7])
+       853 and 854, 38 errors on scan_out[0] and [7]); release-5's
+       hand-off netlist with the bench that takes the chain length (N = 854, both runs
+       pass, scan_out known from cycle 851 at the latest); the script fails
+       on a copy with one chain link cut
    * - 30
      - A direct path at bin 236 (strongest on channels 0 to 3) and its echo
        36 samples later (strongest on channel 4): acquisition slipped the

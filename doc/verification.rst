@@ -873,8 +873,17 @@ rises. It runs on the RTL and on a gate netlist:
 design and the kit's simulation models (read in place from the PDK, listed in
 ``tb/fourstate/kit.f``), runs it once in functional mode and once in scan
 shift mode, and ends with ``FOURSTATE PASS`` or ``FOURSTATE FAIL`` and a
-non-zero exit status. A missing tool or file, a failed compilation or a run
-that does not end with ``FOURSTATE PASS`` fails.
+non-zero exit status. Both runs take ``+chain_length=N``, the length in cells
+of the longest scan chain, from which the shift run checks ``scan_out``; the
+bench prints ``FOURSTATE FAIL`` in shift mode without it. For the RTL, which
+has no chains, N is 0. For a netlist the script traces each chain in the
+netlist itself, from the ``scan_in[i]`` pad through the scan flip-flops' SCD
+and Q pins, lockup latches (D to Q), buffers, delay cells and inverters, and
+the AND gate with ``test_mode`` in front of each scan output pad, to the
+``scan_out[i]`` pad, and counts the scan flip-flops; N is the longest chain.
+A missing tool or file, a chain that branches, stops or reaches a scan
+flip-flop twice, a failed compilation or a run that does not end with
+``FOURSTATE PASS`` fails.
 
 How X starts
 ~~~~~~~~~~~~
@@ -909,7 +918,8 @@ Cycle n is the core cycle that begins with the n-th rising edge of
      - ``test_mode`` 1, ``scan_en`` 1, ``clk_core`` at 40 ns, a random
        pattern on ``scan_in``
      - ``scan_out[7:0]``
-     - 831 to 1,000, 30 ns after each rising edge
+     - N to N + 169, with N the longest chain's length in cells
+       (``+chain_length=N``), 30 ns after each rising edge
 
 In the functional run the bench writes 0x000F to IRQ_ENABLE at the SPI reset
 recovery time, so that an unknown STATUS bit would reach ``irq``, and then
@@ -921,12 +931,16 @@ while it is 0, and an unknown enable gives X. Z on ``spi_miso`` therefore
 passes only in a sample where the enable is exactly 0. ``out_data`` is not
 checked, because ``out_valid`` qualifies it.
 
-In the shift run the flip-flops without a reset (2,202 of the 6,648 in the
-netlist) shift unknown bits out until the chains of 831 cells have been loaded
-from ``scan_in``, so ``scan_out`` is checked from shift cycle 831 on. The RTL
-has no chains (the flow inserts them) and drives ``scan_out`` with 0, so there
-the shift run only shows that the test-mode clocks and resets leave no output
-unknown.
+In the shift run the flip-flops without a reset (2,202 of the 6,648 in
+release 1.1's netlist) shift unknown bits out until the chains have been
+loaded from ``scan_in``, so ``scan_out`` is checked from the shift cycle equal
+to the longest chain's length in cells on, for 169 cycles. The chains'
+length follows the layout (831 cells in release 1.1; with the spare
+flip-flops, 847 and 848 in release 1.2's first run and 853 and 854 since),
+so the bench takes it as a plusarg and the script reads it from the netlist
+under test. The RTL has no chains (the flow inserts them) and drives
+``scan_out`` with 0, so there the shift run checks cycles 0 to 169 and only
+shows that the test-mode clocks and resets leave no output unknown.
 
 Delays in the netlist
 ~~~~~~~~~~~~~~~~~~~~~
@@ -981,8 +995,39 @@ the netlist's functional run passed as above, and the shift run failed with
 49 errors: the spare flip-flops sit on the chains, which then hold 847 and
 848 cells, and ``scan_out[0]``, ``[3]``, ``[5]`` and ``[7]`` stayed unknown
 to cycles 842 to 844 (known from 843, 628, 782, 845, 637, 845, 535 and 845
-on chains 0 to 7), after the bench's cycle 831. The bench is locked, so its
-constant stays; the item is listed open in the README.
+on chains 0 to 7), after the bench's cycle 831, then a constant of the
+bench. Release-4's and release-5's runs failed the same way with 38 errors
+on ``scan_out[0]`` and ``[7]``, known from cycles 849 and 851 on chains of
+853 and 854 cells.
+
+The bench now takes the longest chain's length as ``+chain_length=N``, and
+the script passes the longest chain that it traces in the netlist. Run on
+release-5's hand-off netlist (``build/chip/handoff/duckweed_chip.v`` of run
+release-5, the netlist of its ``make signoff``) with
+``scripts/fourstate.py netlist``, the trace found 8 chains of 853, 854, 854,
+854, 853, 854, 854 and 854 cells, 6,830 of the 6,830 scan flip-flops, and
+both runs passed:
+
+=========================  =======  ==================================  ==========
+design                     result   first cycle known                   time
+=========================  =======  ==================================  ==========
+RTL, functional            pass     every output from reset cycle 1     0.2 s
+RTL, shift (N = 0)         pass     every sample, cycles 0 to 169       0.1 s
+netlist, functional        pass     every output from reset cycle 1     6.9 s
+netlist, shift (N = 854)   pass     chains 0 to 7: 849, 756, 579, 824,  72.3 s
+                                    562, 830, 465, 851
+=========================  =======  ==================================  ==========
+
+Compilation took 0.1 s for the RTL and 10.3 s for the netlist with its copy;
+the script took 0.5 s and 89.4 s in all, on one core.
+
+The chain trace fails on a bad input. In a copy of the same netlist with one
+link cut (the SCD pin of ``spare_00_flop_0`` moved from ``scan_26276_Q`` to
+a tie-low net), the script stopped before compiling with ``FOURSTATE FAIL:
+chain 0 stops after 247 cells at net scan_26276_Q``, exit status 1. The
+bench run in shift mode without ``+chain_length`` printed ``ERROR shift mode
+needs +chain_length=N, the longest chain's length in cells`` and
+``FOURSTATE FAIL``.
 
 The check fails on a bad input. In a copy of the RTL outside the repository,
 with the line ``out_valid <= 1'b0;`` removed from the reset branch of

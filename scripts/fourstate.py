@@ -6,8 +6,12 @@
 
 Icarus Verilog runs tb/fourstate/fourstate_tb.sv twice, in functional mode and
 in scan shift mode, each from a state in which every register and memory bit
-is unknown. The last line is FOURSTATE PASS, or FOURSTATE FAIL with the
-reason, and the exit status follows it.
+is unknown. Both runs take +chain_length=N, the length in scan cells of the
+longest chain, from which the shift run checks scan_out: 0 for the RTL, which
+has no chains, and for a netlist the longest chain traced in it from
+scan_in[i] to scan_out[i]. A chain that cannot be traced fails the check.
+The last line is FOURSTATE PASS, or FOURSTATE FAIL with the reason, and the
+exit status follows it.
 """
 
 import argparse
@@ -36,6 +40,15 @@ CLOCK_PATH = re.compile(r"sg13g2_(buf|inv|mux2|slgcp)_\w+")
 CLOCK_PATH_INPUTS = ("A", "A0", "A1", "CLK")
 CLOCK_PATH_OUTPUTS = ("X", "Y", "GCLK")
 CLOCK_PINS = ("CLK", "GATE_N", "A_CLK")
+# Scan chains: scan cells joined Q to SCD, through lockup latches (D to Q),
+# buffers, delay cells and inverters, and at the end through the AND gate with
+# test_mode in front of each scan_out pad
+SCAN_CELL = re.compile(r"sg13g2_sdf\w+")
+LOCKUP_LATCH = re.compile(r"sg13g2_dllrq\w*")
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate\w+)_\d+")
+SCAN_OUT_GATE = re.compile(r"sg13g2_and2_\d+")
+OUTPUT_PAD = re.compile(r"sg13g2_IOPad\w*Out\w*")
+REPEATER_DEPTH = 16
 INSTANCE = re.compile(r"^(\s*)(sg13g2_\w+|RM_\w+)(\s+)(\\\S+ |\w+)(\s*)\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()]*?)\s*\)")
 
@@ -55,7 +68,119 @@ def delayed_name(net):
     return "\\" + net.lstrip("\\") + "$q"
 
 
-def prepare_netlist(source, work):
+def read_netlist(source):
+    """The netlist's text, its instances (match, cell, name, pins) and the loads and drivers of each net."""
+    with open(source) as handle:
+        text = handle.read()
+
+    instances = []
+    connections = {}
+    for found in INSTANCE.finditer(text):
+        cell = found.group(2)
+        name = found.group(4).strip()
+        pins = {pin: net.strip() for pin, net in PIN.findall(found.group(6))}
+        instances.append((found, cell, name, pins))
+        for pin, net in pins.items():
+            connections.setdefault(net, []).append((cell, name, pin, pins))
+    return text, instances, connections
+
+
+def repeater_output(cell, pins):
+    """Output net of a buffer, delay cell or inverter, else None."""
+    if not REPEATER.fullmatch(cell):
+        return None
+    return pins.get("X", pins.get("Y"))
+
+
+def port_pad(instances, port):
+    """Pins of the pad instance whose pad pin is the port."""
+    pads = [pins for _, cell, _, pins in instances if cell.startswith("sg13g2_IOPad") and pins.get("pad") == port]
+    return pads[0] if len(pads) == 1 else None
+
+
+def gated_by_test_mode(pins, connections, test_mode_net):
+    """Whether an AND gate's input B is test_mode's pad output, directly or through repeaters."""
+    net = pins.get("B")
+    for _ in range(2 * REPEATER_DEPTH):
+        if net is None:
+            return False
+        if net == test_mode_net:
+            return True
+        drivers = [(cell, cell_pins) for cell, _, pin, cell_pins in connections.get(net, [])
+                   if pin in ("X", "Y") and repeater_output(cell, cell_pins) == net]
+        if len(drivers) != 1:
+            return False
+        net = drivers[0][1].get("A")
+    return False
+
+
+def scan_successors(net, chain, connections, test_mode_net, depth=0):
+    """Scan pins that a net reaches through repeaters and the scan_out gate: (kind, name, pins).
+
+    Other loads (functional logic, antenna diodes) are not scan inputs and are
+    passed over.
+    """
+    found = []
+    for cell, name, pin, pins in connections.get(net, []):
+        if OUTPUT_PAD.fullmatch(cell) and pin == "c2p" and pins.get("pad") == f"scan_out[{chain}]":
+            found.append(("end", name, pins))
+        elif SCAN_CELL.fullmatch(cell) and pin == "SCD":
+            found.append(("cell", name, pins))
+        elif LOCKUP_LATCH.fullmatch(cell) and pin == "D":
+            found.append(("latch", name, pins))
+        elif depth < REPEATER_DEPTH and pin == "A":
+            if SCAN_OUT_GATE.fullmatch(cell) and gated_by_test_mode(pins, connections, test_mode_net):
+                output = pins.get("X")
+            else:
+                output = repeater_output(cell, pins)
+            if output is not None:
+                found += scan_successors(output, chain, connections, test_mode_net, depth + 1)
+    return found
+
+
+def chain_lengths(text, instances, connections):
+    """Scan cells on each chain, traced from scan_in[i] to scan_out[i]; fails on a chain that cannot be traced."""
+    widths = {}
+    for port in ("scan_in", "scan_out"):
+        declared = re.search(r"\b(?:input|output)\s+\[(\d+):0\]\s+" + port + r"\s*;", text)
+        if declared is None:
+            fail(f"no {port} bus declared in the netlist")
+        widths[port] = int(declared.group(1)) + 1
+    if widths["scan_in"] != widths["scan_out"]:
+        fail(f"{widths['scan_in']} scan_in bits but {widths['scan_out']} scan_out bits")
+    test_mode_pad = port_pad(instances, "test_mode")
+    if test_mode_pad is None or "p2c" not in test_mode_pad:
+        fail("no pad found for test_mode")
+
+    seen = set()
+    lengths = []
+    for chain in range(widths["scan_in"]):
+        pad = port_pad(instances, f"scan_in[{chain}]")
+        if pad is None or "p2c" not in pad:
+            fail(f"no pad found for scan_in[{chain}]")
+        net = pad["p2c"]
+        cells = 0
+        while True:
+            successors = scan_successors(net, chain, connections, test_mode_pad["p2c"])
+            if len(successors) != 1:
+                fail(f"chain {chain} {'branches' if successors else 'stops'} after {cells} cells at net {net}")
+            kind, name, pins = successors[0]
+            if kind == "end":
+                break
+            if name in seen:
+                fail(f"chain {chain} reaches {name} a second time")
+            seen.add(name)
+            if kind == "cell":
+                cells += 1
+            net = pins.get("Q")
+            if net is None:
+                fail(f"chain {chain}: {name} has no Q net")
+        lengths.append(cells)
+    scan_cells = sum(1 for _, cell, _, _ in instances if SCAN_CELL.fullmatch(cell))
+    return lengths, scan_cells
+
+
+def prepare_netlist(text, instances, connections, work):
     """A copy of the netlist with a clock-to-output delay on every flip-flop.
 
     The delay is a continuous assignment between the Q pin and its net, so the
@@ -63,21 +188,9 @@ def prepare_netlist(source, work):
     name (annotating each flip-flop from a delay file took over 2 minutes a
     run).
     """
-    with open(source) as handle:
-        text = handle.read()
-
-    instances = []
-    sinks = {}
-    for found in INSTANCE.finditer(text):
-        cell = found.group(2)
-        name = found.group(4).strip()
-        pins = {pin: net.strip() for pin, net in PIN.findall(found.group(6))}
-        instances.append((found, cell, name, pins))
-        for pin, net in pins.items():
-            sinks.setdefault(net, []).append((cell, pin, pins))
     flip_flops = {name: pins for _, cell, name, pins in instances if FLIP_FLOP.fullmatch(cell) and pins.get("Q")}
     if not flip_flops:
-        fail(f"no flip-flops found in {source}")
+        fail("no flip-flops found in the netlist")
 
     # flip-flops whose output reaches a clock pin through the clock path
     clock_cells = set()
@@ -89,7 +202,7 @@ def prepare_netlist(source, work):
             if net in seen:
                 continue
             seen.add(net)
-            for cell, pin, cell_pins in sinks.get(net, []):
+            for cell, _, pin, cell_pins in connections.get(net, []):
                 if pin in CLOCK_PINS:
                     clock_cells.add(name)
                 if CLOCK_PATH.fullmatch(cell) and pin in CLOCK_PATH_INPUTS:
@@ -159,12 +272,19 @@ def main():
     if options.target == "rtl":
         # Icarus has no concurrent assertions; the RTL's are checked elsewhere
         command += ["-gsupported-assertions", BENCH] + rtl_files(options.rtl)
+        chain_length = 0
         print(f"design: RTL in {options.rtl}")
+        print("chains: none in the RTL, longest chain 0 cells")
     else:
         if not options.netlist or not os.path.isfile(options.netlist):
             fail(f"netlist {options.netlist} not found")
-        netlist, flip_flops, clock_cells = prepare_netlist(options.netlist, options.work)
+        text, instances, connections = read_netlist(options.netlist)
         print(f"design: netlist {options.netlist}")
+        lengths, scan_cells = chain_lengths(text, instances, connections)
+        chain_length = max(lengths)
+        print(f"chains: {len(lengths)} of {lengths} cells, {sum(lengths)} of {scan_cells} scan cells, "
+              f"longest chain {chain_length} cells")
+        netlist, flip_flops, clock_cells = prepare_netlist(text, instances, connections, options.work)
         print(f"delays: {flip_flops} flip-flops, clock to Q {CELL_DELAY} ns; "
               f"{CLOCK_CELL_DELAY} ns for the clock generators {', '.join(clock_cells) or '(none)'}")
         command += ["-gno-specify", BENCH, netlist]
@@ -181,7 +301,8 @@ def main():
     for mode in MODES:
         mode_started = time.monotonic()
         log_name = os.path.join(options.work, f"{mode}.log")
-        status = run(["vvp", "-n", os.path.join(options.work, "fourstate.vvp"), f"+mode={mode}"], log_name)
+        status = run(["vvp", "-n", os.path.join(options.work, "fourstate.vvp"), f"+mode={mode}",
+                      f"+chain_length={chain_length}"], log_name)
         with open(log_name) as log:
             lines = [line.rstrip("\n") for line in log]
         report = [line for line in lines if not re.match(r".*\$finish called", line)]

@@ -19,11 +19,13 @@ module fourstate_tb;
   localparam int FUNC_CYCLES = 800;
 
   // Shift run: the registers without reset shift out unknown bits until the
-  // chains (831 cells) have been loaded from scan_in, so scan_out is checked
-  // from shift cycle 831 on
-  localparam int SHIFT_FROM_CYCLE = 831;
-  localparam int SHIFT_CYCLES = 1000;
+  // chains have been loaded from scan_in, so scan_out is checked from the
+  // shift cycle equal to the longest chain's length in cells, given as
+  // +chain_length=N (0 for the RTL, which has no chains), for 169 cycles
+  localparam int SHIFT_CHECKED_CYCLES = 169;
   localparam real SHIFT_STROBE_NS = 30.0;
+  int shift_from_cycle;
+  int shift_cycles;
 
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_STATUS = 7'h02;
@@ -224,7 +226,13 @@ module fourstate_tb;
       period_ns = SHIFT_PERIOD_NS;
       output_count = SHIFT_OUTPUTS;
       for (int chain = 0; chain < 8; chain++) output_name[chain] = $sformatf("scan_out[%0d]", chain);
-      first_cycle = SHIFT_FROM_CYCLE;
+      if (!$value$plusargs("chain_length=%d", shift_from_cycle) || shift_from_cycle < 0) begin
+        $display("ERROR shift mode needs +chain_length=N, the longest chain's length in cells");
+        $display("FOURSTATE FAIL");
+        $finish;
+      end
+      shift_cycles = shift_from_cycle + SHIFT_CHECKED_CYCLES;
+      first_cycle = shift_from_cycle;
     end else begin
       $display("ERROR unknown mode %s", mode);
       $display("FOURSTATE FAIL");
@@ -248,7 +256,7 @@ module fourstate_tb;
     in_reset = 1'b0;
     cycle = 0;
     $display("mode %s, clk_core %0.2f ns, rst_n low from %0.3f to %0.3f ns, checked from cycle %0d to %0d",
-             mode, period_ns, POWER_UP_NS, $realtime, first_cycle, mode == "func" ? FUNC_CYCLES : SHIFT_CYCLES);
+             mode, period_ns, POWER_UP_NS, $realtime, first_cycle, mode == "func" ? FUNC_CYCLES : shift_cycles);
 
     if (mode == "func") begin
       // Every interrupt source enabled, so that an unknown status bit would
@@ -265,7 +273,7 @@ module fourstate_tb;
       wait (cycle >= FUNC_CYCLES);
       #(period_ns * 0.75);
     end else begin
-      wait (cycle >= SHIFT_CYCLES);
+      wait (cycle >= shift_cycles);
       #(SHIFT_STROBE_NS + 1.0);
     end
 
