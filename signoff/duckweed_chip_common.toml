@@ -48,11 +48,18 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
-# Output pads drive the board's 10 pF, beyond the pad's Liberty max_capacitance
-# (2.1 pF) but within its tables (15 pF).
+# Output pads (sg13g2_IOPadOut16mA) drive the board's 10 pF, beyond the pad's
+# Liberty max_capacitance (2.1 pF at the slow corner) but within its tables
+# (15 pF).
 [[timing.macro_pin]]
-name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_lock/pad", "u_pad_scan_out_*/pad"]
-reason = "board load of 10 pF on a 16 mA pad, within the range of its timing tables"
+name = ["u_pad_out_*/pad", "u_pad_irq/pad", "u_pad_lock/pad", "u_pad_scan_out_*/pad"]
+reason = "board load of 10 pF on a 16 mA output pad, within the range of its timing tables (15 pF)"
+
+# The MISO pad (sg13g2_IOPadTriOut16mA) adds its own pad pin (0.25 pF at the
+# slow corner) to the board's 10 pF; its tables end at 10 pF.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad"]
+reason = "tri-state 16 mA pad whose load, the board's 10 pF and its own pad pin, is 10.25 pF at the slow corner, beyond the 10 pF end of its timing tables; listed so that the board load is taken as the pad's (its Liberty max_capacitance is 2.2 pF at the slow corner) and held to its tables' range, and the pending rows of the capacitance check carry the miss"
 
 # Scan is added by the flow after synthesis.
 [[inserted]]
