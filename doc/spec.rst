@@ -207,8 +207,11 @@ magnitude of ``c_p`` instead of the complex value:
 (17 bits, stored zero-extended in the 32-bit half-word of its position).
 
 Peak picking. A bin is eligible if ``magn >= threshold`` and, in tracking,
-``m <= 239`` (bins 240 to 255 are ignored, so that no arrival crosses the block
-boundary). In acquisition all 256 bins are eligible.
+``m != 240``. In acquisition all 256 bins are eligible. Tracking holds only
+picks at bins 0 to 239, so that no held arrival crosses the block boundary. A
+tracking pick at bins 241 to 255 is not held; it marks an arrival before the
+origin (see `Acquisition and tracking`_), since every supported arrival lies in
+bins 16 to 240.
 
 #. Candidates: the 8 eligible bins that come first in the order (``magn``
    descending, ``m`` ascending).
@@ -305,13 +308,11 @@ arrival, for example while it sits between two bins at start-up, and not from
 drift. Every ``e`` below the origin is corrected, because samples lost at the
 input (an ADC interface reset, or a frame cut by an early strobe) move every
 arrival earlier. The loop corrects one sample a block, so after ``n`` lost
-samples the held delays are back at bin 16 after ``n`` blocks, and lock
-returns three blocks after they reach bin 15. Samples lost faster than that,
-more than 16 in all, move the earliest arrival past bin 0; it is then held far
-above the origin, the loop does not follow it, and lock stays low until the
-detector returns to acquisition (loss of signal or a core datapath reset).
-The decisions stay right, because every window still holds its own symbol. The correction shifts every delay by ``-s``; the detector applies that
-shift to a channel's held delays and previous picks just before it uses the
+samples, up to 16, the held delays are back at bin 16 after ``n`` blocks.
+More lost samples move the earliest arrival past bin 0, to bins 240 to 255 or
+beyond, and leave it unheld; the detector then returns to acquisition (see
+`Acquisition and tracking`_).
+The correction shifts every delay by ``-s``; the detector applies that shift to a channel's held delays and previous picks just before it uses the
 first search of the corrected block. A held delay or previous pick that the
 shift moves out of 0 to 255 is dropped. A held delay that it moves beyond bin
 239 (239 becomes 240 after a repeat) stays held, with its reference, until a
@@ -332,22 +333,25 @@ searched; it is the first searched block of tracking. If no channel has a
 pick, acquisition repeats on the next block.
 
 The gap before the earliest arrival is at least 32, because the arrivals lie
-within the supported spread of 224 samples. It is the widest gap whenever no
-two neighbouring first picks after it are further apart, which always holds
-when the first picks span less than 128 samples; otherwise a later arrival is
-taken for the earliest. A start at any sweep phase therefore moves the earliest arrival
-to bin 16, and every later arrival lies in bins 17 to 240, in the window of its
-own symbol. For example, a direct path at bin 236 and an echo 36 samples later
-at bin 16, each the strongest on some channels, have gaps of 220 and 36, so
-the direct path is slipped to bin 16 and the echo lies at bin 52. Taking the
-strongest pick instead would slip the echo to bin 16, and the direct path,
-picked at bin 236 in tracking, would be integrated over the next symbol.
+within the supported spread of 224 samples. It is the widest gap when the first
+picks span less than 128 samples. For example, a direct path at bin 236 and an
+echo 36 samples later at bin 16, each the strongest on some channels, have
+gaps of 220 and 36, so the direct path is slipped to bin 16 and the echo lies
+at bin 52. The first picks of one block cannot tell two arrivals ``s`` samples
+apart from the same bins with the order reversed, ``256 - s`` apart, and both
+lie within the supported spread for ``s`` from 32 to 224. When the first picks
+span 128 samples or more, the widest gap can therefore end at a later arrival,
+and the earliest one is then held ``256 - s`` bins after it, where its window
+holds its next symbol. The symbol alignment check below finds that arrival
+from the decisions and slips it to the origin, so that the earliest arrival
+lies at bin 16 and every later one in bins 17 to 240, in the window of its own
+symbol.
 
 In tracking, each search updates the held delays of its channel:
 
 #. The picks ``P`` of this search and ``P_prev`` of the channel's previous
-   search are compared; a pick found in both (the same bin) is confirmed. The
-   first searched block of tracking has no ``P_prev``.
+   search are compared; a pick at bins 0 to 239 found in both (the same bin)
+   is confirmed. The first searched block of tracking has no ``P_prev``.
 #. A held delay that appears in ``P`` is kept.
 #. Each confirmed pick that is not held, in pick order, takes a lane slot
    that is neither kept nor replaced in this step (a slot without a valid
@@ -359,10 +363,53 @@ In tracking, each search updates the held delays of its channel:
    its reference becomes invalid. A pick that finds no such slot is dropped.
 #. Other held delays stay as they were.
 
+Symbol alignment check. After the timing loop of each block of tracking, the
+detector compares the decisions of the held arrivals. An arrival's decision
+in a block is the quadrant of its own ``y conj(r)``, the pair of signs of
+``yI rI + yQ rQ`` and ``yQ rI - yI rQ`` (a sign is negative below zero), known
+when its lane output and reference are both valid. An arrival is compared in
+a block when its decision is known in this block and the one before. The
+reference is the compared arrival with the smallest held delay (the lower
+channel, then lane, on a tie); with ``q`` its decision of this block, each
+held slot's count ``A`` (0 to 4) is updated:
+
+* ``A = 0`` if the slot's decision of this block or the one before is not
+  known;
+* ``A = min(A + 1, 4)`` if its decision of the block before equals ``q`` and
+  its decision of this block does not;
+* ``A = 0`` if its decision of the block before differs from ``q``;
+* ``A`` is kept otherwise.
+
+Without a compared arrival every count is kept. An arrival that holds the
+same symbol as the reference decides ``q`` in every block, so its count stays
+at 0 except after a wrong decision. An arrival whose window holds the next
+symbol decided ``q`` one block early, and its count rises in every block in
+which the data changes (three blocks in four with random data). When a count
+reaches 4, the held slot with that count and the smallest delay ``d`` (the
+lower channel, then lane, on a tie) is the earliest arrival: the detector
+requests a slip of ``d - 16`` samples in place of the timing loop's request,
+clears lock, held delays, references, previous picks, decisions and counts,
+and starts tracking again with the block after the one being written, as
+after acquisition.
+
 Lock is asserted while the timing loop has found ``|dmin - 16| <= 1`` in each
-of its last four blocks. When four consecutive searched blocks of tracking
-give no pick on any channel, the detector returns to acquisition with the next
-block, and clears lock, held delays, references and previous picks.
+of its last four blocks, the alignment check has had a compared arrival in at
+least six blocks since tracking started, and every count is 0. Six blocks
+leave a wrongly placed arrival undetected with a probability of 4^-6, the
+chance that random data does not change in any of them.
+
+The detector returns to acquisition with the next block, and clears lock,
+held delays, references, previous picks, decisions and counts, when four
+consecutive searched blocks of tracking give no pick on any channel (loss of
+signal), or when in six consecutive blocks of the timing loop no delay is
+held, ``e > 18``, or some channel's search picked a bin from 241 to 255 (loss
+of timing). Loss of signal takes precedence over a slip and over loss of
+timing. Six blocks give an earliest arrival that sits between two bins at
+start-up time to be confirmed, and outlast the two blocks in which an arrival
+224 samples after the earliest one can be picked at bin 241 while a drop is
+pending. After samples lost faster than the loop follows, the earliest
+arrival lies before the origin, at bins 240 to 255, or further back and then
+far above the origin, and acquisition takes it again.
 
 Clocks
 ------

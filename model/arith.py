@@ -16,6 +16,8 @@ TABLE_INDEX_SHIFT = PHASE_BITS - 10
 
 DELAY_ORIGIN = 16
 LAST_TRACK_BIN = 239
+# tracking picks from here on lie before the origin: no supported arrival is later than bin 240
+FIRST_EARLY_BIN = 241
 CANDIDATES = 8
 MIN_SEPARATION = 3
 RELATIVE_SHIFT = 2
@@ -210,7 +212,7 @@ def pick(magn, threshold, acquire, n_lanes):
     """Peak picker on magn indexed by bin. Returns a dict with the candidates,
     the peak list after the split-peak merge and the picks [(bin, magn), ...]."""
     magn = [int(v) for v in magn]
-    eligible = [m for m in range(256) if magn[m] >= threshold and (acquire or m <= LAST_TRACK_BIN)]
+    eligible = [m for m in range(256) if magn[m] >= threshold and (acquire or m <= LAST_TRACK_BIN or m >= FIRST_EARLY_BIN)]
     candidates = sorted(eligible, key=lambda m: (-magn[m], m))[:CANDIDATES]
 
     # neighbours

@@ -42,6 +42,9 @@ DEFAULT_DOPPLER_SHIFT = 8
 LOCK_COUNT = 4
 DROP_RANGE = 2
 LOST_COUNT = 4
+TIMING_LOST_COUNT = 6
+AHEAD_COUNT = 4
+ALIGN_COUNT = 6
 
 
 def earliest_pick(firsts):
@@ -126,6 +129,10 @@ class Demodulator:
         self.lock_count = 0
         self.lock = False
         self.miss_count = 0
+        self.timing_miss_count = 0
+        self.quadrant = [[None] * self.n_lanes for _ in range(CHANNELS)]
+        self.ahead = [[0] * self.n_lanes for _ in range(CHANNELS)]
+        self.align_count = 0
 
     def run(self, frames, blocks_wanted=None):
         """Process complete ADC frames (count, 8, 2). Returns (packets, block records)."""
@@ -246,6 +253,10 @@ class Demodulator:
                              "reference_valid": [r is not None for r in self.reference[c]]})
         record["channels"] = channels
 
+        # loss of signal: it ends tracking whatever the loops find below
+        self.miss_count = 0 if any_pick else self.miss_count + 1
+        signal_lost = self.miss_count >= LOST_COUNT
+
         # lanes, decision and loops from the second searched block of tracking
         if block >= self.track_start + 1:
             previous = stored[block - 1]
@@ -272,10 +283,17 @@ class Demodulator:
             record["decision"] = {"z": [to_json(z[0]), to_json(z[1])], "soft": [to_json(soft[0]), to_json(soft[1])],
                                   "contributions": count}
 
-            # references for the next symbol
+            # quadrants of each lane's y conj(r), then references for the next symbol
+            previous_quadrant = self.quadrant
+            self.quadrant = [[None] * self.n_lanes for _ in range(CHANNELS)]
             for c in range(CHANNELS):
                 for lane_index in range(self.n_lanes):
-                    valid, y16 = lane_outputs[c * self.n_lanes + lane_index]
+                    entry = c * self.n_lanes + lane_index
+                    (valid, y16), (reference_valid, r) = lane_outputs[entry], references[entry]
+                    if valid and reference_valid:
+                        product_i = y16[0] * r[0] + y16[1] * r[1]
+                        product_q = y16[1] * r[0] - y16[0] * r[1]
+                        self.quadrant[c][lane_index] = (product_i < 0, product_q < 0)
                     self.reference[c][lane_index] = y16 if valid else None
 
             if count > 0:
@@ -285,31 +303,83 @@ class Demodulator:
                 record["decision"]["doppler_error"] = to_json(error)
             record["dop_inc"] = to_json(self.dop_inc)
 
-            # timing loop and lock
-            delays = [d for c in range(CHANNELS) for d in self.held[c] if d is not None]
-            if delays:
-                dmin = min(delays)
+            # timing loop
+            entries = [(self.held[c][lane_index], c, lane_index) for c in range(CHANNELS)
+                       for lane_index in range(self.n_lanes) if self.held[c][lane_index] is not None]
+            timing_miss = True
+            request = None
+            if entries:
+                dmin = min(d for d, _, _ in entries)
                 record["dmin"] = dmin
                 # a block right after a request judges dmin as moved by that request
                 effective = dmin
                 if self.last_request_block == block - 1:
                     effective = dmin - self.last_request_step
                 if arith.DELAY_ORIGIN < effective <= arith.DELAY_ORIGIN + DROP_RANGE:
-                    self.requests[block + 2] = (1, False)
-                    self.last_request_block = block
-                    self.last_request_step = 1
-                    record["timing_request"] = "drop"
+                    request = ((1, False), 1, "drop")
                 elif effective < arith.DELAY_ORIGIN:
-                    self.requests[block + 2] = (0, True)
-                    self.last_request_block = block
-                    self.last_request_step = -1
-                    record["timing_request"] = "repeat"
-                self.lock_count = self.lock_count + 1 if abs(dmin - arith.DELAY_ORIGIN) <= 1 else 0
-                self.lock = self.lock_count >= LOCK_COUNT
+                    request = ((0, True), -1, "repeat")
+                timing_miss = effective > arith.DELAY_ORIGIN + DROP_RANGE
+                timing_locked = abs(dmin - arith.DELAY_ORIGIN) <= 1
 
-        # loss of signal
-        self.miss_count = 0 if any_pick else self.miss_count + 1
-        if self.miss_count >= LOST_COUNT:
+                # symbol alignment against the earliest arrival compared in this block (the first in
+                # channel and lane order on a tie)
+                compared = [(d, c, lane_index) for d, c, lane_index in entries
+                            if self.quadrant[c][lane_index] is not None and previous_quadrant[c][lane_index] is not None]
+                first = None
+                if compared:
+                    _, c, lane_index = min(compared)
+                    first = self.quadrant[c][lane_index]
+                if first is not None:
+                    for c in range(CHANNELS):
+                        for lane_index in range(self.n_lanes):
+                            now = self.quadrant[c][lane_index]
+                            before = previous_quadrant[c][lane_index]
+                            if now is None or before is None:
+                                self.ahead[c][lane_index] = 0
+                            elif before == first and now != first:
+                                self.ahead[c][lane_index] = min(self.ahead[c][lane_index] + 1, AHEAD_COUNT)
+                            elif before != first:
+                                self.ahead[c][lane_index] = 0
+                    self.align_count = min(self.align_count + 1, ALIGN_COUNT)
+            early_pick = any(b >= arith.FIRST_EARLY_BIN for ch in channels for b, _ in ch["picks"])
+            timing_miss = timing_miss or early_pick
+            record["ahead"] = [list(row) for row in self.ahead]
+
+            # an arrival one symbol ahead of the one at dmin is the earliest: slip it to the origin
+            ahead = [(d, c, lane_index) for d, c, lane_index in entries if self.ahead[c][lane_index] >= AHEAD_COUNT]
+            if ahead and not signal_lost:
+                d, c, lane_index = min(ahead)
+                slip = (d - arith.DELAY_ORIGIN) % SWEEP
+                self.requests[block + 2] = (slip, False)
+                self.track_start = block + 2
+                self.reset_tracking()
+                record["aligned"] = {"bin": d, "channel": c, "lane": lane_index, "slip": slip}
+                record["lock"] = self.lock
+                return packet
+
+            if request is not None:
+                self.requests[block + 2] = request[0]
+                self.last_request_block = block
+                self.last_request_step = request[1]
+                record["timing_request"] = request[2]
+
+            # lock, kept as it was in a block without held delays
+            if entries:
+                self.lock_count = self.lock_count + 1 if timing_locked else 0
+                aligned = self.align_count >= ALIGN_COUNT and not any(a for row in self.ahead for a in row)
+                self.lock = self.lock_count >= LOCK_COUNT and aligned
+
+            # timing lost: the earliest arrival is not held near the origin
+            self.timing_miss_count = self.timing_miss_count + 1 if timing_miss else 0
+            if self.timing_miss_count >= TIMING_LOST_COUNT and not signal_lost:
+                self.mode = "acquire"
+                self.reset_tracking()
+                record["timing_lost"] = True
+                record["lock"] = self.lock
+                return packet
+
+        if signal_lost:
             self.mode = "acquire"
             self.reset_tracking()
             record["lost"] = True
@@ -326,7 +396,8 @@ class Demodulator:
         if shift:
             held[:] = [None if d is None or not 0 <= d - shift < SWEEP else d - shift for d in held]
             previous = [p - shift for p in previous if 0 <= p - shift < SWEEP]
-        confirmed = [p for p in picks if p in previous]
+        # picks after bin 239 are not held: their windows would cross the block boundary
+        confirmed = [p for p in picks if p in previous and p <= arith.LAST_TRACK_BIN]
         kept = [d is not None and d in picks for d in held]
         replaced = [False] * self.n_lanes
         for pick in confirmed:

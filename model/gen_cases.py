@@ -26,7 +26,7 @@ TESTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
 CASE_REGISTERS = {"drift_fine": {"soft_shift": 14}}
 
 # cases longer than BLOCKS blocks: about 16 packets after lock, and 30 blocks after lock for a loss of samples
-CASE_BLOCKS = {"early_arrival": 24, "lost_samples": 40, "cut_frames": 30, "loss_drift": 40}
+CASE_BLOCKS = {"early_arrival": 28, "lost_samples": 40, "cut_frames": 34, "loss_drift": 40}
 
 # pairs of cut frames in the case cut_frames
 CUT_PAIRS = 40
@@ -124,7 +124,7 @@ def scenarios(n_lanes=None):
     # picks (bins 3, 226 and 235) would read as one cluster from bin 226, whose widest gap ends there.
     limit_profiles = ([[(0.0, 1.0), (223.0, 0.5, SWEEP)]] * 4
                       + [[(0.0, 0.4), (223.0, 0.85, SWEEP)]] * 2
-                      + [[(0.0, 0.4), (200.0, 0.7, SWEEP), (232.0, 0.8, SWEEP)]] * 2)
+                      + [[(0.0, 0.4), (200.0, 0.7, SWEEP), (224.0, 0.8, SWEEP)]] * 2)
     cases.append((Scenario(
         name="delay_limit",
         paths=channel_paths(41, limit_profiles),
@@ -226,10 +226,10 @@ def scenarios(n_lanes=None):
 
     # the same signal with pairs of cut frames written into the stream after lock: frame f cut by the next
     # strobe after 9 words, frame f + 1 after 2 words, then whole frames; 40 pairs 40 to 120 frames (20 to
-    # 60 us) apart from block 8.4, 0.4 block periods after lock rises at the ports. The 80 samples lost in
+    # 60 us) apart from block 12.4, 0.4 block periods after lock rises at the ports. The 80 samples lost in
     # about 13 blocks outrun the timing loop.
     gaps = np.random.default_rng(124).integers(40, 121, CUT_PAIRS)
-    pair_frames = int(8.4 * SWEEP) + np.concatenate([[0], np.cumsum(gaps[1:] + 2)])
+    pair_frames = int(12.4 * SWEEP) + np.concatenate([[0], np.cumsum(gaps[1:] + 2)])
     pair_cuts = [cut for frame in pair_frames for cut in ((int(frame), 9), (int(frame) + 1, 2))]
     cases.append((Scenario(
         name="cut_frames",
@@ -422,7 +422,7 @@ def case_facts(records):
     """Acquisition bin, held delays, merged picks held and lock seen in a run."""
     facts = {"held": set(), "acquired_bin": None, "slip": None, "lock": False, "merged_held": 0}
     for record in records:
-        if "acquired" in record:
+        if "acquired" in record and facts["acquired_bin"] is None:
             facts["acquired_bin"] = record["acquired"]["bin"]
             facts["slip"] = record["acquired"]["slip"]
         for entry in record.get("channels", []):

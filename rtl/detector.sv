@@ -67,6 +67,12 @@ module detector
   logic                          clear_tracking;
   logic                          first_pick_valid;
   logic [7:0]                    first_pick_bin;
+  logic                          early_pick;
+  logic                          timing_lost;
+  logic [7:0][N_LANES-1:0][1:0]  quadrant;
+  logic [7:0][N_LANES-1:0]       quadrant_valid;
+  logic [7:0][N_LANES-1:0][1:0]  previous_quadrant;
+  logic [7:0][N_LANES-1:0]       previous_quadrant_valid;
   logic [7:0][N_LANES-1:0]       held_valid;
   logic [7:0][N_LANES-1:0][7:0]  held_delay;
   logic signed [37:0]            sum_i;
@@ -106,6 +112,7 @@ module detector
     .end_lost       (end_lost),
     .end_done       (end_done),
     .acquired       (acquired),
+    .timing_lost    (timing_lost),
     .clear_tracking (clear_tracking),
     .overrun        (overrun),
     .busy           (busy)
@@ -119,6 +126,7 @@ module detector
     .pick_bin                (pick_bin),
     .first_pick_valid        (first_pick_valid),
     .first_pick_bin          (first_pick_bin),
+    .early_pick              (early_pick),
     .update_start            (update_start),
     .update_channel          (update_channel),
     .update_shift            (update_shift),
@@ -152,6 +160,10 @@ module detector
     .sum_i                   (sum_i),
     .sum_q                   (sum_q),
     .contributed             (contributed),
+    .quadrant                (quadrant),
+    .quadrant_valid          (quadrant_valid),
+    .previous_quadrant       (previous_quadrant),
+    .previous_quadrant_valid (previous_quadrant_valid),
     .decision_valid          (decision_valid),
     .soft_i                  (soft_i),
     .soft_q                  (soft_q),
@@ -172,11 +184,18 @@ module detector
     .end_lost         (end_lost),
     .end_done         (end_done),
     .acquired         (acquired),
+    .early_pick       (early_pick),
+    .clear_tracking   (clear_tracking),
+    .timing_lost      (timing_lost),
     .sum_i            (sum_i),
     .sum_q            (sum_q),
     .contributed      (contributed),
     .held_valid       (held_valid),
     .held_delay       (held_delay),
+    .quadrant                (quadrant),
+    .quadrant_valid          (quadrant_valid),
+    .previous_quadrant       (previous_quadrant),
+    .previous_quadrant_valid (previous_quadrant_valid),
     .dop_shift        (dop_shift),
     .corr_valid       (corr_valid),
     .corr_drop        (corr_drop),

@@ -1,8 +1,10 @@
 // Differential combining of the lane outputs with their references. After the
 // lanes of a channel finish, each lane whose output and reference are both
 // valid adds y conj(r) to the 38-bit sums, through one 16 x 16 multiplier
-// used four times per lane; then the lane outputs become the references. At
-// the end of a tracking block the sums give the soft decisions.
+// used four times per lane; then the lane outputs become the references. The
+// quadrant of each lane's own y conj(r) is kept for this block and the one
+// before, for the symbol alignment check. At the end of a tracking block the
+// sums give the soft decisions.
 module detector_combiner
   import duckweed_pkg::*;
 (
@@ -27,6 +29,10 @@ module detector_combiner
   output logic signed [37:0]             sum_i,
   output logic signed [37:0]             sum_q,
   output logic                           contributed,
+  output logic [7:0][N_LANES-1:0][1:0]   quadrant,
+  output logic [7:0][N_LANES-1:0]        quadrant_valid,
+  output logic [7:0][N_LANES-1:0][1:0]   previous_quadrant,
+  output logic [7:0][N_LANES-1:0]        previous_quadrant_valid,
 
   output logic                           decision_valid,
   output logic [7:0]                     soft_i,
@@ -82,11 +88,13 @@ module detector_combiner
   end
 
   // operands
-  logic signed [15:0] operand_lane;
-  logic signed [15:0] operand_reference;
-  logic               operand_valid;
-  logic               operand_quadrature;
-  logic               operand_subtract;
+  logic signed [15:0]    operand_lane;
+  logic signed [15:0]    operand_reference;
+  logic                  operand_valid;
+  logic                  operand_quadrature;
+  logic                  operand_subtract;
+  logic                  operand_second;
+  logic [LANE_WIDTH-1:0] operand_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,6 +109,8 @@ module detector_combiner
     operand_reference <= issue_term[0] ? reference_q[channel][issue_lane] : reference_i[channel][issue_lane];
     operand_quadrature <= issue_term[1];
     operand_subtract <= (issue_term == 2'd3);
+    operand_second <= issue_term[0];
+    operand_index <= issue_lane;
   end
 
   // multiply, two stages
@@ -108,6 +118,8 @@ module detector_combiner
   logic [1:0]         product_valid;
   logic [1:0]         product_quadrature;
   logic [1:0]         product_subtract;
+  logic [1:0]         product_second;
+  logic [LANE_WIDTH-1:0] product_index [2];
 
   detector_multiplier u_multiplier (
     .clk          (clk),
@@ -126,6 +138,12 @@ module detector_combiner
       product_quadrature <= {product_quadrature[0], operand_quadrature};
       product_subtract <= {product_subtract[0], operand_subtract};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    product_second <= {product_second[0], operand_second};
+    product_index[0] <= operand_index;
+    product_index[1] <= product_index[0];
   end
 
   // sums of the block
@@ -154,6 +172,41 @@ module detector_combiner
       end
       if (issue_valid) begin
         contributed <= 1'b1;
+      end
+    end
+  end
+
+  // quadrant of one lane's y conj(r): the sign of each of its two terms' sum
+  logic signed [32:0] pair_first;
+  logic signed [32:0] pair_sum;
+
+  assign pair_sum = product_subtract[1] ? pair_first - 33'(product) : pair_first + 33'(product);
+
+  always_ff @(posedge clk) begin
+    if (product_valid[1] && !product_second[1]) begin
+      pair_first <= 33'(product);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quadrant <= '0;
+      quadrant_valid <= '0;
+      previous_quadrant <= '0;
+      previous_quadrant_valid <= '0;
+    end else if (clear_tracking) begin
+      quadrant_valid <= '0;
+      previous_quadrant_valid <= '0;
+    end else if (block_start) begin
+      previous_quadrant <= quadrant;
+      previous_quadrant_valid <= quadrant_valid;
+      quadrant_valid <= '0;
+    end else if (product_valid[1] && product_second[1]) begin
+      if (product_quadrature[1]) begin
+        quadrant[channel][product_index[1]][0] <= pair_sum[32];
+        quadrant_valid[channel][product_index[1]] <= 1'b1;
+      end else begin
+        quadrant[channel][product_index[1]][1] <= pair_sum[32];
       end
     end
   end

@@ -2,7 +2,8 @@
 // each search of tracking the update loads the channel's held delays and
 // previous picks, moved by -s after a timing correction, and then walks the
 // new picks in order, one a cycle: a confirmed pick that is not held takes a
-// free slot, preferably one holding a delay one bin away.
+// free slot, preferably one holding a delay one bin away. Picks after bin 239
+// are never held.
 module detector_delays
   import duckweed_pkg::*;
 (
@@ -14,6 +15,7 @@ module detector_delays
   input  logic [N_LANES-1:0][7:0]        pick_bin,
   output logic                           first_pick_valid,
   output logic [7:0]                     first_pick_bin,
+  output logic                           early_pick,
 
   input  logic                           update_start,
   input  logic [2:0]                     update_channel,
@@ -49,6 +51,16 @@ module detector_delays
 
   assign first_pick_valid = captured_valid[0];
   assign first_pick_bin = captured_bin[0];
+
+  // a tracking pick from bin 241 on lies before the origin
+  always_comb begin
+    early_pick = 1'b0;
+    for (int l = 0; l < N_LANES; l++) begin
+      if (captured_valid[l] && captured_bin[l] >= 8'(FIRST_EARLY_BIN)) begin
+        early_pick = 1'b1;
+      end
+    end
+  end
 
   // update working copy
   logic [7:0][N_LANES-1:0]      previous_valid;
@@ -96,7 +108,7 @@ module detector_delays
     already_held = 1'b0;
     for (int q = 0; q < N_LANES; q++) begin
       if (work_previous_valid[q] && work_previous_bin[q] == pick) begin
-        confirmed = captured_valid[pick_slot];
+        confirmed = captured_valid[pick_slot] && (pick <= 8'(LAST_TRACK_BIN));
       end
       if (work_valid[q] && work_delay[q] == pick) begin
         already_held = 1'b1;

@@ -1,8 +1,11 @@
 // End-of-block decisions of the detector. In acquisition the earliest of the
 // channels' first picks, the one after the widest circular gap, sets the slip.
 // In tracking the Doppler increment follows the rotation left in the combined
-// decision, and a scan of the held delays gives dmin for the timing loop and
-// lock.
+// decision, a scan of the held delays gives dmin for the timing loop and lock,
+// and a second scan compares each arrival's decisions with those of the
+// earliest one: an arrival one symbol ahead of it is the earliest arrival, and
+// is slipped to the origin. Six blocks without the earliest arrival near the
+// origin return the detector to acquisition.
 module detector_loops
   import duckweed_pkg::*;
 (
@@ -22,11 +25,19 @@ module detector_loops
   output logic                           end_done,
   output logic                           acquired,
 
+  input  logic                           early_pick,
+  input  logic                           clear_tracking,
+  output logic                           timing_lost,
+
   input  logic signed [37:0]             sum_i,
   input  logic signed [37:0]             sum_q,
   input  logic                           contributed,
   input  logic [7:0][N_LANES-1:0]        held_valid,
   input  logic [7:0][N_LANES-1:0][7:0]   held_delay,
+  input  logic [7:0][N_LANES-1:0][1:0]   quadrant,
+  input  logic [7:0][N_LANES-1:0]        quadrant_valid,
+  input  logic [7:0][N_LANES-1:0][1:0]   previous_quadrant,
+  input  logic [7:0][N_LANES-1:0]        previous_quadrant_valid,
   input  logic [4:0]                     dop_shift,
 
   output logic                           corr_valid,
@@ -37,6 +48,9 @@ module detector_loops
 );
 
   localparam int LOCK_BLOCKS = 4;
+  localparam int TIMING_LOST_BLOCKS = 6;
+  localparam int AHEAD_BLOCKS = 4;
+  localparam int ALIGN_BLOCKS = 6;
 
   // first picks of an acquisition block, in channel order
   logic [7:0]      pick_valid;
@@ -165,11 +179,19 @@ module detector_loops
   logic [N_LANES-1:0][7:0] row_delay;
   logic                    entry_valid;
   logic [7:0]              entry_delay;
+  logic                    entry_compared;
+  logic [1:0]              entry_quadrant;
+  logic                    reference_valid;
+  logic [7:0]              reference_delay;
+  logic [1:0]              reference_quadrant;
 
   assign row_valid = held_valid[scan_channel];
   assign row_delay = held_delay[scan_channel];
   assign entry_valid = row_valid[scan_lane];
   assign entry_delay = row_delay[scan_lane];
+  assign entry_compared = entry_valid && quadrant_valid[scan_channel][scan_lane]
+                          && previous_quadrant_valid[scan_channel][scan_lane];
+  assign entry_quadrant = quadrant[scan_channel][scan_lane];
   assign scan_last = (scan_channel == 3'd7) && (32'(scan_lane) == N_LANES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,6 +202,9 @@ module detector_loops
       scan_lane <= '0;
       minimum_valid <= 1'b0;
       minimum <= 8'd0;
+      reference_valid <= 1'b0;
+      reference_delay <= 8'd0;
+      reference_quadrant <= 2'd0;
     end else begin
       scan_finished <= scanning && scan_last;
       if (block_end && end_track) begin
@@ -187,10 +212,17 @@ module detector_loops
         scan_channel <= 3'd0;
         scan_lane <= '0;
         minimum_valid <= 1'b0;
+        reference_valid <= 1'b0;
       end else if (scanning) begin
         if (entry_valid && (!minimum_valid || entry_delay < minimum)) begin
           minimum_valid <= 1'b1;
           minimum <= entry_delay;
+        end
+        // the earliest arrival whose decisions of this block and the one before are known
+        if (entry_compared && (!reference_valid || entry_delay < reference_delay)) begin
+          reference_valid <= 1'b1;
+          reference_delay <= entry_delay;
+          reference_quadrant <= entry_quadrant;
         end
         if (scan_last) begin
           scanning <= 1'b0;
@@ -204,14 +236,112 @@ module detector_loops
     end
   end
 
+  // Symbol alignment, one entry a cycle after the dmin scan. An arrival whose
+  // decision of the last block equals the reference's decision of this block
+  // (and whose decision of this block does not) holds the next symbol in its
+  // window. Four such blocks without a block against it mark it one symbol
+  // ahead: it is earlier than the reference by 256 samples less their bins'
+  // distance.
+  logic                         aligning;
+  logic [2:0]                   align_channel;
+  logic [LANE_WIDTH-1:0]        align_lane;
+  logic                         align_last;
+  logic                         align_finished;
+  logic [7:0][N_LANES-1:0][2:0] ahead;
+  logic [2:0]                   ahead_next;
+  logic                         any_ahead;
+  logic [2:0]                   align_count;
+  logic                         slip_valid;
+  logic [7:0]                   slip_delay;
+  logic [1:0]                   align_now;
+  logic [1:0]                   align_before;
+  logic                         align_known;
+  logic [N_LANES-1:0]           align_row_valid;
+  logic [N_LANES-1:0][7:0]      align_row_delay;
+
+  assign align_last = (align_channel == 3'd7) && (32'(align_lane) == N_LANES - 1);
+  assign align_now = quadrant[align_channel][align_lane];
+  assign align_before = previous_quadrant[align_channel][align_lane];
+  assign align_known = quadrant_valid[align_channel][align_lane] && previous_quadrant_valid[align_channel][align_lane];
+  assign align_row_valid = held_valid[align_channel];
+  assign align_row_delay = held_delay[align_channel];
+
+  always_comb begin
+    ahead_next = ahead[align_channel][align_lane];
+    if (reference_valid) begin
+      if (!align_known) begin
+        ahead_next = 3'd0;
+      end else if (align_before == reference_quadrant && align_now != reference_quadrant) begin
+        if (32'(ahead_next) < AHEAD_BLOCKS) begin
+          ahead_next = ahead_next + 3'd1;
+        end
+      end else if (align_before != reference_quadrant) begin
+        ahead_next = 3'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligning <= 1'b0;
+      align_finished <= 1'b0;
+      align_channel <= 3'd0;
+      align_lane <= '0;
+      ahead <= '0;
+      any_ahead <= 1'b0;
+      slip_valid <= 1'b0;
+      slip_delay <= 8'd0;
+    end else if (clear_tracking) begin
+      aligning <= 1'b0;
+      align_finished <= 1'b0;
+      ahead <= '0;
+      any_ahead <= 1'b0;
+      slip_valid <= 1'b0;
+    end else begin
+      align_finished <= aligning && align_last;
+      if (scan_finished) begin
+        aligning <= 1'b1;
+        align_channel <= 3'd0;
+        align_lane <= '0;
+        any_ahead <= 1'b0;
+        slip_valid <= 1'b0;
+      end else if (aligning) begin
+        ahead[align_channel][align_lane] <= ahead_next;
+        if (ahead_next != 3'd0) begin
+          any_ahead <= 1'b1;
+        end
+        if (align_row_valid[align_lane] && (32'(ahead_next) == AHEAD_BLOCKS)
+            && (!slip_valid || align_row_delay[align_lane] < slip_delay)) begin
+          slip_valid <= 1'b1;
+          slip_delay <= align_row_delay[align_lane];
+        end
+        if (align_last) begin
+          aligning <= 1'b0;
+        end else if (32'(align_lane) == N_LANES - 1) begin
+          align_lane <= '0;
+          align_channel <= align_channel + 3'd1;
+        end else begin
+          align_lane <= align_lane + 1'b1;
+        end
+      end
+    end
+  end
+
   // timing loop, lock and the end of the block
   logic              requested_last_block;
   logic              requested_drop;
   logic [2:0]        lock_count;
+  logic [2:0]        timing_miss_count;
+  logic              early_seen;
   logic signed [9:0] effective;
   logic              request_drop;
   logic              request_repeat;
   logic              minimum_locked;
+  logic              timing_miss;
+  logic [2:0]        align_count_next;
+  logic              aligned;
+  logic              slip;
+  logic              timing_lost_next;
 
   localparam logic signed [9:0] ORIGIN = 10'(DELAY_ORIGIN);
   localparam logic signed [9:0] DROP_LIMIT = 10'(DELAY_ORIGIN + 2);
@@ -235,20 +365,53 @@ module detector_loops
   assign request_repeat = (effective < ORIGIN);
   assign minimum_locked = (minimum >= 8'(DELAY_ORIGIN - 1)) && (minimum <= 8'(DELAY_ORIGIN + 1));
 
+  // the earliest arrival is not held near the origin, or a pick lies before it
+  assign timing_miss = !minimum_valid || (effective > DROP_LIMIT) || early_seen;
+
+  assign align_count_next = (reference_valid && 32'(align_count) < ALIGN_BLOCKS) ? align_count + 3'd1 : align_count;
+  assign aligned = (32'(align_count_next) >= ALIGN_BLOCKS) && !any_ahead;
+
+  // loss of signal ends tracking whatever the loops find
+  assign slip = slip_valid && !end_lost;
+  assign timing_lost_next = !slip && !end_lost && timing_miss && (32'(timing_miss_count) + 1 >= TIMING_LOST_BLOCKS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_seen <= 1'b0;
+    end else if (block_start) begin
+      early_seen <= 1'b0;
+    end else if (result_valid && !result_acquire && early_pick) begin
+      early_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corr_valid <= 1'b0;
       corr_drop <= 8'd0;
       corr_repeat <= 1'b0;
       acquired <= 1'b0;
+      timing_lost <= 1'b0;
       end_done <= 1'b0;
       requested_last_block <= 1'b0;
       requested_drop <= 1'b0;
       lock_count <= 3'd0;
+      timing_miss_count <= 3'd0;
+      align_count <= 3'd0;
+      lock <= 1'b0;
+    end else if (clear_tracking) begin
+      corr_valid <= 1'b0;
+      acquired <= 1'b0;
+      timing_lost <= 1'b0;
+      end_done <= 1'b0;
+      lock_count <= 3'd0;
+      timing_miss_count <= 3'd0;
+      align_count <= 3'd0;
       lock <= 1'b0;
     end else begin
       corr_valid <= 1'b0;
       acquired <= 1'b0;
+      timing_lost <= 1'b0;
       end_done <= 1'b0;
 
       // acquisition: slip the earliest pick to the delay origin
@@ -273,23 +436,46 @@ module detector_loops
         end
       end
 
-      if (scan_finished) begin
+      if (align_finished) begin
         end_done <= 1'b1;
         requested_last_block <= 1'b0;
-        if (minimum_valid) begin
-          if (request_drop || request_repeat) begin
-            corr_valid <= 1'b1;
-            corr_drop <= {7'd0, request_drop};
-            corr_repeat <= request_repeat;
-            requested_last_block <= 1'b1;
-            requested_drop <= request_drop;
-          end
-          if (minimum_locked) begin
-            if (32'(lock_count) < LOCK_BLOCKS) begin
-              lock_count <= lock_count + 3'd1;
+        if (slip) begin
+          // an arrival one symbol ahead: tracking starts again after the slip
+          corr_valid <= 1'b1;
+          corr_drop <= slip_delay - 8'(DELAY_ORIGIN);
+          corr_repeat <= 1'b0;
+          acquired <= 1'b1;
+          lock_count <= 3'd0;
+          lock <= 1'b0;
+        end else begin
+          if (minimum_valid) begin
+            if (request_drop || request_repeat) begin
+              corr_valid <= 1'b1;
+              corr_drop <= {7'd0, request_drop};
+              corr_repeat <= request_repeat;
+              requested_last_block <= 1'b1;
+              requested_drop <= request_drop;
             end
-            lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS);
+            if (minimum_locked) begin
+              if (32'(lock_count) < LOCK_BLOCKS) begin
+                lock_count <= lock_count + 3'd1;
+              end
+              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && aligned;
+            end else begin
+              lock_count <= 3'd0;
+              lock <= 1'b0;
+            end
+          end
+          align_count <= align_count_next;
+          if (timing_miss) begin
+            if (32'(timing_miss_count) < TIMING_LOST_BLOCKS) begin
+              timing_miss_count <= timing_miss_count + 3'd1;
+            end
           end else begin
+            timing_miss_count <= 3'd0;
+          end
+          if (timing_lost_next) begin
+            timing_lost <= 1'b1;
             lock_count <= 3'd0;
             lock <= 1'b0;
           end

@@ -2,8 +2,9 @@
 // and is then processed channel by channel: the search of channel c, the held
 // delay update of c, and in tracking the lanes and the combining of c, while
 // the search moves on to c + 1. After the last channel it asks the loops for
-// the end-of-block work and applies acquisition, loss of signal and the start
-// of tracking, which the block kinds below encode.
+// the end-of-block work and applies acquisition, a slip in tracking, loss of
+// signal or of timing, and the start of tracking, which the block kinds below
+// encode.
 module detector_sequencer
   import duckweed_pkg::*;
 (
@@ -44,6 +45,7 @@ module detector_sequencer
   output logic               end_lost,
   input  logic               end_done,
   input  logic               acquired,
+  input  logic               timing_lost,
   output logic               clear_tracking,
 
   output logic               overrun,
@@ -209,7 +211,12 @@ module detector_sequencer
               tracking <= 1'b1;
               tracking_started <= 1'b0;
             end
-            if (kind != KIND_ACQUIRE && block_lost) begin
+            // a slip in tracking starts tracking again after it
+            if (kind != KIND_ACQUIRE && acquired) begin
+              tracking_started <= 1'b0;
+              clear_tracking <= 1'b1;
+            end
+            if (kind != KIND_ACQUIRE && (block_lost || timing_lost)) begin
               tracking <= 1'b0;
               tracking_started <= 1'b0;
               clear_tracking <= 1'b1;
@@ -247,7 +254,7 @@ module detector_sequencer
         block_any_pick <= 1'b1;
       end
       if (state == STATE_WAIT && end_done && kind != KIND_ACQUIRE) begin
-        if (block_any_pick || block_lost) begin
+        if (block_any_pick || block_lost || acquired || timing_lost) begin
           miss_count <= 3'd0;
         end else begin
           miss_count <= miss_count + 3'd1;

@@ -22,8 +22,10 @@ package duckweed_pkg;
   localparam int SLOT_WORDS = 128;
   localparam int WORK_BASE = 384;
 
-  // delay origin and the bins the picker ignores in tracking
+  // delay origin, the last bin held in tracking, and the first bin of
+  // tracking picks that lie before the origin (bin 240 is never picked)
   localparam int DELAY_ORIGIN = 16;
   localparam int LAST_TRACK_BIN = 239;
+  localparam int FIRST_EARLY_BIN = 241;
 
 endpackage

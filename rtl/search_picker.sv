@@ -43,7 +43,7 @@ module search_picker
   logic       insert_eligible;
 
   assign insert_bin = digit_reverse(insert_position);
-  assign insert_eligible = (insert_magnitude >= {1'b0, threshold}) && (acquire || insert_bin <= 8'(LAST_TRACK_BIN));
+  assign insert_eligible = (insert_magnitude >= {1'b0, threshold}) && (acquire || insert_bin <= 8'(LAST_TRACK_BIN) || insert_bin >= 8'(FIRST_EARLY_BIN));
 
   logic        entry_valid;
   logic [16:0] entry_magnitude;
