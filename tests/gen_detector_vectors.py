@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 import channel  # noqa: E402
 import duckweed_model  # noqa: E402
+import gen_cases  # noqa: E402
 
 MAX_LANES = 4
 KIND_ACQUIRE = 0
@@ -174,6 +175,8 @@ def main():
 
     cases = []
     for path in sorted(glob.glob(os.path.join(args.cases, "*", "blocks.json"))):
+        if os.path.basename(os.path.dirname(path)) in gen_cases.REGRESSION_ONLY:
+            continue
         with open(path) as handle:
             content = json.load(handle)
         registers = content["registers"]
