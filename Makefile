@@ -50,6 +50,9 @@ REGRESS_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 REGRESS_RUNS_early_arrival := +case=early_arrival
 REGRESS_RUNS_lost_samples := +loss=control +loss=cut +case=loss_drift
 REGRESS_RUNS_cut_frames := +case=cut_frames
+REGRESS_RUNS_wide_spread := +case=wide_spread_a +case=wide_spread_b +case=wide_spread_c +case=wide_spread_c_drift
+REGRESS_RUNS_long_loss := +loss=control:14:long_loss_1 +loss=control:19:long_loss_2 +loss=control:20:long_loss_3 \
+  +loss=stretch:25:long_loss_2 +loss=stretch:54:long_loss_3
 
 regress: $(addprefix regress-,$(REGRESS))
 
