@@ -8,7 +8,9 @@ power, area and run time on the same RTL, had a review of its own (rows 15
 to 19), and so had the plan for release 1.2, spare cells in the base layers
 and a metal-only change flow (rows 20 to 24), and the trial runs of that
 flow had one (rows 25 to 27); rows 28 and 29 come from the first attempt
-of release 1.2's run. Each row gives the failing case, its
+of release 1.2's run, and rows 30 to 35 from faults of the detector and the
+input writer seen at the chip's ports in simulation, and from the changes
+that mend them. Each row gives the failing case, its
 severity, what was done, and the bench run or flow run that covers it. Bench
 runs are those of the top-level testbench (``+test=NAME``, see the
 verification plan).
@@ -366,7 +368,7 @@ verification plan).
      - Acquisition slips the earliest of the channels' first picks, the one
        after the widest circular gap, which is the earliest arrival while
        the first picks span less than 128 samples (specification,
-       Acquisition and tracking).
+       Acquisition and tracking); row 33 covers wider spans.
      - ``tb/regress`` run ``early_arrival`` (fails on the RTL before the
        change with 25 errors); detector unit vectors; release-4; bench
        ``out_timing +case=startup_spread`` (earliest first pick on channel 7
@@ -378,8 +380,8 @@ verification plan).
      - high
      - The loop repeats for every dmin below 16, drops within two bins
        above it, and judges the block after a request by dmin moved by the
-       pending correction, so it corrects one sample a block. A loss of
-       more than 16 samples still leaves lock low until acquisition.
+       pending correction, so it corrects one sample a block. Row 34
+       covers losses of more than 16 samples.
      - ``tb/regress`` runs ``lost_samples`` (control, cut and the
        model-checked ``loss_drift``; lock back within 10 block periods)
    * - 32
@@ -390,3 +392,48 @@ verification plan).
      - The assertion allows a push that replaces a pending word of the
        same address; the data was right before and after.
      - ``tb/regress`` run ``cut_frames`` (every packet against the model)
+   * - 33
+     - Two arrivals 130 to 220 samples apart from start-up (A the strongest
+       of all, B s samples later): the widest gap of the first picks ends
+       at B, since the first picks of one block cannot tell s from 256 - s
+       in the other order, and both lie within the supported spread. B was
+       slipped to bin 16 and A held at bin 272 - s, one symbol ahead, and
+       13 to 22 of 41 decisions after lock were right when A and B were
+       the strongest on different channels.
+     - high
+     - A symbol alignment check compares each held arrival's decision with
+       that of the earliest compared arrival. An arrival that decides the
+       reference's symbol one block early in four blocks with no block
+       against it is the earliest arrival: the detector slips it to bin 16
+       and starts tracking again. Lock waits until every held arrival has
+       been compared in six blocks with no arrival ahead (specification,
+       Acquisition and tracking).
+     - ``tb/regress`` runs ``wide_spread`` (cases a, b, c and c with
+       drift; all four fail on the RTL before the change, 36, 27, 8 and 14
+       errors); the model's 12 draws of cases a to c with s from 130 to 220
+   * - 34
+     - More than 16 samples lost after lock (14 to 20 ADC interface resets,
+       or a stretch of 25 to 54 frames without strobes): the earliest
+       arrival moved past bin 0 into bins 240 to 255, which tracking
+       ignored, or far above bin 16, the later arrivals were still picked,
+       and lock never returned.
+     - high
+     - Tracking picks bins 241 to 255 too and never holds them; such a
+       pick marks an arrival before the origin and keeps lock low. Six
+       blocks of the timing loop without a held delay, with ``e > 18`` or
+       with such a pick return the detector to acquisition, whose slip and
+       alignment check place the earliest arrival at bin 16 again.
+     - ``tb/regress`` runs ``long_loss`` (four of five fail on the RTL
+       before the change); the model's losses of 14 to 60 samples with
+       echoes 8 to 128 samples late
+   * - 35
+     - A loss of exactly 32 samples with an echo 32 samples after the
+       earliest arrival: the earliest arrival lands at bin 240, which is
+       neither held nor taken as a pick before the origin, and the echo
+       at bin 16.
+     - low
+     - None. Bin 240 is the end of the supported spread behind an arrival
+       at bin 16, so it cannot be told from a late arrival there. The echo
+       is then held at the origin and the decisions stay right, without
+       the earliest arrival's share.
+     - the model's loss probe (the only such draw of 104)

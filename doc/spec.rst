@@ -371,13 +371,14 @@ when its lane output and reference are both valid. An arrival is compared in
 a block when its decision is known in this block and the one before. The
 reference is the compared arrival with the smallest held delay (the lower
 channel, then lane, on a tie); with ``q`` its decision of this block, each
-held slot's count ``A`` (0 to 4) is updated:
+lane slot's counts ``A`` (0 to 4) and ``C`` (0 to 6) are updated:
 
-* ``A = 0`` if the slot's decision of this block or the one before is not
-  known;
+* ``A = 0`` and ``C = 0`` if the slot's decision of this block or the one
+  before is not known, since the slot then holds a new arrival;
+* otherwise ``C = min(C + 1, 6)``, and
 * ``A = min(A + 1, 4)`` if its decision of the block before equals ``q`` and
-  its decision of this block does not;
-* ``A = 0`` if its decision of the block before differs from ``q``;
+  its decision of this block does not,
+* ``A = 0`` if its decision of the block before differs from ``q``,
 * ``A`` is kept otherwise.
 
 Without a compared arrival every count is kept. An arrival that holds the
@@ -392,11 +393,15 @@ clears lock, held delays, references, previous picks, decisions and counts,
 and starts tracking again with the block after the one being written, as
 after acquisition.
 
-Lock is asserted while the timing loop has found ``|dmin - 16| <= 1`` in each
-of its last four blocks, the alignment check has had a compared arrival in at
-least six blocks since tracking started, and every count is 0. Six blocks
-leave a wrongly placed arrival undetected with a probability of 4^-6, the
-chance that random data does not change in any of them.
+Lock is asserted while the timing loop has found ``|dmin - 16| <= 1``, and
+no search a pick at bins 241 to 255, in each of its last four blocks, and
+every count ``A`` is 0. To rise, lock also needs ``C = 6`` in every slot with
+a held delay: each held arrival compared in six blocks. Six blocks leave an
+arrival one symbol ahead undetected with a probability of 4^-6, the chance
+that random data does not change in any of them. Lock that is already high
+does not wait for a new arrival's six blocks, because in tracking with the
+earliest arrival at the origin every new arrival lies in its own symbol's
+window.
 
 The detector returns to acquisition with the next block, and clears lock,
 held delays, references, previous picks, decisions and counts, when four

@@ -44,7 +44,7 @@ DROP_RANGE = 2
 LOST_COUNT = 4
 TIMING_LOST_COUNT = 6
 AHEAD_COUNT = 4
-ALIGN_COUNT = 6
+COMPARED_COUNT = 6
 
 
 def earliest_pick(firsts):
@@ -132,7 +132,7 @@ class Demodulator:
         self.timing_miss_count = 0
         self.quadrant = [[None] * self.n_lanes for _ in range(CHANNELS)]
         self.ahead = [[0] * self.n_lanes for _ in range(CHANNELS)]
-        self.align_count = 0
+        self.compared = [[0] * self.n_lanes for _ in range(CHANNELS)]
 
     def run(self, frames, blocks_wanted=None):
         """Process complete ADC frames (count, 8, 2). Returns (packets, block records)."""
@@ -307,6 +307,7 @@ class Demodulator:
             entries = [(self.held[c][lane_index], c, lane_index) for c in range(CHANNELS)
                        for lane_index in range(self.n_lanes) if self.held[c][lane_index] is not None]
             timing_miss = True
+            timing_locked = False
             request = None
             if entries:
                 dmin = min(d for d, _, _ in entries)
@@ -337,13 +338,16 @@ class Demodulator:
                             before = previous_quadrant[c][lane_index]
                             if now is None or before is None:
                                 self.ahead[c][lane_index] = 0
-                            elif before == first and now != first:
+                                self.compared[c][lane_index] = 0
+                                continue
+                            self.compared[c][lane_index] = min(self.compared[c][lane_index] + 1, COMPARED_COUNT)
+                            if before == first and now != first:
                                 self.ahead[c][lane_index] = min(self.ahead[c][lane_index] + 1, AHEAD_COUNT)
                             elif before != first:
                                 self.ahead[c][lane_index] = 0
-                    self.align_count = min(self.align_count + 1, ALIGN_COUNT)
             early_pick = any(b >= arith.FIRST_EARLY_BIN for ch in channels for b, _ in ch["picks"])
             timing_miss = timing_miss or early_pick
+            timing_locked = timing_locked and not early_pick
             record["ahead"] = [list(row) for row in self.ahead]
 
             # an arrival one symbol ahead of the one at dmin is the earliest: slip it to the origin
@@ -364,11 +368,13 @@ class Demodulator:
                 self.last_request_step = request[1]
                 record["timing_request"] = request[2]
 
-            # lock, kept as it was in a block without held delays
+            # lock, kept as it was in a block without held delays; to rise it also needs every held arrival
+            # compared in six blocks
             if entries:
                 self.lock_count = self.lock_count + 1 if timing_locked else 0
-                aligned = self.align_count >= ALIGN_COUNT and not any(a for row in self.ahead for a in row)
-                self.lock = self.lock_count >= LOCK_COUNT and aligned
+                no_ahead = not any(a for row in self.ahead for a in row)
+                compared = all(self.compared[c][lane_index] >= COMPARED_COUNT for _, c, lane_index in entries)
+                self.lock = self.lock_count >= LOCK_COUNT and no_ahead and (self.lock or compared)
 
             # timing lost: the earliest arrival is not held near the origin
             self.timing_miss_count = self.timing_miss_count + 1 if timing_miss else 0

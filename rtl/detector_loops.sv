@@ -50,7 +50,7 @@ module detector_loops
   localparam int LOCK_BLOCKS = 4;
   localparam int TIMING_LOST_BLOCKS = 6;
   localparam int AHEAD_BLOCKS = 4;
-  localparam int ALIGN_BLOCKS = 6;
+  localparam int COMPARED_BLOCKS = 6;
 
   // first picks of an acquisition block, in channel order
   logic [7:0]      pick_valid;
@@ -241,7 +241,7 @@ module detector_loops
   // (and whose decision of this block does not) holds the next symbol in its
   // window. Four such blocks without a block against it mark it one symbol
   // ahead: it is earlier than the reference by 256 samples less their bins'
-  // distance.
+  // distance. Each slot also counts its compared blocks, up to six.
   logic                         aligning;
   logic [2:0]                   align_channel;
   logic [LANE_WIDTH-1:0]        align_lane;
@@ -250,7 +250,9 @@ module detector_loops
   logic [7:0][N_LANES-1:0][2:0] ahead;
   logic [2:0]                   ahead_next;
   logic                         any_ahead;
-  logic [2:0]                   align_count;
+  logic [7:0][N_LANES-1:0][2:0] compared;
+  logic [2:0]                   compared_next;
+  logic                         all_compared;
   logic                         slip_valid;
   logic [7:0]                   slip_delay;
   logic [1:0]                   align_now;
@@ -266,17 +268,26 @@ module detector_loops
   assign align_row_valid = held_valid[align_channel];
   assign align_row_delay = held_delay[align_channel];
 
+  // A slot whose decision of this block or the one before is not known
+  // holds a new arrival: both its counts start again.
   always_comb begin
     ahead_next = ahead[align_channel][align_lane];
+    compared_next = compared[align_channel][align_lane];
     if (reference_valid) begin
       if (!align_known) begin
         ahead_next = 3'd0;
-      end else if (align_before == reference_quadrant && align_now != reference_quadrant) begin
-        if (32'(ahead_next) < AHEAD_BLOCKS) begin
-          ahead_next = ahead_next + 3'd1;
+        compared_next = 3'd0;
+      end else begin
+        if (32'(compared_next) < COMPARED_BLOCKS) begin
+          compared_next = compared_next + 3'd1;
         end
-      end else if (align_before != reference_quadrant) begin
-        ahead_next = 3'd0;
+        if (align_before == reference_quadrant && align_now != reference_quadrant) begin
+          if (32'(ahead_next) < AHEAD_BLOCKS) begin
+            ahead_next = ahead_next + 3'd1;
+          end
+        end else if (align_before != reference_quadrant) begin
+          ahead_next = 3'd0;
+        end
       end
     end
   end
@@ -289,6 +300,8 @@ module detector_loops
       align_lane <= '0;
       ahead <= '0;
       any_ahead <= 1'b0;
+      compared <= '0;
+      all_compared <= 1'b0;
       slip_valid <= 1'b0;
       slip_delay <= 8'd0;
     end else if (clear_tracking) begin
@@ -296,6 +309,8 @@ module detector_loops
       align_finished <= 1'b0;
       ahead <= '0;
       any_ahead <= 1'b0;
+      compared <= '0;
+      all_compared <= 1'b0;
       slip_valid <= 1'b0;
     end else begin
       align_finished <= aligning && align_last;
@@ -304,11 +319,16 @@ module detector_loops
         align_channel <= 3'd0;
         align_lane <= '0;
         any_ahead <= 1'b0;
+        all_compared <= 1'b1;
         slip_valid <= 1'b0;
       end else if (aligning) begin
         ahead[align_channel][align_lane] <= ahead_next;
+        compared[align_channel][align_lane] <= compared_next;
         if (ahead_next != 3'd0) begin
           any_ahead <= 1'b1;
+        end
+        if (align_row_valid[align_lane] && (32'(compared_next) < COMPARED_BLOCKS)) begin
+          all_compared <= 1'b0;
         end
         if (align_row_valid[align_lane] && (32'(ahead_next) == AHEAD_BLOCKS)
             && (!slip_valid || align_row_delay[align_lane] < slip_delay)) begin
@@ -338,8 +358,7 @@ module detector_loops
   logic              request_repeat;
   logic              minimum_locked;
   logic              timing_miss;
-  logic [2:0]        align_count_next;
-  logic              aligned;
+  logic              timing_locked;
   logic              slip;
   logic              timing_lost_next;
 
@@ -368,8 +387,7 @@ module detector_loops
   // the earliest arrival is not held near the origin, or a pick lies before it
   assign timing_miss = !minimum_valid || (effective > DROP_LIMIT) || early_seen;
 
-  assign align_count_next = (reference_valid && 32'(align_count) < ALIGN_BLOCKS) ? align_count + 3'd1 : align_count;
-  assign aligned = (32'(align_count_next) >= ALIGN_BLOCKS) && !any_ahead;
+  assign timing_locked = minimum_locked && !early_seen;
 
   // loss of signal ends tracking whatever the loops find
   assign slip = slip_valid && !end_lost;
@@ -397,7 +415,6 @@ module detector_loops
       requested_drop <= 1'b0;
       lock_count <= 3'd0;
       timing_miss_count <= 3'd0;
-      align_count <= 3'd0;
       lock <= 1'b0;
     end else if (clear_tracking) begin
       corr_valid <= 1'b0;
@@ -406,7 +423,6 @@ module detector_loops
       end_done <= 1'b0;
       lock_count <= 3'd0;
       timing_miss_count <= 3'd0;
-      align_count <= 3'd0;
       lock <= 1'b0;
     end else begin
       corr_valid <= 1'b0;
@@ -456,17 +472,17 @@ module detector_loops
               requested_last_block <= 1'b1;
               requested_drop <= request_drop;
             end
-            if (minimum_locked) begin
+            // to rise, lock also needs every held arrival compared in six blocks
+            if (timing_locked) begin
               if (32'(lock_count) < LOCK_BLOCKS) begin
                 lock_count <= lock_count + 3'd1;
               end
-              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && aligned;
+              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && !any_ahead && (lock || all_compared);
             end else begin
               lock_count <= 3'd0;
               lock <= 1'b0;
             end
           end
-          align_count <= align_count_next;
           if (timing_miss) begin
             if (32'(timing_miss_count) < TIMING_LOST_BLOCKS) begin
               timing_miss_count <= timing_miss_count + 3'd1;
