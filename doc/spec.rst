@@ -394,14 +394,15 @@ and starts tracking again with the block after the one being written, as
 after acquisition.
 
 Lock is asserted while the timing loop has found ``|dmin - 16| <= 1``, and
-no search a pick at bins 241 to 255, in each of its last four blocks, and
-every count ``A`` is 0. To rise, lock also needs ``C = 6`` in every slot with
+no search a pick at bins 241 to 255, in each of its last four blocks. To
+rise, lock also needs every count ``A`` at 0 and ``C = 6`` in every slot with
 a held delay: each held arrival compared in six blocks. Six blocks leave an
 arrival one symbol ahead undetected with a probability of 4^-6, the chance
 that random data does not change in any of them. Lock that is already high
-does not wait for a new arrival's six blocks, because in tracking with the
-earliest arrival at the origin every new arrival lies in its own symbol's
-window.
+waits for neither, because in tracking with the earliest arrival at the
+origin every new arrival lies in its own symbol's window, and a single wrong
+decision of a held arrival would otherwise drop it; an arrival counted
+ahead four times clears it with the slip.
 
 The detector returns to acquisition with the next block, and clears lock,
 held delays, references, previous picks, decisions and counts, when four

@@ -323,28 +323,27 @@ class Demodulator:
                 timing_miss = effective > arith.DELAY_ORIGIN + DROP_RANGE
                 timing_locked = abs(dmin - arith.DELAY_ORIGIN) <= 1
 
-                # symbol alignment against the earliest arrival compared in this block (the first in
-                # channel and lane order on a tie)
-                compared = [(d, c, lane_index) for d, c, lane_index in entries
-                            if self.quadrant[c][lane_index] is not None and previous_quadrant[c][lane_index] is not None]
-                first = None
-                if compared:
-                    _, c, lane_index = min(compared)
-                    first = self.quadrant[c][lane_index]
-                if first is not None:
-                    for c in range(CHANNELS):
-                        for lane_index in range(self.n_lanes):
-                            now = self.quadrant[c][lane_index]
-                            before = previous_quadrant[c][lane_index]
-                            if now is None or before is None:
-                                self.ahead[c][lane_index] = 0
-                                self.compared[c][lane_index] = 0
-                                continue
-                            self.compared[c][lane_index] = min(self.compared[c][lane_index] + 1, COMPARED_COUNT)
-                            if before == first and now != first:
-                                self.ahead[c][lane_index] = min(self.ahead[c][lane_index] + 1, AHEAD_COUNT)
-                            elif before != first:
-                                self.ahead[c][lane_index] = 0
+            # symbol alignment against the earliest arrival compared in this block (the first in
+            # channel and lane order on a tie)
+            compared = [(d, c, lane_index) for d, c, lane_index in entries
+                        if self.quadrant[c][lane_index] is not None and previous_quadrant[c][lane_index] is not None]
+            first = None
+            if compared:
+                _, c, lane_index = min(compared)
+                first = self.quadrant[c][lane_index]
+            for c in range(CHANNELS):
+                for lane_index in range(self.n_lanes):
+                    now = self.quadrant[c][lane_index]
+                    before = previous_quadrant[c][lane_index]
+                    if self.held[c][lane_index] is None:
+                        self.ahead[c][lane_index] = 0
+                        self.compared[c][lane_index] = 0
+                    elif first is not None and now is not None and before is not None:
+                        self.compared[c][lane_index] = min(self.compared[c][lane_index] + 1, COMPARED_COUNT)
+                        if before == first and now != first:
+                            self.ahead[c][lane_index] = min(self.ahead[c][lane_index] + 1, AHEAD_COUNT)
+                        elif before != first:
+                            self.ahead[c][lane_index] = 0
             early_pick = any(b >= arith.FIRST_EARLY_BIN for ch in channels for b, _ in ch["picks"])
             timing_miss = timing_miss or early_pick
             timing_locked = timing_locked and not early_pick
@@ -369,12 +368,12 @@ class Demodulator:
                 record["timing_request"] = request[2]
 
             # lock, kept as it was in a block without held delays; to rise it also needs every held arrival
-            # compared in six blocks
+            # compared in six blocks and no arrival counted ahead
             if entries:
                 self.lock_count = self.lock_count + 1 if timing_locked else 0
                 no_ahead = not any(a for row in self.ahead for a in row)
                 compared = all(self.compared[c][lane_index] >= COMPARED_COUNT for _, c, lane_index in entries)
-                self.lock = self.lock_count >= LOCK_COUNT and no_ahead and (self.lock or compared)
+                self.lock = self.lock_count >= LOCK_COUNT and (self.lock or (no_ahead and compared))
 
             # timing lost: the earliest arrival is not held near the origin
             self.timing_miss_count = self.timing_miss_count + 1 if timing_miss else 0

@@ -268,26 +268,25 @@ module detector_loops
   assign align_row_valid = held_valid[align_channel];
   assign align_row_delay = held_delay[align_channel];
 
-  // A slot whose decision of this block or the one before is not known
-  // holds a new arrival: both its counts start again.
+  // A slot without a held delay has both counts at 0. A slot whose decision
+  // of this block or the one before is not known keeps them: under drift a
+  // held arrival can move two bins and lose its reference for a block.
   always_comb begin
     ahead_next = ahead[align_channel][align_lane];
     compared_next = compared[align_channel][align_lane];
-    if (reference_valid) begin
-      if (!align_known) begin
+    if (!align_row_valid[align_lane]) begin
+      ahead_next = 3'd0;
+      compared_next = 3'd0;
+    end else if (reference_valid && align_known) begin
+      if (32'(compared_next) < COMPARED_BLOCKS) begin
+        compared_next = compared_next + 3'd1;
+      end
+      if (align_before == reference_quadrant && align_now != reference_quadrant) begin
+        if (32'(ahead_next) < AHEAD_BLOCKS) begin
+          ahead_next = ahead_next + 3'd1;
+        end
+      end else if (align_before != reference_quadrant) begin
         ahead_next = 3'd0;
-        compared_next = 3'd0;
-      end else begin
-        if (32'(compared_next) < COMPARED_BLOCKS) begin
-          compared_next = compared_next + 3'd1;
-        end
-        if (align_before == reference_quadrant && align_now != reference_quadrant) begin
-          if (32'(ahead_next) < AHEAD_BLOCKS) begin
-            ahead_next = ahead_next + 3'd1;
-          end
-        end else if (align_before != reference_quadrant) begin
-          ahead_next = 3'd0;
-        end
       end
     end
   end
@@ -472,12 +471,13 @@ module detector_loops
               requested_last_block <= 1'b1;
               requested_drop <= request_drop;
             end
-            // to rise, lock also needs every held arrival compared in six blocks
+            // to rise, lock also needs every held arrival compared in six
+            // blocks and no arrival counted ahead
             if (timing_locked) begin
               if (32'(lock_count) < LOCK_BLOCKS) begin
                 lock_count <= lock_count + 3'd1;
               end
-              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && !any_ahead && (lock || all_compared);
+              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && (lock || (!any_ahead && all_compared));
             end else begin
               lock_count <= 3'd0;
               lock <= 1'b0;
