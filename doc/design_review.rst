@@ -434,6 +434,8 @@ verification plan).
      - low
      - None. Bin 240 is the end of the supported spread behind an arrival
        at bin 16, so it cannot be told from a late arrival there. The echo
-       is then held at the origin and the decisions stay right, without
-       the earliest arrival's share.
-     - the model's loss probe (the only such draw of 104)
+       is then held at the origin, lock stays high, and after the two
+       decisions whose windows hold the loss the decisions are right,
+       without the earliest arrival's share.
+     - the model's loss probe (the only such draw of 104 losses of 14 to 60
+       samples with echoes 8 to 128 samples late)
