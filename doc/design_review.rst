@@ -418,22 +418,27 @@ verification plan).
        ignored, or far above bin 16, the later arrivals were still picked,
        and lock never returned.
      - high
-     - Tracking picks bins 241 to 255 too and never holds them; such a
-       pick marks an arrival before the origin and keeps lock low. Six
-       blocks of the timing loop without a held delay, with ``e > 18`` or
-       with such a pick return the detector to acquisition, whose slip and
-       alignment check place the earliest arrival at bin 16 again.
+     - Tracking picks bins 242 to 255 too and never holds them; such a
+       pick more than 225 bins after dmin marks an arrival before the
+       origin and keeps lock low. Six blocks of the timing loop without a
+       held delay, with ``e > 18`` or with such a pick return the detector
+       to acquisition, whose slip and alignment check place the earliest
+       arrival at bin 16 again. Bins 240 and 241 stay unpicked, since an
+       arrival at the end of the supported spread lies there while dmin is
+       16 or 17, and a pick there hid the channel's pick in range: with
+       bin 241 picked, the 48-block run of ``delay_limit`` lost timing
+       three times (``check_model.py --long``).
      - ``tb/regress`` runs ``long_loss`` (four of five fail on the RTL
        before the change); the model's losses of 14 to 60 samples with
        echoes 8 to 128 samples late
    * - 35
-     - A loss of exactly 32 samples with an echo 32 samples after the
-       earliest arrival: the earliest arrival lands at bin 240, which is
-       neither held nor taken as a pick before the origin, and the echo
-       at bin 16.
+     - A loss of 31 or 32 samples with an echo as many samples after the
+       earliest arrival: the earliest arrival lands at bin 240 or 241,
+       which is neither held nor picked, and the echo at bin 16.
      - low
-     - None. Bin 240 is the end of the supported spread behind an arrival
-       at bin 16, so it cannot be told from a late arrival there. The echo
+     - None. Bins 240 and 241 are the end of the supported spread behind
+       an arrival at bin 16 or 17, so they cannot be told from a late
+       arrival there. The echo
        is then held at the origin, lock stays high, and after the two
        decisions whose windows hold the loss the decisions are right,
        without the earliest arrival's share.

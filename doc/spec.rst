@@ -207,11 +207,15 @@ magnitude of ``c_p`` instead of the complex value:
 (17 bits, stored zero-extended in the 32-bit half-word of its position).
 
 Peak picking. A bin is eligible if ``magn >= threshold`` and, in tracking,
-``m != 240``. In acquisition all 256 bins are eligible. Tracking holds only
-picks at bins 0 to 239, so that no held arrival crosses the block boundary. A
-tracking pick at bins 241 to 255 is not held; it marks an arrival before the
-origin (see `Acquisition and tracking`_), since every supported arrival lies in
-bins 16 to 240.
+``m <= 239`` or ``m >= 242``. In acquisition all 256 bins are eligible.
+Tracking holds only picks at bins 0 to 239, so that no held arrival crosses
+the block boundary. A tracking pick at bins 242 to 255 is never held; one
+that lies more than 225 bins after ``dmin`` marks an arrival before the origin
+(see `Acquisition and tracking`_). The timing loop keeps ``dmin`` at 18 or
+below, and a supported arrival lies at most 224 samples after the earliest,
+so it is picked at bin 242 only while ``dmin`` is 18, and bins 240 and 241,
+where it lies while ``dmin`` is 16 or 17, are never picked: a pick there would
+take the place of the channel's pick in range.
 
 #. Candidates: the 8 eligible bins that come first in the order (``magn``
    descending, ``m`` ascending).
@@ -373,16 +377,17 @@ reference is the compared arrival with the smallest held delay (the lower
 channel, then lane, on a tie); with ``q`` its decision of this block, each
 lane slot's counts ``A`` (0 to 4) and ``C`` (0 to 6) are updated:
 
-* ``A = 0`` and ``C = 0`` if the slot's decision of this block or the one
-  before is not known, since the slot then holds a new arrival;
+* ``A = 0`` and ``C = 0`` if the slot holds no delay;
+* both are kept if the slot's decision of this block or the one before is
+  not known, or if no arrival is compared in this block, since under drift a
+  held arrival can move two bins and lose its reference for a block;
 * otherwise ``C = min(C + 1, 6)``, and
 * ``A = min(A + 1, 4)`` if its decision of the block before equals ``q`` and
   its decision of this block does not,
 * ``A = 0`` if its decision of the block before differs from ``q``,
 * ``A`` is kept otherwise.
 
-Without a compared arrival every count is kept. An arrival that holds the
-same symbol as the reference decides ``q`` in every block, so its count stays
+An arrival that holds the same symbol as the reference decides ``q`` in every block, so its count stays
 at 0 except after a wrong decision. An arrival whose window holds the next
 symbol decided ``q`` one block early, and its count rises in every block in
 which the data changes (three blocks in four with random data). When a count
@@ -394,7 +399,7 @@ and starts tracking again with the block after the one being written, as
 after acquisition.
 
 Lock is asserted while the timing loop has found ``|dmin - 16| <= 1``, and
-no search a pick at bins 241 to 255, in each of its last four blocks. To
+no pick before the origin, in each of its last four blocks. To
 rise, lock also needs every count ``A`` at 0 and ``C = 6`` in every slot with
 a held delay: each held arrival compared in six blocks. Six blocks leave an
 arrival one symbol ahead undetected with a probability of 4^-6, the chance
@@ -408,14 +413,16 @@ The detector returns to acquisition with the next block, and clears lock,
 held delays, references, previous picks, decisions and counts, when four
 consecutive searched blocks of tracking give no pick on any channel (loss of
 signal), or when in six consecutive blocks of the timing loop no delay is
-held, ``e > 18``, or some channel's search picked a bin from 241 to 255 (loss
-of timing). Loss of signal takes precedence over a slip and over loss of
-timing. Six blocks give an earliest arrival that sits between two bins at
-start-up time to be confirmed, and outlast the two blocks in which an arrival
-224 samples after the earliest one can be picked at bin 241 while a drop is
-pending. After samples lost faster than the loop follows, the earliest
+held, ``e > 18``, or some channel's search picked a bin before the origin,
+from 242 on and more than 225 bins after ``dmin`` (loss of timing). Loss of
+signal takes precedence over a slip and over loss of timing. Six blocks give
+an earliest arrival that sits between two bins at start-up time to be
+confirmed. After samples lost faster than the loop follows, the earliest
 arrival lies before the origin, at bins 240 to 255, or further back and then
-far above the origin, and acquisition takes it again.
+far above the origin, and acquisition takes it again. An earliest arrival
+that lands at bin 240 or 241 while a later one lands within a bin of the
+origin is neither held nor picked, and the later one is then held at the
+origin.
 
 Clocks
 ------

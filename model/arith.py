@@ -16,8 +16,11 @@ TABLE_INDEX_SHIFT = PHASE_BITS - 10
 
 DELAY_ORIGIN = 16
 LAST_TRACK_BIN = 239
-# tracking picks from here on lie before the origin: no supported arrival is later than bin 240
-FIRST_EARLY_BIN = 241
+# Tracking never picks bins 240 and 241 and never holds a pick from bin 242 on. The loop keeps dmin at 18
+# or below, so a supported arrival, at most 224 samples after the earliest, is picked at bin 242 only while
+# dmin is 18; a pick more than 225 bins after dmin lies before the origin.
+FIRST_EARLY_BIN = 242
+EARLY_DISTANCE = 225
 CANDIDATES = 8
 MIN_SEPARATION = 3
 RELATIVE_SHIFT = 2

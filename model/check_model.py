@@ -104,7 +104,15 @@ def check_long(scenario, expectations, n_lanes):
     corrections = sum(1 for r in records if r["mode"] == "track" and r["corr"])
     if errors or float_errors:
         problems.append("decision errors %d (float %d)" % (errors, float_errors))
-    if gen_cases.skipped_symbols(symbols) != expectations.get("symbols_skipped", 0):
+    # Tracking that starts again (a slip of the alignment check, or acquisition after a loss of timing or
+    # of signal) skips symbols; between two such starts the packets must cover consecutive symbols.
+    restarts = [r["block"] for r in records if any(key in r for key in ("aligned", "timing_lost", "lost"))]
+    skipped = 0
+    for first, last in zip([-1] + restarts, restarts + [LONG_BLOCKS]):
+        segment = [symbol for packet, symbol in zip(packets, symbols) if first < packet["block"] <= last]
+        segment_skipped = gen_cases.skipped_symbols(segment) if segment else 0
+        skipped = None if segment_skipped is None or skipped is None else skipped + segment_skipped
+    if skipped != expectations.get("symbols_skipped", 0):
         problems.append("packets skip symbols")
     if abs(final - target) > 2 ** 24 / 256 / 100:
         problems.append("dop_inc %d, carrier offset %.0f" % (final, target))

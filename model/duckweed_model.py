@@ -344,7 +344,8 @@ class Demodulator:
                             self.ahead[c][lane_index] = min(self.ahead[c][lane_index] + 1, AHEAD_COUNT)
                         elif before != first:
                             self.ahead[c][lane_index] = 0
-            early_pick = any(b >= arith.FIRST_EARLY_BIN for ch in channels for b, _ in ch["picks"])
+            early_pick = bool(entries) and any(b >= arith.FIRST_EARLY_BIN and b - dmin > arith.EARLY_DISTANCE
+                                               for ch in channels for b, _ in ch["picks"])
             timing_miss = timing_miss or early_pick
             timing_locked = timing_locked and not early_pick
             record["ahead"] = [list(row) for row in self.ahead]

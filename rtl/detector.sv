@@ -68,6 +68,7 @@ module detector
   logic                          first_pick_valid;
   logic [7:0]                    first_pick_bin;
   logic                          early_pick;
+  logic [7:0]                    early_bin;
   logic                          timing_lost;
   logic [7:0][N_LANES-1:0][1:0]  quadrant;
   logic [7:0][N_LANES-1:0]       quadrant_valid;
@@ -127,6 +128,7 @@ module detector
     .first_pick_valid        (first_pick_valid),
     .first_pick_bin          (first_pick_bin),
     .early_pick              (early_pick),
+    .early_bin               (early_bin),
     .update_start            (update_start),
     .update_channel          (update_channel),
     .update_shift            (update_shift),
@@ -185,6 +187,7 @@ module detector
     .end_done         (end_done),
     .acquired         (acquired),
     .early_pick       (early_pick),
+    .early_bin        (early_bin),
     .clear_tracking   (clear_tracking),
     .timing_lost      (timing_lost),
     .sum_i            (sum_i),

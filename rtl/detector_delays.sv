@@ -16,6 +16,7 @@ module detector_delays
   output logic                           first_pick_valid,
   output logic [7:0]                     first_pick_bin,
   output logic                           early_pick,
+  output logic [7:0]                     early_bin,
 
   input  logic                           update_start,
   input  logic [2:0]                     update_channel,
@@ -52,12 +53,14 @@ module detector_delays
   assign first_pick_valid = captured_valid[0];
   assign first_pick_bin = captured_bin[0];
 
-  // a tracking pick from bin 241 on lies before the origin
+  // the latest pick from bin 242 on, which is never held
   always_comb begin
     early_pick = 1'b0;
+    early_bin = 8'd0;
     for (int l = 0; l < N_LANES; l++) begin
-      if (captured_valid[l] && captured_bin[l] >= 8'(FIRST_EARLY_BIN)) begin
+      if (captured_valid[l] && captured_bin[l] >= 8'(FIRST_EARLY_BIN) && captured_bin[l] >= early_bin) begin
         early_pick = 1'b1;
+        early_bin = captured_bin[l];
       end
     end
   end

@@ -26,6 +26,7 @@ module detector_loops
   output logic                           acquired,
 
   input  logic                           early_pick,
+  input  logic [7:0]                     early_bin,
   input  logic                           clear_tracking,
   output logic                           timing_lost,
 
@@ -352,6 +353,9 @@ module detector_loops
   logic [2:0]        lock_count;
   logic [2:0]        timing_miss_count;
   logic              early_seen;
+  logic [7:0]        early_latest;
+  logic signed [9:0] early_distance;
+  logic              early_before;
   logic signed [9:0] effective;
   logic              request_drop;
   logic              request_repeat;
@@ -383,10 +387,16 @@ module detector_loops
   assign request_repeat = (effective < ORIGIN);
   assign minimum_locked = (minimum >= 8'(DELAY_ORIGIN - 1)) && (minimum <= 8'(DELAY_ORIGIN + 1));
 
-  // the earliest arrival is not held near the origin, or a pick lies before it
-  assign timing_miss = !minimum_valid || (effective > DROP_LIMIT) || early_seen;
+  // A pick more than EARLY_DISTANCE bins after dmin lies before the origin: no
+  // supported arrival is later than the earliest by more than 224 samples,
+  // and each bin rounds an arrival by half a bin.
+  assign early_distance = signed'(10'(early_latest)) - signed'(10'(minimum));
+  assign early_before = early_seen && minimum_valid && (early_distance > signed'(10'(EARLY_DISTANCE)));
 
-  assign timing_locked = minimum_locked && !early_seen;
+  // the earliest arrival is not held near the origin, or a pick lies before it
+  assign timing_miss = !minimum_valid || (effective > DROP_LIMIT) || early_before;
+
+  assign timing_locked = minimum_locked && !early_before;
 
   // loss of signal ends tracking whatever the loops find
   assign slip = slip_valid && !end_lost;
@@ -395,10 +405,13 @@ module detector_loops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_seen <= 1'b0;
+      early_latest <= 8'd0;
     end else if (block_start) begin
       early_seen <= 1'b0;
-    end else if (result_valid && !result_acquire && early_pick) begin
+      early_latest <= 8'd0;
+    end else if (result_valid && !result_acquire && early_pick && early_bin >= early_latest) begin
       early_seen <= 1'b1;
+      early_latest <= early_bin;
     end
   end
 

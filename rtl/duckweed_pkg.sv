@@ -22,10 +22,12 @@ package duckweed_pkg;
   localparam int SLOT_WORDS = 128;
   localparam int WORK_BASE = 384;
 
-  // delay origin, the last bin held in tracking, and the first bin of
-  // tracking picks that lie before the origin (bin 240 is never picked)
+  // delay origin, the last bin held in tracking, the first bin of tracking
+  // picks never held (bins 240 and 241 are never picked), and how far after
+  // dmin such a pick lies before the origin
   localparam int DELAY_ORIGIN = 16;
   localparam int LAST_TRACK_BIN = 239;
-  localparam int FIRST_EARLY_BIN = 241;
+  localparam int FIRST_EARLY_BIN = 242;
+  localparam int EARLY_DISTANCE = 225;
 
 endpackage
