@@ -148,85 +148,141 @@ Test cases
 ----------
 
 Each case starts right after a reset and runs 12 blocks (about 50,000 ADC
-words), except ``early_arrival`` (24 blocks), ``lost_samples`` (40 blocks),
-``cut_frames`` (30 blocks) and ``loss_drift`` (40 blocks), which give the
-regression benches about 16 to 30 blocks after lock. Acquisition uses block
-0, tracking starts with block 2, and packets follow from block 4, so a case
-of 12 blocks gives 8 packets, ``early_arrival`` 20 and ``lost_samples`` 36;
-``cut_frames`` gives 25 and ``loss_drift`` 35, because a loss costs blocks
-without a packet.
+words), except ``early_arrival`` (28 blocks), ``cut_frames`` (34),
+``lost_samples`` and ``loss_drift`` (40), ``long_loss_1`` to ``long_loss_3``
+(50) and the four ``wide_spread`` cases (52). The longer cases give the
+regression benches about 16 packets after lock, or room for a loss after lock
+and for lock to return. Acquisition uses block 0, tracking starts with block
+2, and packets follow from block 4. A case of 12 blocks therefore gives 8
+packets, ``early_arrival`` 24, ``lost_samples`` 36 and each ``long_loss``
+case 46. ``cut_frames`` gives 27, ``loss_drift`` 35 and each ``wide_spread``
+case 45, because a loss, a slip or a return to acquisition costs blocks
+without a packet. Lock rises at block 10 at the earliest, after four blocks
+of the timing loop near the origin and six compared blocks of every held
+arrival (specification, section Acquisition and tracking).
 
-===============  ===============================================================
-case             channel
-===============  ===============================================================
-workload         three arrivals a channel (0, 23.4 and 77.8 samples, gains 1,
-                 0.7 and 0.45), channel offsets 0 to 1.2 samples, time
-                 compression 2e-5, carrier offset 0.01 bin, noise 120 LSB
-drift            arrivals at 0 and 121 samples; the delay grows by 0.35 samples
-                 a block to block 6, then shrinks by 0.45 a block; carrier
-                 offset 0.005 bin
-doppler_step     arrivals at 0 and 40.2 samples; carrier offset 0.01 bin, then
-                 0.07 bin from block 6
-delay_limit      the strongest arrival of a channel is the first one (channels
-                 0 to 3, bin 16), an echo 223 samples later (channels 4 and 5,
-                 bin 239) or one 200 samples later (channels 6 and 7, bin 216)
-                 beside a stronger echo 232 samples later (bin 248), the echoes
-                 present from block 1; the delay
-                 shrinks by 0.35 samples a block from block 5 and grows by 0.4
-                 a block from block 7; carrier offset 0.005 bin
-phase_flip       arrivals at 0 and 112 samples (bins 16 and 128), the echo the
-                 stronger one on channels 4 to 7; every data symbol a turn of
-                 135 or 225 degrees
-startup_phase    first arrival in bin 236 of block 0, an echo 36 samples later
-startup_single   a single arrival in bin 245 of block 0
-channel_phase    arrivals at 0 and 57.3 samples with channel phases 45 degrees
-                 apart over the full circle; checked again with every gain
-                 turned by 90, 180 and 270 degrees
-startup_aligned  arrivals at 0 and 64 samples with the first one already in
-                 bin 16, so acquisition slips no sample
-drift_fine       the delay shrinks by 0.45 samples a block from the start
-                 (repeats at blocks 5, 7, 9 and 11); amplitude 80, noise 20,
-                 decided with SOFT_SHIFT 14 so that a repeated sample moves the
-                 soft values
-early_arrival    path A in bin 236 of block 0 and path B 36 samples later, each
-                 given in LSB per component: A 560 and B 250 on channels 0 to
-                 3, A 250 and B 560 on channels 4 to 7 (B 620 on channel 4, the
-                 strongest arrival of all); noise 40 LSB. Acquisition must slip
-                 A, the earliest arrival, to bin 16
-lost_samples     arrivals at 0 and 48 samples (gains 1 and 0.5), amplitude 500,
-                 noise 50 LSB: a clean signal that locks and runs 30 blocks
-                 more, for the benches that lose samples after lock
-cut_frames       the signal of ``lost_samples`` with 40 pairs of cut frames
-                 from block 8.4: frame f cut by the next strobe after 9 words,
-                 frame f + 1 after 2, then 40 to 120 whole frames (20 to 60 us)
-                 before the next pair
-loss_drift       the signal of ``lost_samples`` without 4 frames at block 9.4,
-                 and from there the arrivals drifting earlier by 1/640 sample
-                 a sample (0.4 samples a block)
-startup_spread   arrivals at 0, 30 and 70 samples, the first in bin 200 of
-                 block 0; the last is the strongest on channels 0 to 2, the
-                 second on channels 3 to 6 and the first on channel 7 alone, so
-                 the first picks lie at bins 14, 230 and 200. Acquisition must
-                 slip bin 200, channel 7's pick, to bin 16
-===============  ===============================================================
+===================  ===========================================================
+case                 channel
+===================  ===========================================================
+workload             three arrivals a channel (0, 23.4 and 77.8 samples, gains
+                     1, 0.7 and 0.45), channel offsets 0 to 1.2 samples, time
+                     compression 2e-5, carrier offset 0.01 bin, noise 120 LSB
+drift                arrivals at 0 and 121 samples; the delay grows by 0.35
+                     samples a block to block 6, then shrinks by 0.45 a block;
+                     carrier offset 0.005 bin
+doppler_step         arrivals at 0 and 40.2 samples; carrier offset 0.01 bin,
+                     then 0.07 bin from block 6
+delay_limit          the strongest arrival of a channel is the first one
+                     (channels 0 to 3, bin 16), an echo 223 samples later
+                     (channels 4 and 5, bin 239) or one 200 samples later
+                     (channels 6 and 7, bin 216) beside a stronger echo 224
+                     samples later (bin 240, the end of the supported spread),
+                     the echoes present from block 1; the delay shrinks by 0.35
+                     samples a block from block 5 and grows by 0.4 a block from
+                     block 7; carrier offset 0.005 bin
+phase_flip           arrivals at 0 and 112 samples (bins 16 and 128), the echo
+                     the stronger one on channels 4 to 7; every data symbol a
+                     turn of 135 or 225 degrees
+startup_phase        first arrival in bin 236 of block 0, an echo 36 samples
+                     later
+startup_single       a single arrival in bin 245 of block 0
+channel_phase        arrivals at 0 and 57.3 samples with channel phases 45
+                     degrees apart over the full circle; checked again with
+                     every gain turned by 90, 180 and 270 degrees
+startup_aligned      arrivals at 0 and 64 samples with the first one already in
+                     bin 16, so acquisition slips no sample
+drift_fine           the delay shrinks by 0.45 samples a block from the start
+                     (repeats at blocks 5, 7, 9 and 11); amplitude 80, noise
+                     20, decided with SOFT_SHIFT 14 so that a repeated sample
+                     moves the soft values
+early_arrival        path A in bin 236 of block 0 and path B 36 samples later,
+                     each given in LSB per component: A 560 and B 250 on
+                     channels 0 to 3, A 250 and B 560 on channels 4 to 7 (B
+                     620 on channel 4, the strongest arrival of all); noise 40
+                     LSB. Acquisition must slip A, the earliest arrival, to bin
+                     16
+lost_samples         arrivals at 0 and 48 samples (gains 1 and 0.5), amplitude
+                     500, noise 50 LSB: a clean signal that locks and runs 30
+                     blocks more, for the benches that lose samples after lock
+cut_frames           the signal of ``lost_samples`` with 40 pairs of cut frames
+                     from block 12.4: frame f cut by the next strobe after 9
+                     words, frame f + 1 after 2, then 40 to 120 whole frames
+                     (20 to 60 us) before the next pair
+loss_drift           the signal of ``lost_samples`` without 4 frames at block
+                     9.4, and from there the arrivals drifting earlier by 1/640
+                     sample a sample (0.4 samples a block)
+startup_spread       arrivals at 0, 30 and 70 samples, the first in bin 200 of
+                     block 0; the last is the strongest on channels 0 to 2, the
+                     second on channels 3 to 6 and the first on channel 7
+                     alone, so the first picks lie at bins 14, 230 and 200.
+                     Acquisition must slip bin 200, channel 7's pick, to bin 16
+wide_spread_a        arrival A in bin 188.49 of block 0 and B 219.76 samples
+                     later on every channel, with gains in LSB per component of
+                     A 620 (channel 0) or 560 (channels 1 to 3) and B 250, and
+                     of A 250 and B 560 on channels 4 to 7; noise 40 LSB
+wide_spread_b        A in bin 119.96 alone on channels 0 to 3 (620 on channel
+                     0, 560 on the others) and B 195.09 samples later alone on
+                     channels 4 to 7 (560); noise 40 LSB
+wide_spread_c        A in bin 102.59 alone on channels 0 to 6 (620 on channel
+                     0, 560 on the others) and B 148.03 samples later alone on
+                     channel 7 (560); noise 40 LSB
+wide_spread_c_drift  A in bin 38.57 on channels 0 to 6 as in ``wide_spread_c``
+                     and B 222.6 samples later on channel 7 (350), every
+                     arrival drifting earlier by 1/512 sample a sample (0.5
+                     samples a block)
+long_loss_1 to 3     on every channel a first arrival of 441 to 579 LSB per
+                     component and one echo of 107 to 247 LSB, noise 50 LSB;
+                     the first arrival in bin 26.24, 201.27 and 101.99 of block
+                     0 and the echo 99.1, 78.7 and 9.5 samples later in
+                     ``long_loss_1``, ``_2`` and ``_3``
+===================  ===========================================================
 
-In ``cut_frames`` the 80 samples lost in 13 blocks are more than the timing
-loop, one correction a block, can follow. While the pairs come, no search
-confirms a pick, so every channel keeps bin 16, lock stays high, and the
-lanes integrate windows whose sweep moves by one bin with every lost sample:
-the packets of blocks 9 to 21 have soft values of -5 to 2, and 8 of the 14
-packets of blocks 8 to 21 decide wrongly. At block 22 every channel holds
-bin 192, which is bin 16 moved 80 samples earlier. ``dmin`` is then 192, far
-above the origin, so the loop requests no correction (specification,
-section Timing loop), lock falls and stays low, and the decisions are right
-again. The decisions of both models are therefore not checked against the
-data sent in the blocks whose lanes run on a block holding a lost sample
-(blocks 8 to 22 here; ``make cases`` prints their count); every other
-decision is, and two symbols get no packet. In ``loss_drift`` the held
-delays move to bin 11 with the loss, lock falls at block 11, the loop
-requests a repeat in every block from 11 to 17 and about every 2.5 blocks
-after, and lock returns at block 21 and holds to the end; the symbol of
-block 11 gets no packet.
+In ``cut_frames`` the 80 samples lost in about 13 blocks from block 12.4 are
+more than the timing loop, one correction a block, can follow. While the pairs
+come, no search confirms a pick, so every channel keeps bin 16 and the lanes
+integrate windows whose sweep moves by one bin with every lost sample. Lock,
+high from block 10, falls at block 15, when the picks reach bins 241 to 255
+(blocks 15 to 17). It rises again at block 21, when the picks have moved on to
+bins 201 to 234 without being confirmed and every channel still holds bin 16.
+At block 26 every channel holds bin 192, which is bin 16 moved 80 samples
+earlier, ``dmin`` is 192 and lock falls. After six blocks with ``e > 18``
+(loss of timing) the detector returns to acquisition at block 32 and slips bin
+192 to bin 16 (176 samples). The case ends with block 33, before lock can
+return. Run for 48 blocks, as ``model/check_model.py --long`` runs it, the
+model holds bin 16 again from block 35 and raises lock at block 42. The
+decisions of both models are not checked against the data sent in the blocks
+whose lanes run on a block holding a lost sample (blocks 12 to 26 here;
+``make cases`` prints their count). In them 10 of the 14 packets decide
+wrongly, 5 of them while lock is high (blocks 13, 14, 21, 22 and 25). Every
+other decision is checked and right, and two symbols get no packet. In
+``loss_drift`` the held delays move to bin 11 with the loss, lock falls at
+block 11, the loop requests a repeat in every block from 11 to 17 and about
+every 2.5 blocks after, and lock returns at block 21 and holds to the end; the
+symbol of block 11 gets no packet.
+
+The ``wide_spread`` cases start with two arrivals 148 to 223 samples apart, A
+the strongest arrival of all. The first picks of one block cannot tell A and B
+``s`` samples apart from the same bins ``256 - s`` apart in the other order,
+and in each case acquisition takes B for the earliest arrival (bins 152, 59,
+251 and 5 in cases a, b, c and c_drift). It slips B to bin 16, and A is held
+``256 - s`` bins after it, where its window holds its next symbol. The
+symbol alignment check then finds A one symbol ahead and slips it to bin 16,
+from bin 52 at block 8 in case a, bin 77 at block 8 in b, bin 123 at block 10
+in c and bin 48 at block 13 in c_drift. The three blocks after the slip give
+no packet, as after acquisition, and lock rises at block 18, 18, 22 and 24.
+The packets up to the slip combine an arrival one symbol ahead while lock is
+low, so their decisions are not checked against the data sent (5, 5, 7 and 10
+packets, of which 4, 0, 1 and 2 are wrong). Every later decision is checked
+and right. In the last block with lock, the channels of A hold bin 16 (bin 15
+in c_drift), and the channels whose strongest arrival is B hold it at 236,
+211, 163 and 237, within 1.5 bins of 16 + s. ``make cases`` fails a
+``wide_spread`` case without an alignment slip, or with a channel that misses
+its arrival (``delays.hex``) there by more than one bin at the origin or 1.5
+bins elsewhere.
+
+``long_loss_1`` to ``long_loss_3`` hold no loss. They lock at block 10 and
+hold lock and bin 16 to their last block. Their regression bench makes the
+loss at the ports (verification plan, section Regression benches).
 
 Every case keeps its register values in ``registers.hex`` (THRESHOLD,
 SOFT_SHIFT, DOPPLER_SHIFT); all but ``drift_fine`` use the reset values.
@@ -234,32 +290,38 @@ SOFT_SHIFT, DOPPLER_SHIFT); all but ``drift_fine`` use the reset values.
 takes a repeated sample as 0 (``drift_fine``), searches the block after
 acquisition as a tracking block (``startup_aligned``) or acquires the first
 pick of the lowest channel that has one instead of the earliest
-(``startup_spread``). In every other case channel 0's first pick is the
-earliest, so that last variant gives the same packets there.
+(``startup_spread``), and a case that must end locked (``loss_drift`` and the
+``long_loss`` cases) without lock in its last block. In every other case but
+the ``wide_spread`` ones, channel 0's first pick is the one that acquisition
+takes, so the last variant gives the same packets there. In the
+``wide_spread`` cases channel 0's first pick is A, which acquisition does not
+take.
 
 With ``N_LANES = 1`` each channel integrates only the strongest arrival that
-its search picks, and acquisition puts the earliest of the channels' first
-picks at bin 16. An arrival far from bin 16 is therefore held only on a channel where it
-is the strongest, so ``delay_limit`` and ``phase_flip`` give groups of channels
-different strongest arrivals, as shadowing can on a hydrophone array.
+its search picks, and acquisition with the symbol alignment check puts the
+earliest arrival at bin 16. An arrival far from bin 16 is therefore held only
+on a channel where it is the strongest, so ``delay_limit``, ``phase_flip`` and
+the ``wide_spread`` cases give groups of channels different strongest
+arrivals, as shadowing can on a hydrophone array.
 
-In ``delay_limit`` channels 4 and 5 hold bin 239, the last bin of tracking. On
-channels 6 and 7 the strongest bin of every tracking search is 248, which the
-picker ignores, and they hold the echo at 216. The drift first moves every
-arrival earlier. The first arrival reaches bin 15 and the repeat at block 8
-moves every delay one bin later, so channels 4 and 5 hold bin 240, beyond the
-picked range, and their lanes integrate there with valid references for two
-symbols. The drift then turns, and the drop at block 10 falls inside the
-windows of channels 6 and 7 at bin 217. By then the echo of channels 4 and 5
-lies in bin 240 and no search finds it, so the first arrival, confirmed at bin
-17, replaces it with an invalid reference. An arrival driven towards the block
-boundary by drift is thus released once it leaves the picked range, and never
-followed to bin 255. The first arrival itself stays within bins 15 to 17. It
-starts in bin 3 of block 0, and the echoes are present from block 1 on, so
-that every channel's first pick in the acquisition block is the first
-arrival. With the echoes there, the first picks (bins 3, 226 and 235) would
-span 232 samples, beyond the supported spread, and their widest gap would end
-at bin 226.
+In ``delay_limit`` channels 4 and 5 hold bin 239, the last bin that tracking
+holds. On channels 6 and 7 the strongest arrival, 224 samples after the first
+one, lies at bin 240 while the first arrival is at bin 16. Tracking never
+picks bin 240, so these channels hold the echo at 216. The drift first moves
+every arrival earlier. The strongest echo reaches bin 239 in block 5, where it
+is picked once and not confirmed, and the first arrival reaches bin 15. The
+repeat at block 8 moves every held delay one bin later, so channels 4 and 5
+hold bin 240 and their lanes integrate there with valid references. The drift
+then turns, and the drop at block 10 falls inside the windows of channels 4
+and 5 at bin 240 and of channels 6 and 7 at bin 217, which hold 239 and 216
+again to the end. While the first arrival lies at bin 17 (blocks 8 to 11), the
+echoes 223 and 224 samples after it lie at bins 241 and 242. They are picked
+there on channels 4 to 7, never held, and keep lock low, so lock does not rise
+in this case. The first arrival itself stays within bins 15 to 17. It starts
+in bin 3 of block 0, and the echoes are present from block 1 on, so that every
+channel's first pick in the acquisition block is the first arrival. With the
+echoes there, the first picks (bins 3, 226 and 227) would span 224 samples,
+and their widest gap would end at bin 226.
 
 Differential QPSK never changes the phase by 180 degrees between two symbols,
 so ``phase_flip`` uses the largest change the alphabet has, 135 degrees. At bin
@@ -286,85 +348,320 @@ exercise them:
   (repeat).
 
 ``python3 model/gen_cases.py --lanes 2 --out build/cases2`` runs every case
-at two lanes. All eight pass, and ``drift`` then also checks its drop and
-repeat inside the windows of the echo at bins 137 and 138.
+at two lanes. On commit ``1e13290`` it took 55.2 s and reported 5 problems in
+three cases. ``startup_spread`` does not lock within its 12 blocks,
+``cut_frames`` leaves one symbol without a packet instead of two, and
+``loss_drift`` decides one symbol wrongly in both models and leaves none
+without a packet. Every other case passes, and ``drift`` then also checks its
+drop and repeat inside the windows of the echo held at bins 136 and 137. Two
+lanes are a study, not the design, and these three were not examined further.
 
 Results
 -------
 
-``make cases`` (``python3 model/gen_cases.py --out tests/cases``, 10 s with
-the unit vectors) printed:
+``make cases`` (``python3 model/gen_cases.py --out tests/cases``) on commit
+``1e13290`` wrote the 22 cases and the unit vectors in 50.5 s and reported 0
+problems. The table gives its figures. The lock column gives the blocks whose
+record in ``blocks.json`` has lock set, and the errors of the packets that are
+not checked against the data sent (see above) are left out of the errors
+column. A second run into ``build/cases`` printed the same lines and wrote
+files equal to ``tests/cases`` (``diff -r``, as ``make cases-check`` compares
+them).
 
-==============  =========  =======  =============  =============  ===========  =======  ==========
-case            ADC words  packets  errors         corrections    held         dop_inc  mean
-                                    model / float  block: s       delays                ``|soft|``
-==============  =========  =======  =============  =============  ===========  =======  ==========
-workload        50,496     8        0 / 0          5: -1, 7: +1,  15 to 17,    424      31.7
-                                                   9: -1          40, 41
-drift           49,872     8        0 / 0          7: +1, 11: -1  15 to 17     644      36.1
-doppler_step    51,776     8        0 / 0          none           16           3,293    44.6
-delay_limit     53,040     8        0 / 0          8: -1, 10: +1  15 to 17,    168      29.6
-                                                                  216, 217,
-                                                                  239, 240
-phase_flip      52,096     8        0 / 0          none           16, 128      5        49.9
-startup_phase   52,672     8        0 / 0          none           16           -17      54.9
-startup_single  52,816     8        0 / 0          none           16           12       55.6
-channel_phase   50,816     8        0 / 0          none           16           643      54.7
-==============  =========  =======  =============  =============  ===========  =======  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 17 8 7 11 14 14 11 7 7 8
 
-For the cases ``cut_frames`` and ``loss_drift``, ``make cases`` (22.7 s with
-the unit vectors, all 14 cases, 0 problems) printed:
+   * - case
+     - ADC words
+     - packets
+     - errors model / float
+     - corrections (block: s)
+     - held delays
+     - lock (blocks)
+     - acquired bin
+     - dop_inc
+     - mean ``|soft|``
+   * - workload
+     - 50,496
+     - 8
+     - 0 / 0
+     - 5: -1, 7: +1, 9: -1
+     - 15 to 17, 40, 41
+     - none
+     - 101
+     - 424
+     - 31.7
+   * - drift
+     - 49,872
+     - 8
+     - 0 / 0
+     - 7: +1, 11: -1
+     - 15 to 17
+     - none
+     - 61
+     - 644
+     - 36.1
+   * - doppler_step
+     - 51,776
+     - 8
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 11
+     - 180
+     - 3,293
+     - 44.6
+   * - delay_limit
+     - 53,040
+     - 8
+     - 0 / 0
+     - 8: -1, 10: +1
+     - 15 to 17, 216, 217, 239, 240
+     - none
+     - 3
+     - 226
+     - 28.4
+   * - phase_flip
+     - 52,096
+     - 8
+     - 0 / 0
+     - none
+     - 16, 128
+     - 10 to 11
+     - 200
+     - 5
+     - 49.9
+   * - startup_phase
+     - 52,672
+     - 8
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 11
+     - 236
+     - -17
+     - 54.9
+   * - startup_single
+     - 52,816
+     - 8
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 11
+     - 245
+     - 12
+     - 55.6
+   * - channel_phase
+     - 50,816
+     - 8
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 11
+     - 120
+     - 643
+     - 54.7
+   * - startup_aligned
+     - 49,152
+     - 8
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 11
+     - 16
+     - -9
+     - 55.2
+   * - drift_fine
+     - 49,792
+     - 8
+     - 0 / 0
+     - 5: -1, 7: -1, 9: -1, 11: -1
+     - 15 to 17
+     - 10 to 11
+     - 60
+     - 5
+     - 98.2
+   * - early_arrival
+     - 118,208
+     - 24
+     - 0 / 0
+     - none
+     - 16, 52
+     - 10 to 27
+     - 236
+     - -17
+     - 111.1
+   * - lost_samples
+     - 165,024
+     - 36
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 39
+     - 90
+     - -11
+     - 86.2
+   * - cut_frames
+     - 140,888
+     - 27
+     - 0 / 0 (14 not checked)
+     - none
+     - 16, 192
+     - 10 to 14, 21 to 25
+     - 90, then 192
+     - -4
+     - 45.0
+   * - loss_drift
+     - 164,784
+     - 35
+     - 0 / 0
+     - 15 repeats, blocks 13 to 38
+     - 11 to 16
+     - 10, 21 to 39
+     - 90
+     - 6
+     - 65.1
+   * - startup_spread
+     - 52,096
+     - 8
+     - 0 / 0
+     - none
+     - 16, 46, 86
+     - 10 to 11
+     - 200
+     - -5
+     - 55.8
+   * - wide_spread_a
+     - 215,744
+     - 45
+     - 0 / 0 (5 not checked)
+     - 4 drops and 4 repeats, blocks 13 to 49
+     - 15 to 17, 52, 235, 236
+     - 18 to 51
+     - 152
+     - 5
+     - 64.2
+   * - wide_spread_b
+     - 214,656
+     - 45
+     - 0 / 0 (5 not checked)
+     - none
+     - 16, 77, 211
+     - 18 to 51
+     - 59
+     - -7
+     - 101.8
+   * - wide_spread_c
+     - 218,480
+     - 45
+     - 0 / 0 (7 not checked)
+     - 15: +1
+     - 16, 17, 123, 163, 164
+     - 22 to 51
+     - 251
+     - 15
+     - 54.7
+   * - wide_spread_c_drift
+     - 217,056
+     - 45
+     - 0 / 0 (10 not checked)
+     - 22 repeats, blocks 5 to 50
+     - 14 to 16, 47 to 50, 237, 238
+     - 24 to 51
+     - 5
+     - 17
+     - 71.4
+   * - long_loss_1
+     - 204,960
+     - 46
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 49
+     - 26
+     - -7
+     - 73.5
+   * - long_loss_2
+     - 207,760
+     - 46
+     - 0 / 0
+     - 5: -1
+     - 15, 16
+     - 10 to 49
+     - 202
+     - -10
+     - 75.3
+   * - long_loss_3
+     - 206,176
+     - 46
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 49
+     - 102
+     - 0
+     - 94.9
 
-==========  =========  =======  ===========  =============  ===========  ==========
-case        ADC words  packets  errors       corrections    held         mean
-                                model /      block: s       delays       ``|soft|``
-                                float
-==========  =========  =======  ===========  =============  ===========  ==========
-cut_frames  124,504    25       0 / 0 (14    none           16, 192      41.8
-                                unchecked)
-loss_drift  164,784    35       0 / 0        15 repeats,    11 to 16     65.1
-                                             blocks 13 to
-                                             38
-==========  =========  =======  ===========  =============  ===========  ==========
+With the repeated sample taken as 0, ``drift_fine`` gave 7 of its 8 packets
+differently. With the block after acquisition searched as a tracking block,
+``startup_aligned`` gave 9 packets, and none of the first 8 equals the
+model's. In ``startup_spread`` acquisition took bin 200 (gap 186, channel 7
+in ``blocks.json``), and the model that acquires channel 0's first pick (bin
+14) instead gave 6 packets, none equal to the model's.
+``python3 model/check_model.py`` (``make model-check``) then gave ``CHECK
+PASS`` on all 22 cases.
 
-For ``startup_spread``, ``make cases`` (27.9 s with the unit vectors, all
-15 cases, 0 problems) printed 52,096 ADC words, 8 packets, 0 / 0 errors, no
-corrections, held delays 16, 46 and 86, ``dop_inc`` -5, a mean ``|soft|`` of
-55.8 and acquisition at bin 200 (gap 186, channel 7 in ``blocks.json``). The
-model that acquires channel 0's first pick (bin 14) gave 7 packets, all
-different.
-``python3 model/check_model.py`` then gave ``CHECK PASS`` on all 15 cases.
+No ADC word clipped, and soft values saturated only in ``wide_spread_b``, 2
+of its 90. The three turned copies of ``channel_phase`` gave the same 8
+decisions, without error. In ``delay_limit`` 25 tracking searches had their
+strongest bin in bins 240 to 255, and in ``cut_frames`` 24 (blocks 15 to 17);
+in ``phase_flip`` 36 held a merged split peak.
 
-No soft value saturated and no ADC word clipped. ``startup_phase`` and
-``startup_single`` acquired at bins 236 and 245, ``delay_limit`` at bin 3. The
-three turned copies of ``channel_phase`` gave the same 8 decisions, without
-error. In ``delay_limit`` 26 tracking searches had their strongest bin in bins
-240 to 255; in ``phase_flip`` 36 held a merged split peak.
+``python3 model/check_model.py --long`` on commit ``1e13290`` (59 s) checked
+every file against the simulation, the model and the transmitted symbols, and
+ran every case's channel for 48 blocks. It ended with ``CHECK FAIL (7
+problems)``. In 16 cases it gave 44 packets (43 in ``loss_drift``), no
+decision error in either model and ``dop_inc`` within 1/100 bin of the final
+carrier offset (for example 4,584 against 4,588 in ``doppler_step``), with 18
+timing corrections in ``drift`` and in ``loss_drift``. Five of the problems
+come from the long run's own check of the symbols without a packet, which
+expects the case's count and does not leave out those of an alignment slip or
+of a second acquisition, as ``make cases`` does. The four ``wide_spread``
+cases (41 packets each) and ``cut_frames`` (39 packets) fail on that count
+alone, with every decision right.
 
-``python3 model/check_model.py --long`` checked every file against the
-simulation, the model and the transmitted symbols (``CHECK PASS``), and ran
-every channel for 48 blocks: 44 packets each, no decision error in either
-model, ``dop_inc`` within 1/100 bin of the final carrier offset (for example
-4,584 against 4,588 in ``doppler_step``), and 18 timing corrections in
-``drift`` and 17 in ``delay_limit``. On this change it was run for the two
-new cases only (``--long --case cut_frames --case loss_drift``, ``CHECK
-PASS``): 43 packets each, no decision error outside the blocks with lost
-samples, and 18 timing corrections in ``loss_drift``, whose drift goes on.
-``python3 model/check_model.py --corrupt --case workload`` turns the third expected packet and fails as it must
-(``CHECK FAIL (2 problems)``: the packet differs from the model and its
-decision from the transmitted symbol).
+The other two problems are a fault of the detector, in ``delay_limit``. Over
+48 blocks its delay grows by 0.4 samples a block from block 7, the timing loop
+drops a sample about every 2.5 blocks, and between the drops the first
+arrival lies at bin 17. The echoes 223 and 224 samples after it, within the
+supported spread, then lie at bins 241 and 242 and are picked there on
+channels 4 to 7. After six such blocks (8 to 13) the detector takes them for a
+loss of timing and returns to acquisition at block 14, whose widest gap ends
+at the echo at bin 240. The alignment check slips the first arrival back to
+bin 16 at block 22, and the same happens again with acquisition at block 32
+(bin 241) and an alignment slip at block 46. Lock never rises, the run gives
+32 packets, and 2 of them (blocks 39 and 44) decide wrongly in both models.
+The 12-block case and its top-level run end at block 11, before the first
+return to acquisition.
 
-``make cases-check`` wrote the cases and the four unit vector files into
-``build/cases`` and found them equal to ``tests/cases``. The unit testbenches
-``search``, ``path_lane``, ``detector`` and ``dechirp`` pass on these vectors
-(``BENCH PASS``).
+``python3 model/check_model.py --corrupt --case workload`` turns the third
+expected packet and fails as it must (``CHECK FAIL (2 problems)``: the packet
+differs from the model and its decision from the transmitted symbol).
 
-``python3 model/check_arith.py`` (``ARITH PASS``) checks the sine table
-against ``8191 sin``, the FFT scaled by ``2^e`` against ``256 ifft`` (the
-``exp(+j 2 pi k m / 256)`` kernel) within its quantisation bound over 40
-blocks, that a delayed up-sweep dechirped bit-exactly peaks and is picked in
-bin ``d``, and that a lane returns the symbol of its window for corrections of
--1, 0 and +1.
+On these vectors the unit testbenches pass (``make unit-search
+unit-path_lane unit-detector unit-dechirp JOBS=1`` on commit ``1e13290``,
+``BENCH PASS`` each): ``search`` on 34 cases with ``search_cycles`` 1,293,
+``path_lane`` with 102 lane results, ``detector`` with 18 cases, 251 blocks
+and 3,617 checks, and ``dechirp`` with 1,026 frames in 4 blocks, each with 0
+errors.
+
+``python3 model/check_arith.py`` (``ARITH PASS`` on commit ``1e13290``)
+checks the sine table against ``8191 sin``, the FFT scaled by ``2^e`` against
+``256 ifft`` (the ``exp(+j 2 pi k m / 256)`` kernel) within its quantisation
+bound over 40 blocks, that a delayed up-sweep dechirped bit-exactly peaks and
+is picked in bin ``d``, and that a lane returns the symbol of its window for
+corrections of -1, 0 and +1.
 
 Limits
 ------

@@ -168,6 +168,16 @@ soft_shift          in   6      configuration
 dop_shift           in   5      configuration
 ==================  ===  =====  ==============================================
 
+The symbol alignment check and the return to acquisition on loss of timing
+(specification, section Acquisition and tracking) are internal to the
+detector. ``detector_loops`` takes from the combiner each lane slot's
+decision quadrant of this block and the one before (``quadrant``,
+``previous_quadrant`` and their valid bits), from the held-delay update
+``early_pick`` (a tracking pick at bins 241 to 255), and from the sequencer
+``clear_tracking``, which clears its counts with the held delays. It gives
+the sequencer ``timing_lost``, after which the next block is an acquisition
+block.
+
 adc_if
 ------
 

@@ -187,10 +187,11 @@ Sign-off runs these twelve, each with ``+period_ns=8.51`` appended.
      - Dechirp; Doppler loop
      - 4
    * - ``+test=delay_limit``
-     - Channels that hold bin 239, the edge of the tracked range, and channels
-       that must ignore a stronger arrival at bin 248. Drift moves the held
-       arrival at bin 239 to bin 240, where it is released, and a drop falls
-       inside the windows at bin 217.
+     - Channels that hold bin 239, the last bin that tracking holds, and
+       channels whose strongest arrival, 224 samples after the first, lies at
+       bin 240, which tracking never picks. A repeat moves the held arrival at
+       bin 239 to bin 240, where it stays held, and a drop falls inside the
+       windows at bins 217 and 240.
      - Peak picking
      - 2
    * - ``+test=phase_flip``
@@ -251,16 +252,17 @@ with CS_n rising on the last falling edge, the case's register values
 written while the first block comes in, and packets captured on ``out_clk``
 with the level of ``lock`` at their second byte. Decisions are checked
 against ``symbols.hex`` of the case, the data sent for each of the model's
-packets. In ``lost_samples +case=NAME`` packet n decides the symbol of the
-model's packet n; elsewhere a packet is mapped to its symbol by the block
-periods since the first packet, so a block without a packet is seen as a
-gap. ``make regress`` builds each bench with Verilator (``--binary --timing
---assert``, ``-j 4``) on the RTL of ``design.json`` and the kit's pad, cell
-and SRAM models, and runs it once for each entry of ``REGRESS_RUNS_NAME`` in
-the Makefile. A run passes when its last line is ``BENCH PASS`` and its log
-holds no simulator error; a failed assertion stops the run with
-``%Error``, so it fails even without the last line. ``make test`` runs
-``regress`` as one of its checks.
+packets. In ``lost_samples +case=NAME`` and in ``wide_spread`` packet n
+decides the symbol of the model's packet n, which holds because these runs
+also require every packet to equal the model's. Elsewhere a packet is mapped
+to its symbol by the block periods since the first packet, so a block
+without a packet is seen as a gap. ``make regress`` builds each bench with
+Verilator (``--binary --timing --assert``, ``-j 4``) on the RTL of
+``design.json`` and the kit's pad, cell and SRAM models, and runs it once for
+each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 14 runs in all. A run
+passes when its last line is ``BENCH PASS`` and its log holds no simulator
+error; a failed assertion stops the run with ``%Error``, so it fails even
+without the last line. ``make test`` runs ``regress`` as one of its checks.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +275,7 @@ holds no simulator error; a failed assertion stops the run with
    * - ``early_arrival +case=early_arrival``
      - From reset, path A in bin 236 and path B 36 samples later, B the
        strongest arrival (channel 4). Every packet equals ``expected.hex``
-       (20), every decision made while ``lock`` is high equals the data sent,
+       (24), every decision made while ``lock`` is high equals the data sent,
        at least 14 such packets, ``lock`` held to the end, no overflow or
        overrun.
      - Acquisition and tracking
@@ -311,64 +313,228 @@ holds no simulator error; a failed assertion stops the run with
        finds and counts in the stream. No assertion of the design may fail;
        ``lock`` is high and STATUS[2] reads 0 before the first cut frame,
        STATUS[2] reads 1 after the stream, with no overflow or overrun; every
-       packet equals ``expected.hex`` (25).
+       packet equals ``expected.hex`` (27). ``lock`` is not checked after the
+       first cut frame.
      - interface, ADC bus; Block pipeline
      - ``cut_frames``
+   * - ``wide_spread +case=wide_spread_a``, ``_b``, ``_c`` and ``_c_drift``
+     - From reset, arrival A at a random sweep phase and B ``s`` samples later
+       (``s`` 219.76, 195.09, 148.03 and 222.6, the last with every arrival
+       drifting earlier by 0.5 samples a block), A the strongest arrival of
+       all. Every packet equals ``expected.hex`` (45). ``lock`` rises within
+       34 block periods of the release of ``rst_n``, and every decision after
+       its first rise equals the data sent, at least 16 of them. At the last
+       packet with ``lock`` high each channel holds its arrival of
+       ``delays.hex``: A's channels bin 16 within one bin, B's channels the
+       held origin plus ``s`` within 1.5 bins. No overflow or overrun. The
+       held delays are read inside the detector (``held_delay`` and
+       ``held_valid`` of ``u_delays``).
+     - Acquisition and tracking (symbol alignment check, lock)
+     - ``wide_spread_a`` to ``wide_spread_c_drift``
+   * - ``long_loss +loss=control:14:long_loss_1``, ``control:19:long_loss_2``,
+       ``control:20:long_loss_3``, ``stretch:25:long_loss_2`` and
+       ``stretch:54:long_loss_3``
+     - 0.4 block periods after ``lock`` rises, COUNT writes of CONTROL =
+       0x0002 back to back (``control``, each ADC interface reset losing the
+       frame in flight or two), or one whole frame and then COUNT frames
+       whose strobes are withheld (``stretch``, discarded by the interface as
+       one stretch). At least 17 samples must be lost, counted as the frames
+       of the stream less the frames that the ADC interface takes (read inside
+       the chip). One block period after the loss STATUS[2] reads 1 after a
+       stretch and 0 after the resets. ``lock`` must return within 40 block
+       periods of the loss and stay high to the end, every channel must then
+       hold its earliest arrival at bin 16 within one bin (read inside the
+       detector), and every decision before the loss and after ``lock``
+       returns equals the data sent. No overflow or overrun.
+     - Timing loop; Acquisition and tracking (loss of timing); interface,
+       Resets and ADC bus
+     - ``long_loss_1`` to ``long_loss_3``
 
-Each run was seen to fail on the RTL of ``0ea0610``, taken with its
-``design.json`` into a scratch folder and built with the benches and cases
-of this change (``make -k regress BUILD=build/old REGRESS_SOURCES=...``):
+The first five runs were seen to fail on the RTL of ``0ea0610``, taken with
+its ``design.json`` into a scratch folder and built with the benches and
+cases of that change (``make -k regress BUILD=build/old
+REGRESS_SOURCES=...``):
 
-* ``early_arrival``: ``BENCH FAIL`` with 25 errors. All 20 packets differ
-  from ``expected.hex``, and 13 of the 18 decisions after lock equal the
-  data sent (7 the symbol before, 5 the symbol after).
+* ``early_arrival``: ``BENCH FAIL`` with 25 errors. All 20 packets of the
+  case as it was then differed from ``expected.hex``, and 13 of the 18
+  decisions after lock equalled the data sent (7 the symbol before, 5 the
+  symbol after).
 * ``lost_samples +loss=control`` and ``+loss=cut``: ``BENCH FAIL``, "lock
   fell 2.6 blocks after the loss and did not return"; the 34 decisions were
   all right.
 * ``lost_samples +case=loss_drift``: ``BENCH FAIL`` with 21 errors. ``lock``
   fell at 1,666.5 us and did not return, 19 of the 34 packets (between
-  packets 9 and 31; the loss lies in the window of packet 6) differ from
-  ``expected.hex``, and the model gives 35 packets; the 34 decisions were
+  packets 9 and 31; the loss lies in the window of packet 6) differed from
+  ``expected.hex``, and the model gave 35 packets; the 34 decisions were
   all right.
 * ``cut_frames +case=cut_frames``: the assertion ``word_overflow`` of the
   input writer (channel 0) failed at 2,150.7 us, and the run ended with
   ``Aborting...`` and no ``BENCH`` line.
 
-On the RTL of ``630f8c8`` (the same as that of ``f0456a2``, with the
-detector change ``519ded3`` and the input writer change ``2831446``),
-``make regress`` passed all five runs, in 45.8 s wall-clock time with the
-builds from an empty build folder (each run 1.2 to 3.4 s):
+``wide_spread`` and ``long_loss`` were first run on the RTL of ``c18cf49``,
+the design before the symbol alignment check and the return to acquisition on
+loss of timing, with the cases as the model of that commit wrote them
+(``wide_spread`` then with 48 blocks) and a lock bound of 30 block periods in
+``wide_spread``. Eight of the nine runs failed:
 
-* ``early_arrival``: 20 packets equal to ``expected.hex``; ``lock`` rose at
-  1,099.2 us and 18 of 18 decisions after it equal the data sent.
-* ``lost_samples +loss=control`` and ``+loss=cut``: ``lock`` fell 2.6 block
-  periods after the loss and rose again 9.6 (``control``) and 8.6 (``cut``)
-  block periods after it; 35 packets, every decision right.
-* ``lost_samples +case=loss_drift``: 35 packets equal to ``expected.hex``,
-  every decision right; ``lock`` rose at 1,026.4 us, fell at 1,666.5 us and
-  rose again at 2,941.8 us, 10.0 block periods after its fall, and stayed
-  high to the end while the loop followed the drift; STATUS 0x001c.
-* ``cut_frames +case=cut_frames``: 40 pairs (80 cut frames) found in the
-  stream; before the first, ``lock`` high and STATUS 0x0018 at 1,073.3 us; no
-  assertion failed, 25 of 25 packets equal to ``expected.hex``, STATUS
-  0x000c after the stream. ``lock`` fell at 3,087.8 us and stayed low, as the
-  model gives it: the 80 lost samples moved the arrivals to bin 192, where
-  the timing loop requests no correction (reference model document, section
-  Test cases).
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run on ``c18cf49``
+     - result
+   * - ``wide_spread_a``
+     - 36 errors. ``lock`` rose 8.3 block periods after reset, and 13 of the
+       41 decisions after it equalled the data sent (all 41 the symbol
+       before). Channels 0 to 3 held bin 52 (expected 16), channels 4 to 7
+       held 16 (expected 235.76).
+   * - ``wide_spread_b``
+     - 27 errors. ``lock`` rose at 7.9 block periods, 22 of 41 decisions
+       right (25 the symbol before). Channels 0 to 3 held 77, channels 4 to 7
+       held 16 (expected 211.09).
+   * - ``wide_spread_c``
+     - 8 errors. ``lock`` rose at 8.6 block periods and 41 of 41 decisions
+       were right, but channels 0 to 6 held 124 and channel 7 held 16
+       (expected 164.03).
+   * - ``wide_spread_c_drift``
+     - 14 errors. ``lock`` rose at 11.7 block periods, then rose and fell
+       four more times, and 32 of 38 decisions were right. Channels 0 to 6
+       held 48, channel 7 held 14 (expected 238.60).
+   * - ``control:14:long_loss_1``
+     - ``BENCH FAIL``. 17 samples lost, ``lock`` fell 4.7 block periods after
+       the loss and did not return, every channel held bin 98 or 99.
+   * - ``control:19:long_loss_2``
+     - ``BENCH FAIL``. 24 samples lost, ``lock`` fell 2.7 block periods after
+       the loss and did not return, every channel held 71.
+   * - ``control:20:long_loss_3``
+     - ``BENCH PASS``. 26 samples lost, ``lock`` fell after 2.7 and returned
+       31.6 block periods after the loss, through the echo 9.5 samples after
+       the first arrival, and every channel held 16.
+   * - ``stretch:25:long_loss_2``
+     - ``BENCH FAIL``. 25 samples lost, ``lock`` fell after 2.7 block periods
+       and did not return, every channel held 70.
+   * - ``stretch:54:long_loss_3``
+     - ``BENCH FAIL``. 54 samples lost, ``lock`` fell after 2.8 block periods
+       and did not return, every channel held 218.
+
+In the ``wide_spread`` runs the packets equalled the cases, because the model
+of that commit had the same fault: acquisition slipped B to bin 16 and A was
+held one symbol ahead.
+
+On the RTL of ``1e13290`` the 14 runs of ``make regress`` pass, each in 1.8
+to 3.8 s of wall-clock time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run on ``1e13290``
+     - result
+   * - ``early_arrival``
+     - 24 packets equal to ``expected.hex``. ``lock`` rose at 1,611.3 us and
+       stayed high, and 17 of 17 decisions after it equal the data sent.
+   * - ``lost_samples +loss=control``
+     - ``lock`` rose at 1,538.5 us. After three ADC interface resets from
+       1,590.3 us it fell at 1,923.5 us and rose again at 2,690.0 us, 8.6
+       block periods after the loss. 35 packets, every decision right.
+   * - ``lost_samples +loss=cut``
+     - The same with three cut frames: ``lock`` fell at 1,922.8 us and rose
+       again at 2,689.4 us, 8.6 block periods after the loss. 35 packets,
+       every decision right.
+   * - ``lost_samples +case=loss_drift``
+     - 35 packets equal to ``expected.hex``, every decision right. ``lock``
+       rose at 1,538.5 us, fell at 1,666.5 us and rose again at 2,941.8 us,
+       10.0 block periods after its fall, and stayed high to the end while the
+       loop followed the drift; STATUS 0x001c.
+   * - ``cut_frames +case=cut_frames``
+     - 40 pairs (80 cut frames) found in the stream, the first cut frame
+       ended by word 50,793. Before it ``lock`` was high and STATUS read
+       0x0018 at 1,585.3 us. No assertion failed, and 27 of 27 packets equal
+       ``expected.hex``. ``lock`` fell at 2,182.3 us, rose at 2,956.5 us and
+       fell at 3,600.2 us, as the model gives it (blocks 15, 21 and 26), and
+       was low at the end, after the return to acquisition at block 32;
+       STATUS 0x000c after the stream.
+   * - ``wide_spread_a``
+     - ``lock`` rose 20.4 block periods after reset (2,612.0 us) and never
+       fell. 45 packets equal to the model's, 33 of 33 decisions after lock
+       right. Channels 0 to 3 hold 16 and channels 4 to 7 hold 236 (expected
+       235.76).
+   * - ``wide_spread_b``
+     - ``lock`` rose at 20.1 block periods, 33 of 33 decisions right.
+       Channels 0 to 3 hold 16 and channels 4 to 7 hold 211 (expected
+       211.09).
+   * - ``wide_spread_c``
+     - ``lock`` rose at 25.1 block periods, 29 of 29 decisions right.
+       Channels 0 to 6 hold 16 and channel 7 holds 163 (expected 164.03).
+   * - ``wide_spread_c_drift``
+     - ``lock`` rose at 26.8 block periods, 27 of 27 decisions right.
+       Channels 0 to 6 hold 15 and channel 7 holds 237 (expected 237.60).
+   * - ``control:14:long_loss_1``
+     - 19 samples lost. ``lock`` fell 1.7 and returned 18.6 block periods
+       after the loss, and every channel holds 16. Of 41 packets, 7 before
+       the loss and 20 after the return of ``lock`` equal the data sent, and
+       the 14 between them are not checked.
+   * - ``control:19:long_loss_2``
+     - 24 samples lost, ``lock`` fell after 1.7 and returned after 18.6 block
+       periods, every channel at 16, 27 decisions checked and right.
+   * - ``control:20:long_loss_3``
+     - 24 samples lost, ``lock`` fell after 1.7 and returned after 18.6 block
+       periods, every channel at 16, 27 decisions checked and right.
+   * - ``stretch:25:long_loss_2``
+     - 25 samples lost and STATUS 0x001c (frame error) one block period
+       after the loss. ``lock`` fell after 1.7 and returned after 18.6 block
+       periods, every channel at 16, 27 decisions checked and right.
+   * - ``stretch:54:long_loss_3``
+     - 54 samples lost. ``lock`` fell after 2.8 and returned after 19.6
+       block periods, every channel at 16, 26 decisions checked and right (40
+       packets).
 
 Weaknesses of these benches. ``cut_frames`` runs one stream: one set of 40
 pair positions, at one phase of the ADC clock to the core clock. In the
 blocks with cut frames the model's own decisions are wrong, so there the run
-checks the packets against the model only, not against the data sent.
-``loss_drift`` removes 4 frames from the stream; the ADC interface reset by
-CONTROL[1] is run only by ``+loss=control``, whose packets after the loss
-are checked against the data sent and not against the model bit for bit, as
-are those of ``+loss=cut``. The benches check ``lock`` against bounds (held,
-fallen at most once, back within 18 block periods), not block by block
-against the model, whose ``lock`` is written only in ``blocks.json``. No
-bench loses samples and then drifts the arrivals later (drops after a loss),
-and none loses more than 16 samples and then shows ``lock`` returning, which
-the specification's timing loop does not give.
+checks the packets against the model only, not against the data sent. It
+does not check ``lock`` after the first cut frame, and in the model, as at
+the ports, ``lock`` is high while 5 of these packets decide wrongly
+(reference model document, section Test cases). ``loss_drift`` removes 4
+frames from the stream; the ADC interface reset by CONTROL[1] is run only by
+``+loss=control`` and ``long_loss``, whose packets after the loss are checked
+against the data sent and not against the model bit for bit, as are those of
+``+loss=cut``. The benches check ``lock`` against bounds (held, fallen at
+most once, back within 18 or 40 block periods, risen within 34), not block by
+block against the model, whose ``lock`` is written only in ``blocks.json``.
+No bench loses samples and then drifts the arrivals later (drops after a
+loss).
+
+``wide_spread`` numbers the transmitted symbols by packet, because the
+packets skip the symbols of the blocks around a slip. Its decision check
+therefore relies on its own check that every packet equals the model's, and
+a packet missing or added at the ports would also shift the symbols that the
+later packets are judged against. ``long_loss`` numbers the symbols by block
+periods after the first packet, because its loss is made at the ports and
+the model's packets do not include it; a packet that leaves half a block
+period early or late would be judged against the wrong symbol. Both read
+held delays inside the detector, and ``long_loss`` the frames taken inside
+the ADC interface, which the ports do not show. Each ``wide_spread`` case is
+one draw of the start phase and of ``s`` (148.03 to 222.6), and each
+``long_loss`` run one loss at one point of the stream.
+
+``lock`` rises later under drift. ``wide_spread_c_drift`` locks at 26.8 block
+periods against 20.1 to 25.1 without drift, and in the model's start-up probe
+(36 draws of cases a to c with ``s`` from 130 to 220, a third with a drift of
+1/640 sample a sample) the drift draws locked by block 32. The four runs see
+``lock`` at the ports 2.4 to 3.1 block periods after the model's block, so a
+draw that locks at block 32 would reach about 34.5 block periods, at or
+beyond the bench's bound of 34. That is an estimate, and no such draw was run
+on the RTL.
+
+A loss of exactly 32 samples with an echo 32 samples after the earliest
+arrival leaves that arrival at bin 240, which is neither held nor taken as a
+pick before the origin; the echo is then held at the origin and the
+decisions stay right without the earliest arrival's share (design review,
+row 35). It was found by the model's loss probe, and no bench runs it. No
+bench runs an arrival at the end of the supported spread under drift for
+longer than ``delay_limit``'s 12 blocks, where the model loses timing
+(reference model document, section Results).
 
 Gate-level runs and the analog pads
 -----------------------------------

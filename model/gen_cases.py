@@ -153,7 +153,7 @@ def scenarios(n_lanes=None):
 
     # per-channel strongest arrivals at bins 16, 239 and 216, and an ignored stronger echo at bin 248
     # The late arrivals begin with block 1, after the acquisition block: with them, the channels' first
-    # picks (bins 3, 226 and 235) would read as one cluster from bin 226, whose widest gap ends there.
+    # picks (bins 3, 226 and 227) would read as one cluster from bin 226, whose widest gap ends there.
     limit_profiles = ([[(0.0, 1.0), (223.0, 0.5, SWEEP)]] * 4
                       + [[(0.0, 0.4), (223.0, 0.85, SWEEP)]] * 2
                       + [[(0.0, 0.4), (200.0, 0.7, SWEEP), (224.0, 0.8, SWEEP)]] * 2)
@@ -410,8 +410,8 @@ def skipped_symbols(symbols):
 
 
 class SearchProbe(duckweed_model.BitExact):
-    """The bit-exact arithmetic, counting the tracking searches whose strongest bin lies in the
-    bins 240 to 255 that the picker ignores."""
+    """The bit-exact arithmetic, counting the tracking searches whose strongest bin lies in
+    bins 240 to 255, which tracking never holds."""
 
     def __init__(self, *registers):
         super().__init__(*registers)
@@ -792,13 +792,15 @@ the last channel alone. The first picks lie at bin 14 (channels 0 to 2), bin
 230 (channels 3 to 6) and bin 200 (channel 7), with gaps of 40, 30 and 186,
 so acquisition must slip bin 200 to bin 16, and only channel 7's row of the
 earliest-pick compare finds it. Taking channel 0's first pick instead gives
-7 packets, every one different from ``expected.hex``. The top-level
+6 packets, none equal to its line of ``expected.hex``. The top-level
 testbench runs the case as ``+test=out_timing +case=startup_spread``.
 
 ``wide_spread_a``, ``wide_spread_b`` and ``wide_spread_c`` start with
 arrival A at a random sweep phase and arrival B s samples later (s from 130
-to 220), A the strongest of all. Acquisition must slip A to bin 16, and the
-channels whose strongest arrival is B must hold it at 16 + s.
+to 220), A the strongest of all. The first picks of one block cannot tell s
+from 256 - s, and in every one of these cases acquisition takes B for the
+earliest arrival. The symbol alignment check must then slip A to bin 16, and
+the channels whose strongest arrival is B must hold it at 16 + s.
 ``wide_spread_c_drift`` has B 222.6 samples after A on channel 7 alone, and
 every arrival drifting earlier by 1/512 sample a sample.
 ``long_loss_1`` to ``long_loss_3``
