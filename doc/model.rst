@@ -109,6 +109,14 @@ DOPPLER_SHIFT  8        After the step of ``doppler_step`` the loop brings
                         and with 6 it oscillates.
 =============  =======  ======================================================
 
+Run threshold-1 is ``model/noise_floor.py`` at commit ``9721e8b``, made
+while tracking picked only bins 0 to 239. Since commit ``85c0711`` tracking
+also picks bins after the supported spread (241 to 255 then, 242 to 255
+since ``e99d113``) without holding them, and such a pick also holds off a
+loss of signal. The THRESHOLD figures leave these bins out. The script's
+picks follow the model's picker, but its block maximum still covers bins 0
+to 239 only, and the study has not been rerun since.
+
 The combined value ``z`` grows with the square of the signal level, and both
 ``SOFT_SHIFT`` and ``DOPPLER_SHIFT`` act on it. With another front-end gain
 both move together, one step for every 3 dB.
@@ -241,24 +249,27 @@ In ``cut_frames`` the 80 samples lost in about 13 blocks from block 12.4 are
 more than the timing loop, one correction a block, can follow. While the pairs
 come, no search confirms a pick, so every channel keeps bin 16 and the lanes
 integrate windows whose sweep moves by one bin with every lost sample. Lock,
-high from block 10, falls at block 15, when the picks reach bins 241 to 255
-(blocks 15 to 17). It rises again at block 21, when the picks have moved on to
+high from block 10, falls at block 15, when the picks reach bins 245 to 253
+(blocks 15 to 17), more than 225 bins after ``dmin``, which is 16, and so
+before the origin. It rises again at block 21, when the picks have moved on to
 bins 201 to 234 without being confirmed and every channel still holds bin 16.
 At block 26 every channel holds bin 192, which is bin 16 moved 80 samples
 earlier, ``dmin`` is 192 and lock falls. After six blocks with ``e > 18``
 (loss of timing) the detector returns to acquisition at block 32 and slips bin
 192 to bin 16 (176 samples). The case ends with block 33, before lock can
-return. Run for 48 blocks, as ``model/check_model.py --long`` runs it, the
-model holds bin 16 again from block 35 and raises lock at block 42. The
-decisions of both models are not checked against the data sent in the blocks
-whose lanes run on a block holding a lost sample (blocks 12 to 26 here;
-``make cases`` prints their count). In them 10 of the 14 packets decide
-wrongly, 5 of them while lock is high (blocks 13, 14, 21, 22 and 25). Every
-other decision is checked and right, and two symbols get no packet. In
-``loss_drift`` the held delays move to bin 11 with the loss, lock falls at
-block 11, the loop requests a repeat in every block from 11 to 17 and about
-every 2.5 blocks after, and lock returns at block 21 and holds to the end; the
-symbol of block 11 gets no packet.
+return (``make cases`` on commit ``e99d113``). Run for 48 blocks, as
+``model/check_model.py --long`` runs it (a scratch run of that channel on
+commit ``63edf94``, whose model is that of ``e99d113``), the model holds bin
+16 again from block 35 and raises lock at block 42. The decisions of both
+models are not checked against the data sent in the blocks whose lanes run on
+a block holding a lost sample (blocks 12 to 26 here; ``make cases`` prints
+their count). In them 10 of the 14 packets decide wrongly, 5 of them while
+lock is high (blocks 13, 14, 21, 22 and 25). Every other decision is checked
+and right, and two symbols get no packet. In ``loss_drift`` the held delays
+move to bin 11 with the loss, lock falls at block 11, the loop requests a
+repeat in every block from 11 to 17 and about every 2.5 blocks after, and lock
+returns at block 21 and holds to the end; the symbol of block 11 gets no
+packet.
 
 The ``wide_spread`` cases start with two arrivals 148 to 223 samples apart, A
 the strongest arrival of all. The first picks of one block cannot tell A and B
@@ -307,21 +318,31 @@ arrivals, as shadowing can on a hydrophone array.
 In ``delay_limit`` channels 4 and 5 hold bin 239, the last bin that tracking
 holds. On channels 6 and 7 the strongest arrival, 224 samples after the first
 one, lies at bin 240 while the first arrival is at bin 16. Tracking never
-picks bin 240, so these channels hold the echo at 216. The drift first moves
-every arrival earlier. The strongest echo reaches bin 239 in block 5, where it
-is picked once and not confirmed, and the first arrival reaches bin 15. The
-repeat at block 8 moves every held delay one bin later, so channels 4 and 5
-hold bin 240 and their lanes integrate there with valid references. The drift
-then turns, and the drop at block 10 falls inside the windows of channels 4
-and 5 at bin 240 and of channels 6 and 7 at bin 217, which hold 239 and 216
-again to the end. While the first arrival lies at bin 17 (blocks 8 to 11), the
-echoes 223 and 224 samples after it lie at bins 241 and 242. They are picked
-there on channels 4 to 7, never held, and keep lock low, so lock does not rise
-in this case. The first arrival itself stays within bins 15 to 17. It starts
-in bin 3 of block 0, and the echoes are present from block 1 on, so that every
-channel's first pick in the acquisition block is the first arrival. With the
-echoes there, the first picks (bins 3, 226 and 227) would span 224 samples,
-and their widest gap would end at bin 226.
+picks bins 240 and 241, so these channels hold the echo at 216. The drift
+first moves every arrival earlier. The strongest echo reaches bin 239 in block
+5, where it is picked once and not confirmed, and the first arrival reaches
+bin 15. The repeat at block 8 moves every held delay one bin later, so
+channels 4 and 5 hold bin 240 and their lanes integrate there with valid
+references. The drift then turns, and from block 8 the first arrival lies at
+bin 17 or 18. The echo of channels 4 and 5, 223 samples after it, then lies at
+bin 240 or 241 and is not picked, so these channels pick the first arrival.
+The drop at block 10 moves their held echo back to bin 239, but their search
+picks the first arrival at bin 17, confirmed by the pick of the block before,
+and it takes the slot with a new reference. The same drop falls inside the
+windows of channels 6 and 7 at bin 217, which hold 216 again. In block 9 the
+first arrival is picked at bin 18 while ``dmin`` is 17, and channels 6 and 7
+pick their echo 224 samples after it at bin 242: 225 bins after ``dmin``,
+which is not taken as an arrival before the origin, and never held. Lock does
+not rise in this case: every slot has been compared in six blocks by block 10
+except those of channels 4 and 5, whose count stays at five in blocks 10 and
+11 while their new arrival has no reference and then no decision of the block
+before, and the case ends with block 11. The held delay of the first arrival
+stays within bins 15 to 17. The first arrival starts in bin 3 of block 0, and
+the echoes are present from block 1 on, so that every channel's first pick in
+the acquisition block is the first arrival. With the echoes there, the first
+picks (bins 3, 226 and 227) would span 224 samples, and their widest gap would
+end at bin 226. All of this is ``make cases`` on commit ``e99d113``
+(``blocks.json``).
 
 Differential QPSK never changes the phase by 180 degrees between two symbols,
 so ``phase_flip`` uses the largest change the alphabet has, 135 degrees. At bin
@@ -347,26 +368,27 @@ exercise them:
   gives corrected boundaries inside windows at bins 217 (drop) and 240
   (repeat).
 
-``python3 model/gen_cases.py --lanes 2 --out build/cases2`` runs every case
-at two lanes. On commit ``1e13290`` it took 55.2 s and reported 5 problems in
-three cases. ``startup_spread`` does not lock within its 12 blocks,
-``cut_frames`` leaves one symbol without a packet instead of two, and
-``loss_drift`` decides one symbol wrongly in both models and leaves none
-without a packet. Every other case passes, and ``drift`` then also checks its
-drop and repeat inside the windows of the echo held at bins 136 and 137. Two
-lanes are a study, not the design, and these three were not examined further.
+``python3 model/gen_cases.py --lanes 2 --out build/cases2`` runs every case at
+two lanes. On commit ``63edf94`` (the model of ``e99d113``) it took 56.1 s and
+reported 5 problems in three cases, the same as on ``1e13290``.
+``startup_spread`` does not lock within its 12 blocks, ``cut_frames`` leaves
+one symbol without a packet instead of two, and ``loss_drift`` decides one
+symbol wrongly in both models and leaves none without a packet. Every other
+case passes, and ``drift`` then also checks its drop and repeat inside the
+windows of the echo held at bins 136 and 137. Two lanes are a study, not the
+design, and these three were not examined further.
 
 Results
 -------
 
 ``make cases`` (``python3 model/gen_cases.py --out tests/cases``) on commit
-``1e13290`` wrote the 22 cases and the unit vectors in 50.5 s and reported 0
+``e99d113`` wrote the 22 cases and the unit vectors in 48.3 s and reported 0
 problems. The table gives its figures. The lock column gives the blocks whose
 record in ``blocks.json`` has lock set, and the errors of the packets that are
 not checked against the data sent (see above) are left out of the errors
-column. A second run into ``build/cases`` printed the same lines and wrote
-files equal to ``tests/cases`` (``diff -r``, as ``make cases-check`` compares
-them).
+column. A second run into ``build/cases``, on commit ``63edf94``, printed the
+same lines and wrote files equal to ``tests/cases`` (``diff -r``, as
+``make cases-check`` compares them).
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +442,8 @@ them).
      - 15 to 17, 216, 217, 239, 240
      - none
      - 3
-     - 226
-     - 28.4
+     - 183
+     - 28.6
    * - phase_flip
      - 52,096
      - 8
@@ -618,46 +640,52 @@ decisions, without error. In ``delay_limit`` 25 tracking searches had their
 strongest bin in bins 240 to 255, and in ``cut_frames`` 24 (blocks 15 to 17);
 in ``phase_flip`` 36 held a merged split peak.
 
-``python3 model/check_model.py --long`` on commit ``1e13290`` (59 s) checked
-every file against the simulation, the model and the transmitted symbols, and
-ran every case's channel for 48 blocks. It ended with ``CHECK FAIL (7
-problems)``. In 16 cases it gave 44 packets (43 in ``loss_drift``), no
-decision error in either model and ``dop_inc`` within 1/100 bin of the final
-carrier offset (for example 4,584 against 4,588 in ``doppler_step``), with 18
-timing corrections in ``drift`` and in ``loss_drift``. Five of the problems
-come from the long run's own check of the symbols without a packet, which
-expects the case's count and does not leave out those of an alignment slip or
-of a second acquisition, as ``make cases`` does. The four ``wide_spread``
-cases (41 packets each) and ``cut_frames`` (39 packets) fail on that count
-alone, with every decision right.
+``python3 model/check_model.py --long`` on commit ``e99d113`` checked every
+file against the simulation, the model and the transmitted symbols, ran every
+case's channel for 48 blocks and ended with ``CHECK PASS``. It gave 44 packets
+in 16 cases, 43 in ``loss_drift``, 41 in each ``wide_spread`` case and 39 in
+``cut_frames``, no decision error in either model, and ``dop_inc`` within
+1/100 bin of the final carrier offset (for example 4,584 against 4,588 in
+``doppler_step``), with 18 timing corrections in ``drift`` and in
+``loss_drift`` and 17 in ``delay_limit``. Its check of the symbols without a
+packet takes the packets between two starts of tracking (an alignment slip,
+or an acquisition after a loss of timing or of signal) one stretch at a
+time, so the symbols skipped where tracking starts again are allowed; on
+commit ``1e13290`` the four ``wide_spread`` cases and ``cut_frames`` failed
+on that count alone, with every decision right.
 
-The other two problems are a fault of the detector, in ``delay_limit``. Over
-48 blocks its delay grows by 0.4 samples a block from block 7, the timing loop
-drops a sample about every 2.5 blocks, and between the drops the first
-arrival lies at bin 17. The echoes 223 and 224 samples after it, within the
-supported spread, then lie at bins 241 and 242 and are picked there on
-channels 4 to 7. After six such blocks (8 to 13) the detector takes them for a
-loss of timing and returns to acquisition at block 14, whose widest gap ends
-at the echo at bin 240. The alignment check slips the first arrival back to
-bin 16 at block 22, and the same happens again with acquisition at block 32
-(bin 241) and an alignment slip at block 46. Lock never rises, the run gives
-32 packets, and 2 of them (blocks 39 and 44) decide wrongly in both models.
-The 12-block case and its top-level run end at block 11, before the first
-return to acquisition.
+Over 48 blocks the delay of ``delay_limit`` grows by 0.4 samples a block from
+block 7. After the repeat at block 8 the timing loop drops a sample 16 times
+from block 10, about every 2.5 blocks, and between the drops the first arrival
+is picked at bin 17 or 18 and held at 16 or 17. Channels 4 and 5 never pick
+their echo 223 samples later, at bin 240 or 241, and hold the first arrival
+from block 10 on. Channels 6 and 7 hold their echo 200 samples late at bins
+215 to 217, and in 9 blocks from block 9 to 46, in which the first arrival is
+picked at bin 18 while ``dmin`` is 17, one or both of them pick the echo 224
+samples late at bin 242: 225 bins after ``dmin``, never held and not taken as
+an arrival before the origin. Lock rises at block 12 and holds to block 47,
+and all 44 decisions are right in both models (a scratch run of that channel
+on commit ``63edf94`` gives these blocks; its packets and corrections equal
+those of ``check_model.py --long``). On commit ``1e13290``, whose tracking
+picked bin 241, the same run returned to acquisition at blocks 14 and 32,
+never raised lock and decided 2 of its 32 packets wrongly. The 12-block case
+and its top-level run end at block 11, before lock rises.
 
 ``python3 model/check_model.py --corrupt --case workload`` turns the third
-expected packet and fails as it must (``CHECK FAIL (2 problems)``: the packet
-differs from the model and its decision from the transmitted symbol).
+expected packet and fails as it must (on commit ``63edf94``,
+``CHECK FAIL (2 problems)``: the packet differs from the model and its
+decision from the transmitted symbol).
 
-On these vectors the unit testbenches pass (``make unit-search
-unit-path_lane unit-detector unit-dechirp JOBS=1`` on commit ``1e13290``,
+On these vectors the unit testbenches pass
+(``make unit-search unit-path_lane unit-detector unit-dechirp JOBS=1`` on
+commit ``63edf94``, whose RTL and vectors are those of ``e99d113``,
 ``BENCH PASS`` each): ``search`` on 34 cases with ``search_cycles`` 1,293,
 ``path_lane`` with 102 lane results, ``detector`` with 18 cases, 251 blocks
 and 3,617 checks, and ``dechirp`` with 1,026 frames in 4 blocks, each with 0
 errors.
 
-``python3 model/check_arith.py`` (``ARITH PASS`` on commit ``1e13290``)
-checks the sine table against ``8191 sin``, the FFT scaled by ``2^e`` against
+``python3 model/check_arith.py`` (``ARITH PASS`` on commit ``63edf94``) checks
+the sine table against ``8191 sin``, the FFT scaled by ``2^e`` against
 ``256 ifft`` (the ``exp(+j 2 pi k m / 256)`` kernel) within its quantisation
 bound over 40 blocks, that a delayed up-sweep dechirped bit-exactly peaks and
 is picked in bin ``d``, and that a lane returns the symbol of its window for

@@ -172,11 +172,15 @@ The symbol alignment check and the return to acquisition on loss of timing
 (specification, section Acquisition and tracking) are internal to the
 detector. ``detector_loops`` takes from the combiner each lane slot's
 decision quadrant of this block and the one before (``quadrant``,
-``previous_quadrant`` and their valid bits), from the held-delay update
-``early_pick`` (a tracking pick at bins 241 to 255), and from the sequencer
-``clear_tracking``, which clears its counts with the held delays. It gives
-the sequencer ``timing_lost``, after which the next block is an acquisition
-block.
+``previous_quadrant`` and their valid bits), and from the sequencer
+``clear_tracking``, which clears its counts with the held delays. From the
+held-delay update (``detector_delays``) it takes ``early_pick``, set when a
+tracking search picked a bin from 242 on, which is never held, and
+``early_bin``, the latest such bin of that search. It keeps the latest of
+these bins over the block's searches and compares it with ``dmin``: a pick
+more than 225 bins after ``dmin`` marks an arrival before the origin, which
+keeps lock low and counts towards a loss of timing. It gives the sequencer
+``timing_lost``, after which the next block is an acquisition block.
 
 adc_if
 ------

@@ -189,9 +189,13 @@ Sign-off runs these twelve, each with ``+period_ns=8.51`` appended.
    * - ``+test=delay_limit``
      - Channels that hold bin 239, the last bin that tracking holds, and
        channels whose strongest arrival, 224 samples after the first, lies at
-       bin 240, which tracking never picks. A repeat moves the held arrival at
-       bin 239 to bin 240, where it stays held, and a drop falls inside the
-       windows at bins 217 and 240.
+       bin 240; tracking never picks bins 240 and 241. A repeat moves the held
+       arrival at bin 239 to bin 240, whose lanes then integrate with valid
+       references, and a drop falls inside the windows at bin 217. With the
+       first arrival at bin 17 or 18, the echo 224 samples after it is picked
+       at bin 242 while ``dmin`` is 17, which does not mark an arrival before
+       the origin, and channels 4 and 5, whose echo then lies at bin 240 or
+       241, take the first arrival in place of their held echo.
      - Peak picking
      - 2
    * - ``+test=phase_flip``
@@ -421,14 +425,14 @@ In the ``wide_spread`` runs the packets equalled the cases, because the model
 of that commit had the same fault: acquisition slipped B to bin 16 and A was
 held one symbol ahead.
 
-On the RTL of ``1e13290`` the 14 runs of ``make regress`` pass, each in 1.8
-to 3.8 s of wall-clock time:
+On the RTL of ``e99d113`` the 14 runs of ``make regress`` pass, each in 1.3
+to 4.3 s of wall-clock time, with the same figures as on ``1e13290``:
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
-   * - run on ``1e13290``
+   * - run on ``e99d113``
      - result
    * - ``early_arrival``
      - 24 packets equal to ``expected.hex``. ``lock`` rose at 1,611.3 us and
@@ -520,21 +524,26 @@ one draw of the start phase and of ``s`` (148.03 to 222.6), and each
 
 ``lock`` rises later under drift. ``wide_spread_c_drift`` locks at 26.8 block
 periods against 20.1 to 25.1 without drift, and in the model's start-up probe
-(36 draws of cases a to c with ``s`` from 130 to 220, a third with a drift of
-1/640 sample a sample) the drift draws locked by block 32. The four runs see
+on ``e99d113`` (36 draws of cases a to c with ``s`` from 130 to 220, a third
+with a drift of 1/640 sample a sample, a scratch script) every draw locked
+between blocks 18 and 32, with no wrong decision after lock. The four runs see
 ``lock`` at the ports 2.4 to 3.1 block periods after the model's block, so a
 draw that locks at block 32 would reach about 34.5 block periods, at or
 beyond the bench's bound of 34. That is an estimate, and no such draw was run
 on the RTL.
 
-A loss of exactly 32 samples with an echo 32 samples after the earliest
-arrival leaves that arrival at bin 240, which is neither held nor taken as a
-pick before the origin; the echo is then held at the origin and the
-decisions stay right without the earliest arrival's share (design review,
-row 35). It was found by the model's loss probe, and no bench runs it. No
-bench runs an arrival at the end of the supported spread under drift for
-longer than ``delay_limit``'s 12 blocks, where the model loses timing
-(reference model document, section Results).
+A loss of 31 or 32 samples with an echo as many samples after the earliest
+arrival leaves that arrival at bin 240 or 241, which is neither held nor
+picked; the echo is then held at the origin and the decisions stay right
+without the earliest arrival's share (design review, row 35). A draw of the
+model's loss probe found the 32-sample case, and no bench runs either. The
+model's loss probe on ``e99d113`` (30 losses of 17 to 60 samples with echoes
+8 to 128 samples late, a scratch script) relocked every draw with the direct
+path at bin 16. No bench runs an arrival at the end of the supported spread
+under drift for longer than ``delay_limit``'s 12 blocks, in which lock does
+not rise. The model's 48-block run of that channel on ``e99d113`` raises
+lock at block 12 and decides every packet right (reference model document,
+section Results); it has not been run on the RTL.
 
 Gate-level runs and the analog pads
 -----------------------------------

@@ -151,7 +151,8 @@ def scenarios(n_lanes=None):
         frames=frames,
         seed=33), {}))
 
-    # per-channel strongest arrivals at bins 16, 239 and 216, and an ignored stronger echo at bin 248
+    # tracking starts with arrivals held at bins 16 (channels 0 to 3), 239 (4 and 5) and 216 (6 and 7, whose
+    # stronger echo lies at bin 240, which tracking never picks)
     # The late arrivals begin with block 1, after the acquisition block: with them, the channels' first
     # picks (bins 3, 226 and 227) would read as one cluster from bin 226, whose widest gap ends there.
     limit_profiles = ([[(0.0, 1.0), (223.0, 0.5, SWEEP)]] * 4
@@ -411,7 +412,8 @@ def skipped_symbols(symbols):
 
 class SearchProbe(duckweed_model.BitExact):
     """The bit-exact arithmetic, counting the tracking searches whose strongest bin lies in
-    bins 240 to 255, which tracking never holds."""
+    bins 240 to 255, which tracking never holds: it never picks bins 240 and 241, and a pick
+    from bin 242 on is not held."""
 
     def __init__(self, *registers):
         super().__init__(*registers)
