@@ -211,11 +211,14 @@ Peak picking. A bin is eligible if ``magn >= threshold`` and, in tracking,
 Tracking holds only picks at bins 0 to 239, so that no held arrival crosses
 the block boundary. A tracking pick at bins 242 to 255 is never held; one
 that lies more than 225 bins after ``dmin`` marks an arrival before the origin
-(see `Acquisition and tracking`_). The timing loop keeps ``dmin`` at 18 or
-below, and a supported arrival lies at most 224 samples after the earliest,
-so it is picked at bin 242 only while ``dmin`` is 18, and bins 240 and 241,
-where it lies while ``dmin`` is 16 or 17, are never picked: a pick there would
-take the place of the channel's pick in range.
+(see `Acquisition and tracking`_). The timing loop keeps the earliest
+arrival at bin 18 or below, and a supported arrival lies at most 224 samples
+after it, so it is picked at bin 242 only while the earliest arrival is
+picked at bin 18, one block before ``dmin`` follows it there. Bins 240 and
+241, where it lies while the earliest arrival is at bin 16 or 17, are never
+picked: a pick there would take the place of the channel's pick in range.
+Drift of more than one sample a block could put it at bin 243 while
+``dmin`` is still 17, which would read as an arrival before the origin.
 
 #. Candidates: the 8 eligible bins that come first in the order (``magn``
    descending, ``m`` ascending).
