@@ -182,6 +182,30 @@ module detector_combiner
 
   assign pair_sum = product_subtract[1] ? pair_first - 33'(product) : pair_first + 33'(product);
 
+  // the channel's row with the lane's sign written: bit 1 from zI, bit 0 from zQ
+  logic [N_LANES-1:0][1:0] quadrant_row;
+  logic [N_LANES-1:0][1:0] quadrant_row_next;
+  logic [N_LANES-1:0]      quadrant_valid_row;
+  logic [N_LANES-1:0]      quadrant_valid_row_next;
+  logic [1:0]              quadrant_lane;
+
+  always_comb begin
+    quadrant_row = quadrant[channel];
+    quadrant_valid_row = quadrant_valid[channel];
+    quadrant_lane = quadrant_row[product_index[1]];
+    if (product_quadrature[1]) begin
+      quadrant_lane[0] = pair_sum[32];
+    end else begin
+      quadrant_lane[1] = pair_sum[32];
+    end
+    quadrant_row_next = quadrant_row;
+    quadrant_row_next[product_index[1]] = quadrant_lane;
+    quadrant_valid_row_next = quadrant_valid_row;
+    if (product_quadrature[1]) begin
+      quadrant_valid_row_next[product_index[1]] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (product_valid[1] && !product_second[1]) begin
       pair_first <= 33'(product);
@@ -202,12 +226,8 @@ module detector_combiner
       previous_quadrant_valid <= quadrant_valid;
       quadrant_valid <= '0;
     end else if (product_valid[1] && product_second[1]) begin
-      if (product_quadrature[1]) begin
-        quadrant[channel][product_index[1]][0] <= pair_sum[32];
-        quadrant_valid[channel][product_index[1]] <= 1'b1;
-      end else begin
-        quadrant[channel][product_index[1]][1] <= pair_sum[32];
-      end
+      quadrant[channel] <= quadrant_row_next;
+      quadrant_valid[channel] <= quadrant_valid_row_next;
     end
   end
 

@@ -182,6 +182,9 @@ module detector_loops
   logic [7:0]              entry_delay;
   logic                    entry_compared;
   logic [1:0]              entry_quadrant;
+  logic [N_LANES-1:0][1:0] row_quadrant;
+  logic [N_LANES-1:0]      row_quadrant_valid;
+  logic [N_LANES-1:0]      row_previous_valid;
   logic                    reference_valid;
   logic [7:0]              reference_delay;
   logic [1:0]              reference_quadrant;
@@ -190,9 +193,11 @@ module detector_loops
   assign row_delay = held_delay[scan_channel];
   assign entry_valid = row_valid[scan_lane];
   assign entry_delay = row_delay[scan_lane];
-  assign entry_compared = entry_valid && quadrant_valid[scan_channel][scan_lane]
-                          && previous_quadrant_valid[scan_channel][scan_lane];
-  assign entry_quadrant = quadrant[scan_channel][scan_lane];
+  assign row_quadrant = quadrant[scan_channel];
+  assign row_quadrant_valid = quadrant_valid[scan_channel];
+  assign row_previous_valid = previous_quadrant_valid[scan_channel];
+  assign entry_compared = entry_valid && row_quadrant_valid[scan_lane] && row_previous_valid[scan_lane];
+  assign entry_quadrant = row_quadrant[scan_lane];
   assign scan_last = (scan_channel == 3'd7) && (32'(scan_lane) == N_LANES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -261,11 +266,25 @@ module detector_loops
   logic                         align_known;
   logic [N_LANES-1:0]           align_row_valid;
   logic [N_LANES-1:0][7:0]      align_row_delay;
+  logic [N_LANES-1:0][1:0]      align_row_quadrant;
+  logic [N_LANES-1:0][1:0]      align_row_previous;
+  logic [N_LANES-1:0]           align_row_quadrant_valid;
+  logic [N_LANES-1:0]           align_row_previous_valid;
+  logic [N_LANES-1:0][2:0]      align_row_ahead;
+  logic [N_LANES-1:0][2:0]      align_row_compared;
+  logic [N_LANES-1:0][2:0]      ahead_row_next;
+  logic [N_LANES-1:0][2:0]      compared_row_next;
 
   assign align_last = (align_channel == 3'd7) && (32'(align_lane) == N_LANES - 1);
-  assign align_now = quadrant[align_channel][align_lane];
-  assign align_before = previous_quadrant[align_channel][align_lane];
-  assign align_known = quadrant_valid[align_channel][align_lane] && previous_quadrant_valid[align_channel][align_lane];
+  assign align_row_quadrant = quadrant[align_channel];
+  assign align_row_previous = previous_quadrant[align_channel];
+  assign align_row_quadrant_valid = quadrant_valid[align_channel];
+  assign align_row_previous_valid = previous_quadrant_valid[align_channel];
+  assign align_row_ahead = ahead[align_channel];
+  assign align_row_compared = compared[align_channel];
+  assign align_now = align_row_quadrant[align_lane];
+  assign align_before = align_row_previous[align_lane];
+  assign align_known = align_row_quadrant_valid[align_lane] && align_row_previous_valid[align_lane];
   assign align_row_valid = held_valid[align_channel];
   assign align_row_delay = held_delay[align_channel];
 
@@ -273,8 +292,10 @@ module detector_loops
   // of this block or the one before is not known keeps them: under drift a
   // held arrival can move two bins and lose its reference for a block.
   always_comb begin
-    ahead_next = ahead[align_channel][align_lane];
-    compared_next = compared[align_channel][align_lane];
+    ahead_next = align_row_ahead[align_lane];
+    compared_next = align_row_compared[align_lane];
+    ahead_row_next = align_row_ahead;
+    compared_row_next = align_row_compared;
     if (!align_row_valid[align_lane]) begin
       ahead_next = 3'd0;
       compared_next = 3'd0;
@@ -290,6 +311,8 @@ module detector_loops
         ahead_next = 3'd0;
       end
     end
+    ahead_row_next[align_lane] = ahead_next;
+    compared_row_next[align_lane] = compared_next;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,8 +345,8 @@ module detector_loops
         all_compared <= 1'b1;
         slip_valid <= 1'b0;
       end else if (aligning) begin
-        ahead[align_channel][align_lane] <= ahead_next;
-        compared[align_channel][align_lane] <= compared_next;
+        ahead[align_channel] <= ahead_row_next;
+        compared[align_channel] <= compared_row_next;
         if (ahead_next != 3'd0) begin
           any_ahead <= 1'b1;
         end
