@@ -95,10 +95,10 @@ THRESHOLD      0x0100   Noise of 100 LSB rms per ADC component gives ``magn``
                         block gave a pick, and at 90 LSB 5 of 4,000 did, so
                         the detector returns to acquisition within the four
                         blocks of the specification for noise up to about 90
-                        LSB. At 100 LSB 3.6 % of noise-only blocks give a pick
+                        LSB. At 100 LSB 3.8 % of noise-only blocks give a pick
                         and the return takes 4.4 blocks on average, at 110 LSB
-                        21 % and 7.4 blocks, and at 120 LSB 60 % and 62 blocks
-                        (run threshold-1). An arrival of 400 LSB reaches about
+                        22 % and 7.6 blocks, and at 120 LSB 62 % and 73 blocks
+                        (run threshold-2). An arrival of 400 LSB reaches about
                         3,000.
 SOFT_SHIFT     20       With the strongest arrival at 400 LSB per channel the
                         cases give mean ``|soft|`` of 30 to 56 and never
@@ -109,13 +109,10 @@ DOPPLER_SHIFT  8        After the step of ``doppler_step`` the loop brings
                         and with 6 it oscillates.
 =============  =======  ======================================================
 
-Run threshold-1 is ``model/noise_floor.py`` at commit ``9721e8b``, made
-while tracking picked only bins 0 to 239. Since commit ``85c0711`` tracking
-also picks bins after the supported spread (241 to 255 then, 242 to 255
-since ``e99d113``) without holding them, and such a pick also holds off a
-loss of signal. The THRESHOLD figures leave these bins out. The script's
-picks follow the model's picker, but its block maximum still covers bins 0
-to 239 only, and the study has not been rerun since.
+Run threshold-2 is ``model/noise_floor.py`` on the model of ``e99d113``,
+whose searches of tracking pick bins 0 to 239 and 242 to 255; such a pick
+also holds off a loss of signal. Run threshold-1, on bins 0 to 239 alone,
+gave the same limit of about 90 LSB.
 
 The combined value ``z`` grows with the square of the signal level, and both
 ``SOFT_SHIFT`` and ``DOPPLER_SHIFT`` act on it. With another front-end gain

@@ -21,8 +21,8 @@ LOST_COUNT = duckweed_model.LOST_COUNT
 
 
 def noise_blocks(level, seed, blocks, threshold, n_lanes):
-    """Search results of one noise-only stream: per block the largest tracking magn, whether
-    any channel picks, and the sum of magn squared over every bin."""
+    """Search results of one noise-only stream: per block the largest magn of the bins that tracking can pick,
+    whether any channel picks, and the sum of magn squared over every bin."""
     scenario = channel.Scenario(name="noise", paths=[[] for _ in range(CHANNELS)], amplitude=0.0,
                                 noise=float(level), frames=blocks * SWEEP, seed=seed)
     adc = channel.Transmission(scenario).adc
@@ -42,9 +42,10 @@ def noise_blocks(level, seed, blocks, threshold, n_lanes):
             magn = arith.fft256(y_i[c], y_q[c])["magn"]
             square_sum += int(np.sum(magn * magn))
             bins += SWEEP
-            largest = max(largest, int(np.max(magn[:arith.LAST_TRACK_BIN + 1])))
+            tracked = np.concatenate([magn[:arith.LAST_TRACK_BIN + 1], magn[arith.FIRST_EARLY_BIN:]])
+            largest = max(largest, int(np.max(tracked)))
 
-            # loss of signal counts searches of tracking, bins 0 to 239
+            # loss of signal counts searches of tracking, bins 0 to 239 and 242 to 255
             picks = arith.pick(magn, threshold, False, n_lanes)["picks"]
             any_pick = any_pick or bool(picks)
         block_max.append(largest)
