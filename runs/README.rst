@@ -540,7 +540,7 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - threshold-1
    * - threshold-2
-     - 7827c99
+     - e99d113 (model)
      - the same study on the model of e99d113, whose tracking searches also pick bins 242 to 255: no block with a pick up to 85 LSB, 5 at 90 LSB, 3.8 % at 100 LSB and 61.6 % at 120 LSB (73 blocks to acquisition on average)
      - -
      - -
