@@ -59,9 +59,18 @@ detailed_placement
 global_connect
 # Without -allow_congestion, so that overflow left after the congestion
 # iterations stops the step here rather than at the next parasitic
-# estimate or at the detailed route
-global_route {*}[lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+# estimate or at the detailed route. As in the split session, a route that
+# the flow's 30 iterations leave overflowed is routed again with 100: in
+# release-6 the 30 left 7 gcells one track over at the pin edges of banks 1,
+# 3 and 2 (Metal3 2, Metal5 5).
+set repair_args [lsearch -all -inline -not -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion]
+if {[catch {global_route {*}$repair_args \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt} message]} {
+  puts "global_route_repair: $message; routing again with 100 congestion iterations"
+  set iterations [expr {[lsearch -exact $repair_args -congestion_iterations] + 1}]
+  global_route {*}[lreplace $repair_args $iterations $iterations 100] \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_100.rpt
+}
 
 # Antennas, after the repair so that the new nets are covered too. Run inside
 # the stock step, ahead of this hook, the repair left the resizer with
