@@ -611,6 +611,18 @@ mutants caught. Release-4's control survivor 95, the earliest-pick compare
 stuck at one row a pair, is caught there by ``out_timing`` on
 ``startup_spread``; the three survivors below remain.
 
+On the RTL of the second change the local run of ``.ci/run`` at ``e7ef3db``
+gave line and branch coverage of 98.05 % and 97.58 % (2,014 of 2,054 lines,
+1,008 of 1,033 branches), 27 of 30 mutants and 19 of 20 control mutants
+caught. The new control survivor, 91, holds the sequencer's end-of-block
+loss-of-signal flag at 0. The loops clear lock and its count on that flag
+and again, a cycle later, on the sequencer's clear of tracking, which the
+second change added; no port shows a fall of lock one cycle later, and the
+flag's other effect, its precedence over an alignment slip in the block
+where the signal is found lost, is driven by no run of the top-level bench.
+It is listed as a miss, with the duplicate clear as a weakness of the
+second change.
+
 For the cases ``workload`` to ``channel_phase`` the picks, held delays and
 combined values ``z`` of every block equal those of the case's
 ``blocks.json``. Three mutants survived the mutant run of function-2, and

@@ -56,14 +56,22 @@ same netlist both runs pass (open items, below).
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
-test that calls for it. It has changed once since, for three faults seen at
-the chip's ports in simulation: acquisition took the strongest arrival for
-the earliest, so an earlier, weaker arrival was integrated over the next
-symbol; the timing loop stopped for good after three or more lost samples;
-and the input writer's assertion `word_overflow` fired on two cut ADC frames
-in a row (commits `519ded3` and `2831446`). The regression benches in
-`tb/regress/` fail on the RTL before the change and pass on this one
-(verification plan, section "Regression benches").
+test that calls for it. It has changed twice since, each time for faults
+seen at the chip's ports in simulation. The first change (commits `519ded3`
+and `2831446`): acquisition took the strongest arrival for the earliest, so
+an earlier, weaker arrival was integrated over the next symbol; the timing
+loop stopped for good after three or more lost samples; and the input
+writer's assertion `word_overflow` fired on two cut ADC frames in a row. The
+second change (commits `85c0711`, `97fe7a5`, `1e13290`, `e99d113` and
+`7827c99`): two arrivals 128 to 224 samples apart were still combined one
+symbol apart, because the first picks of one block cannot tell their order,
+and lock never returned after more than 16 lost samples. A symbol alignment
+check now compares the held arrivals' decisions and slips an arrival found
+one symbol ahead to the origin, lock waits for that check, and six blocks of
+lost timing return the detector to acquisition (specification, section
+"Acquisition and tracking"). The regression benches in `tb/regress/` fail on
+the RTL before each change and pass on this one (verification plan, section
+"Regression benches").
 
 ## Targets and results
 
@@ -213,13 +221,21 @@ Open, each with its figure in `signoff/pending`:
   runs pass; the scan outputs are known from cycle 851 at the latest
   (verification plan, section "Four-state simulation").
 
-Open on `main`, outside the sign-off:
+Open on `main`, outside the sign-off (verification plan, section
+"Regression benches", and design review rows 33 to 35):
 
-* samples lost faster than the timing loop corrects them, more than 16 in
-  all, leave the arrivals held far above bin 16, where the loop does not
-  follow them, so lock stays low until the detector returns to acquisition,
-  although the decisions are right (specification, section "Timing loop";
-  case `cut_frames`). No bench shows lock returning after such a loss.
+* while frames are cut faster than the timing loop follows (case
+  `cut_frames`), a channel's held delay can stay at bin 16 after its
+  arrival has moved, and lock can be high over decisions whose windows hold
+  lost samples; lock falls and the detector returns to acquisition only when
+  the loss of timing is seen;
+* an earliest arrival that a loss of 31 or 32 samples leaves at bin 240 or
+  241, with a later arrival landing at the origin, is neither held nor
+  picked, and the later one is held at bin 16 (row 35);
+* drift of more than one sample a block could read an arrival at the end of
+  the supported spread as one before the origin;
+* the two-lane configuration (`N_LANES = 2`, not built) gives 5 problems in
+  three cases of the model's study (model notes).
 
 Open at release 1.1, outside the sign-off (run record release-2):
 
@@ -257,18 +273,20 @@ sign-off gives them (integration notes, section "Power and IR drop"). For
 simulation, sign-off takes a model of `sg13g2_IOPadAnalog` with its ports
 and no function (`tb/models/`): the kit's model joins its two pins both
 ways, which the flat netlist writes as a net assigned to itself; no digital
-signal reaches these pads. Three mutants survive sign-off's mutant run,
-which uses the top-level bench (run records function-2, release-2 and the
-local CI run at `839bc3c`): two in power-only logic (the rotator's operand
-enable, the detector's clock-gate enable) and one in the output domain's
-reset synchroniser (its first stage never reset). The out_if unit bench
-fails on the third (verification plan, section "Reset sweeps"); the
-top-level bench and the four-state simulation do not. A fourth, the
-detector's earliest-pick compare closing a row after every pair
-(`rtl/detector_loops.sv` line 101), survived release-4's and release-5's
-runs, whose bench predates the case `startup_spread`; the top-level bench
-now runs that case and fails on it (7 packets, all wrong), as does the
-detector unit bench.
+signal reaches these pads. Four mutants survive sign-off's mutant run,
+which uses the top-level bench (local CI run at `e7ef3db`; 27 of 30 and 19
+of 20 in control caught, against limits of 26 and 14): two in power-only
+logic (the rotator's operand enable, the detector's clock-gate enable), one
+in the output domain's reset synchroniser (its first stage never reset), and
+control mutant 91, the sequencer's end-of-block loss-of-signal flag held at
+0. The out_if unit bench fails on the third (verification plan, section
+"Reset sweeps"); the top-level bench and the four-state simulation do not.
+Mutant 91 survives because the loops clear lock and its count both on that
+flag and, a cycle later, on the sequencer's clear of tracking, which the
+second change added; the flag's one other effect, its precedence over an
+alignment slip in the block where the signal is found lost, is driven by no
+bench run. The duplicate clear is a weakness of the second change, left for
+the next change of the RTL.
 
 ## Layout of the repository
 
