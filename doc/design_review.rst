@@ -350,14 +350,15 @@ verification plan).
        cells as ``+chain_length=N`` and checks scan_out from that shift
        cycle, and ``scripts/fourstate.py`` passes the longest chain that it
        traces in the netlist (0 for the RTL), failing when a chain cannot
-       be traced. Listed in the pending list (``fourstate_shift``) and the
-       README from release-5's run.
+       be traced.
      - release-3's first attempt (FOURSTATE FAIL in shift, 49 errors on
        scan_out[0], [3], [5] and [7]); release-4 and release-5 (chains of
        853 and 854, 38 errors on scan_out[0] and [7]); release-5's
        hand-off netlist with the bench that takes the chain length (N = 854, both runs
-       pass, scan_out known from cycle 851 at the latest); the script fails
-       on a copy with one chain link cut
+       pass, scan_out known from cycle 851 at the latest); release-6's
+       ``make signoff`` (chains of 875 and 876, N = 876, both runs pass,
+       scan_out known from cycle 873 at the latest); the script fails on a
+       copy with one chain link cut
    * - 30
      - A direct path at bin 236 (strongest on channels 0 to 3) and its echo
        36 samples later (strongest on channel 4): acquisition slipped the

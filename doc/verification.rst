@@ -1208,6 +1208,12 @@ netlist, shift (N = 854)   pass     chains 0 to 7: 849, 756, 579, 824,  72.3 s
 Compilation took 0.1 s for the RTL and 10.3 s for the netlist with its copy;
 the script took 0.5 s and 89.4 s in all, on one core.
 
+Release-6's ``make signoff`` ran the script on its hand-off netlist: 8
+chains of 875 and 876 cells (7,004 scan cells), ``+chain_length=876``, and
+both runs passed, the functional run in 4.6 s and the shift run in 69.1 s,
+with the scan outputs known from cycles 871, 801, 837, 824, 439, 871, 820
+and 873 on chains 0 to 7.
+
 The chain trace fails on a bad input. In a copy of the same netlist with one
 link cut (the SCD pin of ``spare_00_flop_0`` moved from ``scan_26276_Q`` to
 a tie-low net), the script stopped before compiling with ``FOURSTATE FAIL:

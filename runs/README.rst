@@ -589,3 +589,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,042,340 um2
      - metal-5
+   * - release-6
+     - e7ef3db
+     - the second RTL change (the detector's symbol alignment check and loss of timing) from synthesis, its sign-off at 86adf99: core 2,064 um and die 2,826 um at 53 %; the repair session's and the split session's routes needed a second pass of 100 congestion iterations (the first start at e99d113 stopped on 7 overflows, GRT-0116); flow 3 h 8 min; SIGNOFF OPEN, 26 passed, open the MISO rows, the tool: routing row and the die-area goal (a limit that derives the die from the earlier cell area); floorplan, spare coverage, scan flush (chains of 875 and 876), output bus, pending-scope and four-state (both modes) checks pass; not released
+     - +0.142 (sign-off, slow corner)
+     - 0
+     - +0.041 (fast corner, shift)
+     - 0 (every route that the detailed route takes)
+     - 0 (sign-off)
+     - 1,070,037 um2, 53.31 %
+     - release-6

@@ -10,26 +10,28 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-The layout on `main` is run release-5's (commit `750bdcf`, run record
-`runs/release_5.rst`), built from the RTL repaired for three faults (below).
-Its stages to the detailed route are release-4's, built by `make signoff`
-from an empty build folder at commit `f0456a2` (run record
-`runs/release_4.rst`); release-5 ran the ECO and final stages again, with the
-ECO's repair reading the slow and fast corners at sign-off's capacitance
-scale, and its sign-off ends SIGNOFF OPEN: every check passes but the two
-pending rows. It is not a release. The last release is release 1.1 (run
-release-2, commit `86a5d1f`, run record `runs/release_2.rst`), built from the
-RTL before the repair. Release 1.2's run, release-3, was not released (run
-record `runs/release_3.rst`).
+The layout on `main` is run release-6's (run record `runs/release_6.rst`),
+built by `make signoff` from synthesis at commit `e7ef3db`, whose RTL holds
+both changes of the detector (below), with its sign-off at `86adf99`, which
+adds only documents and a pending row. It is not a release. The last release
+is release 1.1 (run release-2, commit `86a5d1f`, run record
+`runs/release_2.rst`), built from the RTL before both changes. Release 1.2's
+run, release-3, was not released (run record `runs/release_3.rst`), and the
+layouts of the first change are runs release-4 and release-5 (commits
+`f0456a2` and `750bdcf`).
 
 Since release 1.1 the flow places groups of spare cells in the base layers
 and has a metal-only ECO flow (`make eco-metal`) that builds a change of
 function in those spares and in metal alone, with a sign-off configuration
 of its own (`signoff/duckweed_chip_metal.toml`). Their trial runs are
-recorded in `runs/spares_1.rst` and the runs after it; the lock-lost patch
-(`eco/lock_lost.patch`) on release-5's final database is run metal-5.
+recorded in `runs/spares_1.rst` and the runs after it. The lock-lost patch
+(`eco/lock_lost.patch`) still applies to the RTL of the second change
+(`git apply --check`), but it has been run only on release-5's final
+database (run metal-5, `make eco-final eco-timing eco-signoff` at commit
+`10fd658` with `ECO_BASE_CHIP` set to release-5's build), not on
+release-6's.
 
-![Floorplan of the chip (run release-5, final database)](runs/chip_release_5.png)
+![Floorplan of the chip (run release-6, final database)](runs/chip_release_6.png)
 
 The picture shows the eight banks in two columns at the north (blue), the
 spine between them, the logic as cell density (green: the band under the
@@ -37,22 +39,21 @@ banks and the south-east block), the 74 spare-cell groups (magenta), the
 keep-out square at the south-west corner (hatched) and the pad ring (signal
 pads orange, supply pads red, the three front-end placeholders purple, bond
 pads grey). It was drawn by `make chip-image` (`flow/chip_image.py`) from
-release-5's final database (`6_final.odb`, commit `750bdcf`).
+release-6's final database (`6_final.odb`).
 
-The design is **not signed off**. Release-5's sign-off ends SIGNOFF OPEN:
-two items stay open in `signoff/pending`, one miss of the design's own, the
-MISO pad's load (10.25 pF at the slow corner against the 10 pF end of the
-tables of every tri-state pad of the kit), and one item where the sign-off
-command cannot serve this chip (a `tool:` row). Every other check passes, 27
-in all: setup and hold in both modes at every corner, clocks, crossings,
-constraints, slew, the kit's DRC decks, LVS, antenna, power, IR drop,
-equivalence, the bench on RTL and on both netlists, coverage and mutants,
-and the lock check, which compared the limits and the bench with the locked
-copy. Of the project's own checks, the four-state run of the final netlist
-in shift mode failed there, as the row `fourstate_shift` of the pending list
-records, because the bench then checked the scan outputs from a fixed shift
-cycle of 831; the bench now takes the longest chain's length, and on the
-same netlist both runs pass (open items, below).
+The design is **not signed off**. Release-6's sign-off ends SIGNOFF OPEN:
+three items stay open in `signoff/pending`, one miss of the design's own,
+the MISO pad's load (10.25 pF at the slow corner against the 10 pF end of
+the tables of every tri-state pad of the kit), the die area (2,826 um
+against the limit's 2,820 um, which derives the die from the cell area
+before the second change), and one item where the sign-off command cannot
+serve this chip (a `tool:` row). Every other check passes, 26 in all: setup
+and hold in both modes at every corner, clocks, crossings, constraints,
+slew, the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the
+bench on RTL and on both netlists, coverage and mutants, and the lock check,
+which compared the limits and the bench with the locked copy. Every one of
+the project's own checks in `make signoff` passes, the four-state run of
+the final netlist in both modes included.
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
@@ -77,36 +78,37 @@ the RTL before each change and pass on this one (verification plan, section
 
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
-a session. The final database is release-5's: `make signoff` in a clean clone
-at commit `750bdcf`, on release-4's stages to the detailed route (run records
-release-5 and release-4). Its sign-off run wrote `runs/signoff.csv`.
-Release 1.1's figures (release-2) are in its run record.
+a session. The final database is release-6's: `make signoff` in a clean
+clone, its flow at commit `e7ef3db` and its sign-off at `86adf99` (run
+record release-6). Its sign-off run wrote `runs/signoff.csv`. Release 1.1's
+figures (release-2) are in its run record, and the first change's layout in
+the records of release-4 and release-5.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes (2 cycles) | `make unit-bank_array`, commit f736f7b (the bank array has not changed since) |
-| worst read-path slack per bank, slow corner | positive | request to macro +4.816 ns (bank 3), A_CLK to D4 +0.685 ns (bank 4), D4 to X5 +3.250 ns (bank 6); table below | release-5's extraction (`make bank-timing`) |
-| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-5 (bench) |
-| single-channel search | at most 1,880 cycles | 1,293 | release-5 (bench) |
-| line and branch coverage | 90 % | 99.21 % and 98.46 % | release-5 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in release-5; 27 of 30, 20 of 20 with the case `startup_spread` (commit `839bc3c`) | release-5; local CI run |
-| cells after synthesis | about 31,000 (ceiling 62,000) | sign-off's count 57,188, 53,348 logic cells (N_LANES = 1) | release-5 (size) |
-| standard-cell area, final | - | 1,042,340 um2; 866,282 um2 without tree buffers (31,385), repair buffers and delay cells (114,385), antenna diodes (1,018) and spare cells (29,270, 2.81 %) | release-5 (`scripts/cell_area.py`) |
-| utilization (cells and banks over the core, keep-out included) | 53 % | 53.25 % final (1,042,340 um2 of cells and 1,200,819 um2 of banks on 4,212,797 um2) | release-5 (`scripts/check_floorplan.py`) |
-| core and die | square; die area at most 7,952,400 um2 | core 2,052.48 x 2,052.54 um, die 2,815 um (7,924,225 um2) | release-5 (goals) |
-| setup, slow corner | no negative slack | func +0.195 ns (the `scan_en` bound +0.327 ns), shift +4.453 ns | release-5 |
-| hold, fast corner | no negative slack | func +0.059 ns, shift +0.059 ns; slow corner +0.236 ns in both | release-5 |
-| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock-pin slew 94.0 ps | release-5 |
-| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-5 |
-| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-5 |
-| power at the slow corner, workload run | - | 58.03 mW; internal 24.93, switching 33.01, leakage 0.08; clock network 12.51, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-5 |
-| IR drop per rail | 3 % | 0.518 % VDD (5.60 mV), 0.586 % VSS (6.33 mV) | release-5 |
-| routing | no overflow, no router violation | 0 overflow in every global route of the stage (release-4); 0 router and 0 antenna violations after the ECO; 3.87 m of signal wire | release-5 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-5 |
-| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 853 and 854 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-5 (`make signoff`) |
-| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.732 ns slow, +7.480 ns fast; data at 10 pF: setup +7.009 ns slow (`flow/report_output_bus.tcl`) | release-5 (`make signoff`) |
-| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the scan outputs known from cycle 851 at the latest, checked from the longest chain's 854 cells on (verification plan, section "Four-state simulation") | release-5's hand-off netlist with the bench that takes the chain length (`scripts/fourstate.py`), `make test` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; the MISO pad's load and one `tool:` row open in `signoff/pending` | release-5 |
+| worst read-path slack per bank, slow corner | positive | request to macro +4.291 ns (bank 7), A_CLK to D4 +0.678 ns (bank 5), D4 to X5 +3.077 ns (bank 0); table below | release-6's extraction (`make bank-timing`) |
+| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-6 (bench) |
+| single-channel search | at most 1,880 cycles | 1,293 | release-6 (bench) |
+| line and branch coverage | 90 % | 98.05 % and 97.58 % | release-6 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (survivors below) | release-6 |
+| cells after synthesis | about 31,000 (ceiling 62,000) | sign-off's count 58,422, 54,490 logic cells (N_LANES = 1) | release-6 (size) |
+| standard-cell area, final | - | 1,070,037 um2; 885,946 um2 without tree buffers (29,909), repair buffers and delay cells (123,062), antenna diodes (1,851) and spare cells (29,270, 2.74 %) | release-6 (`scripts/cell_area.py`) |
+| utilization (cells and banks over the core, keep-out included) | 53 % | 53.31 % final (1,070,037 um2 of cells and 1,200,819 um2 of banks on 4,259,848 um2) | release-6 (sign-off's figure) |
+| core and die | square; die area at most 7,952,400 um2 | core 2,064.00 x 2,063.88 um, die 2,826 um (7,986,276 um2): **missed**, a pending row (open items) | release-6 (goals) |
+| setup, slow corner | no negative slack | func +0.142 ns, shift +4.388 ns | release-6 |
+| hold, fast corner | no negative slack | func +0.063 ns, shift +0.041 ns; slow corner +0.254 ns func | release-6 |
+| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock-pin slew 113.0 ps; clk_core port skew 0.439 ns against 0.5 | release-6 |
+| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-6 |
+| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-6 |
+| power at the slow corner, workload run | - | 57.86 mW; internal 24.93, switching 32.84, leakage 0.08; clock network 11.93, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-6 |
+| IR drop per rail | 3 % | worst 0.482 % (5.20 mV) | release-6 |
+| routing | no overflow, no router violation | 0 overflow in every global route that the detailed route takes (two after a second pass of 100 iterations); 0 router and 0 antenna violations after the ECO; 4.06 m of signal wire | release-6 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-6 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 875 and 876 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-6 (`make signoff`) |
+| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.741 ns slow, +7.462 ns fast; data at 10 pF: setup +6.792 ns slow (`flow/report_output_bus.tcl`) | release-6 (`make signoff`) |
+| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the scan outputs known from cycle 873 at the latest, checked from the longest chain's 876 cells on | release-6's hand-off netlist (`scripts/fourstate.py`, in `make signoff`), `make test` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; the MISO pad's load, the die area and one `tool:` row open in `signoff/pending` | release-6 |
 
 Release 1.1's own targets, against release 1.0's figures (run record
 release-2, section "Fourth attempt", where every changed figure is explained):
@@ -126,23 +128,23 @@ release-2, section "Fourth attempt", where every changed figure is explained):
 | utilization, final | 53.0 +/- 0.5 % | 53.05 % | 52.98 %, met |
 
 Worst slack of each bank's read path in its three parts at the slow corner,
-and hold at the macro's inputs at the fast corner, in ns, from release-5's
-extraction of the final database (release-2's, release 1.1, in brackets;
-the bank timing and latency note gives release 1.1's):
+and hold at the macro's inputs at the fast corner, in ns, from release-6's
+extraction of the final database (release-5's, on the RTL of the first
+change, in brackets; the bank timing and latency note gives release 1.1's):
 
 | bank | request to macro | A_CLK to D4 | D4 to X5 | hold at macro (fast) |
 |---|---|---|---|---|
-| 0 | +5.590 (+5.201) | +1.040 (+1.054) | +3.912 (+4.309) | +0.154 (+0.141) |
-| 1 | +5.531 (+5.922) | +0.802 (+1.098) | +3.665 (+4.283) | +0.081 (+0.122) |
-| 2 | +5.538 (+5.700) | +1.018 (+0.894) | +4.733 (+4.465) | +0.086 (+0.109) |
-| 3 | +4.816 (+5.884) | +0.877 (+0.922) | +4.204 (+4.720) | +0.193 (+0.134) |
-| 4 | +5.781 (+5.510) | +0.685 (+0.955) | +3.844 (+4.014) | +0.059 (+0.150) |
-| 5 | +5.528 (+5.326) | +0.991 (+1.064) | +4.399 (+4.614) | +0.096 (+0.068) |
-| 6 | +5.235 (+5.942) | +0.848 (+0.960) | +3.250 (+4.152) | +0.166 (+0.067) |
-| 7 | +5.872 (+5.758) | +0.948 (+1.081) | +4.292 (+4.201) | +0.105 (+0.123) |
+| 0 | +5.494 (+5.590) | +0.997 (+1.040) | +3.077 (+3.912) | +0.083 (+0.154) |
+| 1 | +6.093 (+5.531) | +1.068 (+0.802) | +3.697 (+3.665) | +0.111 (+0.081) |
+| 2 | +5.360 (+5.538) | +0.944 (+1.018) | +3.986 (+4.733) | +0.094 (+0.086) |
+| 3 | +5.512 (+4.816) | +0.971 (+0.877) | +3.657 (+4.204) | +0.127 (+0.193) |
+| 4 | +4.555 (+5.781) | +0.766 (+0.685) | +3.917 (+3.844) | +0.165 (+0.059) |
+| 5 | +4.329 (+5.528) | +0.678 (+0.991) | +4.203 (+4.399) | +0.098 (+0.096) |
+| 6 | +5.663 (+5.235) | +0.998 (+0.848) | +3.685 (+3.250) | +0.129 (+0.166) |
+| 7 | +4.291 (+5.872) | +0.712 (+0.948) | +4.036 (+4.292) | +0.063 (+0.105) |
 
-Each bank's A_CLK lies within -0.080 to +0.128 ns of its D4 registers' mean
-clock arrival at the slow corner (`make flow-clocks`, release-5).
+Each bank's A_CLK lies within -0.092 to +0.160 ns of its D4 registers' mean
+clock arrival at the slow corner (`make flow-clocks`, release-6).
 
 Every reading requester (the search and lane 0) reads every bank in 5 core
 cycles from registered request to registered data, and the input writer's
@@ -150,15 +152,15 @@ write reaches the macro's pins in 2 (`make unit-bank_array`).
 
 Run time at 12 threads for every flow stage (`NUM_CORES` in
 `flow/config.mk`) and 12 checks at once for the sign-off command
-(`SIGNOFF_JOBS`), on this machine's 15 cores, from release-4 (run from an
-empty build folder): synthesis 1 min 19 s, floorplan 16 s, global placement
-4 min 35 s, resize and detailed placement 59 s, clock tree and repair
-2 min 22 s, global route with its repair, shift-mode hold and split sessions
-27 min 6 s, detailed route 33 min 43 s; and from release-5: ECO stage
-62 min 22 s (two confined rounds), final stage (report, GDS, seal ring and
-both fills) 24 min 46 s. The flow takes about 2 h 37 min from an empty build
-folder. In release-5 the sign-off command took 46 minutes and the project's
-own checks after it 20.
+(`SIGNOFF_JOBS`), on this machine's 15 cores, from release-6 (from
+synthesis): synthesis 1 min 14 s, global placement 6 min 44 s, resize and
+detailed placement 51 s, clock tree and repair 2 min 18 s, global route with
+its repair, shift-mode hold and split sessions 61 min 44 s (two routes
+needed the second pass of 100 congestion iterations), detailed route 29 min
+42 s, ECO stage 59 min 52 s (two confined rounds), final stage (report, GDS,
+seal ring and both fills) 22 min 39 s. The flow took 3 h 8 min.
+In release-6 the sign-off command took 41 minutes and the project's own
+checks after it about 6.
 
 ## What is closed and what is open
 
@@ -175,20 +177,19 @@ the sign-off command, the floorplan check, the scan flush, the output bus
 against the forwarded clock with unequal board loads
 (`flow/report_output_bus.tcl`) and the four-state simulation of the final
 netlist (`scripts/fourstate.py`), and holds each pin row of the pending list
-to its one pin (`scripts/pending_scope.py`); in release-5 every one of them
-passes but the four-state run in shift mode, which passes on the same
-netlist with the bench that takes the chain length (below), besides the two
-open rows. Release 1.1's targets are met but two
+to its one pin (`scripts/pending_scope.py`); in release-6 every one of them
+passes. Release 1.1's targets are met but two
 (table above). Release 1.0's bank clock pins that arrived more than 0.2 ns
 after their D4 registers (banks 4 and 6) are within it at both corners.
 The reset sweeps of the unit benches cover every cycle of each crossing's
 transfer with 0 misses (verification plan, section "Reset sweeps"), and the
 four-state simulation of the RTL runs in `make test`. `make handoff` built
-all 12 files from release-5's final database in 3 min 59 s (run record
-release-5). The lock-lost patch built in spares and metal on release-5's final
-database (run metal-5) ends SIGNOFF OPEN on the same two pending rows as
-its base, with the frozen check and every fan-out item passing: the spare
-mapping takes a base net only while it has room for another load.
+all 12 files from release-6's final database (run record release-6). The
+lock-lost patch built in spares and metal on release-5's final database (run
+metal-5) ends SIGNOFF OPEN on the same two pending rows as its base, with
+the frozen check and every fan-out item passing: the spare mapping takes a
+base net only while it has room for another load. It has not been run on
+release-6's final database.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -202,24 +203,18 @@ Open, each with its figure in `signoff/pending`:
   lists the MISO pad alone (`scripts/pending_scope.py`);
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1 (again with signoff
-  1.6d in each of release-2's attempts, in release-4 and in release-5);
-  `scripts/check_floorplan.py` ("routing layers", 0 signal nets above
-  TopMetal1 on the final database, FLOORPLAN PASS in release-5) stands in;
-* `fourstate_shift`, a row of the project's own: in release-5's
-  `make signoff` the four-state run of the final netlist in shift mode
-  failed with 38 errors. The bench (`tb/fourstate/fourstate_tb.sv`) then
-  checked scan_out from a fixed shift cycle 831, release 1.1's chain
-  length, while the spare flip-flops, which sit on the chains so that a
-  fix keeps its test coverage, make the chains 853 and 854 cells long
-  since release-3; registers without reset shift unknown bits out of two
-  chains until cycle 850. The bench now takes the longest chain's length
-  in cells as `+chain_length=N` and checks scan_out from that shift cycle
-  for 169 cycles, and `scripts/fourstate.py` passes N: 0 for the RTL, and
-  for a netlist the longest chain that it traces in the netlist from
-  scan_in to scan_out, failing when a chain cannot be traced. On
-  release-5's hand-off netlist (chains of 853 and 854 cells, N = 854) both
-  runs pass; the scan outputs are known from cycle 851 at the latest
-  (verification plan, section "Four-state simulation").
+  1.6d in each of release-2's attempts, in release-4, release-5 and
+  release-6); `scripts/check_floorplan.py` ("routing layers", 0 signal nets
+  above TopMetal1 on the final database, FLOORPLAN PASS in release-6) stands
+  in;
+* the die area, a limit that misstates the requirement: it derives the die
+  of 2,820 um from the cell area before the second change (1,042,164 um2 at
+  53 % utilization). The second change adds about 16,800 um2 at synthesis,
+  `scripts/core_side.py` sizes the core to 2,064 um at the required 53 %,
+  and the die is 2,826 um (7,986,276 um2 against 7,952,400). The largest
+  core within the limit's die, 2,056.32 um, plans 53.40 % before the growth
+  that release-5 showed between plan and final (53.0 to 53.25 %), at the
+  edge of the 53.0 +/- 0.5 % window.
 
 Open on `main`, outside the sign-off (verification plan, section
 "Regression benches", and design review rows 33 to 35):
@@ -264,7 +259,7 @@ over 10,000 cells), because two of them run for over an hour on one core
 each. A separate run of the DRC check with them (`extra_rules = true` in a
 copy of the configuration, eco-5's GDS with both fills) passed with no marker
 in 136 minutes (run record signoff-8); it was not repeated on release-2's,
-release-4's or release-5's GDS. The sign-off's power figure charges 20.25 mW to the three front-end
+release-4's, release-5's or release-6's GDS. The sign-off's power figure charges 20.25 mW to the three front-end
 placeholders (`sg13g2_IOPadAnalog`), whose `padres` pins are not connected:
 the timer gives an unannotated pin its default activity, and the pins have
 15 pF at the 3.0 V I/O supply, so the workload draws about 37.2 mW; release
