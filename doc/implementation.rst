@@ -1062,7 +1062,11 @@ reroute, after the slew and capacitance repair, stays incremental, since
 setup repair follows it on the same routes. Each full route takes about
 2.5 minutes. In trial-7's fourth run every route of the stage ended with 0
 overflow (after the repair, in the shift-hold session and after the split)
-and its database held no congested guide. The session also gives every
+and its database held no congested guide. When the 30 iterations leave
+overflow, either session routes again with 100 before the step gives up: on
+release-6's core of 2,064 um the repair's route left a total overflow of 4
+and the split's of 5 (an earlier start's report put its 7 at the pin edges
+of banks 1 to 3), and the second pass cleared both (run record release-6). The session also gives every
 input pad slower than 1.0 ns at the slow corner a buffer in the nearest core row, as the ECO does on the routed
 chip, before its antenna repair: a pad's output pin has no antenna diffusion
 area in the kit's LEF, so a long pad net can only be protected by diodes at
