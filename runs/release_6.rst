@@ -154,6 +154,10 @@ the scan outputs from shift cycle 876 on; the latest scan output became
 known at cycle 873. The pending row ``fourstate_shift`` was removed after
 this run.
 
+``make handoff`` then built all 12 files (GDS, LEF, netlist and its power
+copy, Liberty, SPEF and SDC) from the final database, in about 8 minutes
+beside a run of the test command.
+
 Figures
 -------
 
