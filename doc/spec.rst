@@ -206,19 +206,19 @@ magnitude of ``c_p`` instead of the complex value:
 ``mag = max(|re|, |im|) + (min(|re|, |im|) >> 1)``, ``magn = mag >> (8 - e)``
 (17 bits, stored zero-extended in the 32-bit half-word of its position).
 
-Peak picking. A bin is eligible if ``magn >= threshold`` and, in tracking,
-``m <= 239`` or ``m >= 242``. In acquisition all 256 bins are eligible.
-Tracking holds only picks at bins 0 to 239, so that no held arrival crosses
-the block boundary. A tracking pick at bins 242 to 255 is never held; one
-that lies more than 225 bins after ``dmin`` marks an arrival before the origin
-(see `Acquisition and tracking`_). The timing loop keeps the earliest
-arrival at bin 18 or below, and a supported arrival lies at most 224 samples
-after it, so it is picked at bin 242 only while the earliest arrival is
-picked at bin 18, one block before ``dmin`` follows it there. Bins 240 and
-241, where it lies while the earliest arrival is at bin 16 or 17, are never
-picked: a pick there would take the place of the channel's pick in range.
-Drift of more than one sample a block could put it at bin 243 while
-``dmin`` is still 17, which would read as an arrival before the origin.
+Peak picking. A bin is eligible if ``magn >= threshold``, in acquisition and
+in tracking alike. Tracking holds only picks at bins 0 to 241. The timing
+loop keeps the earliest arrival at bin 18 or below, and a supported arrival
+lies at most 224 samples after it, so it is picked at bin 242 only while the
+earliest arrival is picked at bin 18, one block before ``dmin`` follows it
+there. A tracking pick at bins 242 to 255 is therefore never held; one that
+lies more than 225 bins after ``dmin`` marks an arrival before the origin
+(see `Acquisition and tracking`_). An arrival at bin 240 or 241 is held. It
+is either a late arrival while the earliest one is at bin 16 or 17, or an
+arrival 31 or 32 samples before the one at the origin, and only the
+decisions tell the two apart (see the symbol alignment check). Drift of more
+than one sample a block could put a late arrival at bin 243 while ``dmin`` is
+still 17, which would read as an arrival before the origin.
 
 #. Candidates: the 8 eligible bins that come first in the order (``magn``
    descending, ``m`` ascending).
@@ -317,12 +317,15 @@ input (an ADC interface reset, or a frame cut by an early strobe) move every
 arrival earlier. The loop corrects one sample a block, so after ``n`` lost
 samples, up to 16, the held delays are back at bin 16 after ``n`` blocks.
 More lost samples move the earliest arrival past bin 0, to bins 240 to 255 or
-beyond, and leave it unheld; the detector then returns to acquisition (see
-`Acquisition and tracking`_).
+beyond. At bins 240 and 241 it is held again, and either the symbol alignment
+check finds it one symbol ahead of a later arrival held near the origin and
+slips it there, or, where no later arrival is held, ``e > 18`` returns the
+detector to acquisition. Further back it is not held, and the detector returns
+to acquisition (see `Acquisition and tracking`_).
 The correction shifts every delay by ``-s``; the detector applies that shift to a channel's held delays and previous picks just before it uses the
 first search of the corrected block. A held delay or previous pick that the
 shift moves out of 0 to 255 is dropped. A held delay that it moves beyond bin
-239 (239 becomes 240 after a repeat) stays held, with its reference, until a
+241 (241 becomes 242 after a repeat) stays held, with its reference, until a
 confirmed pick replaces it.
 
 Acquisition and tracking
@@ -357,7 +360,7 @@ symbol.
 In tracking, each search updates the held delays of its channel:
 
 #. The picks ``P`` of this search and ``P_prev`` of the channel's previous
-   search are compared; a pick at bins 0 to 239 found in both (the same bin)
+   search are compared; a pick at bins 0 to 241 found in both (the same bin)
    is confirmed. The first searched block of tracking has no ``P_prev``.
 #. A held delay that appears in ``P`` is kept.
 #. Each confirmed pick that is not held, in pick order, takes a lane slot
@@ -366,8 +369,9 @@ In tracking, each search updates the held delays of its channel:
    the pick replaces it (the lowest such slot if two do) and the reference
    stays valid: it is the same arrival, moved by drift, and the lane output
    does not depend on the bin within one bin (see the path lane in
-   `Datapath arithmetic`_). Otherwise the pick takes the lowest such slot and
-   its reference becomes invalid. A pick that finds no such slot is dropped.
+   `Datapath arithmetic`_). Otherwise the pick takes the lowest such slot,
+   its reference becomes invalid and the slot's count ``C`` of the symbol
+   alignment check returns to 0. A pick that finds no such slot is dropped.
 #. Other held delays stay as they were.
 
 Symbol alignment check. After the timing loop of each block of tracking, the
@@ -407,10 +411,16 @@ rise, lock also needs every count ``A`` at 0 and ``C = 6`` in every slot with
 a held delay: each held arrival compared in six blocks. Six blocks leave an
 arrival one symbol ahead undetected with a probability of 4^-6, the chance
 that random data does not change in any of them. Lock that is already high
-waits for neither, because in tracking with the earliest arrival at the
-origin every new arrival lies in its own symbol's window, and a single wrong
-decision of a held arrival would otherwise drop it; an arrival counted
-ahead four times clears it with the slip.
+waits for neither in a slot held at bins 0 to 239, because with the earliest
+arrival at the origin every new arrival there lies in its own symbol's
+window, and a single wrong decision of a held arrival would otherwise drop
+it; an arrival counted ahead four times clears it with the slip. A slot held
+from bin 240 on needs ``A = 0`` and ``C = 6`` for lock at all times, because
+its window may hold the next symbol of an arrival 31 or more samples before
+the one at the origin (for example after 32 lost samples, with the earliest
+arrival at bin 240 and an echo 32 samples later at bin 16). Lock then falls
+in the block in which such an arrival is first held, before its lane
+contributes to a decision.
 
 The detector returns to acquisition with the next block, and clears lock,
 held delays, references, previous picks, decisions and counts, when four
@@ -422,10 +432,9 @@ signal takes precedence over a slip and over loss of timing. Six blocks give
 an earliest arrival that sits between two bins at start-up time to be
 confirmed. After samples lost faster than the loop follows, the earliest
 arrival lies before the origin, at bins 240 to 255, or further back and then
-far above the origin, and acquisition takes it again. An earliest arrival
-that lands at bin 240 or 241 while a later one lands within a bin of the
-origin is neither held nor picked, and the later one is then held at the
-origin.
+far above the origin. At bins 240 and 241 it is held, and the symbol
+alignment check or loss of timing brings it to the origin; elsewhere
+acquisition takes it again.
 
 Clocks
 ------

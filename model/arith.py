@@ -15,11 +15,14 @@ PHASE_MASK = (1 << PHASE_BITS) - 1
 TABLE_INDEX_SHIFT = PHASE_BITS - 10
 
 DELAY_ORIGIN = 16
-LAST_TRACK_BIN = 239
-# Tracking never picks bins 240 and 241 and never holds a pick from bin 242 on. The loop keeps dmin at 18
-# or below, so a supported arrival, at most 224 samples after the earliest, is picked at bin 242 only while
-# dmin is 18; a pick more than 225 bins after dmin lies before the origin.
+LAST_TRACK_BIN = 241
+# Tracking never holds a pick from bin 242 on. The loop keeps dmin at 18 or below, so a supported arrival,
+# at most 224 samples after the earliest, is picked at bin 242 only while dmin is 18; a pick more than 225
+# bins after dmin lies before the origin.
 FIRST_EARLY_BIN = 242
+# The supported spread ends at bin 240. An arrival held from there on is either that late or lies 31 or more
+# samples before the one at the origin; only its decisions tell, so lock waits for them.
+SPREAD_LIMIT_BIN = DELAY_ORIGIN + 224
 EARLY_DISTANCE = 225
 CANDIDATES = 8
 MIN_SEPARATION = 3
@@ -211,11 +214,11 @@ def fft256(block_i, block_q):
 
 # peak picking
 
-def pick(magn, threshold, acquire, n_lanes):
+def pick(magn, threshold, n_lanes):
     """Peak picker on magn indexed by bin. Returns a dict with the candidates,
     the peak list after the split-peak merge and the picks [(bin, magn), ...]."""
     magn = [int(v) for v in magn]
-    eligible = [m for m in range(256) if magn[m] >= threshold and (acquire or m <= LAST_TRACK_BIN or m >= FIRST_EARLY_BIN)]
+    eligible = [m for m in range(256) if magn[m] >= threshold]
     candidates = sorted(eligible, key=lambda m: (-magn[m], m))[:CANDIDATES]
 
     # neighbours

@@ -73,7 +73,7 @@ def check_delay_bins(rng):
         if peak != d:
             ok = False
             print("delay %d peaks in bin %d" % (d, peak))
-        picks = arith.pick(result["magn"], 64, True, 2)["picks"]
+        picks = arith.pick(result["magn"], 64, 2)["picks"]
         if not picks or picks[0][0] != d:
             ok = False
             print("delay %d picked as %s" % (d, picks))

@@ -93,7 +93,7 @@ class BitExact:
 
     def search(self, y_i, y_q, acquire, n_lanes):
         transform = arith.fft256(y_i, y_q)
-        picked = arith.pick(transform["magn"], self.threshold, acquire, n_lanes)
+        picked = arith.pick(transform["magn"], self.threshold, n_lanes)
         detail = {
             "shifts": [int(v) for v in transform["shifts"]],
             "exponent": int(transform["exponent"]),
@@ -369,12 +369,16 @@ class Demodulator:
                 record["timing_request"] = request[2]
 
             # lock, kept as it was in a block without held delays; to rise it also needs every held arrival
-            # compared in six blocks and no arrival counted ahead
+            # compared in six blocks and no arrival counted ahead, and it needs that always of an arrival
+            # held from the end of the supported spread on
             if entries:
                 self.lock_count = self.lock_count + 1 if timing_locked else 0
                 no_ahead = not any(a for row in self.ahead for a in row)
                 compared = all(self.compared[c][lane_index] >= COMPARED_COUNT for _, c, lane_index in entries)
-                self.lock = self.lock_count >= LOCK_COUNT and (self.lock or (no_ahead and compared))
+                limit_checked = all(self.compared[c][lane_index] >= COMPARED_COUNT and self.ahead[c][lane_index] == 0
+                                    for d, c, lane_index in entries if d >= arith.SPREAD_LIMIT_BIN)
+                self.lock = (self.lock_count >= LOCK_COUNT and limit_checked
+                             and (self.lock or (no_ahead and compared)))
 
             # timing lost: the earliest arrival is not held near the origin
             self.timing_miss_count = self.timing_miss_count + 1 if timing_miss else 0
@@ -402,7 +406,7 @@ class Demodulator:
         if shift:
             held[:] = [None if d is None or not 0 <= d - shift < SWEEP else d - shift for d in held]
             previous = [p - shift for p in previous if 0 <= p - shift < SWEEP]
-        # picks after bin 239 are not held: their windows would cross the block boundary
+        # picks after bin 241 are not held: a timing correction could move them across the block boundary
         confirmed = [p for p in picks if p in previous and p <= arith.LAST_TRACK_BIN]
         kept = [d is not None and d in picks for d in held]
         replaced = [False] * self.n_lanes
@@ -418,6 +422,7 @@ class Demodulator:
             elif free:
                 slot = free[0]
                 self.reference[c][slot] = None
+                self.compared[c][slot] = 0
             else:
                 continue
             held[slot] = pick

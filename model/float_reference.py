@@ -52,7 +52,7 @@ class FloatArithmetic:
     def search(self, y_i, y_q, acquire, n_lanes):
         spectrum = np.fft.ifft(y_i + 1j * y_q) * 256
         magn = np.abs(spectrum) / 256
-        picked = arith.pick(magn, self.threshold, acquire, n_lanes)
+        picked = arith.pick(magn, self.threshold, n_lanes)
         return [(int(b), float(m)) for b, m in picked["picks"]], {}
 
     def lane(self, prev_i, prev_q, cur_i, cur_q, d, s):

@@ -151,8 +151,8 @@ def scenarios(n_lanes=None):
         frames=frames,
         seed=33), {}))
 
-    # tracking starts with arrivals held at bins 16 (channels 0 to 3), 239 (4 and 5) and 216 (6 and 7, whose
-    # stronger echo lies at bin 240, which tracking never picks)
+    # tracking starts with arrivals held at bins 16 (channels 0 to 3), 239 (4 and 5) and 240 (6 and 7, whose
+    # stronger echo lies at the end of the supported spread)
     # The late arrivals begin with block 1, after the acquisition block: with them, the channels' first
     # picks (bins 3, 226 and 227) would read as one cluster from bin 226, whose widest gap ends there.
     limit_profiles = ([[(0.0, 1.0), (223.0, 0.5, SWEEP)]] * 4
@@ -166,7 +166,7 @@ def scenarios(n_lanes=None):
         cfo=[(0, 0.005 / SWEEP)],
         noise=100.0,
         frames=frames,
-        seed=43), {"delay_held": 239, "held_beyond_limit": True, "ignored_strongest": 10,
+        seed=43), {"delay_held": 240,
                    "drop": True, "repeat": True, "straddle": {1: 200, -1: 224}, "acquired_bin": 3}))
 
     # every symbol turns by 135 or 225 degrees; the split echo at bin 128 is held on channels 4 to 7
@@ -412,8 +412,7 @@ def skipped_symbols(symbols):
 
 class SearchProbe(duckweed_model.BitExact):
     """The bit-exact arithmetic, counting the tracking searches whose strongest bin lies in
-    bins 240 to 255, which tracking never holds: it never picks bins 240 and 241, and a pick
-    from bin 242 on is not held."""
+    bins 242 to 255, where tracking holds no pick."""
 
     def __init__(self, *registers):
         super().__init__(*registers)
@@ -626,7 +625,7 @@ def check_case(scenario, expectations, results):
     if expectations.get("held_beyond_limit") and max(facts["held"], default=0) <= arith.LAST_TRACK_BIN:
         problems.append("no held delay beyond bin %d" % arith.LAST_TRACK_BIN)
     if results["ignored_strongest"] < expectations.get("ignored_strongest", 0):
-        problems.append("strongest bin in 240 to 255 in only %d searches" % results["ignored_strongest"])
+        problems.append("strongest bin in 242 to 255 in only %d searches" % results["ignored_strongest"])
     if facts["merged_held"] < expectations.get("merged_held", 0):
         problems.append("a merged split peak held in only %d searches" % facts["merged_held"])
     if "acquired_bin" in expectations and facts["acquired_bin"] != expectations["acquired_bin"]:

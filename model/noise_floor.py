@@ -42,11 +42,10 @@ def noise_blocks(level, seed, blocks, threshold, n_lanes):
             magn = arith.fft256(y_i[c], y_q[c])["magn"]
             square_sum += int(np.sum(magn * magn))
             bins += SWEEP
-            tracked = np.concatenate([magn[:arith.LAST_TRACK_BIN + 1], magn[arith.FIRST_EARLY_BIN:]])
-            largest = max(largest, int(np.max(tracked)))
+            largest = max(largest, int(np.max(magn)))
 
-            # loss of signal counts searches of tracking, bins 0 to 239 and 242 to 255
-            picks = arith.pick(magn, threshold, False, n_lanes)["picks"]
+            # loss of signal counts searches of tracking, over all bins
+            picks = arith.pick(magn, threshold, n_lanes)["picks"]
             any_pick = any_pick or bool(picks)
         block_max.append(largest)
         picked.append(any_pick)

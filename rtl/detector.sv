@@ -195,6 +195,8 @@ module detector
     .contributed      (contributed),
     .held_valid       (held_valid),
     .held_delay       (held_delay),
+    .reference_clear_channel (reference_clear_channel),
+    .reference_clear         (reference_clear),
     .quadrant                (quadrant),
     .quadrant_valid          (quadrant_valid),
     .previous_quadrant       (previous_quadrant),

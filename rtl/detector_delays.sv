@@ -2,7 +2,7 @@
 // each search of tracking the update loads the channel's held delays and
 // previous picks, moved by -s after a timing correction, and then walks the
 // new picks in order, one a cycle: a confirmed pick that is not held takes a
-// free slot, preferably one holding a delay one bin away. Picks after bin 239
+// free slot, preferably one holding a delay one bin away. Picks after bin 241
 // are never held.
 module detector_delays
   import duckweed_pkg::*;

@@ -35,6 +35,8 @@ module detector_loops
   input  logic                           contributed,
   input  logic [7:0][N_LANES-1:0]        held_valid,
   input  logic [7:0][N_LANES-1:0][7:0]   held_delay,
+  input  logic [2:0]                     reference_clear_channel,
+  input  logic [N_LANES-1:0]             reference_clear,
   input  logic [7:0][N_LANES-1:0][1:0]   quadrant,
   input  logic [7:0][N_LANES-1:0]        quadrant_valid,
   input  logic [7:0][N_LANES-1:0][1:0]   previous_quadrant,
@@ -259,6 +261,7 @@ module detector_loops
   logic [7:0][N_LANES-1:0][2:0] compared;
   logic [2:0]                   compared_next;
   logic                         all_compared;
+  logic                         limit_checked;
   logic                         slip_valid;
   logic [7:0]                   slip_delay;
   logic [1:0]                   align_now;
@@ -325,6 +328,7 @@ module detector_loops
       any_ahead <= 1'b0;
       compared <= '0;
       all_compared <= 1'b0;
+      limit_checked <= 1'b0;
       slip_valid <= 1'b0;
       slip_delay <= 8'd0;
     end else if (clear_tracking) begin
@@ -334,6 +338,7 @@ module detector_loops
       any_ahead <= 1'b0;
       compared <= '0;
       all_compared <= 1'b0;
+      limit_checked <= 1'b0;
       slip_valid <= 1'b0;
     end else begin
       align_finished <= aligning && align_last;
@@ -343,6 +348,7 @@ module detector_loops
         align_lane <= '0;
         any_ahead <= 1'b0;
         all_compared <= 1'b1;
+        limit_checked <= 1'b1;
         slip_valid <= 1'b0;
       end else if (aligning) begin
         ahead[align_channel] <= ahead_row_next;
@@ -352,6 +358,10 @@ module detector_loops
         end
         if (align_row_valid[align_lane] && (32'(compared_next) < COMPARED_BLOCKS)) begin
           all_compared <= 1'b0;
+        end
+        if (align_row_valid[align_lane] && (align_row_delay[align_lane] >= 8'(SPREAD_LIMIT_BIN))
+            && ((32'(compared_next) < COMPARED_BLOCKS) || (ahead_next != 3'd0))) begin
+          limit_checked <= 1'b0;
         end
         if (align_row_valid[align_lane] && (32'(ahead_next) == AHEAD_BLOCKS)
             && (!slip_valid || align_row_delay[align_lane] < slip_delay)) begin
@@ -365,6 +375,13 @@ module detector_loops
           align_channel <= align_channel + 3'd1;
         end else begin
           align_lane <= align_lane + 1'b1;
+        end
+      end
+
+      // a new arrival in a slot has not been compared yet
+      for (int l = 0; l < N_LANES; l++) begin
+        if (reference_clear[l]) begin
+          compared[reference_clear_channel][l] <= 3'd0;
         end
       end
     end
@@ -507,13 +524,15 @@ module detector_loops
               requested_last_block <= 1'b1;
               requested_drop <= request_drop;
             end
-            // to rise, lock also needs every held arrival compared in six
-            // blocks and no arrival counted ahead
+            // To rise, lock also needs every held arrival compared in six
+            // blocks and no arrival counted ahead. An arrival held from the
+            // end of the supported spread on needs both even while lock is
+            // high, since its window may hold the next symbol.
             if (timing_locked) begin
               if (32'(lock_count) < LOCK_BLOCKS) begin
                 lock_count <= lock_count + 3'd1;
               end
-              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && (lock || (!any_ahead && all_compared));
+              lock <= (32'(lock_count) + 1 >= LOCK_BLOCKS) && limit_checked && (lock || (!any_ahead && all_compared));
             end else begin
               lock_count <= 3'd0;
               lock <= 1'b0;

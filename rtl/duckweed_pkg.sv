@@ -23,11 +23,15 @@ package duckweed_pkg;
   localparam int WORK_BASE = 384;
 
   // delay origin, the last bin held in tracking, the first bin of tracking
-  // picks never held (bins 240 and 241 are never picked), and how far after
-  // dmin such a pick lies before the origin
+  // picks never held, and how far after dmin such a pick lies before the origin
   localparam int DELAY_ORIGIN = 16;
-  localparam int LAST_TRACK_BIN = 239;
+  localparam int LAST_TRACK_BIN = 241;
   localparam int FIRST_EARLY_BIN = 242;
   localparam int EARLY_DISTANCE = 225;
+
+  // End of the supported spread of 224 samples. An arrival held from this bin
+  // on may instead lie 31 or more samples before the one at the origin, and
+  // only its decisions tell the two apart.
+  localparam int SPREAD_LIMIT_BIN = DELAY_ORIGIN + 224;
 
 endpackage

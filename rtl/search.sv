@@ -16,6 +16,7 @@ module search
   input  logic                   start,
   input  logic [2:0]             channel,
   input  logic [1:0]             slot,
+  // block kind from the detector sequencer; every bin is eligible in both kinds
   input  logic                   acquire,
   input  logic [15:0]            threshold,
   output logic                   busy,
@@ -79,7 +80,6 @@ module search
   logic [1:0]  stage;
   logic [2:0]  bank;
   logic [1:0]  history_slot;
-  logic        acquire_held;
   logic [15:0] threshold_held;
   logic [15:0] cycle_count;
   logic        picker_done;
@@ -176,7 +176,6 @@ module search
       stage <= 2'd0;
       bank <= 3'd0;
       history_slot <= 2'd0;
-      acquire_held <= 1'b0;
       threshold_held <= 16'd0;
       read_count <= 8'd0;
       spacing <= 3'd0;
@@ -211,7 +210,6 @@ module search
             stage <= 2'd0;
             bank <= channel;
             history_slot <= slot;
-            acquire_held <= acquire;
             threshold_held <= threshold;
             read_count <= 8'd0;
             write_count <= 8'd0;
@@ -469,7 +467,6 @@ module search
     .clk               (clk),
     .rst_n             (rst_n),
     .clear             (start && !busy),
-    .acquire           (acquire_held),
     .threshold         (threshold_held),
     .insert_valid      (point_valid[6] && last_stage),
     .insert_magnitude  (result[16:0]),

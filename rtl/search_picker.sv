@@ -12,7 +12,6 @@ module search_picker
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clear,
-  input  logic                   acquire,
   input  logic [15:0]            threshold,
   input  logic                   insert_valid,
   input  logic [16:0]            insert_magnitude,
@@ -43,7 +42,7 @@ module search_picker
   logic       insert_eligible;
 
   assign insert_bin = digit_reverse(insert_position);
-  assign insert_eligible = (insert_magnitude >= {1'b0, threshold}) && (acquire || insert_bin <= 8'(LAST_TRACK_BIN) || insert_bin >= 8'(FIRST_EARLY_BIN));
+  assign insert_eligible = insert_magnitude >= {1'b0, threshold};
 
   logic        entry_valid;
   logic [16:0] entry_magnitude;

@@ -90,7 +90,7 @@ def build_cases():
         0, 2, 1, 0)
     add("negative full scale", np.full(256, -32768), np.full(256, -32768), 1, 0, 1, 0)
 
-    # acquisition sees bins 240 to 255, tracking does not
+    # bins 240 to 255 are eligible in both block kinds
     edge = tone(250, 9000, 0.4) + tone(0, 5000, 1.1) + tone(5, 3000, 2.2) + noise(rng, 30)
     add("acquisition edge", *quantize(edge), 2, 1, 1, 64)
     add("tracking edge", *quantize(edge), 3, 2, 0, 64)
@@ -154,7 +154,7 @@ def build_cases():
         re, im = quantize(np.fft.fft(spectrum) / 256 * 8)
         result = arith.fft256(re, im)
         magn = [int(v) for v in result["magn"]]
-        picked = arith.pick(magn, 64, False, MAX_PICKS)
+        picked = arith.pick(magn, 64, MAX_PICKS)
         if any(entry["peak"] and entry["magn"] == entry["above"] for entry in picked["candidates"]):
             add("plateau", re, im, 4, 1, 0, 64)
             break
@@ -176,7 +176,7 @@ def expected(case):
         words += pack_words(stage_re, stage_im)
     magn = result["magn_position"]
     words += [int(magn[2 * a]) | (int(magn[2 * a + 1]) << 32) for a in range(128)]
-    picked = arith.pick(result["magn"], case["threshold"], case["acquire"], MAX_PICKS)
+    picked = arith.pick(result["magn"], case["threshold"], MAX_PICKS)
     return result, words, picked
 
 
