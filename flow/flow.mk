@@ -22,6 +22,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -C $
 # Stage inputs
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/sdc/func.sdc flow/cells/pad_blackbox.v
 FLOORPLAN_INPUTS = flow/config.mk flow/sdc/func.sdc scripts/core_side.py flow/cell_area.toml flow/spare_mix.tsv \
+  signoff/duckweed_chip.limits.toml \
   $(addprefix flow/,protect_cells.tcl pad_ring.tcl tracks.tcl fastroute.tcl floorplan.tcl \
   scan_replace.tcl macro_place.tcl pdn.tcl)
 PLACE_INPUTS = flow/config.mk flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/detail_place.tcl
@@ -79,11 +80,12 @@ $(STAMPS)/synth-%:
 	$(call restamp,synth floorplan global_place place $(LATE_STAGES))
 
 # Core sides and die from the synthesized area and the growth that a full run
-# measured (flow/cell_area.toml); see scripts/core_side.py
+# measured (flow/cell_area.toml), within the outline goal; see scripts/core_side.py
 $(STAMPS)/floorplan-%: | $(STAMPS)/synth-$(SYNTH_HASH)
 	$(PYTHON) scripts/core_side.py --netlist $(CHIP_DIR)/synth.v \
 	  --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	  --final-area flow/cell_area.toml --spares flow/spare_mix.tsv --out $(CHIP_DIR)/floorplan.env
+	  --final-area flow/cell_area.toml --spares flow/spare_mix.tsv --limits signoff/duckweed_chip.limits.toml \
+	  --out $(CHIP_DIR)/floorplan.env
 	eval $(ORFS) $(FLOORPLAN_ARGS) do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $(CHIP_DIR)/floorplan.odb
 	cp $(ORFS_RESULTS)/2_floorplan.sdc $(CHIP_DIR)/floorplan.sdc

@@ -92,6 +92,81 @@ foreach bank [$block getInsts] {
 }
 puts "global_place: $moved bank wrapper cells moved to their corridors, $at_pins registers in front of their pins"
 
+# Shared tie cells
+# repair_tie_fanout gives every tied pin a tie cell of its own: release-6 had
+# 3,845 of them (27,900 um2, 2.6 % of its cell area), most on the RESET_B pins
+# of scan flops without a reset and on the banks' BIST and delay pins. Tied
+# pins of one kind whose loads lie in the same 30 um square now share one tie
+# cell, up to 8 pins each, so a tie net stays within a few rows; the tie cells
+# left without a load go. Clock gates keep their own ties, since the tree
+# script reads a gate whose enable and test enable share a source as tied off.
+# Spare and lockup ties are made after this point and are not touched.
+set dbu [$block getDbUnitsPerMicron]
+set tie_square [expr {30 * $dbu}]
+set tie_loads 8
+set ties_before 0
+set ties_removed 0
+foreach tie_kind {sg13g2_tielo sg13g2_tiehi} {
+  set tie_master [[ord::get_db] findMaster $tie_kind]
+  array unset tie_groups
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tie_master || [$inst isDoNotTouch]} {
+      continue
+    }
+    incr ties_before
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    set shared 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+        set shared 0
+      }
+      lappend loads $iterm
+    }
+    if {!$shared || [llength $loads] == 0 || [llength $loads] > $tie_loads} {
+      continue
+    }
+    set pin [[lindex $loads 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set key "[expr {$x / $tie_square}],[expr {$y / $tie_square}]"
+    lappend tie_groups($key) [list $inst $net $loads]
+  }
+
+  foreach key [lsort [array names tie_groups]] {
+    set keep_net NULL
+    set count 0
+    foreach entry $tie_groups($key) {
+      lassign $entry inst net loads
+      if {$keep_net eq "NULL" || $count + [llength $loads] > $tie_loads} {
+        set keep_net $net
+        set count [llength $loads]
+        continue
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $keep_net
+      }
+      incr count [llength $loads]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+  }
+}
+puts "global_place: $ties_removed of $ties_before tie cells removed, their pins moved to a shared tie cell"
+
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 

@@ -102,20 +102,38 @@ def spare_group_area(path, areas):
     return total
 
 
-def outline(cell_area, floor):
-    """Core width and height nearest the target utilization.
+def die_side(width, height):
+    """Die side of a core, whose corner the floorplan snaps to the site and row grid."""
+    origin_x = math.ceil(RING / SITE - 1e-9) * SITE
+    origin_y = math.ceil(RING / ROW - 1e-9) * ROW
+    return math.ceil(max(origin_x + width, origin_y + height) + RING)
+
+
+def die_limit(path):
+    """Largest die side within the outline goal of the limits file (die_area_um2)."""
+    with open(path, "rb") as limits:
+        goals = [goal for goal in tomllib.load(limits).get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        sys.exit(f"core_side: no single die_area_um2 goal with a max in {path}")
+    return math.isqrt(int(goals[0]["max"]))
+
+
+def outline(cell_area, floor, largest_die):
+    """Core width and height nearest the target utilization, within the outline.
 
     The height steps by whole rows and the width by whole sites, kept within
     half a site of the height, so that a step moves utilization by about 0.2
-    points; a side on the 30.24 um grid would move it by about 1.6.
+    points; a side on the 30.24 um grid would move it by about 1.6. The
+    outline set at RTL freeze bounds the die, so a core that would need a
+    larger die is not taken and utilization then lies above the target.
     """
     macro_area = SRAM_COUNT * SRAM_AREA
     ideal = math.sqrt((cell_area + macro_area) / UTILIZATION)
     candidates = []
-    for rows in range(math.floor(ideal / ROW) - 2, math.ceil(ideal / ROW) + 3):
+    for rows in range(math.floor(ideal / ROW) - 6, math.ceil(ideal / ROW) + 3):
         height = rows * ROW
         width = round(height / SITE) * SITE
-        if min(width, height) < floor:
+        if min(width, height) < floor or die_side(width, height) > largest_die:
             continue
         candidates.append((abs((cell_area + macro_area) / (width * height) - UTILIZATION), width, height))
     if not candidates:
@@ -135,6 +153,7 @@ def main():
     parser.add_argument("--final-area", required=True,
                         help="TOML record of a full run: run, final_cell_area, scan_netlist_area (um2)")
     parser.add_argument("--spares", required=True, help="spare-cell mix: kind, master, count for one group")
+    parser.add_argument("--limits", required=True, help="limits file whose die_area_um2 goal bounds the die")
     parser.add_argument("--out", help="make assignments for the floorplan")
     parser.add_argument("--corridor", type=float, default=80.0, help="pin corridor height, um")
     parser.add_argument("--back-to-back", type=float, default=20.0, help="gap between bank rows 2 and 3, um")
@@ -185,12 +204,13 @@ def main():
         "spine": 2 * BANK_WIDTH + MIN_SPINE,
         "logic band": (bank_block + MIN_BAND) * 1.5,
     }
-    width, height, steps = outline(grown_area, max(floors.values()))
+    largest_die = die_limit(arguments.limits)
+    width, height, steps = outline(grown_area, max(floors.values()), largest_die)
     keepout = math.ceil(width / 3 / GRID) * GRID
     # The floorplan snaps the core's corner to the site and row grid of the die
     origin_x = math.ceil(RING / SITE - 1e-9) * SITE
     origin_y = math.ceil(RING / ROW - 1e-9) * ROW
-    die = math.ceil(max(origin_x + width, origin_y + height) + RING)
+    die = die_side(width, height)
 
     print(f"{'unit':<16}{'cells':>9}{'buffers':>9}{'without':>9}{'area um2':>12}{'no buf um2':>12}")
     for unit, counts in sorted(units.items(), key=lambda item: -item[1]["area"]):
@@ -207,7 +227,7 @@ def main():
         print(f"  core {step_width:.2f} x {step_height:.2f} um: utilization "
               f"{(grown_area + macro_area) / (step_width * step_height):.4f}{mark}")
     print(f"core {width:.2f} x {height:.2f} um ({round(height / ROW)} rows, {round(width / SITE)} sites), "
-          f"keep-out {keepout:.2f} um, die {die} um, "
+          f"keep-out {keepout:.2f} um, die {die} um (outline at most {largest_die} um), "
           f"planned utilization {(grown_area + macro_area) / (width * height):.4f}")
 
     if arguments.out:
