@@ -29,12 +29,14 @@ CASE_REGISTERS = {"drift_fine": {"soft_shift": 14}}
 # the wide_spread cases give lock 34 blocks and then 16 packets, the long_loss cases lock and 40 blocks after a loss
 CASE_BLOCKS = {"early_arrival": 28, "lost_samples": 40, "cut_frames": 34, "loss_drift": 40,
                "wide_spread_a": 52, "wide_spread_b": 52, "wide_spread_c": 52, "wide_spread_c_drift": 52,
-               "long_loss_1": 50, "long_loss_2": 50, "long_loss_3": 50}
+               "long_loss_1": 50, "long_loss_2": 50, "long_loss_3": 50,
+               "first_arrival_1": 58, "first_arrival_2": 58, "first_arrival_3": 58}
 
 # Cases of the regression benches alone. The detector unit vectors leave them out, because the cases before
 # them fill the unit bench's 16,384 words.
 REGRESSION_ONLY = ["wide_spread_a", "wide_spread_b", "wide_spread_c", "wide_spread_c_drift",
-                   "long_loss_1", "long_loss_2", "long_loss_3"]
+                   "long_loss_1", "long_loss_2", "long_loss_3",
+                   "first_arrival_1", "first_arrival_2", "first_arrival_3"]
 
 # pairs of cut frames in the case cut_frames
 CUT_PAIRS = 40
@@ -102,6 +104,21 @@ def long_loss_draw(seed):
     for _ in range(CHANNELS):
         first_gain = round(float(rng.uniform(400.0, 600.0)))
         echo_gain = round(float(rng.uniform(100.0, 250.0)))
+        profiles.append([(0.0, first_gain), (echo, echo_gain)])
+    return first_bin, profiles
+
+
+def first_arrival_draw(seed):
+    """Bin of the first arrival in block 0, at a random sweep phase, the delay of one echo (31 to 33 samples, the
+    same on every channel), and per channel the gain of the first arrival (400 to 600 LSB per component) and of
+    the echo (0.3 to 0.5 of it)."""
+    rng = np.random.default_rng(seed)
+    first_bin = round(float(rng.uniform(0.0, SWEEP)), 2)
+    echo = round(float(rng.uniform(31.0, 33.0)), 2)
+    profiles = []
+    for _ in range(CHANNELS):
+        first_gain = round(float(rng.uniform(400.0, 600.0)))
+        echo_gain = round(first_gain * float(rng.uniform(0.3, 0.5)))
         profiles.append([(0.0, first_gain), (echo, echo_gain)])
     return first_bin, profiles
 
@@ -354,6 +371,20 @@ def scenarios(n_lanes=None):
             amplitude=1.0,
             frames=case_frames(name),
             seed=seed + 2), {"lock": True, "lock_at_end": True}))
+
+    # A clean signal for losing 32 samples after lock with an echo 31 to 33 samples after the first arrival, so
+    # that the loss leaves the first arrival at bin 240 and the echo within a bin of the origin. Acquisition must
+    # take the first arrival, the strongest on every channel. The loss is made by the bench at the ports.
+    for name, seed in (("first_arrival_1", 521), ("first_arrival_2", 531), ("first_arrival_3", 541)):
+        first_bin, profiles = first_arrival_draw(seed)
+        cases.append((Scenario(
+            name=name,
+            paths=channel_paths(seed + 1, profiles),
+            first_bin=first_bin,
+            noise=40.0,
+            amplitude=1.0,
+            frames=case_frames(name),
+            seed=seed + 2), {"acquired_bin": round(first_bin) % SWEEP, "lock": True, "lock_at_end": True}))
     return cases
 
 
@@ -809,6 +840,10 @@ every arrival drifting earlier by 1/512 sample a sample.
 are a clean signal with one echo, 8 to 128 samples after the first arrival,
 for a bench that loses more than 16 samples after lock. These seven serve
 the regression benches alone, and ``detector_vectors.hex`` leaves them out.
+``first_arrival_1`` to ``first_arrival_3`` are a clean signal with one
+echo 31 to 33 samples after the first arrival, at 0.3 to 0.5 of its
+amplitude, for a bench that loses 32 samples after lock. They too serve the
+regression benches alone.
 
 In ``blocks.json`` each block record gives, in this order of processing: the
 frames dropped and the repeat at its start (``corr`` is +1, -1 or 0 as the
