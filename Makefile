@@ -53,6 +53,8 @@ REGRESS_RUNS_cut_frames := +case=cut_frames
 REGRESS_RUNS_wide_spread := +case=wide_spread_a +case=wide_spread_b +case=wide_spread_c +case=wide_spread_c_drift
 REGRESS_RUNS_long_loss := +loss=control:14:long_loss_1 +loss=control:19:long_loss_2 +loss=control:20:long_loss_3 \
   +loss=stretch:25:long_loss_2 +loss=stretch:54:long_loss_3
+REGRESS_RUNS_signal_loss := +loss=slip:5:wide_spread_a +loss=slip:5:wide_spread_b +loss=slip:7:wide_spread_c \
+  +loss=lock:12:long_loss_1
 
 regress: $(addprefix regress-,$(REGRESS))
 
