@@ -263,7 +263,7 @@ to its symbol by the block periods since the first packet, so a block
 without a packet is seen as a gap. ``make regress`` builds each bench with
 Verilator (``--binary --timing --assert``, ``-j 4``) on the RTL of
 ``design.json`` and the kit's pad, cell and SRAM models, and runs it once for
-each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 14 runs in all. A run
+each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 18 runs in all. A run
 passes when its last line is ``BENCH PASS`` and its log holds no simulator
 error; a failed assertion stops the run with ``%Error``, so it fails even
 without the last line. ``make test`` runs ``regress`` as one of its checks.
@@ -353,6 +353,28 @@ without the last line. ``make test`` runs ``regress`` as one of its checks.
      - Timing loop; Acquisition and tracking (loss of timing); interface,
        Resets and ADC bus
      - ``long_loss_1`` to ``long_loss_3``
+   * - ``signal_loss +loss=slip:5:wide_spread_a``, ``slip:5:wide_spread_b``,
+       ``slip:7:wide_spread_c`` and ``lock:12:long_loss_1``
+     - THRESHOLD is written to 0xFFFF at the end of the detector's block
+       BLOCK - 1 (blocks counted from reset inside the detector) and back to
+       the case's value at the end of block BLOCK + 3, so that the searches
+       of these four blocks of tracking give no pick while the lanes still
+       decide on the held delays. Each of the four must have no pick, the
+       first three must leave the detector in tracking and the fourth must
+       return it to acquisition. ``slip``: the symbol alignment check of the
+       fourth block must have found an arrival one symbol ahead, and that
+       block must request no correction but the timing loop's step of one
+       sample. ``lock``: ``lock`` is high over the first three blocks and low
+       at the end of the fourth. In every run ``lock`` is low in each cycle
+       in which the detector clears its tracking state, rises again within
+       34 block periods of the loss and is high at the end, the decisions
+       after that rise (at least 8) equal a run of consecutive symbols of the
+       data sent, and there is no overflow or overrun. The block count, the
+       picks, the alignment check's slip, the correction requests and the
+       clear of tracking are read inside the detector.
+     - Acquisition and tracking (loss of signal and its precedence over a
+       slip)
+     - ``wide_spread_a`` to ``wide_spread_c``, ``long_loss_1``
 
 The first five runs were seen to fail on the RTL of ``0ea0610``, taken with
 its ``design.json`` into a scratch folder and built with the benches and
@@ -493,6 +515,18 @@ to 4.3 s of wall-clock time, with the same figures as on ``1e13290``:
        block periods, every channel at 16, 26 decisions checked and right (40
        packets).
 
+On the RTL of ``8c22223`` the four runs of ``signal_loss`` (``make
+regress-signal_loss``) pass. In ``slip:5:wide_spread_a``, ``slip:5:wide_spread_b``
+and ``slip:7:wide_spread_c`` the alignment check of block 8, 8 and 10 found
+an arrival ahead (held delay 52, 77 and 123) in the fourth block without a
+pick, which requested no correction and returned the detector to
+acquisition; ``lock`` first rose 20.2, 21.2 and 20.4 block periods after the
+loss, and the 23, 22 and 21 decisions after it equal the data sent. In
+``lock:12:long_loss_1`` ``lock`` was high at the end of blocks 12 to 14 and
+fell at 2,144.8 us, at the end of block 15; it returned 11.0 block periods
+later and the 23 decisions after it equal the data sent. In no run was
+``lock`` high while the detector cleared its tracking state.
+
 Weaknesses of these benches. ``cut_frames`` runs one stream: one set of 40
 pair positions, at one phase of the ADC clock to the core clock. In the
 blocks with cut frames the model's own decisions are wrong, so there the run
@@ -507,7 +541,14 @@ against the data sent and not against the model bit for bit, as are those of
 most once, back within 18 or 40 block periods, risen within 34), not block by
 block against the model, whose ``lock`` is written only in ``blocks.json``.
 No bench loses samples and then drifts the arrivals later (drops after a
-loss).
+loss). ``signal_loss`` makes the loss of signal with THRESHOLD, not with a
+signal that fades, and names the block of each loss by number: after a
+change of the RTL or of a case that moves the slip of the alignment check to
+another block, the run fails on its own precondition (``bench:`` in the
+message) until BLOCK is chosen again (``+trace`` prints every block's end).
+No bench makes a loss of signal in the block in which loss of timing is
+also due; there the flag only suppresses a report that the sequencer
+ignores.
 
 ``wide_spread`` numbers the transmitted symbols by packet, because the
 packets skip the symbols of the blocks around a slip. Its decision check
@@ -617,11 +658,33 @@ gave line and branch coverage of 98.05 % and 97.58 % (2,014 of 2,054 lines,
 caught. The new control survivor, 91, holds the sequencer's end-of-block
 loss-of-signal flag at 0. The loops clear lock and its count on that flag
 and again, a cycle later, on the sequencer's clear of tracking, which the
-second change added; no port shows a fall of lock one cycle later, and the
-flag's other effect, its precedence over an alignment slip in the block
-where the signal is found lost, is driven by no run of the top-level bench.
-It is listed as a miss, with the duplicate clear as a weakness of the
-second change.
+second change added; the top-level bench does not judge the fall of the
+``lock`` port to the cycle, and the flag's other effect, its precedence over
+an alignment slip in the block where the signal is found lost, is driven by
+no run of the top-level bench. It is listed as a miss, with the duplicate
+clear as a weakness of the second change.
+
+The flag's effects, all in the loops: in the block that ends with it, an
+alignment slip is not requested (no slip correction, no ``acquired``), loss
+of timing is not reported, and lock and its count are cleared in the cycle
+that ends the block. The sequencer leaves tracking on its own count of
+blocks without a pick, not on the flag, and ORs loss of timing with that
+count, so a reported loss of timing changes nothing there; the flag's clear
+of lock in the first block of tracking is never reached, because the count
+is 0 at the start of every tracking. With the flag held at 0 the block
+requests the slip (the input writer drops ``d - 16`` frames) and lock falls
+one ``clk_core`` cycle later, with the clear of tracking. The regression
+bench ``signal_loss`` (section Regression benches) drives both: on a copy
+of the RTL of ``8c22223`` outside the repository with line 241 of the
+sequencer changed to ``end_lost <= 1'b0 && block_lost;`` (mutant 91), its
+four runs fail (``make regress-signal_loss`` in that copy): the three
+``slip`` runs with the block of the loss requesting a slip of 36, 61 and
+107 samples, and ``lock:12:long_loss_1`` with ``lock`` still high in the
+cycle of the clear of tracking and at the end of block 15. On the RTL all
+four pass. At the ports the slip runs differ as well: with the slip
+requested ``lock`` returns 11.2 to 12.4 block periods after the loss,
+without it 20.2 to 21.2. The sign-off mutant run uses the top-level bench
+alone and still lists 91 as a survivor.
 
 For the cases ``workload`` to ``channel_phase`` the picks, held delays and
 combined values ``z`` of every block equal those of the case's

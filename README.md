@@ -278,10 +278,13 @@ control mutant 91, the sequencer's end-of-block loss-of-signal flag held at
 "Reset sweeps"); the top-level bench and the four-state simulation do not.
 Mutant 91 survives because the loops clear lock and its count both on that
 flag and, a cycle later, on the sequencer's clear of tracking, which the
-second change added; the flag's one other effect, its precedence over an
+second change added; the flag's other effect, its precedence over an
 alignment slip in the block where the signal is found lost, is driven by no
-bench run. The duplicate clear is a weakness of the second change, left for
-the next change of the RTL.
+run of the top-level bench. The regression bench `signal_loss` drives both
+(THRESHOLD raised over four blocks of tracking) and fails on a copy of the
+RTL with mutant 91 in all four runs (verification plan, section
+"Regression benches"). The duplicate clear is a weakness of the second
+change, left for the next change of the RTL.
 
 ## Layout of the repository
 
