@@ -55,6 +55,8 @@ REGRESS_RUNS_long_loss := +loss=control:14:long_loss_1 +loss=control:19:long_los
   +loss=stretch:25:long_loss_2 +loss=stretch:54:long_loss_3
 REGRESS_RUNS_first_arrival := +loss=32:first_arrival_1 +loss=32:first_arrival_2 +loss=32:first_arrival_3 \
   +loss=31:first_arrival_1 +loss=30:first_arrival_1
+REGRESS_RUNS_signal_loss := +loss=slip:5:wide_spread_a +loss=slip:5:wide_spread_b +loss=slip:7:wide_spread_c \
+  +loss=lock:12:long_loss_1
 
 regress: $(addprefix regress-,$(REGRESS))
 
