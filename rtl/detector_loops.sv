@@ -318,6 +318,23 @@ module detector_loops
     compared_row_next[align_lane] = compared_next;
   end
 
+  // The row of the channel whose references a search update clears, with
+  // this cycle's alignment update if it writes the same row. Icarus Verilog
+  // takes no two variable indices into a packed array, so whole rows are written.
+  logic [N_LANES-1:0][2:0] cleared_row;
+
+  always_comb begin
+    cleared_row = compared[reference_clear_channel];
+    if (aligning && !scan_finished && (align_channel == reference_clear_channel)) begin
+      cleared_row = compared_row_next;
+    end
+    for (int l = 0; l < N_LANES; l++) begin
+      if (reference_clear[l]) begin
+        cleared_row[l] = 3'd0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligning <= 1'b0;
@@ -379,10 +396,8 @@ module detector_loops
       end
 
       // a new arrival in a slot has not been compared yet
-      for (int l = 0; l < N_LANES; l++) begin
-        if (reference_clear[l]) begin
-          compared[reference_clear_channel][l] <= 3'd0;
-        end
+      if (reference_clear != '0) begin
+        compared[reference_clear_channel] <= cleared_row;
       end
     end
   end
