@@ -11,25 +11,27 @@ copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
 The layout on `main` is run release-6's (run record `runs/release_6.rst`),
-built by `make signoff` from synthesis at commit `e7ef3db`, whose RTL holds
-both changes of the detector (below), with its sign-off at `86adf99`, which
-adds only documents and a pending row. It is not a release. The last release
-is release 1.1 (run release-2, commit `86a5d1f`, run record
-`runs/release_2.rst`), built from the RTL before both changes. Release 1.2's
-run, release-3, was not released (run record `runs/release_3.rst`), and the
-layouts of the first change are runs release-4 and release-5 (commits
-`f0456a2` and `750bdcf`).
+built by `make signoff` from synthesis at commit `e7ef3db`, with its
+sign-off at `86adf99`, which adds only documents and a pending row. It is
+not a release. Its netlist does not hold the detector's picks and holds at
+bins 240 and 241 in tracking (commit `e79032d`), and its floorplan does not
+hold the core sized within the die-area goal or the shared tie cells
+(commit `b91850e`); no layout has been built from the RTL and flow on
+`main`. The last release is release 1.1 (run release-2, commit `86a5d1f`,
+run record `runs/release_2.rst`). Release 1.2's run, release-3, was not
+released (run record `runs/release_3.rst`); runs release-4 and release-5
+(commits `f0456a2` and `750bdcf`) are layouts of earlier RTL, each with
+its run record.
 
-Since release 1.1 the flow places groups of spare cells in the base layers
-and has a metal-only ECO flow (`make eco-metal`) that builds a change of
-function in those spares and in metal alone, with a sign-off configuration
-of its own (`signoff/duckweed_chip_metal.toml`). Their trial runs are
-recorded in `runs/spares_1.rst` and the runs after it. The lock-lost patch
-(`eco/lock_lost.patch`) still applies to the RTL of the second change
-(`git apply --check`), but it has been run only on release-5's final
-database (run metal-5, `make eco-final eco-timing eco-signoff` at commit
-`10fd658` with `ECO_BASE_CHIP` set to release-5's build), not on
-release-6's.
+The flow places groups of spare cells in the base layers and has a
+metal-only ECO flow (`make eco-metal`) that builds a change of function in
+those spares and in metal alone, with a sign-off configuration of its own
+(`signoff/duckweed_chip_metal.toml`). Their trial runs are recorded in
+`runs/spares_1.rst` and the runs after it. The lock-lost patch
+(`eco/lock_lost.patch`) applies to the RTL on `main` (`git apply
+--check`), but it has been run only on release-5's final database (run
+metal-5, `make eco-final eco-timing eco-signoff` at commit `10fd658` with
+`ECO_BASE_CHIP` set to release-5's build), not on release-6's.
 
 ![Floorplan of the chip (run release-6, final database)](runs/chip_release_6.png)
 
@@ -45,8 +47,7 @@ The design is **not signed off**. Release-6's sign-off ends SIGNOFF OPEN:
 three items stay open in `signoff/pending`, one miss of the design's own,
 the MISO pad's load (10.25 pF at the slow corner against the 10 pF end of
 the tables of every tri-state pad of the kit), the die area (2,826 um
-against the limit's 2,820 um, which derives the die from the cell area
-before the second change), and one item where the sign-off command cannot
+against the limit's 2,820 um), and one item where the sign-off command cannot
 serve this chip (a `tool:` row). Every other check passes, 26 in all: setup
 and hold in both modes at every corner, clocks, crossings, constraints,
 slew, the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the
@@ -57,22 +58,36 @@ the final netlist in both modes included.
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
-test that calls for it. It has changed twice since, each time for faults
-seen at the chip's ports in simulation. The first change (commits `519ded3`
-and `2831446`): acquisition took the strongest arrival for the earliest, so
-an earlier, weaker arrival was integrated over the next symbol; the timing
-loop stopped for good after three or more lost samples; and the input
-writer's assertion `word_overflow` fired on two cut ADC frames in a row. The
-second change (commits `85c0711`, `97fe7a5`, `1e13290`, `e99d113` and
-`7827c99`): two arrivals 128 to 224 samples apart were still combined one
-symbol apart, because the first picks of one block cannot tell their order,
-and lock never returned after more than 16 lost samples. A symbol alignment
-check now compares the held arrivals' decisions and slips an arrival found
-one symbol ahead to the origin, lock waits for that check, and six blocks of
-lost timing return the detector to acquisition (specification, section
-"Acquisition and tracking"). The regression benches in `tb/regress/` fail on
-the RTL before each change and pass on this one (verification plan, section
-"Regression benches").
+test that calls for it. The detector (specification, sections "Peak
+picking", "Timing loop" and "Acquisition and tracking"):
+
+* acquisition slips the channels' first pick with the widest gap before it
+  to bin 16; when the first picks span 128 samples or more, that pick can be
+  a later arrival, and the symbol alignment check below finds the earliest;
+* in tracking every bin is eligible and picks at bins 0 to 241 are held; a
+  pick that takes a slot with a new reference returns the slot's count `C`
+  to 0;
+* the timing loop corrects one sample a block, after lost samples as under
+  drift;
+* a symbol alignment check compares the held arrivals' decisions and slips
+  an arrival found one symbol ahead to the origin;
+* lock rises only with every held slot at `A = 0` and `C = 6` (compared in
+  six blocks, none ahead), and a slot held from bin 240 on needs the same
+  even while lock is high, so lock falls before such an arrival's lane adds
+  to a decision;
+* four searched blocks of tracking without a pick (loss of signal), or six
+  blocks of lost timing, return the detector to acquisition; loss of signal
+  takes precedence over a slip.
+
+The regression benches in `tb/regress/` drive at the chip's ports the inputs
+that the top-level bench does not give: early arrivals, lost samples, cut
+frames, wide spreads, long losses, a loss of 30 to 32 samples with an echo
+about 32 samples after the first arrival, which leaves the first arrival at
+bin 240 for a loss of 32 (`first_arrival`), and loss of signal in tracking
+(`signal_loss`). `make test` runs them (verification plan, section
+"Regression benches"); on the RTL of `e79032d` all 23 runs of `make
+regress` pass, the five of `first_arrival` and the four of `signal_loss`
+included.
 
 ## Targets and results
 
@@ -80,9 +95,9 @@ Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
 a session. The final database is release-6's: `make signoff` in a clean
 clone, its flow at commit `e7ef3db` and its sign-off at `86adf99` (run
-record release-6). Its sign-off run wrote `runs/signoff.csv`. Release 1.1's
-figures (release-2) are in its run record, and the first change's layout in
-the records of release-4 and release-5.
+record release-6). Its sign-off run wrote `runs/signoff.csv`. The figures
+of release 1.1 (release-2), release-4 and release-5 are in their run
+records.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -129,8 +144,8 @@ release-2, section "Fourth attempt", where every changed figure is explained):
 
 Worst slack of each bank's read path in its three parts at the slow corner,
 and hold at the macro's inputs at the fast corner, in ns, from release-6's
-extraction of the final database (release-5's, on the RTL of the first
-change, in brackets; the bank timing and latency note gives release 1.1's):
+extraction of the final database (release-5's in brackets; the bank timing
+and latency note gives release 1.1's):
 
 | bank | request to macro | A_CLK to D4 | D4 to X5 | hold at macro (fast) |
 |---|---|---|---|---|
@@ -207,28 +222,32 @@ Open, each with its figure in `signoff/pending`:
   release-6); `scripts/check_floorplan.py` ("routing layers", 0 signal nets
   above TopMetal1 on the final database, FLOORPLAN PASS in release-6) stands
   in;
-* the die area, a limit that misstates the requirement: it derives the die
-  of 2,820 um from the cell area before the second change (1,042,164 um2 at
-  53 % utilization). The second change adds about 16,800 um2 at synthesis,
-  `scripts/core_side.py` sizes the core to 2,064 um at the required 53 %,
-  and the die is 2,826 um (7,986,276 um2 against 7,952,400). The largest
-  core within the limit's die, 2,056.32 um, plans 53.40 % before the growth
-  that release-5 showed between plan and final (53.0 to 53.25 %), at the
-  edge of the 53.0 +/- 0.5 % window.
+* the die area: release-6's core was sized to 2,064 um at the required
+  53 % utilization, and its die is 2,826 um (7,986,276 um2 against the
+  limit's 7,952,400 um2, a die of 2,820 um). The floorplan on `main` takes
+  no core whose die exceeds the limit's die-area goal (`scripts/core_side.py
+  --limits signoff/duckweed_chip.limits.toml`), and global placement lets
+  tied pins of one kind within a 30 um square share one tie cell, up to 8
+  pins each (`flow/global_place.tcl`), which lowers the cell area that the
+  smaller core must hold. Neither has been laid out yet, so the row stays
+  open.
 
 Open on `main`, outside the sign-off (verification plan, section
-"Regression benches", and design review rows 33 to 35):
+"Regression benches"; specification, section "Peak picking"):
 
 * while frames are cut faster than the timing loop follows (case
   `cut_frames`), a channel's held delay can stay at bin 16 after its
   arrival has moved, and lock can be high over decisions whose windows hold
   lost samples; lock falls and the detector returns to acquisition only when
   the loss of timing is seen;
-* an earliest arrival that a loss of 31 or 32 samples leaves at bin 240 or
-  241, with a later arrival landing at the origin, is neither held nor
-  picked, and the later one is held at bin 16 (row 35);
-* drift of more than one sample a block could read an arrival at the end of
-  the supported spread as one before the origin;
+* drift of more than one sample a block could put an arrival at the end of
+  the supported spread at bin 243 while `dmin` is still 17, where it reads
+  as an arrival before the origin;
+* the four-state run of the RTL in `make test` (`make fourstate-rtl`) fails
+  to compile on the RTL of `e79032d`: Icarus Verilog rejects the clear of
+  the alignment check's counts in `rtl/detector_loops.sv`
+  (`compared[reference_clear_channel][l]`, two variable indices into a
+  packed array);
 * the two-lane configuration (`N_LANES = 2`, not built) gives 5 problems in
   three cases of the model's study (model notes).
 
@@ -269,22 +288,25 @@ simulation, sign-off takes a model of `sg13g2_IOPadAnalog` with its ports
 and no function (`tb/models/`): the kit's model joins its two pins both
 ways, which the flat netlist writes as a net assigned to itself; no digital
 signal reaches these pads. Four mutants survive sign-off's mutant run,
-which uses the top-level bench (local CI run at `e7ef3db`; 27 of 30 and 19
-of 20 in control caught, against limits of 26 and 14): two in power-only
-logic (the rotator's operand enable, the detector's clock-gate enable), one
-in the output domain's reset synchroniser (its first stage never reset), and
-control mutant 91, the sequencer's end-of-block loss-of-signal flag held at
-0. The out_if unit bench fails on the third (verification plan, section
-"Reset sweeps"); the top-level bench and the four-state simulation do not.
-Mutant 91 survives because the loops clear lock and its count both on that
-flag and, a cycle later, on the sequencer's clear of tracking, which the
-second change added; the flag's other effect, its precedence over an
-alignment slip in the block where the signal is found lost, is driven by no
-run of the top-level bench. The regression bench `signal_loss` drives both
-(THRESHOLD raised over four blocks of tracking) and fails on a copy of the
-RTL with mutant 91 in all four runs (verification plan, section
-"Regression benches"). The duplicate clear is a weakness of the second
-change, left for the next change of the RTL.
+which uses the top-level bench alone (local CI run at `e7ef3db`; 27 of 30
+and 19 of 20 in control caught, against limits of 26 and 14): two in
+power-only logic (the rotator's operand enable, the detector's clock-gate
+enable), one in the output domain's reset synchroniser (its first stage
+never reset), and control mutant 91, the sequencer's end-of-block
+loss-of-signal flag held at 0. The out_if unit bench fails on the third
+(verification plan, section "Reset sweeps"); the top-level bench and the
+four-state simulation do not. Mutant 91 survives the top-level bench
+because the loops clear lock and its count both on that flag and, a cycle
+later, on the sequencer's clear of tracking, and because the flag's other
+effect, its precedence over an alignment slip in the block where the signal
+is found lost, is driven by no run of that bench. The regression bench
+`signal_loss` (THRESHOLD raised over four blocks of tracking), which `make
+test` runs, drives both: its four runs pass on the RTL of `e79032d` and
+fail on a copy of that RTL with mutant 91, the three slip runs with a slip requested in the
+block of the loss and the lock run with `lock` still high when tracking is
+cleared (verification plan, sections "Regression benches" and "Results").
+The sign-off's mutant run does not run the regression benches, so it still
+lists 91 as a survivor. The duplicate clear of lock remains in the RTL.
 
 ## Layout of the repository
 
