@@ -549,6 +549,16 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - -
      - -
      - threshold-2
+   * - threshold-3
+     - dac2f92 (model of e79032d)
+     - the same study on the model whose tracking searches pick every bin: no block with a pick up to 85 LSB, 5 at 90 LSB, 3.8 % at 100 LSB and 61.9 % at 120 LSB (75 blocks to acquisition on average)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - threshold-3
    * - release-4
      - f0456a2
      - the repaired RTL (earliest-arrival acquisition, timing loop after lost samples, input writer assertion) from an empty build folder: flow 2 h 36 min, 74 spare groups; SIGNOFF FAIL on one item, setup of the scan_en bound at the slow corner (16 endpoints of bank 4, -0.238 ns at 1.12 times the extracted capacitance; every clocked path +0.125 ns or better); the two pending rows open, every other check passes; floorplan, spare coverage, scan flush, output bus and pending-scope checks pass, four-state FAIL in shift (the locked bench's chain length); not released
