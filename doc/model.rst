@@ -90,15 +90,15 @@ register       default  reason
 THRESHOLD      0x0100   Noise of 100 LSB rms per ADC component gives ``magn``
                         of 54 rms per component, and 120 LSB gives 65. The
                         largest ``magn`` of a noise-only block over the 8
-                        channels and bins 0 to 239 is 219 on average at 100
-                        LSB and 263 at 120 LSB. Up to 85 LSB no noise-only
+                        channels and all 256 bins is 220 on average at 100
+                        LSB and 264 at 120 LSB. Up to 85 LSB no noise-only
                         block gave a pick, and at 90 LSB 5 of 4,000 did, so
                         the detector returns to acquisition within the four
                         blocks of the specification for noise up to about 90
                         LSB. At 100 LSB 3.8 % of noise-only blocks give a pick
                         and the return takes 4.4 blocks on average, at 110 LSB
-                        22 % and 7.6 blocks, and at 120 LSB 62 % and 73 blocks
-                        (run threshold-2). An arrival of 400 LSB reaches about
+                        22 % and 7.7 blocks, and at 120 LSB 62 % and 75 blocks
+                        (run threshold-3). An arrival of 400 LSB reaches about
                         3,000.
 SOFT_SHIFT     20       With the strongest arrival at 400 LSB per channel the
                         cases give mean ``|soft|`` of 30 to 56 and never
@@ -109,10 +109,9 @@ DOPPLER_SHIFT  8        After the step of ``doppler_step`` the loop brings
                         and with 6 it oscillates.
 =============  =======  ======================================================
 
-Run threshold-2 is ``model/noise_floor.py`` on the model of ``e99d113``,
-whose searches of tracking pick bins 0 to 239 and 242 to 255; such a pick
-also holds off a loss of signal. Run threshold-1, on bins 0 to 239 alone,
-gave the same limit of about 90 LSB.
+Run threshold-3 is ``model/noise_floor.py`` on the model of ``e79032d``,
+whose searches of tracking pick every bin, as acquisition does; a pick at
+any bin holds off a loss of signal.
 
 The combined value ``z`` grows with the square of the signal level, and both
 ``SOFT_SHIFT`` and ``DOPPLER_SHIFT`` act on it. With another front-end gain
@@ -155,109 +154,117 @@ Test cases
 Each case starts right after a reset and runs 12 blocks (about 50,000 ADC
 words), except ``early_arrival`` (28 blocks), ``cut_frames`` (34),
 ``lost_samples`` and ``loss_drift`` (40), ``long_loss_1`` to ``long_loss_3``
-(50) and the four ``wide_spread`` cases (52). The longer cases give the
-regression benches about 16 packets after lock, or room for a loss after lock
-and for lock to return. Acquisition uses block 0, tracking starts with block
-2, and packets follow from block 4. A case of 12 blocks therefore gives 8
-packets, ``early_arrival`` 24, ``lost_samples`` 36 and each ``long_loss``
-case 46. ``cut_frames`` gives 27, ``loss_drift`` 35 and each ``wide_spread``
-case 45, because a loss, a slip or a return to acquisition costs blocks
-without a packet. Lock rises at block 10 at the earliest, after four blocks
-of the timing loop near the origin and six compared blocks of every held
-arrival (specification, section Acquisition and tracking).
+(50), the four ``wide_spread`` cases (52) and ``first_arrival_1`` to
+``first_arrival_3`` (58). The longer cases give the regression benches about
+16 packets after lock, or room for a loss after lock and for lock to return.
+Acquisition uses block 0, tracking starts with block 2, and packets follow
+from block 4. A case of 12 blocks therefore gives 8 packets,
+``early_arrival`` 24, ``lost_samples`` 36, each ``long_loss`` case 46 and
+each ``first_arrival`` case 54. ``cut_frames`` gives 27, ``loss_drift`` 35
+and each ``wide_spread`` case 45, because a loss, a slip or a return to
+acquisition costs blocks without a packet. Lock rises at block 10 at the
+earliest, after four blocks of the timing loop near the origin and six
+compared blocks of every held arrival (specification, section Acquisition and tracking).
 
-===================  ===========================================================
-case                 channel
-===================  ===========================================================
-workload             three arrivals a channel (0, 23.4 and 77.8 samples, gains
-                     1, 0.7 and 0.45), channel offsets 0 to 1.2 samples, time
-                     compression 2e-5, carrier offset 0.01 bin, noise 120 LSB
-drift                arrivals at 0 and 121 samples; the delay grows by 0.35
-                     samples a block to block 6, then shrinks by 0.45 a block;
-                     carrier offset 0.005 bin
-doppler_step         arrivals at 0 and 40.2 samples; carrier offset 0.01 bin,
-                     then 0.07 bin from block 6
-delay_limit          the strongest arrival of a channel is the first one
-                     (channels 0 to 3, bin 16), an echo 223 samples later
-                     (channels 4 and 5, bin 239) or one 200 samples later
-                     (channels 6 and 7, bin 216) beside a stronger echo 224
-                     samples later (bin 240, the end of the supported spread),
-                     the echoes present from block 1; the delay shrinks by 0.35
-                     samples a block from block 5 and grows by 0.4 a block from
-                     block 7; carrier offset 0.005 bin
-phase_flip           arrivals at 0 and 112 samples (bins 16 and 128), the echo
-                     the stronger one on channels 4 to 7; every data symbol a
-                     turn of 135 or 225 degrees
-startup_phase        first arrival in bin 236 of block 0, an echo 36 samples
-                     later
-startup_single       a single arrival in bin 245 of block 0
-channel_phase        arrivals at 0 and 57.3 samples with channel phases 45
-                     degrees apart over the full circle; checked again with
-                     every gain turned by 90, 180 and 270 degrees
-startup_aligned      arrivals at 0 and 64 samples with the first one already in
-                     bin 16, so acquisition slips no sample
-drift_fine           the delay shrinks by 0.45 samples a block from the start
-                     (repeats at blocks 5, 7, 9 and 11); amplitude 80, noise
-                     20, decided with SOFT_SHIFT 14 so that a repeated sample
-                     moves the soft values
-early_arrival        path A in bin 236 of block 0 and path B 36 samples later,
-                     each given in LSB per component: A 560 and B 250 on
-                     channels 0 to 3, A 250 and B 560 on channels 4 to 7 (B
-                     620 on channel 4, the strongest arrival of all); noise 40
-                     LSB. Acquisition must slip A, the earliest arrival, to bin
-                     16
-lost_samples         arrivals at 0 and 48 samples (gains 1 and 0.5), amplitude
-                     500, noise 50 LSB: a clean signal that locks and runs 30
-                     blocks more, for the benches that lose samples after lock
-cut_frames           the signal of ``lost_samples`` with 40 pairs of cut frames
-                     from block 12.4: frame f cut by the next strobe after 9
-                     words, frame f + 1 after 2, then 40 to 120 whole frames
-                     (20 to 60 us) before the next pair
-loss_drift           the signal of ``lost_samples`` without 4 frames at block
-                     9.4, and from there the arrivals drifting earlier by 1/640
-                     sample a sample (0.4 samples a block)
-startup_spread       arrivals at 0, 30 and 70 samples, the first in bin 200 of
-                     block 0; the last is the strongest on channels 0 to 2, the
-                     second on channels 3 to 6 and the first on channel 7
-                     alone, so the first picks lie at bins 14, 230 and 200.
-                     Acquisition must slip bin 200, channel 7's pick, to bin 16
-wide_spread_a        arrival A in bin 188.49 of block 0 and B 219.76 samples
-                     later on every channel, with gains in LSB per component of
-                     A 620 (channel 0) or 560 (channels 1 to 3) and B 250, and
-                     of A 250 and B 560 on channels 4 to 7; noise 40 LSB
-wide_spread_b        A in bin 119.96 alone on channels 0 to 3 (620 on channel
-                     0, 560 on the others) and B 195.09 samples later alone on
-                     channels 4 to 7 (560); noise 40 LSB
-wide_spread_c        A in bin 102.59 alone on channels 0 to 6 (620 on channel
-                     0, 560 on the others) and B 148.03 samples later alone on
-                     channel 7 (560); noise 40 LSB
-wide_spread_c_drift  A in bin 38.57 on channels 0 to 6 as in ``wide_spread_c``
-                     and B 222.6 samples later on channel 7 (350), every
-                     arrival drifting earlier by 1/512 sample a sample (0.5
-                     samples a block)
-long_loss_1 to 3     on every channel a first arrival of 441 to 579 LSB per
-                     component and one echo of 107 to 247 LSB, noise 50 LSB;
-                     the first arrival in bin 26.24, 201.27 and 101.99 of block
-                     0 and the echo 99.1, 78.7 and 9.5 samples later in
-                     ``long_loss_1``, ``_2`` and ``_3``
-===================  ===========================================================
+====================  ===========================================================
+case                  channel
+====================  ===========================================================
+workload              three arrivals a channel (0, 23.4 and 77.8 samples, gains
+                      1, 0.7 and 0.45), channel offsets 0 to 1.2 samples, time
+                      compression 2e-5, carrier offset 0.01 bin, noise 120 LSB
+drift                 arrivals at 0 and 121 samples; the delay grows by 0.35
+                      samples a block to block 6, then shrinks by 0.45 a block;
+                      carrier offset 0.005 bin
+doppler_step          arrivals at 0 and 40.2 samples; carrier offset 0.01 bin,
+                      then 0.07 bin from block 6
+delay_limit           the strongest arrival of a channel is the first one
+                      (channels 0 to 3, bin 16), an echo 223 samples later
+                      (channels 4 and 5, bin 239) or one 200 samples later
+                      (channels 6 and 7, bin 216) beside a stronger echo 224
+                      samples later (bin 240, the end of the supported spread),
+                      the echoes present from block 1; the delay shrinks by 0.35
+                      samples a block from block 5 and grows by 0.4 a block from
+                      block 7; carrier offset 0.005 bin
+phase_flip            arrivals at 0 and 112 samples (bins 16 and 128), the echo
+                      the stronger one on channels 4 to 7; every data symbol a
+                      turn of 135 or 225 degrees
+startup_phase         first arrival in bin 236 of block 0, an echo 36 samples
+                      later
+startup_single        a single arrival in bin 245 of block 0
+channel_phase         arrivals at 0 and 57.3 samples with channel phases 45
+                      degrees apart over the full circle; checked again with
+                      every gain turned by 90, 180 and 270 degrees
+startup_aligned       arrivals at 0 and 64 samples with the first one already in
+                      bin 16, so acquisition slips no sample
+drift_fine            the delay shrinks by 0.45 samples a block from the start
+                      (repeats at blocks 5, 7, 9 and 11); amplitude 80, noise
+                      20, decided with SOFT_SHIFT 14 so that a repeated sample
+                      moves the soft values
+early_arrival         path A in bin 236 of block 0 and path B 36 samples later,
+                      each given in LSB per component: A 560 and B 250 on
+                      channels 0 to 3, A 250 and B 560 on channels 4 to 7 (B
+                      620 on channel 4, the strongest arrival of all); noise 40
+                      LSB. Acquisition must slip A, the earliest arrival, to bin
+                      16
+lost_samples          arrivals at 0 and 48 samples (gains 1 and 0.5), amplitude
+                      500, noise 50 LSB: a clean signal that locks and runs 30
+                      blocks more, for the benches that lose samples after lock
+cut_frames            the signal of ``lost_samples`` with 40 pairs of cut frames
+                      from block 12.4: frame f cut by the next strobe after 9
+                      words, frame f + 1 after 2, then 40 to 120 whole frames
+                      (20 to 60 us) before the next pair
+loss_drift            the signal of ``lost_samples`` without 4 frames at block
+                      9.4, and from there the arrivals drifting earlier by 1/640
+                      sample a sample (0.4 samples a block)
+startup_spread        arrivals at 0, 30 and 70 samples, the first in bin 200 of
+                      block 0; the last is the strongest on channels 0 to 2, the
+                      second on channels 3 to 6 and the first on channel 7
+                      alone, so the first picks lie at bins 14, 230 and 200.
+                      Acquisition must slip bin 200, channel 7's pick, to bin 16
+wide_spread_a         arrival A in bin 188.49 of block 0 and B 219.76 samples
+                      later on every channel, with gains in LSB per component of
+                      A 620 (channel 0) or 560 (channels 1 to 3) and B 250, and
+                      of A 250 and B 560 on channels 4 to 7; noise 40 LSB
+wide_spread_b         A in bin 119.96 alone on channels 0 to 3 (620 on channel
+                      0, 560 on the others) and B 195.09 samples later alone on
+                      channels 4 to 7 (560); noise 40 LSB
+wide_spread_c         A in bin 102.59 alone on channels 0 to 6 (620 on channel
+                      0, 560 on the others) and B 148.03 samples later alone on
+                      channel 7 (560); noise 40 LSB
+wide_spread_c_drift   A in bin 38.57 on channels 0 to 6 as in ``wide_spread_c``
+                      and B 222.6 samples later on channel 7 (350), every
+                      arrival drifting earlier by 1/512 sample a sample (0.5
+                      samples a block)
+long_loss_1 to 3      on every channel a first arrival of 441 to 579 LSB per
+                      component and one echo of 107 to 247 LSB, noise 50 LSB;
+                      the first arrival in bin 26.24, 201.27 and 101.99 of block
+                      0 and the echo 99.1, 78.7 and 9.5 samples later in
+                      ``long_loss_1``, ``_2`` and ``_3``
+first_arrival_1 to 3  on every channel a first arrival of 408 to 588 LSB per
+                      component and one echo at 0.3 to 0.5 of its amplitude,
+                      noise 40 LSB; the first arrival in bin 202.31, 213.83 and
+                      187.96 of block 0 and the echo 31.52, 32.87 and 31.77
+                      samples later in ``first_arrival_1``, ``_2`` and ``_3``
+====================  ===========================================================
 
 In ``cut_frames`` the 80 samples lost in about 13 blocks from block 12.4 are
 more than the timing loop, one correction a block, can follow. While the pairs
 come, no search confirms a pick, so every channel keeps bin 16 and the lanes
 integrate windows whose sweep moves by one bin with every lost sample. Lock,
-high from block 10, falls at block 15, when the picks reach bins 245 to 253
-(blocks 15 to 17), more than 225 bins after ``dmin``, which is 16, and so
-before the origin. It rises again at block 21, when the picks have moved on to
-bins 201 to 234 without being confirmed and every channel still holds bin 16.
+high from block 10, falls at block 15, when the picks reach bin 253 (block
+15), bin 250 (block 16) and, on channel 5, bin 242 (block 17), more than 225
+bins after ``dmin``, which is 16, and so before the origin. The other
+channels pick bin 241 in block 17, which is held only once confirmed, and no
+pick is. Lock rises again at block 21, when the picks have moved on to bins
+201 to 234 without being confirmed and every channel still holds bin 16.
 At block 26 every channel holds bin 192, which is bin 16 moved 80 samples
 earlier, ``dmin`` is 192 and lock falls. After six blocks with ``e > 18``
 (loss of timing) the detector returns to acquisition at block 32 and slips bin
 192 to bin 16 (176 samples). The case ends with block 33, before lock can
-return (``make cases`` on commit ``e99d113``). Run for 48 blocks, as
+return (the case run of section Results). Run for 48 blocks, as
 ``model/check_model.py --long`` runs it (a scratch run of that channel on
-commit ``63edf94``, whose model is that of ``e99d113``), the model holds bin
-16 again from block 35 and raises lock at block 42. The decisions of both
+commit ``dac2f92``), the model holds bin 16 again from block 35 and raises
+lock at block 42. The decisions of both
 models are not checked against the data sent in the blocks whose lanes run on
 a block holding a lost sample (blocks 12 to 26 here; ``make cases`` prints
 their count). In them 10 of the 14 packets decide wrongly, 5 of them while
@@ -312,34 +319,27 @@ on a channel where it is the strongest, so ``delay_limit``, ``phase_flip`` and
 the ``wide_spread`` cases give groups of channels different strongest
 arrivals, as shadowing can on a hydrophone array.
 
-In ``delay_limit`` channels 4 and 5 hold bin 239, the last bin that tracking
-holds. On channels 6 and 7 the strongest arrival, 224 samples after the first
-one, lies at bin 240 while the first arrival is at bin 16. Tracking never
-picks bins 240 and 241, so these channels hold the echo at 216. The drift
-first moves every arrival earlier. The strongest echo reaches bin 239 in block
-5, where it is picked once and not confirmed, and the first arrival reaches
-bin 15. The repeat at block 8 moves every held delay one bin later, so
-channels 4 and 5 hold bin 240 and their lanes integrate there with valid
-references. The drift then turns, and from block 8 the first arrival lies at
-bin 17 or 18. The echo of channels 4 and 5, 223 samples after it, then lies at
-bin 240 or 241 and is not picked, so these channels pick the first arrival.
-The drop at block 10 moves their held echo back to bin 239, but their search
-picks the first arrival at bin 17, confirmed by the pick of the block before,
-and it takes the slot with a new reference. The same drop falls inside the
-windows of channels 6 and 7 at bin 217, which hold 216 again. In block 9 the
-first arrival is picked at bin 18 while ``dmin`` is 17, and channels 6 and 7
-pick their echo 224 samples after it at bin 242: 225 bins after ``dmin``,
-which is not taken as an arrival before the origin, and never held. Lock does
-not rise in this case: every slot has been compared in six blocks by block 10
-except those of channels 4 and 5, whose count stays at five in blocks 10 and
-11 while their new arrival has no reference and then no decision of the block
-before, and the case ends with block 11. The held delay of the first arrival
-stays within bins 15 to 17. The first arrival starts in bin 3 of block 0, and
-the echoes are present from block 1 on, so that every channel's first pick in
-the acquisition block is the first arrival. With the echoes there, the first
-picks (bins 3, 226 and 227) would span 224 samples, and their widest gap would
-end at bin 226. All of this is ``make cases`` on commit ``e99d113``
-(``blocks.json``).
+In ``delay_limit`` tracking holds the first arrival at bin 16 on channels 0
+to 3, the echo 223 samples later at bin 239 on channels 4 and 5, and on
+channels 6 and 7 the stronger echo 224 samples later at bin 240, the end of
+the supported spread (confirmed in block 3). The drift first moves every
+arrival earlier: in block 5 the picks lie at bins 15, 238 and 239, and the
+first arrival, held at 15 from block 6, gives ``dmin`` 15 and a repeat at
+block 8. The drift then turns, and from block 8 the channels hold bins 17,
+240 and 241. The repeat at block 8 and the drop at block 10 both fall inside
+the windows at bins 17, 240 and 241. In blocks 9 and 11 the first arrival is
+picked at bin 18 while ``dmin`` is 17; in block 9 channels 6 and 7 pick
+their echo 224 samples after it at bin 242: 225 bins after ``dmin``, which is
+not taken as an arrival before the origin, and never held. Each slot at bins
+240 and 241 is compared in six blocks with no arrival counted ahead by block
+10, as every other slot is, so lock rises at block 10, the earliest block it
+can, and is high to the end of the case at block 11. The held delay of the
+first arrival stays within bins 15 to 17. The first arrival starts in bin 3
+of block 0, and the echoes are present from block 1 on, so that every
+channel's first pick in the acquisition block is the first arrival. With the
+echoes there, the first picks (bins 3, 226 and 227) would span 224 samples,
+and their widest gap would end at bin 226. All of this is the case run on
+commit ``dac2f92`` (``blocks.json``; see Results).
 
 Differential QPSK never changes the phase by 180 degrees between two symbols,
 so ``phase_flip`` uses the largest change the alphabet has, 135 degrees. At bin
@@ -362,30 +362,27 @@ exercise them:
 * a split peak of an arrival that is not the strongest of its channel;
 * in ``drift`` the echo at bins 136 to 138, which is never held, so its
   drop and repeat straddle only windows at bins 15 to 17. ``delay_limit``
-  gives corrected boundaries inside windows at bins 217 (drop) and 240
-  (repeat).
+  gives its repeat and its drop inside windows at bins 17, 240 and 241.
 
 ``python3 model/gen_cases.py --lanes 2 --out build/cases2`` runs every case at
-two lanes. On commit ``63edf94`` (the model of ``e99d113``) it took 56.1 s and
-reported 5 problems in three cases, the same as on ``1e13290``.
-``startup_spread`` does not lock within its 12 blocks, ``cut_frames`` leaves
-one symbol without a packet instead of two, and ``loss_drift`` decides one
-symbol wrongly in both models and leaves none without a packet. Every other
-case passes, and ``drift`` then also checks its drop and repeat inside the
-windows of the echo held at bins 136 and 137. Two lanes are a study, not the
-design, and these three were not examined further.
+two lanes. On commit ``dac2f92`` it took 49.5 s and reported 4 problems in
+two cases. ``startup_spread`` does not lock within its 12 blocks, and
+``loss_drift`` decides one symbol wrongly in both models and leaves none
+without a packet. Every other case passes, and ``drift`` then also checks its
+drop and repeat inside the windows of the echo held at bins 136 and 137. Two
+lanes are a study, not the design, and these two were not examined further.
 
 Results
 -------
 
-``make cases`` (``python3 model/gen_cases.py --out tests/cases``) on commit
-``e99d113`` wrote the 22 cases and the unit vectors in 48.3 s and reported 0
-problems. The table gives its figures. The lock column gives the blocks whose
-record in ``blocks.json`` has lock set, and the errors of the packets that are
-not checked against the data sent (see above) are left out of the errors
-column. A second run into ``build/cases``, on commit ``63edf94``, printed the
-same lines and wrote files equal to ``tests/cases`` (``diff -r``, as
-``make cases-check`` compares them).
+The case run is ``python3 model/gen_cases.py --out build/cases`` on commit
+``dac2f92``, whose model is that of ``e79032d``: it wrote the 25 cases and
+the unit vectors in 45.3 s and reported 0 problems, and its files equal
+``tests/cases`` (``diff -r -q``, as ``make cases-check`` compares them; the
+generator does not write ``pending_scope``). The table gives its figures. The
+lock column gives the blocks whose record in ``blocks.json`` has lock set,
+and the errors of the packets that are not checked against the data sent
+(see above) are left out of the errors column.
 
 .. list-table::
    :header-rows: 1
@@ -436,11 +433,11 @@ same lines and wrote files equal to ``tests/cases`` (``diff -r``, as
      - 8
      - 0 / 0
      - 8: -1, 10: +1
-     - 15 to 17, 216, 217, 239, 240
-     - none
+     - 15 to 17, 239 to 241
+     - 10 to 11
      - 3
-     - 183
-     - 28.6
+     - 171
+     - 31.9
    * - phase_flip
      - 52,096
      - 8
@@ -621,6 +618,36 @@ same lines and wrote files equal to ``tests/cases`` (``diff -r``, as
      - 102
      - 0
      - 94.9
+   * - first_arrival_1
+     - 240,544
+     - 54
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 57
+     - 202
+     - 7
+     - 62.1
+   * - first_arrival_2
+     - 240,736
+     - 54
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 57
+     - 214
+     - 5
+     - 76.7
+   * - first_arrival_3
+     - 240,320
+     - 54
+     - 0 / 0
+     - none
+     - 16
+     - 10 to 57
+     - 188
+     - -7
+     - 84.5
 
 With the repeated sample taken as 0, ``drift_fine`` gave 7 of its 8 packets
 differently. With the block after acquisition searched as a tracking block,
@@ -628,19 +655,18 @@ differently. With the block after acquisition searched as a tracking block,
 model's. In ``startup_spread`` acquisition took bin 200 (gap 186, channel 7
 in ``blocks.json``), and the model that acquires channel 0's first pick (bin
 14) instead gave 6 packets, none equal to the model's.
-``python3 model/check_model.py`` (``make model-check``) then gave ``CHECK
-PASS`` on all 22 cases.
 
 No ADC word clipped, and soft values saturated only in ``wide_spread_b``, 2
 of its 90. The three turned copies of ``channel_phase`` gave the same 8
-decisions, without error. In ``delay_limit`` 25 tracking searches had their
-strongest bin in bins 240 to 255, and in ``cut_frames`` 24 (blocks 15 to 17);
-in ``phase_flip`` 36 held a merged split peak.
+decisions, without error. In ``delay_limit`` 2 tracking searches had their
+strongest bin in bins 242 to 255, where tracking holds no pick (channels 6
+and 7 in block 9), and in ``cut_frames`` 16 (blocks 15 and 16); in
+``phase_flip`` 36 held a merged split peak.
 
-``python3 model/check_model.py --long`` on commit ``e99d113`` checked every
-file against the simulation, the model and the transmitted symbols, ran every
-case's channel for 48 blocks and ended with ``CHECK PASS``. It gave 44 packets
-in 16 cases, 43 in ``loss_drift``, 41 in each ``wide_spread`` case and 39 in
+``python3 model/check_model.py --long`` on commit ``dac2f92`` checked every
+file of the 25 cases against the simulation, the model and the transmitted
+symbols, ran every case's channel for 48 blocks and ended with ``CHECK PASS``
+in 56.2 s. It gave 44 packets in 19 cases, 43 in ``loss_drift``, 41 in each ``wide_spread`` case and 39 in
 ``cut_frames``, no decision error in either model, and ``dop_inc`` within
 1/100 bin of the final carrier offset (for example 4,584 against 4,588 in
 ``doppler_step``), with 18 timing corrections in ``drift`` and in
@@ -654,34 +680,36 @@ on that count alone, with every decision right.
 Over 48 blocks the delay of ``delay_limit`` grows by 0.4 samples a block from
 block 7. After the repeat at block 8 the timing loop drops a sample 16 times
 from block 10, about every 2.5 blocks, and between the drops the first arrival
-is picked at bin 17 or 18 and held at 16 or 17. Channels 4 and 5 never pick
-their echo 223 samples later, at bin 240 or 241, and hold the first arrival
-from block 10 on. Channels 6 and 7 hold their echo 200 samples late at bins
-215 to 217, and in 9 blocks from block 9 to 46, in which the first arrival is
-picked at bin 18 while ``dmin`` is 17, one or both of them pick the echo 224
-samples late at bin 242: 225 bins after ``dmin``, never held and not taken as
-an arrival before the origin. Lock rises at block 12 and holds to block 47,
-and all 44 decisions are right in both models (a scratch run of that channel
-on commit ``63edf94`` gives these blocks; its packets and corrections equal
-those of ``check_model.py --long``). On commit ``1e13290``, whose tracking
-picked bin 241, the same run returned to acquisition at blocks 14 and 32,
-never raised lock and decided 2 of its 32 packets wrongly. The 12-block case
-and its top-level run end at block 11, before lock rises.
+is picked at bin 17 or 18 and held at 16 or 17. Channels 4 and 5 hold their
+echo 223 samples later at bins 239 and 240, and channels 6 and 7 their echo
+224 samples later at bins 240 and 241. In 9 blocks from block 9 to 46, in
+which the first arrival is picked at bin 18 while ``dmin`` is 17, one or both
+of channels 6 and 7 pick that echo at bin 242: 225 bins after ``dmin``, never
+held and not taken as an arrival before the origin. Lock rises at block 10
+and is high to block 47 except in blocks 21, 42 and 43: there the symbol
+alignment check counts the echo held at bin 240 or 241 one symbol ahead
+(channel 7 once, in block 21, and channel 6 twice, in blocks 42 and 43), and
+a slot held from bin 240 on needs ``A = 0`` for lock. The count returns to 0
+with the next block against it, well before the four that slip, and lock
+returns. All 44 decisions are right
+in both models (a scratch run of that channel on commit ``dac2f92`` gives
+these blocks; its packet count and its 17 corrections equal those of
+``check_model.py --long``). The 12-block case and its top-level run end at
+block 11, with lock high from block 10.
 
 ``python3 model/check_model.py --corrupt --case workload`` turns the third
-expected packet and fails as it must (on commit ``63edf94``,
+expected packet and fails as it must (on commit ``dac2f92``,
 ``CHECK FAIL (2 problems)``: the packet differs from the model and its
 decision from the transmitted symbol).
 
 On these vectors the unit testbenches pass
 (``make unit-search unit-path_lane unit-detector unit-dechirp JOBS=1`` on
-commit ``63edf94``, whose RTL and vectors are those of ``e99d113``,
-``BENCH PASS`` each): ``search`` on 34 cases with ``search_cycles`` 1,293,
-``path_lane`` with 102 lane results, ``detector`` with 18 cases, 251 blocks
-and 3,617 checks, and ``dechirp`` with 1,026 frames in 4 blocks, each with 0
-errors.
+commit ``dac2f92``, 54 s, ``BENCH PASS`` each): ``search`` on 34 cases with
+``search_cycles`` 1,293, ``path_lane`` with 102 lane results, ``detector``
+with 18 cases, 251 blocks and 3,617 checks, and ``dechirp`` with 1,026 frames
+in 4 blocks, each with 0 errors.
 
-``python3 model/check_arith.py`` (``ARITH PASS`` on commit ``63edf94``) checks
+``python3 model/check_arith.py`` (``ARITH PASS`` on commit ``dac2f92``) checks
 the sine table against ``8191 sin``, the FFT scaled by ``2^e`` against
 ``256 ifft`` (the ``exp(+j 2 pi k m / 256)`` kernel) within its quantisation
 bound over 40 blocks, that a delayed up-sweep dechirped bit-exactly peaks and
