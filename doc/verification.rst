@@ -187,15 +187,15 @@ Sign-off runs these twelve, each with ``+period_ns=8.51`` appended.
      - Dechirp; Doppler loop
      - 4
    * - ``+test=delay_limit``
-     - Channels that hold bin 239, the last bin that tracking holds, and
-       channels whose strongest arrival, 224 samples after the first, lies at
-       bin 240; tracking never picks bins 240 and 241. A repeat moves the held
-       arrival at bin 239 to bin 240, whose lanes then integrate with valid
-       references, and a drop falls inside the windows at bin 217. With the
-       first arrival at bin 17 or 18, the echo 224 samples after it is picked
-       at bin 242 while ``dmin`` is 17, which does not mark an arrival before
-       the origin, and channels 4 and 5, whose echo then lies at bin 240 or
-       241, take the first arrival in place of their held echo.
+     - Channels that hold an echo 223 samples after the first arrival (bin
+       239) and channels that hold their strongest arrival 224 samples after
+       it (bin 240, the end of the supported spread). After a repeat they hold
+       bins 17, 240 and 241, whose lanes integrate with valid references, and
+       the repeat and a drop fall inside these windows. With
+       the first arrival at bin 18 the echo 224 samples after it is picked at
+       bin 242 while ``dmin`` is 17, which does not mark an arrival before the
+       origin and is never held. Lock rises at block 10 with the arrivals at
+       bins 240 and 241 held, each compared in six blocks.
      - Peak picking
      - 2
    * - ``+test=phase_flip``
@@ -263,7 +263,7 @@ to its symbol by the block periods since the first packet, so a block
 without a packet is seen as a gap. ``make regress`` builds each bench with
 Verilator (``--binary --timing --assert``, ``-j 4``) on the RTL of
 ``design.json`` and the kit's pad, cell and SRAM models, and runs it once for
-each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 18 runs in all. A run
+each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 23 runs in all. A run
 passes when its last line is ``BENCH PASS`` and its log holds no simulator
 error; a failed assertion stops the run with ``%Error``, so it fails even
 without the last line. ``make test`` runs ``regress`` as one of its checks.
@@ -353,6 +353,26 @@ without the last line. ``make test`` runs ``regress`` as one of its checks.
      - Timing loop; Acquisition and tracking (loss of timing); interface,
        Resets and ADC bus
      - ``long_loss_1`` to ``long_loss_3``
+   * - ``first_arrival +loss=32:first_arrival_1``, ``32:first_arrival_2``,
+       ``32:first_arrival_3``, ``31:first_arrival_1`` and
+       ``30:first_arrival_1``
+     - 16 blocks of the case after reset, ``lock`` high, every channel
+       holding its first arrival at bin 16 within one bin; then one whole
+       frame and COUNT frames whose strobes are withheld, discarded by the
+       interface as one stretch. With COUNT 32 (31) the first arrival lies at
+       bin 240 (241) after the loss and the echo, 31.52 to 32.87 samples
+       later, within a bin of the origin. COUNT samples must be lost, counted
+       as the frames of the stream less the frames that the ADC interface
+       takes, and STATUS[2] reads 1 one block period after the loss.
+       ``lock`` must return within 30 block periods of the loss and stay high
+       to the end; every channel must then hold its first arrival at bin 16
+       within one bin, located from the bin held before the loss and the
+       frames lost and dechirped since (read inside the chip); every decision
+       before the loss and after ``lock`` returns equals the data sent. No
+       overflow or overrun.
+     - Timing loop; Acquisition and tracking (peak picking at bins 240 and
+       241, symbol alignment check, loss of timing); interface, ADC bus
+     - ``first_arrival_1`` to ``first_arrival_3``
    * - ``signal_loss +loss=slip:5:wide_spread_a``, ``slip:5:wide_spread_b``,
        ``slip:7:wide_spread_c`` and ``lock:12:long_loss_1``
      - THRESHOLD is written to 0xFFFF at the end of the detector's block
@@ -525,7 +545,49 @@ loss, and the 23, 22 and 21 decisions after it equal the data sent. In
 ``lock:12:long_loss_1`` ``lock`` was high at the end of blocks 12 to 14 and
 fell at 2,144.8 us, at the end of block 15; it returned 11.0 block periods
 later and the 23 decisions after it equal the data sent. In no run was
-``lock`` high while the detector cleared its tracking state.
+``lock`` high while the detector cleared its tracking state. On the RTL of
+``dac2f92`` the four runs pass as well (``make regress-signal_loss``, 19 s in
+all).
+
+``first_arrival`` was first run on the RTL of ``8c22223``, where tracking
+never picked bins 240 and 241, with the cases ``first_arrival_1`` to
+``first_arrival_3`` as they are now. ``32:first_arrival_1``,
+``32:first_arrival_3`` and ``31:first_arrival_1`` failed the check of the
+held delays: the first arrival ended at bin 240 and every channel held the
+echo at bin 16. ``32:first_arrival_2`` and ``30:first_arrival_1`` passed.
+On the RTL of ``dac2f92`` the five runs pass (``make regress-first_arrival``,
+26 s with the build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run on ``dac2f92``
+     - result
+   * - ``32:first_arrival_1``
+     - 32 samples lost. ``lock`` fell 2.6 and returned 19.5 block periods
+       after the loss, every channel holds its first arrival at bin 16, and
+       of 48 packets 10 before the loss and 24 after the return of ``lock``
+       equal the data sent; the 14 between them are not checked.
+   * - ``32:first_arrival_2``
+     - 32 samples lost, ``lock`` fell after 2.6 and returned after 19.5 block
+       periods, every channel at 16, 34 decisions checked and right (48
+       packets).
+   * - ``32:first_arrival_3``
+     - 32 samples lost, ``lock`` fell after 2.5 and returned after 20.4 block
+       periods, every channel at 16, 33 decisions checked and right (49
+       packets).
+   * - ``31:first_arrival_1``
+     - 31 samples lost, ``lock`` fell after 2.6 and returned after 19.5 block
+       periods, every channel at 16, 34 decisions checked and right (48
+       packets).
+   * - ``30:first_arrival_1``
+     - 30 samples lost, ``lock`` fell after 1.6 and returned after 18.5 block
+       periods, every channel at 16, 35 decisions checked and right (49
+       packets).
+
+In every run STATUS read 0x001c one block period after the loss (frame
+error), and ``lock`` rose once after the loss and did not fall again.
 
 Weaknesses of these benches. ``cut_frames`` runs one stream: one set of 40
 pair positions, at one phase of the ADC clock to the core clock. In the
@@ -573,18 +635,19 @@ draw that locks at block 32 would reach about 34.5 block periods, at or
 beyond the bench's bound of 34. That is an estimate, and no such draw was run
 on the RTL.
 
-A loss of 31 or 32 samples with an echo as many samples after the earliest
-arrival leaves that arrival at bin 240 or 241, which is neither held nor
-picked; the echo is then held at the origin and the decisions stay right
-without the earliest arrival's share (design review, row 35). A draw of the
-model's loss probe found the 32-sample case, and no bench runs either. The
-model's loss probe on ``e99d113`` (30 losses of 17 to 60 samples with echoes
-8 to 128 samples late, a scratch script) relocked every draw with the direct
-path at bin 16. No bench runs an arrival at the end of the supported spread
-under drift for longer than ``delay_limit``'s 12 blocks, in which lock does
-not rise. The model's 48-block run of that channel on ``e99d113`` raises
-lock at block 12 and decides every packet right (reference model document,
-section Results); it has not been run on the RTL.
+``first_arrival`` makes one loss at one point of each stream, with three
+draws of the echo (31.52 to 32.87 samples after the first arrival), and reads
+the held delays and the frames taken inside the chip. It does not tell
+whether ``lock`` returns through the symbol alignment check or through loss
+of timing and acquisition, which the specification both allows. The model's loss probe on ``e99d113`` (30 losses of 17 to 60 samples
+with echoes 8 to 128 samples late, a scratch script) relocked every draw with
+the direct path at bin 16; it has not been repeated on the model of
+``e79032d``. No bench runs an arrival at the end of the supported spread
+under drift for longer than ``delay_limit``'s 12 blocks. The model's 48-block
+run of that channel on ``dac2f92`` raises lock at block 10 and decides every
+packet right, and its lock is low in blocks 21, 42 and 43, while the symbol
+alignment check counts an echo held at bin 240 or 241 one symbol ahead
+(reference model document, section Results); it has not been run on the RTL.
 
 Gate-level runs and the analog pads
 -----------------------------------
