@@ -40,8 +40,10 @@ verification plan).
      - An arrival held at delay 0 moves to bin 255 after one dropped sample;
        its window then integrates the next symbol.
      - high
-     - The earliest arrival is held at bin 16 and bins 240 to 255 are ignored
-       in tracking; the supported spread is 224 samples.
+     - The earliest arrival is held at bin 16 and the supported spread is
+       224 samples. Tracking holds picks at bins 0 to 241 only, and lock
+       waits for the symbol alignment check of every arrival held from bin
+       240 on, whose window may hold the next symbol.
      - bench ``drift``, ``delay_limit``
    * - 3
      - A 180 degree data change inside a block nulls the true bin of a path
@@ -61,8 +63,8 @@ verification plan).
        continuous phase whose slope changes at a boundary, so it causes no
        step.
      - bench ``delay_limit`` (a repeat and a drop inside windows at bins
-       217 to 240), ``drift``; unit bench ``path_lane`` (every delay, each
-       correction)
+       17, 240 and 241), ``drift``; unit bench ``path_lane`` (every delay,
+       each correction)
    * - 5
      - Searches of 1,875 cycles meet the requirement but lag 50 to 108 cycles
        per block, and nothing flags the resulting overrun.
@@ -419,16 +421,13 @@ verification plan).
        ignored, or far above bin 16, the later arrivals were still picked,
        and lock never returned.
      - high
-     - Tracking picks bins 242 to 255 too and never holds them; such a
-       pick more than 225 bins after dmin marks an arrival before the
-       origin and keeps lock low. Six blocks of the timing loop without a
-       held delay, with ``e > 18`` or with such a pick return the detector
-       to acquisition, whose slip and alignment check place the earliest
-       arrival at bin 16 again. Bins 240 and 241 stay unpicked, since an
-       arrival at the end of the supported spread lies there while dmin is
-       16 or 17, and a pick there hid the channel's pick in range: with
-       bin 241 picked, the 48-block run of ``delay_limit`` lost timing
-       three times (``check_model.py --long``).
+     - Tracking picks every bin and never holds a pick from bin 242 on;
+       such a pick more than 225 bins after dmin marks an arrival before
+       the origin and keeps lock low. Six blocks of the timing loop without
+       a held delay, with ``e > 18`` or with such a pick return the
+       detector to acquisition, whose slip and alignment check place the
+       earliest arrival at bin 16 again. An arrival at bin 240 or 241 is
+       held (row 35).
      - ``tb/regress`` runs ``long_loss`` (four of five fail on the RTL
        before the change); the model's losses of 14 to 60 samples with
        echoes 8 to 128 samples late
@@ -437,11 +436,18 @@ verification plan).
        earliest arrival: the earliest arrival lands at bin 240 or 241,
        which is neither held nor picked, and the echo at bin 16.
      - low
-     - None. Bins 240 and 241 are the end of the supported spread behind
-       an arrival at bin 16 or 17, so they cannot be told from a late
-       arrival there. The echo
-       is then held at the origin, lock stays high, and after the two
-       decisions whose windows hold the loss the decisions are right,
-       without the earliest arrival's share.
-     - the model's loss probe (the only such draw of 104 losses of 14 to 60
-       samples with echoes 8 to 128 samples late)
+     - Tracking picks bins 240 and 241 and holds them (the last bin held
+       is 241). An arrival held there is either a late arrival at the end
+       of the supported spread or one 31 or more samples before the one at
+       the origin; the symbol alignment check slips it to the origin when
+       its window holds the next symbol, and loss of timing returns the
+       detector to acquisition when it is the only arrival held. A slot
+       held from bin 240 on needs ``A = 0`` and ``C = 6`` for lock even
+       while lock is high, and a pick that takes a slot with a new
+       reference returns the slot's ``C`` to 0, so lock falls before such
+       a lane adds the next symbol to a decision.
+     - ``tb/regress`` runs ``first_arrival`` (32 and 31 samples lost with
+       echoes 31.52 to 32.87 samples late; three of five fail on the RTL
+       before the change, all five pass); bench ``delay_limit`` and the
+       model's 48-block run of it (echoes held at bins 240 and 241 with
+       lock)
