@@ -243,11 +243,6 @@ Open on `main`, outside the sign-off (verification plan, section
 * drift of more than one sample a block could put an arrival at the end of
   the supported spread at bin 243 while `dmin` is still 17, where it reads
   as an arrival before the origin;
-* the four-state run of the RTL in `make test` (`make fourstate-rtl`) fails
-  to compile on the RTL of `e79032d`: Icarus Verilog rejects the clear of
-  the alignment check's counts in `rtl/detector_loops.sv`
-  (`compared[reference_clear_channel][l]`, two variable indices into a
-  packed array);
 * the two-lane configuration (`N_LANES = 2`, not built) gives 5 problems in
   three cases of the model's study (model notes).
 
