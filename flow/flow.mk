@@ -31,7 +31,7 @@ CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flo
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
   flow/shift_hold.tcl flow/global_route_split.tcl flow/split_long_nets.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc
+ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc flow/flow.mk
 FINAL_INPUTS = flow/bond_nets.tcl flow/wire_order.tcl flow/fill.py
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
@@ -139,15 +139,19 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
 	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl), in two confined rounds: each
+# ECO on the routed database (flow/eco.tcl), in three confined rounds: each
 # extracts the chip in a session of its own, then repairs it at three corners
 # and routes only the nets that it changes; no old cell moves. The second
 # round judges the first one's splits on their own extraction: in release-2's
 # third attempt one read-data register still drove 340.8 fF at sign-off's
 # slow corner (limit 300 fF) after the first round had split its net, since
 # the split buffer stood 308 um away and the repair had judged the new nets
-# on placement estimates. The stage reads the route stage's copy, so a rerun
-# starts again from the routed database.
+# on placement estimates. The third round judges the second one's routes: in
+# release-7's first sign-off a read-data register of bank 4, just under the
+# bar at the second round's measure (240.0 fF of wire at the slow corner),
+# drove 329.8 fF against 300 once that round had routed 127 nets beside it.
+# The stage reads the route stage's copy, so a rerun starts again from the
+# routed database. The rounds are in this file, so it is an input of the stage.
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $(KIT_SRAM)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
@@ -175,6 +179,8 @@ $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco1.odb
 	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(ORFS_RESULTS)/5_route.odb,1)
+	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco2.odb
+	$(call eco_round,3,$(CHIP_DIR)/eco2.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
 
