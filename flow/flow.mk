@@ -139,7 +139,7 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
 	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl), in three confined rounds: each
+# ECO on the routed database (flow/eco.tcl), in four confined rounds: each
 # extracts the chip in a session of its own, then repairs it at three corners
 # and routes only the nets that it changes; no old cell moves. The second
 # round judges the first one's splits on their own extraction: in release-2's
@@ -175,12 +175,31 @@ define eco_round
 	cp $(ORFS_LOGS)/5_4_eco$(1)_measure.log $(CHIP_DIR)/eco$(1)_measure.log
 endef
 
+# eco_repair_round,ROUND,SOURCE,OUTPUT
+# A confined round that splits no net: it repairs against the extraction of
+# the routes that the rounds before it made. In release-7's second start the
+# third round's split of a second-round buffer's net left that buffer driving
+# 344 fF to the new one, and the path through both (bank 7's write data, from
+# the crossbar's hit register) read -0.074 ns at sign-off's slow corner, where
+# the round's repair, judging the new nets on placement estimates, had seen
+# none. Splitting again would judge its own nets the same way.
+define eco_repair_round
+	eval $(call ECO_ENV,$(1),$(2),$(3),1) ECO_STEP=extract \
+	  $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)_extract
+	: > $(CHIP_DIR)/eco$(1)_long_nets.txt
+	eval $(call ECO_ENV,$(1),$(2),$(3),1) ECO_STEP=repair \
+	  $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)
+	cp $(ORFS_LOGS)/5_4_eco$(1).log $(CHIP_DIR)/eco$(1).log
+endef
+
 $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco1.odb
 	$(call eco_round,2,$(CHIP_DIR)/eco1.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco2.odb
 	$(call eco_round,3,$(CHIP_DIR)/eco2.odb,$(ORFS_RESULTS)/5_route.odb,1)
+	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco3.odb
+	$(call eco_repair_round,4,$(CHIP_DIR)/eco3.odb,$(ORFS_RESULTS)/5_route.odb)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
 
