@@ -1043,6 +1043,27 @@ came to 106,342 um2, above release-1's 105,740 um2 (95,385 um2 without its
 dummy loads), since the repair at global route, with its 40 % reserve,
 places buffers that extraction would partly not have asked for.
 
+The stage now runs four confined rounds. The third measures the second
+round's routes: in release-7, after two rounds, one read-data register that
+the second round's measure had read just under the bar (240.0 fF of wire at
+the slow corner) drove 329.8 fF at sign-off once that round had routed 127
+nets beside it. The fourth splits no net and repairs against the extraction
+of every route the rounds before it made: after three rounds, a path
+through a second-round split buffer and the third round's buffer after it
+read -0.074 ns at sign-off's slow corner, which the third round, judging
+its new nets on placement estimates, had not seen. In release-7 the rounds
+ran as follows (run record release-7):
+
+=============  ========  ===============================================
+round          time      result
+=============  ========  ===============================================
+1 (confined)   29 min    197 long nets; 511 nets rerouted
+2 (confined)   23 min    59 long nets; 127 nets rerouted
+3 (confined)   10 min    27 long nets; 59 nets rerouted
+4 (no split)   6 min     -0.074 ns on two endpoints, one buffer sized up,
+                         +0.195 ns after; no net rerouted
+=============  ========  ===============================================
+
 Metal5 keeps 10 % of its tracks at global route, not 15 % as the other
 upper layers (``flow/global_route.tcl``): along the banks' pin edges the
 grid's Metal5 straps leave two or three tracks a gcell, and release-2's first

@@ -609,3 +609,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,070,037 um2, 53.31 %
      - release-6
+   * - release-7
+     - 8bf2051 (ECO stage at 6dfaf33)
+     - the third RTL change (bins 240 and 241 picked and held, lock waiting for their alignment check) from synthesis, in the core of 2,056.32 um and die of 2,819 um within the die-area goal, tied pins sharing tie cells; every global route 0 overflow at the first pass; the ECO needed a third round (a read-data register at 329.8 fF after two) and a fourth that splits nothing (-0.074 ns after three); flow about 2 h 22 min; SIGNOFF OPEN, 27 passed, open the MISO rows and the tool: routing row; the die-area goal met; floorplan, spare coverage, scan flush (chains of 876 and 877), output bus, pending-scope and four-state (both modes) checks pass; not released
+     - +0.195 (sign-off, slow corner)
+     - 0
+     - +0.070 (fast corner)
+     - 0 (every global route)
+     - 0 (sign-off)
+     - 1,057,830 um2, 53.42 %
+     - release-7

@@ -1,19 +1,19 @@
 name,figure,value
 duckweed_chip,bench_cycles_per_sample,7.2996
 duckweed_chip,bench_search_cycles,1293
-duckweed_chip,cell_area_um2,1.07004e+06
-duckweed_chip,core_area_um2,4.25985e+06
-duckweed_chip,die_area_um2,7.98628e+06
-duckweed_chip,excepted_endpoints,14790
+duckweed_chip,cell_area_um2,1.05783e+06
+duckweed_chip,core_area_um2,4.22845e+06
+duckweed_chip,die_area_um2,7.94676e+06
+duckweed_chip,excepted_endpoints,14766
 duckweed_chip,exceptions,21
-duckweed_chip,hold_slack_ns,0.041385
+duckweed_chip,hold_slack_ns,0.06993
 duckweed_chip,max_delays_ns,127.02
 duckweed_chip,period_ns,8.51
-duckweed_chip,power_mw,57.8554
-duckweed_chip,setup_slack_ns,0.142143
-duckweed_chip,synth_cells,58422
-duckweed_chip,timed_endpoints,41812
-duckweed_chip,wire_length_um,4.06046e+06
+duckweed_chip,power_mw,58.5048
+duckweed_chip,setup_slack_ns,0.195281
+duckweed_chip,synth_cells,58631
+duckweed_chip,timed_endpoints,41807
+duckweed_chip,wire_length_um,4.04387e+06
 duckweed_chip_metal,bench_cycles_per_sample,7.2996
 duckweed_chip_metal,bench_search_cycles,1293
 duckweed_chip_metal,cell_area_um2,1.04234e+06

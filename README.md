@@ -10,17 +10,15 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-The layout on `main` is run release-6's (run record `runs/release_6.rst`),
-built by `make signoff` from synthesis at commit `e7ef3db`, with its
-sign-off at `86adf99`, which adds only documents and a pending row. It is
-not a release. Its netlist does not hold the detector's picks and holds at
-bins 240 and 241 in tracking (commit `e79032d`), and its floorplan does not
-hold the core sized within the die-area goal or the shared tie cells
-(commit `b91850e`); no layout has been built from the RTL and flow on
-`main`. The last release is release 1.1 (run release-2, commit `86a5d1f`,
-run record `runs/release_2.rst`). Release 1.2's run, release-3, was not
-released (run record `runs/release_3.rst`); runs release-4 and release-5
-(commits `f0456a2` and `750bdcf`) are layouts of earlier RTL, each with
+The layout on `main` is run release-7's (run record `runs/release_7.rst`),
+built by `make signoff` in a clean clone from synthesis: its flow at commit
+`8bf2051`, its ECO stage at `6dfaf33` (four confined rounds, the fourth run
+from the stage's commands on the third round's database) and its sign-off at
+`6dfaf33`. It holds the RTL and flow of `main`. It is not a release. The
+last release is release 1.1 (run release-2, commit `86a5d1f`, run record
+`runs/release_2.rst`). Release 1.2's run, release-3, was not released (run
+record `runs/release_3.rst`); runs release-4 to release-6 (commits
+`f0456a2`, `750bdcf` and `e7ef3db`) are layouts of earlier RTL, each with
 its run record.
 
 The flow places groups of spare cells in the base layers and has a
@@ -28,33 +26,36 @@ metal-only ECO flow (`make eco-metal`) that builds a change of function in
 those spares and in metal alone, with a sign-off configuration of its own
 (`signoff/duckweed_chip_metal.toml`). Their trial runs are recorded in
 `runs/spares_1.rst` and the runs after it. The lock-lost patch
-(`eco/lock_lost.patch`) applies to the RTL on `main` (`git apply
---check`), but it has been run only on release-5's final database (run
-metal-5, `make eco-final eco-timing eco-signoff` at commit `10fd658` with
-`ECO_BASE_CHIP` set to release-5's build), not on release-6's.
+(`eco/lock_lost.patch`) applies to the RTL on `main`, and `make eco-final
+eco-timing` built it in spares and metal on release-7's final database (run
+metal-7, at commit `6dfaf33` in a clean clone with `ECO_BASE_CHIP` set to
+release-7's build): 17 spare cells taken (15 gates and 2 flops), the change
+proved equal to the patched RTL, 45 nets routed with 0 violations and every
+other net held, and setup and hold met in both modes at every corner. Its
+metal-only sign-off (`make eco-signoff`) had not ended at this commit.
 
-![Floorplan of the chip (run release-6, final database)](runs/chip_release_6.png)
+![Floorplan of the chip (run release-7, final database)](runs/chip_release_7.png)
 
 The picture shows the eight banks in two columns at the north (blue), the
 spine between them, the logic as cell density (green: the band under the
-banks and the south-east block), the 74 spare-cell groups (magenta), the
+banks and the south-east block), the 77 spare-cell groups (magenta), the
 keep-out square at the south-west corner (hatched) and the pad ring (signal
 pads orange, supply pads red, the three front-end placeholders purple, bond
 pads grey). It was drawn by `make chip-image` (`flow/chip_image.py`) from
-release-6's final database (`6_final.odb`).
+release-7's final database (`6_final.odb`).
 
-The design is **not signed off**. Release-6's sign-off ends SIGNOFF OPEN:
-three items stay open in `signoff/pending`, one miss of the design's own,
-the MISO pad's load (10.25 pF at the slow corner against the 10 pF end of
-the tables of every tri-state pad of the kit), the die area (2,826 um
-against the limit's 2,820 um), and one item where the sign-off command cannot
-serve this chip (a `tool:` row). Every other check passes, 26 in all: setup
-and hold in both modes at every corner, clocks, crossings, constraints,
-slew, the kit's DRC decks, LVS, antenna, power, IR drop, equivalence, the
-bench on RTL and on both netlists, coverage and mutants, and the lock check,
-which compared the limits and the bench with the locked copy. Every one of
-the project's own checks in `make signoff` passes, the four-state run of
-the final netlist in both modes included.
+The design is **not signed off**. Release-7's sign-off ends SIGNOFF OPEN:
+two items stay open in `signoff/pending`, one miss of the design's own, the
+MISO pad's load (10.25 pF at the slow corner against the 10 pF end of the
+tables of every tri-state pad of the kit), and one item where the sign-off
+command cannot serve this chip (a `tool:` row). Every other check passes,
+27 in all: setup and hold in both modes at every corner, clocks,
+crossings, constraints, slew, the kit's DRC decks, LVS, antenna, power, IR
+drop, equivalence, the bench on RTL and on both netlists, coverage and
+mutants, the goals (the die of 2,819 um within the outline's 2,820 um among
+them), and the lock check, which compared the limits and the bench with the
+locked copy. Every one of the project's own checks in `make signoff` passes,
+the four-state run of the final netlist in both modes included.
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
@@ -93,37 +94,37 @@ included.
 
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
-a session. The final database is release-6's: `make signoff` in a clean
-clone, its flow at commit `e7ef3db` and its sign-off at `86adf99` (run
-record release-6). Its sign-off run wrote `runs/signoff.csv`. The figures
-of release 1.1 (release-2), release-4 and release-5 are in their run
-records.
+a session. The final database is release-7's: `make signoff` in a clean
+clone, its flow at commit `8bf2051`, its ECO stage at `6dfaf33` and its
+sign-off at `6dfaf33` (run record release-7). Its sign-off run wrote
+`runs/signoff.csv`. The figures of release 1.1 (release-2) and release-4 to
+release-6 are in their run records.
 
 | target | required | measured | run |
 |---|---|---|---|
 | bank read latency, every reading requester and bank | fixed, at most 7 cycles | 5 cycles for all 16 pairs (S and L0 to banks 0 to 7); the input writer only writes (2 cycles) | `make unit-bank_array`, commit f736f7b (the bank array has not changed since) |
-| worst read-path slack per bank, slow corner | positive | request to macro +4.291 ns (bank 7), A_CLK to D4 +0.678 ns (bank 5), D4 to X5 +3.077 ns (bank 0); table below | release-6's extraction (`make bank-timing`) |
-| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-6 (bench) |
-| single-channel search | at most 1,880 cycles | 1,293 | release-6 (bench) |
-| line and branch coverage | 90 % | 98.05 % and 97.58 % | release-6 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (survivors below) | release-6 |
-| cells after synthesis | about 31,000 (ceiling 62,000) | sign-off's count 58,422, 54,490 logic cells (N_LANES = 1) | release-6 (size) |
-| standard-cell area, final | - | 1,070,037 um2; 885,946 um2 without tree buffers (29,909), repair buffers and delay cells (123,062), antenna diodes (1,851) and spare cells (29,270, 2.74 %) | release-6 (`scripts/cell_area.py`) |
-| utilization (cells and banks over the core, keep-out included) | 53 % | 53.31 % final (1,070,037 um2 of cells and 1,200,819 um2 of banks on 4,259,848 um2) | release-6 (sign-off's figure) |
-| core and die | square; die area at most 7,952,400 um2 | core 2,064.00 x 2,063.88 um, die 2,826 um (7,986,276 um2): **missed**, a pending row (open items) | release-6 (goals) |
-| setup, slow corner | no negative slack | func +0.142 ns, shift +4.388 ns | release-6 |
-| hold, fast corner | no negative slack | func +0.063 ns, shift +0.041 ns; slow corner +0.254 ns func | release-6 |
-| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock-pin slew 113.0 ps; clk_core port skew 0.439 ns against 0.5 | release-6 |
-| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-6 |
-| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-6 |
-| power at the slow corner, workload run | - | 57.86 mW; internal 24.93, switching 32.84, leakage 0.08; clock network 11.93, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-6 |
-| IR drop per rail | 3 % | worst 0.482 % (5.20 mV) | release-6 |
-| routing | no overflow, no router violation | 0 overflow in every global route that the detailed route takes (two after a second pass of 100 iterations); 0 router and 0 antenna violations after the ECO; 4.06 m of signal wire | release-6 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-6 |
-| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 875 and 876 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-6 (`make signoff`) |
-| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.741 ns slow, +7.462 ns fast; data at 10 pF: setup +6.792 ns slow (`flow/report_output_bus.tcl`) | release-6 (`make signoff`) |
-| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the scan outputs known from cycle 873 at the latest, checked from the longest chain's 876 cells on | release-6's hand-off netlist (`scripts/fourstate.py`, in `make signoff`), `make test` |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; the MISO pad's load, the die area and one `tool:` row open in `signoff/pending` | release-6 |
+| worst read-path slack per bank, slow corner | positive | request to macro +3.720 ns (bank 4), A_CLK to D4 +0.731 ns (bank 4), D4 to X5 +3.070 ns (bank 0); table below | release-7's extraction (`make bank-timing`) |
+| throughput | at most 7.3 core cycles per complex sample | 7.2996 (no overflow, every packet equal to the model) | release-7 (bench) |
+| single-channel search | at most 1,880 cycles | 1,293 | release-7 (bench) |
+| line and branch coverage | 90 % | 98.06 % and 97.60 % | release-7 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (survivors below) | release-7 |
+| cells after synthesis | about 31,000 (ceiling 62,000) | sign-off's count 58,631, 54,632 logic cells (N_LANES = 1) | release-7 (size) |
+| standard-cell area, final | - | 1,057,830 um2; 868,784 um2 without tree buffers (31,346), repair buffers and delay cells (125,796), antenna diodes (1,448) and spare cells (30,457, 2.88 %) | release-7 (`scripts/cell_area.py`) |
+| utilization (cells and banks over the core, keep-out included) | 53 % | 53.42 % final (1,057,830 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2) | release-7 (sign-off's figure) |
+| core and die | square; die area at most 7,952,400 um2 | core 2,056.32 x 2,056.32 um, die 2,819 um (7,946,761 um2), met | release-7 (goals) |
+| setup, slow corner | no negative slack | func +0.195 ns, shift +4.414 ns | release-7 |
+| hold, fast corner | no negative slack | func +0.070 ns, shift +0.070 ns; slow corner +0.152 ns func | release-7 |
+| clocks: clock-pin slew, port skew | 150 ps; 2 % / 300 ps | all 19 items pass; worst clock-pin slew 109.4 ps; clk_core port skew 0.333 ns against 0.5 | release-7 |
+| slew and capacitance | Liberty limits | met at every pin and corner but the MISO pad: 10.25 pF at the slow corner (10.24 typical and fast) against the 10 pF end of its tables | release-7 |
+| crossings | every crossing listed and of its scheme | 6 of 6 pass | release-7 |
+| power at the slow corner, workload run | - | 58.50 mW; internal 25.29, switching 33.13, leakage 0.09; clock network 12.59, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-7 |
+| IR drop per rail | 3 % | worst 0.473 % (5.11 mV) | release-7 |
+| routing | no overflow, no router violation | 0 overflow in every global route, at the first pass; 0 router and 0 antenna violations after the ECO; 4.04 m of signal wire | release-7 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-7 |
+| scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 876 and 877 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-7 (`make signoff`) |
+| output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.835 ns slow, +7.508 ns fast; data at 10 pF: setup +6.582 ns slow (`flow/report_output_bus.tcl`) | release-7 (`make signoff`) |
+| control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the scan outputs checked from the longest chain's 877 cells on | release-7's hand-off netlist (`scripts/fourstate.py`, in `make signoff`), `make test` |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; the MISO pad's load and one `tool:` row open in `signoff/pending` | release-7 |
 
 Release 1.1's own targets, against release 1.0's figures (run record
 release-2, section "Fourth attempt", where every changed figure is explained):
@@ -143,23 +144,23 @@ release-2, section "Fourth attempt", where every changed figure is explained):
 | utilization, final | 53.0 +/- 0.5 % | 53.05 % | 52.98 %, met |
 
 Worst slack of each bank's read path in its three parts at the slow corner,
-and hold at the macro's inputs at the fast corner, in ns, from release-6's
-extraction of the final database (release-5's in brackets; the bank timing
+and hold at the macro's inputs at the fast corner, in ns, from release-7's
+extraction of the final database (release-6's in brackets; the bank timing
 and latency note gives release 1.1's):
 
 | bank | request to macro | A_CLK to D4 | D4 to X5 | hold at macro (fast) |
 |---|---|---|---|---|
-| 0 | +5.494 (+5.590) | +0.997 (+1.040) | +3.077 (+3.912) | +0.083 (+0.154) |
-| 1 | +6.093 (+5.531) | +1.068 (+0.802) | +3.697 (+3.665) | +0.111 (+0.081) |
-| 2 | +5.360 (+5.538) | +0.944 (+1.018) | +3.986 (+4.733) | +0.094 (+0.086) |
-| 3 | +5.512 (+4.816) | +0.971 (+0.877) | +3.657 (+4.204) | +0.127 (+0.193) |
-| 4 | +4.555 (+5.781) | +0.766 (+0.685) | +3.917 (+3.844) | +0.165 (+0.059) |
-| 5 | +4.329 (+5.528) | +0.678 (+0.991) | +4.203 (+4.399) | +0.098 (+0.096) |
-| 6 | +5.663 (+5.235) | +0.998 (+0.848) | +3.685 (+3.250) | +0.129 (+0.166) |
-| 7 | +4.291 (+5.872) | +0.712 (+0.948) | +4.036 (+4.292) | +0.063 (+0.105) |
+| 0 | +4.882 (+5.494) | +1.016 (+0.997) | +3.070 (+3.077) | +0.139 (+0.083) |
+| 1 | +5.287 (+6.093) | +0.989 (+1.068) | +3.367 (+3.697) | +0.146 (+0.111) |
+| 2 | +5.270 (+5.360) | +0.911 (+0.944) | +3.348 (+3.986) | +0.124 (+0.094) |
+| 3 | +5.272 (+5.512) | +0.990 (+0.971) | +3.555 (+3.657) | +0.083 (+0.127) |
+| 4 | +3.720 (+4.555) | +0.731 (+0.766) | +3.647 (+3.917) | +0.407 (+0.165) |
+| 5 | +5.320 (+4.329) | +1.055 (+0.678) | +3.945 (+4.203) | +0.088 (+0.098) |
+| 6 | +4.795 (+5.663) | +0.994 (+0.998) | +3.626 (+3.685) | +0.150 (+0.129) |
+| 7 | +5.569 (+4.291) | +1.011 (+0.712) | +3.694 (+4.036) | +0.070 (+0.063) |
 
-Each bank's A_CLK lies within -0.092 to +0.160 ns of its D4 registers' mean
-clock arrival at the slow corner (`make flow-clocks`, release-6).
+Each bank's A_CLK lies within -0.122 to +0.051 ns of its D4 registers' mean
+clock arrival at the slow corner (`make flow-clocks`, release-7).
 
 Every reading requester (the search and lane 0) reads every bank in 5 core
 cycles from registered request to registered data, and the input writer's
@@ -167,15 +168,15 @@ write reaches the macro's pins in 2 (`make unit-bank_array`).
 
 Run time at 12 threads for every flow stage (`NUM_CORES` in
 `flow/config.mk`) and 12 checks at once for the sign-off command
-(`SIGNOFF_JOBS`), on this machine's 15 cores, from release-6 (from
-synthesis): synthesis 1 min 14 s, global placement 6 min 44 s, resize and
-detailed placement 51 s, clock tree and repair 2 min 18 s, global route with
-its repair, shift-mode hold and split sessions 61 min 44 s (two routes
-needed the second pass of 100 congestion iterations), detailed route 29 min
-42 s, ECO stage 59 min 52 s (two confined rounds), final stage (report, GDS,
-seal ring and both fills) 22 min 39 s. The flow took 3 h 8 min.
-In release-6 the sign-off command took 41 minutes and the project's own
-checks after it about 6.
+(`SIGNOFF_JOBS`), on this machine's 15 cores, from release-7 (from
+synthesis): synthesis 53 s, floorplan 11 s, global placement 3 min 29 s,
+resize and detailed placement 41 s, clock tree and repair 1 min 53 s, global
+route with its repair, shift-mode hold and split sessions 31 min 29 s (no
+route needed a second pass), detailed route 25 min 11 s, ECO stage 62 min
+30 s for its first three rounds and about 6 minutes for the fourth, final
+stage (report, GDS, seal ring and both fills) 16 min 35 s. The flow takes
+about 2 h 22 min. In release-7 the sign-off command took 23
+minutes and the project's own checks after it about 11.
 
 ## What is closed and what is open
 
@@ -184,27 +185,27 @@ every unit and its benches, the top-level bench with the throughput and
 latency figures, coverage and mutants in CI, constraints for both modes, the
 floorplan, pad ring, power grid, scan, placement, the clock tree built for
 its loads, the repair after global route with the calibrated layer
-capacitance and the split of the long nets it leaves, routing, the ECO (two
-confined rounds), the seal ring and fill, and `make handoff` (GDS, LEF,
+capacitance and the split of the long nets it leaves, routing, the ECO, the
+seal ring and fill, and `make handoff` (GDS, LEF,
 Liberty for slow, typical and fast each in a session of its own, netlist,
 SPEF per corner, SDC per mode). `make signoff` rebuilds every stage and runs
 the sign-off command, the floorplan check, the scan flush, the output bus
 against the forwarded clock with unequal board loads
 (`flow/report_output_bus.tcl`) and the four-state simulation of the final
 netlist (`scripts/fourstate.py`), and holds each pin row of the pending list
-to its one pin (`scripts/pending_scope.py`); in release-6 every one of them
+to its one pin (`scripts/pending_scope.py`); in release-7 every one of them
 passes. Release 1.1's targets are met but two
 (table above). Release 1.0's bank clock pins that arrived more than 0.2 ns
 after their D4 registers (banks 4 and 6) are within it at both corners.
 The reset sweeps of the unit benches cover every cycle of each crossing's
 transfer with 0 misses (verification plan, section "Reset sweeps"), and the
 four-state simulation of the RTL runs in `make test`. `make handoff` built
-all 12 files from release-6's final database (run record release-6). The
-lock-lost patch built in spares and metal on release-5's final database (run
-metal-5) ends SIGNOFF OPEN on the same two pending rows as its base, with
-the frozen check and every fan-out item passing: the spare mapping takes a
-base net only while it has room for another load. It has not been run on
-release-6's final database.
+all 12 files from release-7's final database (run record release-7). The
+die-area goal is met: the floorplan takes no core whose die exceeds it
+(`scripts/core_side.py --limits signoff/duckweed_chip.limits.toml`), and
+global placement lets tied pins of one kind within a 30 um square share one
+tie cell, up to 8 pins each (`flow/global_place.tcl`), which lowers the cell
+area that the core of 2,056.32 um holds to 53.42 %.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -218,19 +219,10 @@ Open, each with its figure in `signoff/pending`:
   lists the MISO pad alone (`scripts/pending_scope.py`);
 * `tool:` routing top layer: the check counts the bond pads' own TopMetal2
   pins of the 51 signal ports as nets above TopMetal1 (again with signoff
-  1.6d in each of release-2's attempts, in release-4, release-5 and
-  release-6); `scripts/check_floorplan.py` ("routing layers", 0 signal nets
-  above TopMetal1 on the final database, FLOORPLAN PASS in release-6) stands
-  in;
-* the die area: release-6's core was sized to 2,064 um at the required
-  53 % utilization, and its die is 2,826 um (7,986,276 um2 against the
-  limit's 7,952,400 um2, a die of 2,820 um). The floorplan on `main` takes
-  no core whose die exceeds the limit's die-area goal (`scripts/core_side.py
-  --limits signoff/duckweed_chip.limits.toml`), and global placement lets
-  tied pins of one kind within a 30 um square share one tie cell, up to 8
-  pins each (`flow/global_place.tcl`), which lowers the cell area that the
-  smaller core must hold. Neither has been laid out yet, so the row stays
-  open.
+  1.6d in each of release-2's attempts, in release-4 to release-6 and in
+  release-7); `scripts/check_floorplan.py` ("routing layers", 0 signal nets
+  above TopMetal1 on the final database, FLOORPLAN PASS in release-7) stands
+  in.
 
 Open on `main`, outside the sign-off (verification plan, section
 "Regression benches"; specification, section "Peak picking"):
@@ -243,8 +235,12 @@ Open on `main`, outside the sign-off (verification plan, section
 * drift of more than one sample a block could put an arrival at the end of
   the supported spread at bin 243 while `dmin` is still 17, where it reads
   as an arrival before the origin;
-* the two-lane configuration (`N_LANES = 2`, not built) gives 5 problems in
-  three cases of the model's study (model notes).
+* a late arrival held at the end of the supported spread (bin 240 or 241)
+  drops lock for a block when a single wrong decision counts it ahead: in
+  the model's 48-block run of `delay_limit`, lock fell in blocks 21, 42 and
+  43 (model notes); this has not been run on the RTL;
+* the two-lane configuration (`N_LANES = 2`, not built) gives 4 problems in
+  two cases of the model's study (model notes).
 
 Open at release 1.1, outside the sign-off (run record release-2):
 
