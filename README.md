@@ -268,8 +268,8 @@ recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
 over 10,000 cells), because two of them run for over an hour on one core
 each. A separate run of the DRC check with them (`extra_rules = true` in a
 copy of the configuration, eco-5's GDS with both fills) passed with no marker
-in 136 minutes (run record signoff-8); it was not repeated on release-2's,
-release-4's, release-5's or release-6's GDS. The sign-off's power figure charges 20.25 mW to the three front-end
+in 136 minutes (run record signoff-8); it was not repeated on the GDS of
+release-2 or of release-4 to release-7. The sign-off's power figure charges 20.25 mW to the three front-end
 placeholders (`sg13g2_IOPadAnalog`), whose `padres` pins are not connected:
 the timer gives an unannotated pin its default activity, and the pins have
 15 pF at the 3.0 V I/O supply, so the workload draws about 37.2 mW; release
@@ -279,8 +279,8 @@ simulation, sign-off takes a model of `sg13g2_IOPadAnalog` with its ports
 and no function (`tb/models/`): the kit's model joins its two pins both
 ways, which the flat netlist writes as a net assigned to itself; no digital
 signal reaches these pads. Four mutants survive sign-off's mutant run,
-which uses the top-level bench alone (local CI run at `e7ef3db`; 27 of 30
-and 19 of 20 in control caught, against limits of 26 and 14): two in
+which uses the top-level bench alone (release-7's sign-off; 27 of 30 and 19
+of 20 in control caught, against limits of 26 and 14): two in
 power-only logic (the rotator's operand enable, the detector's clock-gate
 enable), one in the output domain's reset synchroniser (its first stage
 never reset), and control mutant 91, the sequencer's end-of-block
