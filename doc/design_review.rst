@@ -359,8 +359,9 @@ verification plan).
        hand-off netlist with the bench that takes the chain length (N = 854, both runs
        pass, scan_out known from cycle 851 at the latest); release-6's
        ``make signoff`` (chains of 875 and 876, N = 876, both runs pass,
-       scan_out known from cycle 873 at the latest); the script fails on a
-       copy with one chain link cut
+       scan_out known from cycle 873 at the latest); release-7's
+       ``make signoff`` (chains of 876 and 877, N = 877, both runs pass);
+       the script fails on a copy with one chain link cut
    * - 30
      - A direct path at bin 236 (strongest on channels 0 to 3) and its echo
        36 samples later (strongest on channel 4): acquisition slipped the

@@ -29,7 +29,7 @@ those spares and in metal alone, with a sign-off configuration of its own
 (`eco/lock_lost.patch`) applies to the RTL on `main`, and `make eco-final
 eco-timing` built it in spares and metal on release-7's final database (run
 metal-7, at commit `6dfaf33` in a clean clone with `ECO_BASE_CHIP` set to
-release-7's build): 17 spare cells taken (15 gates and 2 flops), the change
+release-7's build): 18 spare cells taken (15 gates, 2 flops and a clock gate), the change
 proved equal to the patched RTL, 45 nets routed with 0 violations and every
 other net held, and setup and hold met in both modes at every corner. Its
 metal-only sign-off (`make eco-signoff`) had not ended at this commit.
