@@ -619,3 +619,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,057,830 um2, 53.42 %
      - release-7
+   * - metal-7
+     - 6dfaf33
+     - the lock-lost patch in 18 spares and metal on release-7's final database: one plan, every net it loads within 8; 45 nets routed with 0 router violations, every other net held; frozen check PASS; SIGNOFF OPEN, 28 passed, the two pending rows open; control mutants 19 of 20
+     - +0.195 (sign-off, slow corner, the base's paths)
+     - 0
+     - +0.070 (fast corner)
+     - 0
+     - 0 (sign-off)
+     - 1,057,830 um2
+     - metal-7

@@ -32,7 +32,9 @@ metal-7, at commit `6dfaf33` in a clean clone with `ECO_BASE_CHIP` set to
 release-7's build): 18 spare cells taken (15 gates, 2 flops and a clock gate), the change
 proved equal to the patched RTL, 45 nets routed with 0 violations and every
 other net held, and setup and hold met in both modes at every corner. Its
-metal-only sign-off (`make eco-signoff`) had not ended at this commit.
+metal-only sign-off (`make eco-signoff`) ends SIGNOFF OPEN on the same two
+pending rows as its base, with 28 checks passing, the frozen check among
+them (run record `runs/metal_7.rst`).
 
 ![Floorplan of the chip (run release-7, final database)](runs/chip_release_7.png)
 
