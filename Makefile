@@ -7,12 +7,14 @@ JOBS ?= 8
 
 UNITS := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 
-.PHONY: all test unit regress cases cases-check model-check function early scan-flush signoff clean
+.PHONY: all test unit regress cases cases-check model-check function early scan-flush signoff clean \
+  topmetal2-cases topmetal2-floorplan
 
 all: test
 
 # the test command of the README: every check runs, the totals close the log
-CHECKS := unit regress cases-check model-check fourstate-rtl function flow-ci early scan-flush
+CHECKS := unit regress cases-check model-check fourstate-rtl function flow-ci early scan-flush \
+  topmetal2-cases topmetal2-floorplan
 
 test:
 	scripts/run_checks.sh $(CHECKS)
@@ -84,7 +86,7 @@ regress-%: tb/regress/%_tb.sv tb/regress/chip_ports.svh FORCE
 # committed vectors equal a fresh run of their generator
 cases-check:
 	rm -rf $(BUILD)/cases && $(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r -q -x pending_scope tests/cases $(BUILD)/cases
+	diff -r -q -x pending_scope -x topmetal2_space.txt tests/cases $(BUILD)/cases
 
 model-check:
 	$(PYTHON) model/check_model.py
@@ -97,6 +99,21 @@ function:
 # constraints and exceptions in every mode and corner on the placed chip
 early: global_place
 	signoff run signoff/duckweed_chip.toml --early $(BUILD)/chip/global_place.odb
+
+# TopMetal2 space beside wide lines (the kit's rule TM2.bR), judged by the
+# project's deck signoff/decks/topmetal2_space.drc, which the sign-off's DRC
+# check also runs on the final GDS. The case layouts hold lines that must and
+# must not give markers; the target passes only when each gets its verdict.
+topmetal2-cases:
+	rm -rf $(BUILD)/topmetal2/cases
+	$(PYTHON) scripts/topmetal2_drc.py --case tests/cases/topmetal2_space.txt --run-dir $(BUILD)/topmetal2/cases
+
+# The same rule on the floorplan's supply ring, straps and pad connections
+topmetal2-floorplan: floorplan
+	rm -rf $(BUILD)/topmetal2/floorplan && mkdir -p $(BUILD)/topmetal2/floorplan
+	$(OPENROAD) -python -no_splash -exit scripts/topmetal2_boxes.py $(CHIP_DIR)/floorplan.odb \
+	  $(BUILD)/topmetal2/floorplan/boxes.txt
+	$(PYTHON) scripts/topmetal2_drc.py --case $(BUILD)/topmetal2/floorplan/boxes.txt --run-dir $(BUILD)/topmetal2/floorplan
 
 # every scan chain shifts through the placed netlist
 scan-flush: global_place

@@ -33,9 +33,16 @@ foreach inst $kept {
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # Standard-cell grid and ring
+# The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one is
+# wider than 5.0 um and they run side by side for over 50 um. Both rings are
+# 10 um wide, so they stand 6 um apart. The topmost TopMetal2 strap (6 um
+# wide, at the strap pitch's offset of 13.6 um) ends 1.48 um above the core
+# on the 2,056.32 um core, so the ring stands 8 um off the core, leaving
+# 6.52 um beside that strap; the straps keep the offset that lines them up
+# with the TopMetal1 straps.
 define_pdn_grid -name {core} -voltage_domains {CORE}
-add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {4.0} \
-  -core_offsets {6.0} -connect_to_pads
+add_pdn_ring -grid {core} -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {6.0} \
+  -core_offsets {8.0} -connect_to_pads
 add_pdn_stripe -grid {core} -layer {Metal1} -width {0.44} -followpins
 add_pdn_stripe -grid {core} -layer {TopMetal1} -width {3.0} -pitch {75.6} -offset {13.6} \
   -extend_to_core_ring

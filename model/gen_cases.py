@@ -781,7 +781,10 @@ The same command writes the unit testbench vectors beside them, each by its
 own generator in ``tests/``: ``dechirp_vectors.hex``, ``search/vectors.hex``,
 ``path_lane_vectors.hex`` and ``detector_vectors.hex``. This file is written
 by it too, and ``make cases-check`` compares the whole folder with a fresh
-run.
+run, leaving out the two inputs written by hand for other checks:
+``pending_scope/`` (pending-list scope, ``scripts/pending_scope.py``) and
+``topmetal2_space.txt`` (TopMetal2 layouts for ``scripts/topmetal2_drc.py``,
+``make topmetal2-cases``).
 
 Every case directory holds six files:
 

@@ -112,5 +112,11 @@ synchroniser in each domain"""
 # other four found nothing; the main, density, well and back-end decks run.
 # A run of the DRC check alone with them on the final layout passed in
 # 136 minutes.
+#
+# The kit's recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than
+# 5.0 um over a parallel run of more than 50 um) is judged by the project's
+# own deck: the kit's deck finds no pair of two wide lines (the case layouts of
+# tests/cases/topmetal2_space.txt, run by make topmetal2-cases).
 [decks]
 extra_rules = false
+own = ["signoff/decks/topmetal2_space.drc"]
