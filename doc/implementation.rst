@@ -240,8 +240,9 @@ Power grid
 
 ``flow/pdn.tcl`` builds:
 
-* a core ring of 10 um on TopMetal1 and TopMetal2, 6 um outside the core, fed
-  by the 12 core supply pads through pdngen's pad connections;
+* a core ring of two 10 um lines (VDD inside, VSS outside) on TopMetal1 and
+  TopMetal2, 6 um apart and 8 um outside the core, fed by the 12 core supply
+  pads through pdngen's pad connections;
 * TopMetal2 straps, horizontal, 6 um wide at a pitch of 75.6 um, across the
   whole core, the keep-out included;
 * TopMetal1 straps, vertical, 3 um wide at a pitch of 75.6 um, stopped at the
@@ -251,6 +252,24 @@ Power grid
   which cross the bank's Metal4 ``VDD!`` (periphery, along its pin edge),
   ``VDDARRAY!`` and ``VSS!`` pins in either orientation and join the TopMetal1
   straps above.
+
+The ring's spacing and offset follow the kit's recommended rule TM2.bR
+(design rules, section 5.25): TopMetal2 lines at least 5.0 um apart where one
+is wider than 5.0 um and they run side by side for more than 50 um. The two
+rings are 10 um wide and stand 6 um apart. The topmost TopMetal2 strap, 6 um
+wide at the straps' offset of 13.6 um, ends 1.48 um above the 2,056.32 um
+core, so an offset of 8 um leaves 6.52 um beside it; the straps keep the
+offset that lines them up with the TopMetal1 straps. With the ring 4 um apart
+and 6 um off the core, the floorplan broke the rule three times (the two ring
+gaps and the topmost strap, 4.52 um from the inner ring). The sign-off's DRC
+check does not find these with the kit's deck, which holds the rule as a
+separation of TopMetal2 from its own wide part; KLayout reports no pair
+between two lines that are both wide. The project's deck
+``signoff/decks/topmetal2_space.drc`` judges the rule instead: the sign-off
+runs it as an own deck on the final GDS, ``make topmetal2-floorplan`` on the
+floorplan's supply wires and ``make topmetal2-cases`` on eight hand-written
+layouts, four of which must give markers (the kit's TopMetal2 table finds
+only one of those four).
 
 The plan also asked for Metal5 straps over the standard cells. They would run
 parallel to the Metal1 rails and add no path from the straps to the rails, so

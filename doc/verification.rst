@@ -1099,6 +1099,38 @@ modes also list bank 2's ``read_data[36]`` register at 340.8 fF against
 300 fF (exit status 1, ``PENDING SCOPE FAIL: 3 pin rows, 6 items under
 them``).
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's recommended rule TM2.bR (design rules, section 5.25 TopMetal2)
+asks for 5.0 um between TopMetal2 lines where one is wider than 5.0 um and
+they run side by side for more than 50 um. The kit's deck, which the
+sign-off's DRC check runs, finds no pair of two such wide lines (run record
+topmetal2-1), so the project judges the rule with its own deck,
+``signoff/decks/topmetal2_space.drc``, in three places:
+
+* the sign-off's DRC check runs it on the final GDS as an own deck (items
+  ``own/topmetal2_space/TM2.bR``);
+* ``make topmetal2-floorplan`` (in ``make test``) runs it on the floorplan's
+  supply ring, straps and pad connections, written out of the database by
+  ``scripts/topmetal2_boxes.py``;
+* ``make topmetal2-cases`` (in ``make test``) runs it on the eight layouts of
+  ``tests/cases/topmetal2_space.txt`` and passes only when each of them gets
+  the verdict the file gives: markers for two 10 um lines 4 um and 4.9 um
+  apart, for a 6 um strap 4 um from a 10 um line over 60 um and for a 6 um
+  strap 4 um from a 3 um line; none for the 10 um lines 5 um apart, the strap
+  beside the line over 40 um, two 4 um lines 3 um apart and two lines of
+  exactly 5.0 um 4 um apart.
+
+``scripts/topmetal2_drc.py`` runs the deck and reads its report; it fails
+when the deck does not run, when the report is missing or has no ``TM2.bR``
+category, or when an item cannot be read. In run topmetal2-1 the kit's
+TopMetal2 table ends ``TOPMETAL2 DRC CASES FAIL`` on the same cases (three
+of the four that must give markers give none), and the project's deck finds
+three markers on the floorplan of ``70c1bbd`` (the rings 4 um apart and the
+topmost strap 4.52 um from the inner ring) and none on the floorplan of
+``5b03c37``.
+
 Spare cells and metal-only changes
 ----------------------------------
 

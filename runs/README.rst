@@ -4,6 +4,11 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with 5 % derates and 0.26 ns setup uncertainty; before the
 clock tree the clocks are ideal. Overflow is the global router's total.
+The DRC column gives the sign-off's markers. Every layout before commit
+``5b03c37`` has the core ring's two TopMetal2 lines 4 um apart, which breaks
+the kit's recommended rule TM2.bR at both rings (run topmetal2-1); the
+sign-off's DRC check runs the kit's deck, which does not find it, and judges
+the rule with the project's own deck from ``5b03c37`` on.
 
 .. list-table::
    :header-rows: 1
@@ -629,3 +634,13 @@ clock tree the clocks are ideal. Overflow is the global router's total.
      - 0 (sign-off)
      - 1,057,830 um2
      - metal-7
+   * - topmetal2-1
+     - 5b03c37
+     - the kit's rule TM2.bR on eight case layouts (the kit's table finds 1 of the 4 breaks, the project's deck all 4) and on three floorplans' supply wires: 3 markers on 70c1bbd (release-7's flow: both ring gaps of 4 um, the topmost strap 4.52 um from the inner ring), 2 on 86a5d1f (release 1.1: both ring gaps), 0 on 5b03c37 (rings 6 um apart, 8 um off the core)
+     - -
+     - -
+     - -
+     - -
+     - TM2.bR 3 / 2 / 0
+     - -
+     - topmetal2-1

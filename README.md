@@ -263,7 +263,15 @@ Open at release 1.1, outside the sign-off (run record release-2):
 * the repair's buffers and delay cells, 106,342 um2 against release-1's
   105,740 um2 (95,385 um2 without its tree's dummy loads), not below it:
   the repair at global route, held to the ECO's bars with 40 % in reserve,
-  places the buffers that release-1's ECO rounds placed later, and more.
+  places the buffers that release-1's ECO rounds placed later, and more;
+* `duckweed_chip:drc:rule/TM2.bR`: release 1.1's layout breaks the kit's
+  recommended rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um
+  over a run of more than 50 um) at both gaps of its core ring, whose two
+  10 um TopMetal2 lines stand 4 um apart, at (1,398.96, 363.78) and
+  (1,398.96, 2,437.20) um (release 1.1's floorplan, run record
+  topmetal2-1). The sign-off's DRC check did not find it: the kit's deck
+  reports no pair of two wide lines. The flow on `main` sets the rings 6 um
+  apart.
 
 Left out and written down: the kit's extra DRC decks are not run in the
 recorded sign-off (`[decks] extra_rules = false`, as at a release of a design
@@ -321,7 +329,7 @@ lists 91 as a survivor. The duplicate clear of lock remains in the RTL.
 The project needs the machine's `signoff` command (the sign-off), Verilator,
 Icarus Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`) and
-Python 3 with NumPy.
+Python 3 with NumPy and KLayout's module.
 
 ## Test command
 
@@ -334,6 +342,9 @@ runs the four-state simulation of the RTL (Icarus Verilog),
 takes the chip through global placement and holds it to the floorplan and scan
 targets (`scripts/check_floorplan.py`), runs `signoff run --early` on the
 placed database, and shifts every scan chain through the placed netlist
-(`scripts/scan_flush.sh`). It closes with a
+(`scripts/scan_flush.sh`), and judges the kit's rule TM2.bR (TopMetal2
+space beside wide lines) with the project's deck on the floorplan's supply
+wires and on eight case layouts, four of which must give markers
+(`make topmetal2-floorplan topmetal2-cases`). It closes with a
 line `checks: N passed, N failed`. `.ci/run` installs what is missing and runs
 it.
