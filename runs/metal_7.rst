@@ -97,3 +97,9 @@ on the same two pending rows.
 
 Not done: the frozen check seen to fail on a moved spare was not repeated
 here (metal-2 showed it).
+
+Not judged by this sign-off: the kit's recommended rule TM2.bR. The base
+layout's power grid breaks it three times (run record release-7, run
+topmetal2-1), and the change leaves TopMetal2 as it is. The metal-only
+configuration now runs the project's TM2.bR deck, so a sign-off of this
+layout with it would fail the DRC check.

@@ -196,3 +196,10 @@ version, Liberty and SPEF for three corners, SDC for both modes).
 
 Not run: the kit's extra DRC decks (as at every release); the lock-lost
 patch on this database is run metal-7.
+
+Not judged by this sign-off: the kit's recommended rule TM2.bR, which the
+kit's deck does not find between two wide TopMetal2 lines. This layout's
+floorplan (commit ``70c1bbd``, the same power grid) gives 3 markers of it
+with the project's deck (run topmetal2-1): both gaps of the core ring, whose
+10 um lines stand 4 um apart, and the topmost strap, 4.52 um from the inner
+ring. The final GDS of this run was not checked for it.
