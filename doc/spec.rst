@@ -369,9 +369,16 @@ In tracking, each search updates the held delays of its channel:
    the pick replaces it (the lowest such slot if two do) and the reference
    stays valid: it is the same arrival, moved by drift, and the lane output
    does not depend on the bin within one bin (see the path lane in
-   `Datapath arithmetic`_). Otherwise the pick takes the lowest such slot,
-   its reference becomes invalid and the slot's count ``C`` of the symbol
-   alignment check returns to 0. A pick that finds no such slot is dropped.
+   `Datapath arithmetic`_). Otherwise, if such a slot holds a delay two bins
+   from the pick, the pick replaces it (the lowest such slot if two do), its
+   reference becomes invalid and its counts ``A`` and ``C`` of the symbol
+   alignment check are kept: under drift of up to one sample a block and a
+   correction's shift, a held arrival can stand two bins from its own
+   confirmed pick, and the search never takes two arrivals two bins apart
+   for two (the picks of a search lie at least three bins apart).
+   Otherwise the pick takes the lowest such slot, its reference
+   becomes invalid and the slot's count ``C`` returns to 0: a new arrival
+   has not been compared yet. A pick that finds no such slot is dropped.
 #. Other held delays stay as they were.
 
 Symbol alignment check. After the timing loop of each block of tracking, the

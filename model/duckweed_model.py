@@ -414,11 +414,17 @@ class Demodulator:
             if pick in held:
                 continue
 
-            # the same arrival moved by one bin keeps its slot and reference; a new one takes the lowest free slot
+            # The same arrival moved by one bin keeps its slot and reference. Moved by two bins (drift
+            # and a correction's shift) it keeps its slot and counts and loses its reference. A new
+            # arrival takes the lowest free slot with neither.
             free = [slot for slot in range(self.n_lanes) if not kept[slot] and not replaced[slot]]
             near = [slot for slot in free if held[slot] is not None and abs(held[slot] - pick) == 1]
+            step = [slot for slot in free if held[slot] is not None and abs(held[slot] - pick) == 2]
             if near:
                 slot = near[0]
+            elif step:
+                slot = step[0]
+                self.reference[c][slot] = None
             elif free:
                 slot = free[0]
                 self.reference[c][slot] = None

@@ -30,16 +30,21 @@ CASE_REGISTERS = {"drift_fine": {"soft_shift": 14}}
 CASE_BLOCKS = {"early_arrival": 28, "lost_samples": 40, "cut_frames": 34, "loss_drift": 40,
                "wide_spread_a": 52, "wide_spread_b": 52, "wide_spread_c": 52, "wide_spread_c_drift": 52,
                "long_loss_1": 50, "long_loss_2": 50, "long_loss_3": 50,
-               "first_arrival_1": 58, "first_arrival_2": 58, "first_arrival_3": 58}
+               "first_arrival_1": 58, "first_arrival_2": 58, "first_arrival_3": 58, "drift_lock": 40}
 
 # Cases of the regression benches alone. The detector unit vectors leave them out, because the cases before
 # them fill the unit bench's 16,384 words.
 REGRESSION_ONLY = ["wide_spread_a", "wide_spread_b", "wide_spread_c", "wide_spread_c_drift",
                    "long_loss_1", "long_loss_2", "long_loss_3",
-                   "first_arrival_1", "first_arrival_2", "first_arrival_3"]
+                   "first_arrival_1", "first_arrival_2", "first_arrival_3", "drift_lock"]
 
 # pairs of cut frames in the case cut_frames
 CUT_PAIRS = 40
+
+# Latest block of the model in which lock of the case drift_lock may first be high: acquisition, its slip and
+# the block searched without lanes (4 blocks), six compared blocks after the first decisions with a reference
+# (8), and two blocks without a decision for each of up to four two-bin steps of a held arrival (8): 20.
+DRIFT_LOCK_BY = 20
 
 
 def case_blocks(name):
@@ -385,6 +390,22 @@ def scenarios(n_lanes=None):
             amplitude=1.0,
             frames=case_frames(name),
             seed=seed + 2), {"acquired_bin": round(first_bin) % SWEEP, "lock": True, "lock_at_end": True}))
+
+    # Drift with held arrivals that step two bins: channels 0 to 3 one arrival 28.1 samples from the first
+    # sample (620 LSB per component on channel 0, 560 on channels 1 to 3), channels 4 to 7 one arrival 105.5
+    # samples later (560 LSB), every delay moving earlier by 1/512 sample a sample, noise 40 LSB. The timing
+    # loop repeats a sample about every second block, and a held delay then stands two bins from its own
+    # arrival's confirmed pick. Lock must rise by block DRIFT_LOCK_BY of the model and hold to the end.
+    drift_lock_profiles = [[(0.0, 620.0)]] + [[(0.0, 560.0)]] * 3 + [[(105.5, 560.0)]] * 4
+    cases.append((Scenario(
+        name="drift_lock",
+        paths=channel_paths(19, drift_lock_profiles),
+        first_bin=28.1,
+        drift=[(0, -1.0 / 512)],
+        noise=40.0,
+        amplitude=1.0,
+        frames=case_frames("drift_lock"),
+        seed=20), {"lock": True, "lock_by": DRIFT_LOCK_BY, "lock_at_end": True, "repeat": True}))
     return cases
 
 
@@ -646,6 +667,10 @@ def check_case(scenario, expectations, results):
         problems.append("timing corrections %s" % corrections)
     if expectations.get("lock") and not facts["lock"]:
         problems.append("no lock")
+    if "lock_by" in expectations:
+        rise = next((index for index, record in enumerate(records) if record.get("lock")), None)
+        if rise is None or rise > expectations["lock_by"]:
+            problems.append("lock first high in block %s, after block %d" % (rise, expectations["lock_by"]))
     if expectations.get("lock_at_end") and not records[-1].get("lock"):
         problems.append("no lock in the last block")
     for s, least in expectations.get("straddle", {}).items():
@@ -845,7 +870,11 @@ the regression benches alone, and ``detector_vectors.hex`` leaves them out.
 ``first_arrival_1`` to ``first_arrival_3`` are a clean signal with one
 echo 31 to 33 samples after the first arrival, at 0.3 to 0.5 of its
 amplitude, for a bench that loses 32 samples after lock. They too serve the
-regression benches alone.
+regression benches alone. ``drift_lock`` has one arrival on channels 0 to 3
+and one 105.5 samples later on channels 4 to 7, every arrival drifting
+earlier by 1/512 sample a sample, so that a held arrival steps two bins
+after a timing correction; the model's lock must rise by block 20 and hold
+to the end. It serves the regression benches alone.
 
 In ``blocks.json`` each block record gives, in this order of processing: the
 frames dropped and the repeat at its start (``corr`` is +1, -1 or 0 as the

@@ -55,6 +55,7 @@ module detector
   logic                          update_done;
   logic [2:0]                    reference_clear_channel;
   logic [N_LANES-1:0]            reference_clear;
+  logic [N_LANES-1:0]            count_clear;
   logic                          combine_start;
   logic                          combine_done;
   logic                          block_start;
@@ -135,6 +136,7 @@ module detector
     .update_done             (update_done),
     .reference_clear_channel (reference_clear_channel),
     .reference_clear         (reference_clear),
+    .count_clear             (count_clear),
     .clear_tracking          (clear_tracking),
     .lane_channel            (lane_channel),
     .lane_valid              (lane_valid),
@@ -196,7 +198,7 @@ module detector
     .held_valid       (held_valid),
     .held_delay       (held_delay),
     .reference_clear_channel (reference_clear_channel),
-    .reference_clear         (reference_clear),
+    .count_clear             (count_clear),
     .quadrant                (quadrant),
     .quadrant_valid          (quadrant_valid),
     .previous_quadrant       (previous_quadrant),

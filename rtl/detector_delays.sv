@@ -2,7 +2,9 @@
 // each search of tracking the update loads the channel's held delays and
 // previous picks, moved by -s after a timing correction, and then walks the
 // new picks in order, one a cycle: a confirmed pick that is not held takes a
-// free slot, preferably one holding a delay one bin away. Picks after bin 241
+// free slot, preferably one holding a delay one bin away, then one holding a
+// delay two bins away (the same arrival, whose counts are kept), and clears
+// the slot's reference unless the delay was one bin away. Picks after bin 241
 // are never held.
 module detector_delays
   import duckweed_pkg::*;
@@ -24,6 +26,7 @@ module detector_delays
   output logic                           update_done,
   output logic [2:0]                     reference_clear_channel,
   output logic [N_LANES-1:0]             reference_clear,
+  output logic [N_LANES-1:0]             count_clear,
   input  logic                           clear_tracking,
 
   input  logic [2:0]                     lane_channel,
@@ -77,6 +80,7 @@ module detector_delays
   logic [N_LANES-1:0][7:0]      work_previous_bin;
   logic [N_LANES-1:0]           work_changed;
   logic [N_LANES-1:0]           work_clear;
+  logic [N_LANES-1:0]           work_new;
   logic                         walk_end;
 
   // a delay moved out of 0 to 255 by the shift is dropped
@@ -100,8 +104,10 @@ module detector_delays
   logic [N_LANES-1:0] kept;
   logic [N_LANES-1:0] free;
   logic [N_LANES-1:0] near;
+  logic [N_LANES-1:0] step;
   logic               slot_found;
   logic               slot_near;
+  logic               slot_step;
   logic [N_LANES-1:0] slot_select;
 
   always_comb begin
@@ -126,9 +132,15 @@ module detector_delays
       end
       free[l] = !kept[l] && !work_changed[l];
       near[l] = free[l] && work_valid[l] && (({1'b0, work_delay[l]} == {1'b0, pick} + 9'd1) || ({1'b0, work_delay[l]} + 9'd1 == {1'b0, pick}));
+      // Under drift of up to one sample a block and a correction's shift of
+      // one, a held arrival can stand two bins from its own confirmed pick.
+      // The search never takes two arrivals two bins apart for two (its picks
+      // lie at least three bins apart), so such a pick is the held arrival.
+      step[l] = free[l] && work_valid[l] && (({1'b0, work_delay[l]} == {1'b0, pick} + 9'd2) || ({1'b0, work_delay[l]} + 9'd2 == {1'b0, pick}));
     end
     slot_found = 1'b0;
     slot_near = 1'b0;
+    slot_step = 1'b0;
     slot_select = '0;
     for (int l = 0; l < N_LANES; l++) begin
       if (near[l] && !slot_near) begin
@@ -138,9 +150,16 @@ module detector_delays
       end
     end
     for (int l = 0; l < N_LANES; l++) begin
+      if (step[l] && !slot_near && !slot_step) begin
+        slot_step = 1'b1;
+        slot_select = '0;
+        slot_select[l] = 1'b1;
+      end
+    end
+    for (int l = 0; l < N_LANES; l++) begin
       if (free[l] && !slot_found) begin
         slot_found = 1'b1;
-        if (!slot_near) begin
+        if (!slot_near && !slot_step) begin
           slot_select[l] = 1'b1;
         end
       end
@@ -177,6 +196,7 @@ module detector_delays
       work_channel <= update_channel;
       work_changed <= '0;
       work_clear <= '0;
+      work_new <= '0;
       for (int l = 0; l < N_LANES; l++) begin
         work_valid[l] <= shifted_valid(row_held_valid[l], row_held_delay[l], update_shift);
         work_delay[l] <= row_held_delay[l] - 8'(update_shift);
@@ -190,6 +210,7 @@ module detector_delays
           work_delay[l] <= pick;
           work_changed[l] <= 1'b1;
           work_clear[l] <= !slot_near;
+          work_new[l] <= !slot_near && !slot_step;
         end
       end
     end
@@ -217,10 +238,12 @@ module detector_delays
     if (!rst_n) begin
       update_done <= 1'b0;
       reference_clear <= '0;
+      count_clear <= '0;
       reference_clear_channel <= 3'd0;
     end else begin
       update_done <= walk_end;
       reference_clear <= walk_end ? work_clear : '0;
+      count_clear <= walk_end ? work_new : '0;
       if (walk_end) begin
         reference_clear_channel <= work_channel;
       end

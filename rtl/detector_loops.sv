@@ -36,7 +36,7 @@ module detector_loops
   input  logic [7:0][N_LANES-1:0]        held_valid,
   input  logic [7:0][N_LANES-1:0][7:0]   held_delay,
   input  logic [2:0]                     reference_clear_channel,
-  input  logic [N_LANES-1:0]             reference_clear,
+  input  logic [N_LANES-1:0]             count_clear,
   input  logic [7:0][N_LANES-1:0][1:0]   quadrant,
   input  logic [7:0][N_LANES-1:0]        quadrant_valid,
   input  logic [7:0][N_LANES-1:0][1:0]   previous_quadrant,
@@ -318,7 +318,7 @@ module detector_loops
     compared_row_next[align_lane] = compared_next;
   end
 
-  // The row of the channel whose references a search update clears, with
+  // The row of the channel in which a search update put new arrivals, with
   // this cycle's alignment update if it writes the same row. Icarus Verilog
   // takes no two variable indices into a packed array, so whole rows are written.
   logic [N_LANES-1:0][2:0] cleared_row;
@@ -329,7 +329,7 @@ module detector_loops
       cleared_row = compared_row_next;
     end
     for (int l = 0; l < N_LANES; l++) begin
-      if (reference_clear[l]) begin
+      if (count_clear[l]) begin
         cleared_row[l] = 3'd0;
       end
     end
@@ -396,7 +396,7 @@ module detector_loops
       end
 
       // a new arrival in a slot has not been compared yet
-      if (reference_clear != '0) begin
+      if (count_clear != '0) begin
         compared[reference_clear_channel] <= cleared_row;
       end
     end

@@ -68,8 +68,10 @@ picking", "Timing loop" and "Acquisition and tracking"):
   to bin 16; when the first picks span 128 samples or more, that pick can be
   a later arrival, and the symbol alignment check below finds the earliest;
 * in tracking every bin is eligible and picks at bins 0 to 241 are held; a
-  pick that takes a slot with a new reference returns the slot's count `C`
-  to 0;
+  pick one or two bins from a held delay is the same arrival, moved by drift
+  and a timing correction, and replaces it with the slot's counts kept (two
+  bins away its reference is renewed); a pick that takes a slot as a new
+  arrival returns the slot's count `C` to 0;
 * the timing loop corrects one sample a block, after lost samples as under
   drift;
 * a symbol alignment check compares the held arrivals' decisions and slips
