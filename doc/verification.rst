@@ -263,7 +263,7 @@ to its symbol by the block periods since the first packet, so a block
 without a packet is seen as a gap. ``make regress`` builds each bench with
 Verilator (``--binary --timing --assert``, ``-j 4``) on the RTL of
 ``design.json`` and the kit's pad, cell and SRAM models, and runs it once for
-each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 23 runs in all. A run
+each entry of ``REGRESS_RUNS_NAME`` in the Makefile, 24 runs in all. A run
 passes when its last line is ``BENCH PASS`` and its log holds no simulator
 error; a failed assertion stops the run with ``%Error``, so it fails even
 without the last line. ``make test`` runs ``regress`` as one of its checks.
@@ -588,6 +588,25 @@ On the RTL of ``dac2f92`` the five runs pass (``make regress-first_arrival``,
 
 In every run STATUS read 0x001c one block period after the loss (frame
 error), and ``lock`` rose once after the loss and did not fall again.
+
+``drift_lock`` (``make regress-drift_lock``, one run) drives the case
+``drift_lock``: one arrival on channels 0 to 3 and one 105.5 samples later
+on channels 4 to 7, every delay drifting earlier by 1/512 sample a sample,
+so that a held arrival steps two bins after a timing correction
+(specification, Acquisition and tracking, step 3). Every packet must equal
+``expected.hex`` (35); ``lock`` must rise once, within 24 block periods of
+the release of ``rst_n`` (acquisition 4 blocks, 8 for the first decisions
+with a reference and six compared blocks, 8 for up to four two-bin steps of
+a held arrival, 1 for the block in which the detector raises it, 3 of
+margin), and not fall again; every decision after the rise must equal the
+data sent, at least 14 of them; no overflow or overrun. On the RTL of
+``1ad58bd`` the run passes in 2.9 s: ``lock`` rose at 2,144.5 us, 16.8 block
+periods after reset (the model raises it in block 15), and 24 of 24
+decisions after it equal the data sent. On the RTL of ``3e73e1c``, where such
+a step returned the slot's count ``C`` to 0, it ends ``BENCH FAIL`` with 3
+errors: ``lock`` did not rise in the 40.8 block periods of the run, so it was
+low at the last packet and no decision followed it; the 35 packets equal
+``expected.hex``.
 
 Weaknesses of these benches. ``cut_frames`` runs one stream: one set of 40
 pair positions, at one phase of the ADC clock to the core clock. In the
