@@ -3,6 +3,14 @@
 # routes; the detailed routes and their antenna diodes still move a few nets.
 # This stage extracts the routed chip, repairs it at all three corners against
 # the extraction, and reroutes only the nets that changed.
+#
+# ECO_MODE=shift makes the repair session a hold repair in scan shift mode
+# alone (flow/sdc/shift.sdc), for the last round. The rounds before it time
+# the functional mode, and the shift-mode hold repair of flow/shift_hold.tcl
+# runs on global routes: on release-8's routed database the shift mode's
+# fast corner read -0.37 ns, among them the ADC interface's sample_q and
+# held_i inputs at -0.27 to -0.29 ns, paths between clock domains that only
+# shift mode times on one clock and that no functional round repairs.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -93,7 +101,12 @@ foreach corner {slow typ fast} {
 }
 read_db $::env(ECO_SOURCE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+set shift [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"}]
+if {$shift} {
+  read_sdc $::env(SHIFT_SDC)
+} else {
+  read_sdc $::env(CONSTRAINTS_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set round $::env(ECO_ROUND)
 set_propagated_clock [all_clocks]
@@ -128,8 +141,14 @@ foreach inst [$block getInsts] {
 # (eco-3: g_bank[4] read_data[36], 538.7 fF at sign-off's slow corner).
 set confined [expr {[info exists ::env(ECO_CONFINED)] && $::env(ECO_CONFINED)}]
 
-# The global router follows every change from here on
-global_route -start_incremental
+# No incremental global route runs during the repair. With the router's
+# incremental mode started here, the resizer took the parasitics of a net that
+# it had changed from that net's old global route, and a cell resized in place
+# has its pins elsewhere: on release-8's routed database repair_timing stopped
+# with GRT-0703 (no route segment at the pin position) after 20 to 26
+# iterations, with and without its buffering and pin swaps. The changed nets
+# are judged on placement estimates instead (below) and routed after the
+# repair.
 
 # Clock pins with a slow edge
 # A few registers hang on a branch of the tree far from its buffer (rd_bin[1]
@@ -207,15 +226,23 @@ proc report_state {label} {
 report_state "before repair"
 
 
-# With all three corners loaded, out_clk_int's latency up to its divider takes
-# the slow corner's value at the others, which shows false setup and hold
-# misses from clk_core into out_clk_int (see flow/post_cts.tcl); the sign-off,
-# one corner a session, finds those paths met. They are held out of the repair.
-set_false_path -from [get_clocks clk_core] -to [get_clocks out_clk_int]
-repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
-repair_timing -setup -setup_margin 0.15 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
-unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+if {$shift} {
+  # Shift mode has one clock, clk_core at 40 ns, so setup leaves room for
+  # the delay cells; the paths that miss hold only in this mode cross
+  # between domains that are asynchronous in function, or enter the chains.
+  repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+} else {
+  # With all three corners loaded, out_clk_int's latency up to its divider
+  # takes the slow corner's value at the others, which shows false setup and
+  # hold misses from clk_core into out_clk_int (see flow/post_cts.tcl); the
+  # sign-off, one corner a session, finds those paths met. They are held out
+  # of the repair.
+  set_false_path -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint
+  repair_timing -setup -setup_margin 0.15 -match_cell_footprint -verbose
+  repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+  unset_path_exceptions -from [get_clocks clk_core] -to [get_clocks out_clk_int]
+}
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -266,7 +293,12 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Global routes for the detailed router's guides, with the global-route
+# stage's layer capacities. The detailed router keeps the wires of the nets
+# left as they were and routes the nets without wires.
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_SCRIPTS)/global_route.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas

@@ -31,7 +31,8 @@ CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flo
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
   flow/shift_hold.tcl flow/global_route_split.tcl flow/split_long_nets.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc flow/flow.mk
+ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc flow/sdc/shift.sdc flow/flow.mk \
+  flow/fastroute.tcl flow/global_route.tcl
 FINAL_INPUTS = flow/bond_nets.tcl flow/wire_order.tcl flow/fill.py
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line
@@ -139,7 +140,7 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 	cp $(ORFS_LOGS)/5_2_route.log $(CHIP_DIR)/route.log
 	$(call restamp,route eco final)
 
-# ECO on the routed database (flow/eco.tcl), in four confined rounds: each
+# ECO on the routed database (flow/eco.tcl), in five confined rounds: each
 # extracts the chip in a session of its own, then repairs it at three corners
 # and routes only the nets that it changes; no old cell moves. The second
 # round judges the first one's splits on their own extraction: in release-2's
@@ -150,6 +151,7 @@ $(STAMPS)/route-%: | $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 # release-7's first sign-off a read-data register of bank 4, just under the
 # bar at the second round's measure (240.0 fF of wire at the slow corner),
 # drove 329.8 fF against 300 once that round had routed 127 nets beside it.
+# The fifth round repairs hold in scan shift mode alone (eco_shift_round).
 # The stage reads the route stage's copy, so a rerun starts again from the
 # routed database. The rounds are in this file, so it is an input of the stage.
 TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -192,6 +194,21 @@ define eco_repair_round
 	cp $(ORFS_LOGS)/5_4_eco$(1).log $(CHIP_DIR)/eco$(1).log
 endef
 
+# eco_shift_round,ROUND,SOURCE,OUTPUT
+# A confined round in scan shift mode: hold alone, against the extraction of
+# the functional rounds' routes (flow/eco.tcl, ECO_MODE=shift). It adds no
+# clock-pin buffer and splits no net.
+define eco_shift_round
+	eval $(call ECO_ENV,$(1),$(2),$(3),1) ECO_STEP=extract \
+	  $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)_extract
+	: > $(CHIP_DIR)/eco$(1)_clock_pins.txt
+	: > $(CHIP_DIR)/eco$(1)_pad_pins.txt
+	: > $(CHIP_DIR)/eco$(1)_long_nets.txt
+	eval $(call ECO_ENV,$(1),$(2),$(3),1) ECO_STEP=repair ECO_MODE=shift \
+	  $(ORFS) $(FLOORPLAN_ARGS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco$(1)
+	cp $(ORFS_LOGS)/5_4_eco$(1).log $(CHIP_DIR)/eco$(1).log
+endef
+
 $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call eco_round,1,$(CHIP_DIR)/routed.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco1.odb
@@ -200,6 +217,8 @@ $(STAMPS)/eco-%: | $(STAMPS)/route-$(ROUTE_HASH)
 	$(call eco_round,3,$(CHIP_DIR)/eco2.odb,$(ORFS_RESULTS)/5_route.odb,1)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco3.odb
 	$(call eco_repair_round,4,$(CHIP_DIR)/eco3.odb,$(ORFS_RESULTS)/5_route.odb)
+	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco4.odb
+	$(call eco_shift_round,5,$(CHIP_DIR)/eco4.odb,$(ORFS_RESULTS)/5_route.odb)
 	cp $(ORFS_RESULTS)/5_route.odb $(CHIP_DIR)/eco.odb
 	$(call restamp,eco final)
 
