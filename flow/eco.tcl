@@ -293,12 +293,18 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-# Global routes for the detailed router's guides, with the global-route
-# stage's layer capacities. The detailed router keeps the wires of the nets
-# left as they were and routes the nets without wires.
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_SCRIPTS)/global_route.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Global routes for the detailed router's guides. The global router routes
+# only the nets without wires (1,229 on release-8's database), and the
+# detailed router keeps every other wire. No layer keeps a reserve here:
+# with the flow's uniform third held back, release-8's changed nets left 90
+# overflows after 100 congestion iterations (60 with the global-route
+# stage's deeper Metal2 reserve), at 2 % of the capacity in use. No congestion is allowed:
+# repair_antennas reroutes through the global router, and the detailed
+# router then stopped on a congested guide (DRT-0352) that a route made with
+# -allow_congestion had left.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 for {set pass 1} {$pass <= 3 && [check_antennas]} {incr pass} {
   repair_antennas

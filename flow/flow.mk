@@ -31,8 +31,7 @@ CTS_INPUTS = flow/route.mk flow/sdc/func.sdc flow/sdc/shift.sdc flow/cts.tcl flo
 GLOBAL_ROUTE_INPUTS = flow/route.mk flow/global_route.tcl flow/global_route_repair.tcl flow/layer_rc.tcl \
   flow/shift_hold.tcl flow/global_route_split.tcl flow/split_long_nets.tcl
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc flow/sdc/shift.sdc flow/flow.mk \
-  flow/fastroute.tcl flow/global_route.tcl
+ECO_INPUTS = flow/eco.tcl flow/split_long_nets.tcl flow/sdc/func.sdc flow/sdc/shift.sdc flow/flow.mk
 FINAL_INPUTS = flow/bond_nets.tcl flow/wire_order.tcl flow/fill.py
 
 # ORFS clears its environment between steps, so the floorplan figures go on its command line

@@ -644,3 +644,13 @@ the rule with the project's own deck from ``5b03c37`` on.
      - TM2.bR 3 / 2 / 0
      - -
      - topmetal2-1
+   * - release-8
+     - 3e73e1c
+     - the ring change (rings 6 um apart, 8 um off the core) from synthesis on release-7's RTL: the global-route repair left setup at -0.701 ns and shift-mode hold at -1.448 ns (clock leaf nets routed round the west bank column); the split session's route needed 100 congestion iterations; detailed route 0 violations; the first ECO round stopped in ``repair_timing`` with GRT-0703 (the resizer read changed nets' old global routes in the router's incremental mode); no final database or sign-off
+     - -0.701 (global route, after repair)
+     - -
+     - -1.448 (shift, global route)
+     - 0 (second pass)
+     - -
+     - -
+     - release-8
