@@ -8,9 +8,10 @@ power, area and run time on the same RTL, had a review of its own (rows 15
 to 19), and so had the plan for release 1.2, spare cells in the base layers
 and a metal-only change flow (rows 20 to 24), and the trial runs of that
 flow had one (rows 25 to 27); rows 28 and 29 come from the first attempt
-of release 1.2's run, and rows 30 to 35 from faults of the detector and the
-input writer seen at the chip's ports in simulation, and from the changes
-that mend them. Each row gives the failing case, its
+of release 1.2's run, and rows 30 to 35 and 37 from faults of the detector
+and the input writer seen at the chip's ports in simulation, and from the
+changes that mend them; row 36 is a break of the kit's rule TM2.bR that the
+sign-off's DRC check does not report. Each row gives the failing case, its
 severity, what was done, and the bench run or flow run that covers it. Bench
 runs are those of the top-level testbench (``+test=NAME``, see the
 verification plan).
@@ -452,3 +453,34 @@ verification plan).
        before the change, all five pass); bench ``delay_limit`` and the
        model's 48-block run of it (echoes held at bins 240 and 241 with
        lock)
+   * - 36
+     - The core ring's two 10 um TopMetal2 lines stood 4 um apart and the
+       topmost 6 um TopMetal2 strap 4.52 um from the inner ring: three
+       breaks of TM2.bR (5.0 um beside a line wider than 5.0 um over a run
+       of more than 50 um) at x 1,408.32 um, y 363.78, 2,441.84 and
+       2,456.10 um, which the kit's deck does not report between two wide
+       lines.
+     - medium
+     - The rings stand 6 um apart and 8 um off the core
+       (``flow/pdn.tcl``), and the project's deck
+       ``signoff/decks/topmetal2_space.drc`` judges the rule; the
+       sign-off's DRC check runs it on the final GDS.
+     - ``make topmetal2-cases`` (eight case layouts, four of which must
+       give markers) and ``make topmetal2-floorplan`` (3 markers on the
+       floorplan before the change, 0 after; run topmetal2-1), both in
+       ``make test``
+   * - 37
+     - Under drift of half a sample a block the timing loop repeats a
+       sample about every second block, and a held arrival then stands
+       two bins from its own confirmed pick; the tracking update took it
+       for a new arrival and returned the slot's ``C`` to 0, so lock,
+       which needs ``C = 6`` in every held slot, rose late or never.
+     - medium
+     - A confirmed pick two bins from a held delay replaces it and keeps
+       the slot's counts ``A`` and ``C``; its reference becomes invalid.
+       Only a pick that takes a slot as a new arrival returns ``C`` to 0
+       (specification, section "Acquisition and tracking", step 3; the
+       model, the RTL and the case alike).
+     - ``tb/regress`` runs ``drift_lock`` (lock within 24 block periods
+       and held; fails on the RTL before the change, passes after); the
+       case ``drift_lock`` checks the model's lock by block 20

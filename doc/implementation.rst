@@ -1083,6 +1083,31 @@ round          time      result
                          +0.195 ns after; no net rerouted
 =============  ========  ===============================================
 
+The repair session runs without the global router's incremental mode. In
+that mode the resizer read the parasitics of a net that it had changed from
+the net's old global route, and on release-8's routed database
+``repair_timing`` stopped after 20 to 26 iterations with GRT-0703 (no route
+segment at the pin position), with its buffering or its pin swaps left out
+alike: a cell resized in place has its pins elsewhere. The changed nets are
+now judged on placement estimates during the repair, and after it the global
+router routes only the nets without wires, for the detailed router's
+guides, with no layer reserve and no allowed congestion (run record
+release-8: 1,229 nets, 0 overflows; with the flow's uniform reserve of a
+third, 90 overflows at 2 % of the capacity in use, and a route made with
+``-allow_congestion`` left a congested guide on which the detailed route
+after ``repair_antennas`` stopped, DRT-0352).
+
+A fifth round repairs hold in scan shift mode alone (``ECO_MODE=shift``,
+``flow/sdc/shift.sdc``): it adds no clock-pin buffer and splits no net. The
+other rounds time the functional mode, and the shift-mode hold repair of
+``flow/shift_hold.tcl`` runs on global routes, before the detailed route
+moves the clock leaf nets. On release-8's routed database the shift mode's
+fast corner read -0.419 ns over 407 endpoints, among them the ADC
+interface's ``sample_q`` and ``held_i`` inputs at -0.27 to -0.29 ns, paths
+between clock domains that only shift mode times on one clock; the round's
+repair took it to +0.050 ns with about 400 delay cells (run record
+release-8, probe s).
+
 Metal5 keeps 10 % of its tracks at global route, not 15 % as the other
 upper layers (``flow/global_route.tcl``): along the banks' pin edges the
 grid's Metal5 straps leave two or three tracks a gcell, and release-2's first

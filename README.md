@@ -14,7 +14,12 @@ The layout on `main` is run release-7's (run record `runs/release_7.rst`),
 built by `make signoff` in a clean clone from synthesis: its flow at commit
 `8bf2051`, its ECO stage at `6dfaf33` (four confined rounds, the fourth run
 from the stage's commands on the third round's database) and its sign-off at
-`6dfaf33`. It holds the RTL and flow of `main`. It is not a release. The
+`6dfaf33`. It holds the RTL of `6dfaf33`, not that of `main`: the
+detector's tracking update changed at `1ad58bd` (a held arrival's two-bin
+step keeps its counts), the core rings at `5b03c37` (6 um apart, 8 um off
+the core) and the ECO stage at `eea7060` and `64bdded`. Its core rings
+stand 4 um apart and break the kit's rule TM2.bR three times (open items
+below). It is not a release. The
 last release is release 1.1 (run release-2, commit `86a5d1f`, run record
 `runs/release_2.rst`). Release 1.2's run, release-3, was not released (run
 record `runs/release_3.rst`); runs release-4 to release-6 (commits
@@ -92,7 +97,12 @@ bin 240 for a loss of 32 (`first_arrival`), and loss of signal in tracking
 (`signal_loss`). `make test` runs them (verification plan, section
 "Regression benches"); on the RTL of `e79032d` all 23 runs of `make
 regress` pass, the five of `first_arrival` and the four of `signal_loss`
-included.
+included. `drift_lock` drives the case `drift_lock` (two arrivals 105.5
+samples apart drifting earlier by half a sample a block, so that held
+arrivals step two bins after timing corrections) and requires `lock` to
+rise within 24 block periods and stay high: on the RTL of `1ad58bd` it rose
+at 16.8 block periods and the run passes; on the RTL of `3e73e1c` it never
+rose and the run fails (verification plan, section "Regression benches").
 
 ## Targets and results
 
@@ -124,7 +134,7 @@ release-6 are in their run records.
 | power at the slow corner, workload run | - | 58.50 mW; internal 25.29, switching 33.13, leakage 0.09; clock network 12.59, pads 23.29, of which 20.25 on the unconnected pins of the three front-end placeholders (integration notes, section "Power and IR drop") | release-7 |
 | IR drop per rail | 3 % | worst 0.473 % (5.11 mV) | release-7 |
 | routing | no overflow, no router violation | 0 overflow in every global route, at the first pass; 0 router and 0 antenna violations after the ECO; 4.04 m of signal wire | release-7 |
-| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass | release-7 |
+| DRC, LVS and antenna by the kit's decks | clean | DRC: no marker in the main, density and well decks; the extra decks are left out as at a release; LVS 26 of 26; antenna pass; **missed**: the layout breaks TM2.bR three times, which the kit's deck does not report and the project's TM2.bR deck, added after this sign-off, was not run on its GDS (found on its floorplan, run topmetal2-1) | release-7 |
 | scan chains | 8, balanced within 1 %, shift on the final netlist | 8 chains of 876 and 877 cells; all shift in their length on the final routed netlist with typical-corner delays (`scripts/scan_flush.sh`) | release-7 (`make signoff`) |
 | output bus, unequal board loads | no negative slack | out_clk at 10 pF and data at 1 pF: hold +6.835 ns slow, +7.508 ns fast; data at 10 pF: setup +6.582 ns slow (`flow/report_output_bus.tcl`) | release-7 (`make signoff`) |
 | control outputs known after reset (four-state) | 0 or 1 | every control output from reset cycle 1 on RTL and final netlist; in shift mode the scan outputs checked from the longest chain's 877 cells on | release-7's hand-off netlist (`scripts/fourstate.py`, in `make signoff`), `make test` |
@@ -211,6 +221,18 @@ global placement lets tied pins of one kind within a 30 um square share one
 tie cell, up to 8 pins each (`flow/global_place.tcl`), which lowers the cell
 area that the core of 2,056.32 um holds to 53.42 %.
 
+Open on the layout of `main` (release-7's), outside the sign-off that it
+had:
+
+* `duckweed_chip:drc:rule/TM2.bR`: 3 breaks of 'Min. space beside a line
+  wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at
+  (1,408.32, 363.78), (1,408.32, 2,441.84) and (1,408.32, 2,456.10) um: the
+  core ring's two 10 um TopMetal2 lines stand 4 um apart at both ring gaps,
+  and the topmost 6 um TopMetal2 strap stands 4.52 um from the inner ring
+  (the project's deck on release-7's floorplan, run topmetal2-1). The flow
+  on `main` sets the rings 6 um apart and 8 um off the core, where the same
+  check gives no marker; no layout signed off with it stands on `main`.
+
 Open, each with its figure in `signoff/pending`:
 
 * the MISO pad's load: the timer adds the pad pin's own capacitance (0.25 pF
@@ -244,7 +266,18 @@ Open on `main`, outside the sign-off (verification plan, section
   the model's 48-block run of `delay_limit`, lock fell in blocks 21, 42 and
   43 (model notes); this has not been run on the RTL;
 * the two-lane configuration (`N_LANES = 2`, not built) gives 4 problems in
-  two cases of the model's study (model notes).
+  two cases of the model's study (model notes);
+* under drift the symbol alignment check can take a later arrival for one
+  symbol ahead: in 2 of 6 draws of the model with the input of the case
+  `drift_lock` (arrivals 105.5 samples apart, drift of half a sample a
+  block, random phases, data and noise, 60 blocks; scenario seeds 14 and
+  91), it slipped the later arrival to the origin at block 20 or 21 and the
+  earlier one back at block 31 or 41, with 3 and 1 wrong decisions and lock
+  low in between. The model gives the same slips before and after the
+  change of `1ad58bd`. In the first of them the later arrival's held delays
+  stood one bin from its picks in alternate blocks while the timing loop
+  repeated a sample every second block; the cause was not traced further,
+  and the draws were not run on the RTL.
 
 Open at release 1.1, outside the sign-off (run record release-2):
 
