@@ -174,7 +174,12 @@ if {$step eq "list" || $step eq "check"} {
     if {$name eq ""} {
       continue
     }
+    # The timer names a bus bit u_core/req_wdata[11]; the database keeps
+    # the brackets of a bit inside a hierarchical name escaped
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    }
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       utl::error FLW 103 "wire_order: no routed net $name"
     }
