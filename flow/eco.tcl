@@ -113,12 +113,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Connections and places of every net, to find the nets that the repair touches
+# Connections, places and masters of every net's cells, to find the nets
+# that the repair touches. The master counts: a cell resized in place has its
+# pins elsewhere, and without the router's incremental mode nothing else
+# reroutes its nets (in release-9's first ECO, u_core/place20302 went from
+# sg13g2_buf_1 to sg13g2_buf_2 and its input pin was left off its old wire,
+# one of 11 nets that the extraction then read as partially annotated).
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
   }
   return [lsort $pins]
 }
