@@ -10,38 +10,36 @@ banks hold the last three blocks of every channel and the search's working
 copy. The chip has a pad ring of 76 bonded pads and is taken to sign-off flat,
 as one level.
 
-The layout on `main` is run release-7's (run record `runs/release_7.rst`),
-built by `make signoff` in a clean clone from synthesis: its flow at commit
-`8bf2051`, its ECO stage at `6dfaf33` (four confined rounds, the fourth run
-from the stage's commands on the third round's database) and its sign-off at
-`6dfaf33`. It holds the RTL of `6dfaf33`, not that of `main`: the
-detector's tracking update changed at `1ad58bd` (a held arrival's two-bin
-step keeps its counts), the core rings at `5b03c37` (6 um apart, 8 um off
-the core) and the ECO stage at `eea7060` and `64bdded`. Its core rings
-stand 4 um apart and break the kit's rule TM2.bR three times (open items
-below). It is not a release. The
-last release is release 1.1 (run release-2, commit `86a5d1f`, run record
-`runs/release_2.rst`). Release 1.2's run, release-3, was not released (run
-record `runs/release_3.rst`); runs release-4 to release-6 (commits
-`f0456a2`, `750bdcf` and `e7ef3db`) are layouts of earlier RTL, each with
-its run record.
+The layout on `main` is run release-9's (run record `runs/release_9.rst`),
+built by `make signoff` in a clean clone from synthesis: its flow to the
+detailed route at commit `1ad58bd`, its ECO stage, final stage and sign-off
+at `dd7cb2b` (five confined ECO rounds, the fifth in scan shift mode). It
+holds the RTL and flow of `main`: the detector's tracking update that keeps
+a held arrival's counts over a two-bin step, and the core rings 6 um apart
+and 8 um off the core. Its sign-off had not ended when this README was
+last written (below and run record release-9). It is not a release. The
+last release is release
+1.1 (run release-2, commit `86a5d1f`, run record `runs/release_2.rst`).
+Release 1.2's run, release-3, was not released (run record
+`runs/release_3.rst`); runs release-4 to release-7 (commits `f0456a2`,
+`750bdcf`, `e7ef3db` and `6dfaf33`) are layouts of earlier RTL, each with
+its run record, and run release-8 (`3e73e1c`) stopped in its ECO stage.
 
 The flow places groups of spare cells in the base layers and has a
 metal-only ECO flow (`make eco-metal`) that builds a change of function in
 those spares and in metal alone, with a sign-off configuration of its own
 (`signoff/duckweed_chip_metal.toml`). Their trial runs are recorded in
 `runs/spares_1.rst` and the runs after it. The lock-lost patch
-(`eco/lock_lost.patch`) applies to the RTL on `main`, and `make eco-final
+(`eco/lock_lost.patch`) applies to the RTL on `main`. `make eco-final
 eco-timing` built it in spares and metal on release-7's final database (run
-metal-7, at commit `6dfaf33` in a clean clone with `ECO_BASE_CHIP` set to
-release-7's build): 18 spare cells taken (15 gates, 2 flops and a clock gate), the change
-proved equal to the patched RTL, 45 nets routed with 0 violations and every
-other net held, and setup and hold met in both modes at every corner. Its
-metal-only sign-off (`make eco-signoff`) ends SIGNOFF OPEN on the same two
-pending rows as its base, with 28 checks passing, the frozen check among
-them (run record `runs/metal_7.rst`).
+metal-7, at commit `6dfaf33`), with its metal-only sign-off ending SIGNOFF
+OPEN on its base's two pending rows (run record `runs/metal_7.rst`). On
+release-9's final database it has **not** been built to a sign-off: its
+stages were started in a clean clone at `dd7cb2b` with `ECO_BASE_CHIP` set
+to release-9's build after that build's final stage, and no result of them
+is recorded (run record release-9).
 
-![Floorplan of the chip (run release-7, final database)](runs/chip_release_7.png)
+![Floorplan of the chip (run release-9, final database)](runs/chip_release_9.png)
 
 The picture shows the eight banks in two columns at the north (blue), the
 spine between them, the logic as cell density (green: the band under the
@@ -49,20 +47,20 @@ banks and the south-east block), the 77 spare-cell groups (magenta), the
 keep-out square at the south-west corner (hatched) and the pad ring (signal
 pads orange, supply pads red, the three front-end placeholders purple, bond
 pads grey). It was drawn by `make chip-image` (`flow/chip_image.py`) from
-release-7's final database (`6_final.odb`).
+release-9's final database (`6_final.odb`).
 
-The design is **not signed off**. Release-7's sign-off ends SIGNOFF OPEN:
-two items stay open in `signoff/pending`, one miss of the design's own, the
-MISO pad's load (10.25 pF at the slow corner against the 10 pF end of the
-tables of every tri-state pad of the kit), and one item where the sign-off
-command cannot serve this chip (a `tool:` row). Every other check passes,
-27 in all: setup and hold in both modes at every corner, clocks,
-crossings, constraints, slew, the kit's DRC decks, LVS, antenna, power, IR
-drop, equivalence, the bench on RTL and on both netlists, coverage and
-mutants, the goals (the die of 2,819 um within the outline's 2,820 um among
-them), and the lock check, which compared the limits and the bench with the
-locked copy. Every one of the project's own checks in `make signoff` passes,
-the four-state run of the final netlist in both modes included.
+The design is **not signed off**. Release-9's sign-off had, when last read
+before its DRC and LVS checks ended, 24 checks passed (setup and hold in
+both modes at every corner among them) and two items open on
+`signoff/pending`: one miss of the design's own, the MISO pad's load
+(10.25 pF at the slow corner against the 10 pF end of the tables of every
+tri-state pad of the kit), and one item where the sign-off command cannot
+serve this chip (the `tool:` routing row, tried again with the same
+result). The project's TM2.bR deck, which the sign-off's DRC check runs on
+the final GDS, gave 0 items. Its verdict, its DRC and LVS results and the
+project's own checks after it are not recorded. Release-7's sign-off, the
+last that ended, gave SIGNOFF OPEN on the same two rows with 27 checks
+passing (run record release-7).
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
@@ -108,9 +106,11 @@ rose and the run fails (verification plan, section "Regression benches").
 
 Each figure names the run that made it; the run table and the run records are
 in `runs/`. Timing is sign-off's: extracted parasitics, 5 % derates, one corner
-a session. The final database is release-7's: `make signoff` in a clean
-clone, its flow at commit `8bf2051`, its ECO stage at `6dfaf33` and its
-sign-off at `6dfaf33` (run record release-7). Its sign-off run wrote
+a session. The figures below are release-7's, the last layout whose
+sign-off ended (a layout of the RTL of `6dfaf33`, with the core rings 4 um
+apart): `make signoff` in a clean clone, its flow at commit `8bf2051`, its
+ECO stage at `6dfaf33` and its sign-off at `6dfaf33` (run record
+release-7). Release-9's are in its run record as far as they were read. Its sign-off run wrote
 `runs/signoff.csv`. The figures of release 1.1 (release-2) and release-4 to
 release-6 are in their run records.
 
@@ -221,8 +221,8 @@ global placement lets tied pins of one kind within a 30 um square share one
 tie cell, up to 8 pins each (`flow/global_place.tcl`), which lowers the cell
 area that the core of 2,056.32 um holds to 53.42 %.
 
-Open on the layout of `main` (release-7's), outside the sign-off that it
-had:
+Open on release-7's layout, which `main` held before release-9, outside
+the sign-off that it had:
 
 * `duckweed_chip:drc:rule/TM2.bR`: 3 breaks of 'Min. space beside a line
   wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at
@@ -230,8 +230,9 @@ had:
   core ring's two 10 um TopMetal2 lines stand 4 um apart at both ring gaps,
   and the topmost 6 um TopMetal2 strap stands 4.52 um from the inner ring
   (the project's deck on release-7's floorplan, run topmetal2-1). The flow
-  on `main` sets the rings 6 um apart and 8 um off the core, where the same
-  check gives no marker; no layout signed off with it stands on `main`.
+  on `main` sets the rings 6 um apart and 8 um off the core; on release-9's
+  final GDS the same deck, run by the sign-off's DRC check, gave 0 items,
+  and that sign-off had not ended when this was written.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -342,7 +343,11 @@ fail on a copy of that RTL with mutant 91, the three slip runs with a slip reque
 block of the loss and the lock run with `lock` still high when tracking is
 cleared (verification plan, sections "Regression benches" and "Results").
 The sign-off's mutant run does not run the regression benches, so it still
-lists 91 as a survivor. The duplicate clear of lock remains in the RTL.
+lists 91 as a survivor. Release-9's mutant run lists a fifth survivor, 14:
+`slot_near` stuck at 1 in the two-bin step's slot choice
+(`rtl/detector_delays.sv`). With `N_LANES = 1` the one slot's one-bin and
+two-bin conditions exclude each other, so no input tells it apart; this is
+reasoning, not a proof by a tool. The duplicate clear of lock remains in the RTL.
 
 ## Layout of the repository
 
