@@ -126,14 +126,42 @@ checks had ended:
   not proved by a tool. The others (11, 21, 31 and control mutant 91) are
   release-7's.
 
+The DRC check then passed, 4 of 4 items, at 2,347 s: the kit's main,
+density and well decks and the project's TM2.bR deck (0 items).
+
+Lock-lost patch on this database (run metal-9)
+----------------------------------------------
+
+``make eco-final eco-timing ECO_BASE_CHIP=<release-9's build/chip>`` in a
+clean clone at ``dd7cb2b`` (``/work/metal9``, build folder
+``/var/cache/duckweed/metal9/build``), 20:05:13 to 20:44:12:
+``eco/lock_lost.patch`` mapped onto 18 spares (3 ``sg13g2_a21oi_1``, 5
+``sg13g2_inv_1``, ``sg13g2_mux2_1``, 3 ``sg13g2_nand2_1``,
+``sg13g2_nand3_1``, 2 ``sg13g2_o21ai_1``, 2 ``sg13g2_sdfrbpq_1`` and
+``sg13g2_slgcp_1``), every net that the plan loads within 8 loads; 54 pins
+rewired on 20 instances, 15 new nets, 43 changed nets and 1 held net
+released over spare pins (``u_core/reg_addr[5]``), no instance created,
+removed, moved or resized; 208 points of the register file proved equal to
+the patched netlist by SAT; 0 router and 0 antenna violations, 69,932 held
+nets compared with the router's view and 0 different. ``make eco-timing``
+on its extraction, in ns:
+
+=====  =====================  =====================  =====================
+mode   slow (setup / hold)    typical                fast
+=====  =====================  =====================  =====================
+func   +0.179 / +0.152        +2.512 / +0.111        +2.962 / +0.054
+shift  +4.407 / +0.152        +4.205 / +0.111        +4.085 / +0.054
+=====  =====================  =====================  =====================
+
+Its metal-only sign-off (``make eco-signoff``) was to start after release-9's
+sign-off and had not run.
+
 Not run at the cut-off
 ----------------------
 
-The end of the DRC and LVS checks and the sign-off's verdict, the project's
-own checks after it (pending scope, floorplan on the final database, spare
+The end of the LVS check and the sign-off's verdict, the project's own
+checks after it (pending scope, floorplan on the final database, spare
 coverage, scan flush with routed delays, output bus, four-state run of the
-final netlist), ``make handoff`` and the lock-lost patch on this database
-(its stages ``make eco-final eco-timing`` were started at 20:05 in a clean
-clone at ``dd7cb2b`` with ``ECO_BASE_CHIP`` set to this build, and its
-metal-only sign-off was to follow this sign-off) were not finished when the
-session's work was committed; no result of them is recorded.
+final netlist), ``make handoff`` and metal-9's metal-only sign-off were not
+finished when the session's work was committed; no result of them is
+recorded.

@@ -34,10 +34,13 @@ those spares and in metal alone, with a sign-off configuration of its own
 eco-timing` built it in spares and metal on release-7's final database (run
 metal-7, at commit `6dfaf33`), with its metal-only sign-off ending SIGNOFF
 OPEN on its base's two pending rows (run record `runs/metal_7.rst`). On
-release-9's final database it has **not** been built to a sign-off: its
-stages were started in a clean clone at `dd7cb2b` with `ECO_BASE_CHIP` set
-to release-9's build after that build's final stage, and no result of them
-is recorded (run record release-9).
+release-9's final database (run metal-9, `make eco-final eco-timing` at
+`dd7cb2b` in a clean clone with `ECO_BASE_CHIP` set to release-9's build)
+it took 18 spares, the change proved equal to the patched RTL by SAT, 43
+changed nets routed with 0 violations and every other net held, and setup
+and hold met in both modes at every corner (func slow +0.179 / +0.152 ns,
+fast hold +0.054 ns); its metal-only sign-off has **not** been run (run
+record release-9).
 
 ![Floorplan of the chip (run release-9, final database)](runs/chip_release_9.png)
 
@@ -57,7 +60,8 @@ both modes at every corner among them) and two items open on
 tri-state pad of the kit), and one item where the sign-off command cannot
 serve this chip (the `tool:` routing row, tried again with the same
 result). The project's TM2.bR deck, which the sign-off's DRC check runs on
-the final GDS, gave 0 items. Its verdict, its DRC and LVS results and the
+the final GDS, gave 0 items, and the DRC check passed (the kit's main,
+density and well decks and that deck). Its verdict, its LVS result and the
 project's own checks after it are not recorded. Release-7's sign-off, the
 last that ended, gave SIGNOFF OPEN on the same two rows with 27 checks
 passing (run record release-7).
@@ -231,8 +235,9 @@ the sign-off that it had:
   and the topmost 6 um TopMetal2 strap stands 4.52 um from the inner ring
   (the project's deck on release-7's floorplan, run topmetal2-1). The flow
   on `main` sets the rings 6 um apart and 8 um off the core; on release-9's
-  final GDS the same deck, run by the sign-off's DRC check, gave 0 items,
-  and that sign-off had not ended when this was written.
+  final GDS the same deck, run by the sign-off's DRC check, gave 0 items
+  and the DRC check passed; that sign-off had not ended when this was
+  written.
 
 Open, each with its figure in `signoff/pending`:
 
