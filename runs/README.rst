@@ -656,7 +656,7 @@ the rule with the project's own deck from ``5b03c37`` on.
      - release-8
    * - release-9
      - 1ad58bd (ECO, final and sign-off at dd7cb2b)
-     - the detector's two-bin step (counts kept) and the ring change from synthesis; global-route repair -0.965 ns after a second pass of 100 congestion iterations; ECO without incremental global route, five confined rounds (the fifth in scan shift mode), a second start after the nets of cells resized in place were left off their wires (11 partially annotated nets); sign-off when last read: 24 passed, the MISO rows and the tool: routing row open, DRC passed (TM2.bR deck 0 items), LVS not ended; the lock-lost patch in 18 spares and metal on its final database with setup and hold met (metal-9), its metal-only sign-off not run; own checks and hand-off not recorded
+     - the detector's two-bin step (counts kept) and the ring change from synthesis; global-route repair -0.965 ns after a second pass of 100 congestion iterations; ECO without incremental global route, five confined rounds (the fifth in scan shift mode), a second start after the nets of cells resized in place were left off their wires (11 partially annotated nets); SIGNOFF OPEN, 27 passed, the MISO rows and the tool: routing row open, DRC passed (TM2.bR deck 0 items), LVS 26 of 26; pending scope fails (scan_out_gate_2/X 306.7 fF under the MISO row, shift slow) and the floorplan check fails (utilization 53.59 %); the lock-lost patch in 18 spares and metal on its final database with setup and hold met (metal-9), its metal-only sign-off not run; scan flush, output bus, four-state run and hand-off not recorded
      - met (sign-off slack 36 of 36)
      - 0
      - met (sign-off slack)

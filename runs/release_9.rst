@@ -156,12 +156,27 @@ shift  +4.407 / +0.152        +4.205 / +0.111        +4.085 / +0.054
 Its metal-only sign-off (``make eco-signoff``) was to start after release-9's
 sign-off and had not run.
 
+Verdict and own checks
+----------------------
+
+LVS passed, 26 of 26 items, at 2,610 s, and goals 3 of 3 (the die within
+the outline's). The verdict: SIGNOFF OPEN, 27 passed, open routing and
+electrical (the two pending rows); ``runs/signoff.csv`` was written by this
+run. The project's checks after it, as far as they had run when read at
+20:52:
+
+* pending scope: **FAIL**. The shift mode's slow-corner capacitance item
+  lists a second pin under the MISO row: ``scan_out_gate_2/X`` at 306.7 fF
+  against 300 fF, a miss of the design that the pending row would hide;
+* floorplan on the final database: **FAIL** on utilization, 53.59 %
+  (1,065,312 um2 of cells and 1,200,819 um2 of banks on 4,228,452 um2)
+  against 52.5 to 53.5 %;
+* spare coverage: PASS.
+
 Not run at the cut-off
 ----------------------
 
-The end of the LVS check and the sign-off's verdict, the project's own
-checks after it (pending scope, floorplan on the final database, spare
-coverage, scan flush with routed delays, output bus, four-state run of the
-final netlist), ``make handoff`` and metal-9's metal-only sign-off were not
-finished when the session's work was committed; no result of them is
-recorded.
+The scan flush with routed delays, the output bus and the four-state run of
+the final netlist (still running when read), ``make handoff`` and metal-9's
+metal-only sign-off were not finished when this record was committed; no
+result of them is recorded.

@@ -16,8 +16,9 @@ detailed route at commit `1ad58bd`, its ECO stage, final stage and sign-off
 at `dd7cb2b` (five confined ECO rounds, the fifth in scan shift mode). It
 holds the RTL and flow of `main`: the detector's tracking update that keeps
 a held arrival's counts over a two-bin step, and the core rings 6 um apart
-and 8 um off the core. Its sign-off had not ended when this README was
-last written (below and run record release-9). It is not a release. The
+and 8 um off the core. Its sign-off ends SIGNOFF OPEN with two of the
+project's own checks failing (below and run record release-9). It is not a
+release. The
 last release is release
 1.1 (run release-2, commit `86a5d1f`, run record `runs/release_2.rst`).
 Release 1.2's run, release-3, was not released (run record
@@ -52,19 +53,21 @@ pads orange, supply pads red, the three front-end placeholders purple, bond
 pads grey). It was drawn by `make chip-image` (`flow/chip_image.py`) from
 release-9's final database (`6_final.odb`).
 
-The design is **not signed off**. Release-9's sign-off had, when last read
-before its DRC and LVS checks ended, 24 checks passed (setup and hold in
-both modes at every corner among them) and two items open on
-`signoff/pending`: one miss of the design's own, the MISO pad's load
-(10.25 pF at the slow corner against the 10 pF end of the tables of every
-tri-state pad of the kit), and one item where the sign-off command cannot
-serve this chip (the `tool:` routing row, tried again with the same
-result). The project's TM2.bR deck, which the sign-off's DRC check runs on
-the final GDS, gave 0 items, and the DRC check passed (the kit's main,
-density and well decks and that deck). Its verdict, its LVS result and the
-project's own checks after it are not recorded. Release-7's sign-off, the
-last that ended, gave SIGNOFF OPEN on the same two rows with 27 checks
-passing (run record release-7).
+The design is **not signed off**. Release-9's sign-off ends SIGNOFF OPEN,
+27 checks passed (setup and hold in both modes at every corner, the kit's
+DRC decks with the project's TM2.bR deck at 0 items, LVS 26 of 26 and the
+goals among them), with two items open on `signoff/pending`: one miss of
+the design's own, the MISO pad's load (10.25 pF at the slow corner against
+the 10 pF end of the tables of every tri-state pad of the kit), and one
+item where the sign-off command cannot serve this chip (the `tool:`
+routing row, tried again with the same result). `make signoff` fails on two
+of the project's own checks after it: the shift mode's slow-corner
+capacitance item lists `scan_out_gate_2/X` at 306.7 fF against 300 fF
+under the MISO row (`scripts/pending_scope.py`), and the final database's
+utilization is 53.59 % against 52.5 to 53.5 % (`scripts/check_floorplan.py`).
+Both are misses of release-9's layout. The scan flush, output bus and
+four-state run of its final netlist and its hand-off were not recorded (run
+record release-9).
 
 The RTL was frozen at commit `f736f7b` (see the specification, section "RTL
 freeze"), and every later RTL change names the report, finding or failing
@@ -114,8 +117,8 @@ a session. The figures below are release-7's, the last layout whose
 sign-off ended (a layout of the RTL of `6dfaf33`, with the core rings 4 um
 apart): `make signoff` in a clean clone, its flow at commit `8bf2051`, its
 ECO stage at `6dfaf33` and its sign-off at `6dfaf33` (run record
-release-7). Release-9's are in its run record as far as they were read. Its sign-off run wrote
-`runs/signoff.csv`. The figures of release 1.1 (release-2) and release-4 to
+release-7). Release-9's are in its run record; its sign-off run wrote
+`runs/signoff.csv`, which now holds release-9's figures. The figures of release 1.1 (release-2) and release-4 to
 release-6 are in their run records.
 
 | target | required | measured | run |
@@ -236,8 +239,7 @@ the sign-off that it had:
   (the project's deck on release-7's floorplan, run topmetal2-1). The flow
   on `main` sets the rings 6 um apart and 8 um off the core; on release-9's
   final GDS the same deck, run by the sign-off's DRC check, gave 0 items
-  and the DRC check passed; that sign-off had not ended when this was
-  written.
+  and the DRC check passed.
 
 Open, each with its figure in `signoff/pending`:
 
